@@ -65,6 +65,11 @@ module wsb_axil_regs (
 
   // cfg side state
   state_t state;
+  logic awready_q;
+  logic wready_q;
+  logic arready_q;
+  logic bvalid_q;
+  logic rvalid_q;
   logic is_read;
   logic prefer_read;
   logic [9:0] word_addr;
@@ -128,23 +133,23 @@ module wsb_axil_regs (
       state <= S_IDLE;
       is_read <= 1'b0;
       prefer_read <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_arready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
+      bvalid_q <= 1'b0;
+      rvalid_q <= 1'b0;
       cmd_valid <= 1'b0;
     end else begin
       case (state)
         S_IDLE: begin
           if (write_request && (!s_axil_arvalid || !prefer_read)) begin
-            s_axil_awready <= 1'b1;
-            s_axil_wready <= 1'b1;
+            awready_q <= 1'b1;
+            wready_q <= 1'b1;
             is_read <= 1'b0;
             prefer_read <= 1'b1;
             state <= S_ACCEPT;
           end else if (s_axil_arvalid) begin
-            s_axil_arready <= 1'b1;
+            arready_q <= 1'b1;
             is_read <= 1'b1;
             prefer_read <= 1'b0;
             state <= S_ACCEPT;
@@ -152,16 +157,16 @@ module wsb_axil_regs (
         end
 
         S_ACCEPT: begin
-          s_axil_awready <= 1'b0;
-          s_axil_wready <= 1'b0;
-          s_axil_arready <= 1'b0;
+          awready_q <= 1'b0;
+          wready_q <= 1'b0;
+          arready_q <= 1'b0;
           state <= S_EXEC;
         end
 
         S_EXEC: begin
           if (!table_access) begin
-            s_axil_bvalid <= !is_read;
-            s_axil_rvalid <= is_read;
+            bvalid_q <= !is_read;
+            rvalid_q <= is_read;
             state <= S_RESP;
           end else if (!core_busy) begin
             cmd_valid <= 1'b1;
@@ -172,16 +177,16 @@ module wsb_axil_regs (
         S_WAIT: begin
           cmd_valid <= 1'b0;
           if (rsp_pending) begin
-            s_axil_bvalid <= !is_read;
-            s_axil_rvalid <= is_read;
+            bvalid_q <= !is_read;
+            rvalid_q <= is_read;
             state <= S_RESP;
           end
         end
 
         S_RESP: begin
-          if ((s_axil_bvalid && s_axil_bready) || (s_axil_rvalid && s_axil_rready)) begin
-            s_axil_bvalid <= 1'b0;
-            s_axil_rvalid <= 1'b0;
+          if ((bvalid_q && s_axil_bready) || (rvalid_q && s_axil_rready)) begin
+            bvalid_q <= 1'b0;
+            rvalid_q <= 1'b0;
             state <= S_IDLE;
           end
         end
@@ -192,6 +197,14 @@ module wsb_axil_regs (
       endcase
     end
   end
+
+  // The cfg registers clear one cfg_clk edge after cfg_rst rises, so the
+  // handshake outputs are masked to keep them low for the whole reset.
+  assign s_axil_awready = awready_q && !cfg_rst;
+  assign s_axil_wready = wready_q && !cfg_rst;
+  assign s_axil_arready = arready_q && !cfg_rst;
+  assign s_axil_bvalid = bvalid_q && !cfg_rst;
+  assign s_axil_rvalid = rvalid_q && !cfg_rst;
 
   // address and data of the accepted transfer
   always_ff @(posedge cfg_clk) begin
@@ -207,11 +220,11 @@ module wsb_axil_regs (
   // response words
   always_ff @(posedge cfg_clk) begin
     if (state == S_EXEC && !table_access) begin
-      s_axil_rdata <= read_word;
+      s_axil_rdata <= address_mapped ? read_word : 32'h0;
       s_axil_rresp <= address_mapped ? RESP_OKAY : RESP_SLVERR;
       s_axil_bresp <= address_mapped ? RESP_OKAY : RESP_SLVERR;
     end else if (state == S_WAIT && rsp_pending) begin
-      s_axil_rdata <= {rsp_mapped, 26'h0, rsp_domain};
+      s_axil_rdata <= {rsp_mapped && !rsp_error, 26'h0, rsp_error ? 5'h0 : rsp_domain};
       s_axil_rresp <= rsp_error ? RESP_SLVERR : RESP_OKAY;
       s_axil_bresp <= rsp_error ? RESP_SLVERR : RESP_OKAY;
     end
@@ -313,7 +326,7 @@ module wsb_axil_regs (
   always_ff @(posedge core_clk) begin
     if (cmd_done) begin
       rsp_mapped <= table_rsp_mapped;
-      rsp_domain <= table_rsp_domain;
+      rsp_domain <= table_rsp_mapped ? table_rsp_domain : 5'h0;
     end
   end
 
