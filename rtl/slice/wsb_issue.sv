@@ -56,21 +56,221 @@ module wsb_issue
   output logic chi_rxlinkactiveack
 );
 
-  assign alloc_ready = 1'b0;
-  assign dread_valid = 1'b0;
-  assign dread_index = '0;
-  assign dread_entry = '0;
-  assign drain_valid = 1'b0;
-  assign drain_domain = '0;
-  assign drain_epoch = '0;
-  assign drain_error = 1'b0;
-  assign idle = 1'b1;
-  assign chi_txreq_flitv = 1'b0;
-  assign chi_txreq_flit = '0;
-  assign chi_txdat_flitv = 1'b0;
-  assign chi_txdat_flit = '0;
-  assign chi_rxrsp_lcrdv = 1'b0;
-  assign chi_txlinkactivereq = 1'b0;
-  assign chi_rxlinkactiveack = 1'b0;
+  localparam int GROUP_BITS = DOMAIN_BITS + EPOCH_BITS;
+
+  logic [GROUP_BITS-1:0] look_group;
+  logic look_last;
+  logic look_error;
+  logic last_a_valid;
+  logic [GROUP_BITS-1:0] last_a_group;
+  logic last_a_error;
+  logic last_b_valid;
+  logic [GROUP_BITS-1:0] last_b_group;
+  logic last_b_error;
+  logic req_valid;
+  logic [TXN_BITS-1:0] req_entry;
+  logic [LINE_BITS-1:0] req_line;
+  logic req_full;
+  logic req_allow_retry;
+  logic [3:0] req_pcrd_type;
+  logic req_pop;
+  logic rsp_valid;
+  logic [4:0] rsp_opcode;
+  logic [7:0] rsp_txn;
+  logic [7:0] rsp_dbid;
+  logic [1:0] rsp_error;
+  logic [3:0] rsp_pcrd_type;
+  logic dbid_valid;
+  logic [TXN_BITS-1:0] dbid_entry;
+  logic [7:0] dbid_dbid;
+  logic [LINE_INDEX_BITS-1:0] dbid_index;
+  logic sent_valid;
+  logic [TXN_BITS-1:0] sent_entry;
+  logic dat_hold;
+  logic dec_valid;
+  logic [GROUP_BITS-1:0] dec_group;
+  logic fast_drain;
+  logic fast_error;
+  logic err_valid;
+  logic [GROUP_BITS-1:0] err_group;
+  logic tracker_empty;
+  logic [TXN_BITS-1:0] read_entry;
+  logic dat_valid;
+  logic [DAT_FLIT_BITS-1:0] dat_flit;
+  logic [TXN_BITS-1:0] dat_entry;
+  logic dat_last;
+  logic dat_pop;
+  logic data_empty;
+  logic port_empty;
+  logic quiet;
+
+  wsb_tracker u_tracker (
+    .clk,
+    .rst,
+    .alloc_valid,
+    .alloc_ready,
+    .alloc_line,
+    .alloc_index,
+    .alloc_domain,
+    .alloc_epoch,
+    .alloc_full,
+    .look_group,
+    .look_last,
+    .look_error,
+    .last_a_valid,
+    .last_a_group,
+    .last_a_error,
+    .last_b_valid,
+    .last_b_group,
+    .last_b_error,
+    .req_valid,
+    .req_entry,
+    .req_line,
+    .req_full,
+    .req_allow_retry,
+    .req_pcrd_type,
+    .req_pop,
+    .rsp_valid,
+    .rsp_opcode,
+    .rsp_txn,
+    .rsp_dbid,
+    .rsp_error,
+    .rsp_pcrd_type,
+    .dbid_valid,
+    .dbid_entry,
+    .dbid_dbid,
+    .dbid_index,
+    .sent_valid,
+    .sent_entry,
+    .dat_hold,
+    .dec_valid,
+    .dec_group,
+    .fast_drain,
+    .fast_error,
+    .err_valid,
+    .err_group,
+    .empty(tracker_empty)
+  );
+
+  wsb_epoch_count u_epoch_count (
+    .clk,
+    .rst,
+    .count_valid,
+    .count_domain,
+    .count_epoch,
+    .marker_valid,
+    .marker_domain,
+    .marker_epoch,
+    .dec_valid,
+    .dec_group,
+    .fast_drain,
+    .fast_error,
+    .err_valid,
+    .err_group,
+    .look_group,
+    .look_last,
+    .look_error,
+    .last_a_valid,
+    .last_a_group,
+    .last_a_error,
+    .last_b_valid,
+    .last_b_group,
+    .last_b_error,
+    .drain_valid,
+    .drain_domain,
+    .drain_epoch,
+    .drain_error
+  );
+
+  wsb_issue_data u_data (
+    .clk,
+    .rst,
+    .dbid_valid,
+    .dbid_entry,
+    .dbid_dbid,
+    .dbid_index,
+    .dread_valid,
+    .dread_ready,
+    .dread_index,
+    .dread_entry(read_entry),
+    .ddata_valid,
+    .ddata_entry(ddata_entry[TXN_BITS-1:0]),
+    .ddata_beat,
+    .ddata_data,
+    .ddata_be,
+    .dat_valid,
+    .dat_flit,
+    .dat_entry,
+    .dat_last,
+    .dat_pop,
+    .empty(data_empty)
+  );
+
+  assign dread_entry = 7'(read_entry);
+
+  wsb_chi_port u_chi_port (
+    .clk,
+    .rst,
+    .link_enable,
+    .quiet(quiet),
+    .req_valid,
+    .req_entry,
+    .req_line,
+    .req_full,
+    .req_allow_retry,
+    .req_pcrd_type,
+    .req_pop,
+    .dat_valid,
+    .dat_flit,
+    .dat_entry,
+    .dat_last,
+    .dat_hold,
+    .dat_pop,
+    .sent_valid,
+    .sent_entry,
+    .rsp_valid,
+    .rsp_opcode,
+    .rsp_txn,
+    .rsp_dbid,
+    .rsp_error,
+    .rsp_pcrd_type,
+    .empty(port_empty),
+    .chi_txreq_flitv,
+    .chi_txreq_flit,
+    .chi_txreq_lcrdv,
+    .chi_txdat_flitv,
+    .chi_txdat_flit,
+    .chi_txdat_lcrdv,
+    .chi_rxrsp_flitv,
+    .chi_rxrsp_flit,
+    .chi_rxrsp_lcrdv,
+    .chi_txlinkactivereq,
+    .chi_txlinkactiveack,
+    .chi_rxlinkactivereq,
+    .chi_rxlinkactiveack
+  );
+
+  // the empty flags lag an allocation by up to three cycles
+  logic [2:0] alloc_recent;
+
+  assign quiet = idle && !alloc_valid && alloc_recent == '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_recent <= '0;
+    end else begin
+      alloc_recent <= {alloc_recent[1:0], alloc_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= tracker_empty && data_empty && port_empty && !dbid_valid;
+    end
+  end
+
+  a_beat_entry: assert property (@(posedge clk) rst || !ddata_valid || ddata_entry < 7'(TRACKER_ENTRIES));
 
 endmodule
