@@ -1,0 +1,734 @@
+=========================
+Ulexite-WSB specification
+=========================
+
+Ulexite-WSB takes relaxed-order writes from a GPU on two ACE5-Lite write ports
+and performs them in the CPU's coherent interconnect as CHI WriteUnique
+transactions. Writes are ordered only by release fences. A stream ID selects
+one of 32 ordering domains, and every write carries the current epoch of its
+domain. A fence closes that epoch and completes once every earlier write of the
+domain has completed on CHI. Lines are spread over four identical slices, and
+each slice merges writes to one line before it issues them.
+
+Ports, registers, flit layouts and the outcome of every collision are given
+in *Ulexite-WSB interface*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned size
+   * - slice
+     - ``wsb_slice``
+     - ``u_slice0`` to ``u_slice3`` in ``wsb_top``
+     - 64,000 cells at 64 tracker entries, 9 SRAMs
+   * - top
+     - ``wsb_top``
+     - the block
+     - 30,000 cells of its own, 3 SRAMs
+
+The slice is hardened once and placed four times. ``TRACKER_ENTRIES`` in the
+package ``wsb_pkg`` sets its size (64 planned, 24 to 80 accepted).
+
+Data flow at the top
+====================
+
+#. Each GPU port registers AW, W and B at the west edge. A request that is not
+   a supported write or fence is answered SLVERR and writes nothing.
+#. The stream map reads the stream table (one 256x32 SRAM, whose valid bits are
+   kept in flops) with ``awstream`` to find the domain. Its single port is
+   shared by both GPU ports and by configuration commands.
+#. The epoch tagger is the one ordering point of the block. It keeps, for each
+   domain, the open epoch (two bits) and the number of open fences (at most
+   three). A write takes the open epoch. A fence closes it, opens the next one
+   and broadcasts ``close_`` to all four slices. Between the two ports the
+   tagger takes requests in round-robin order.
+#. The slice hash folds the 34-bit line address into two bits by XOR of its
+   bit pairs. A write goes to one slice. A fence marker goes to all four
+   slices, behind every earlier request on in-order request paths.
+#. The 2x4 crossbar moves each port's W beats to the slice of their AW, in AW
+   order per port.
+#. A write is answered OKAY when its slice reports ``ack_`` (address and all
+   beats taken).
+#. The fence unit completes fence (d, e) once all four slices have reported
+   (d, e) drained and the previous fence of d has completed. It then
+   broadcasts ``close_done_`` to the slices and sets the fence's response,
+   SLVERR if any slice reported an error for (d, e).
+#. Each port's response queue (one 64x28 SRAM and status flops) returns B in
+   AXI ID order. The head entry of every pending ID is kept in flops, so no
+   SRAM read lies between a completion and ``bvalid``.
+#. Each slice's CHI link leaves the top at the east edge through one register
+   stage in each direction.
+
+Data flow in a slice
+====================
+
+#. Ingress. ``req_`` and ``wdat_`` enter small FIFOs whose ready outputs come
+   from registers. At most one request enters the tag pipeline every two
+   cycles, the rate at which the data banks can take the two beats of a line.
+#. Tag lookup. In cycle 0 the four tag SRAMs are read at set ``line[4:0]``. In
+   cycle 1 the four ways are compared and the hit vector is registered. A tag
+   word holds ``{line[33:5], domain, epoch}`` in its low 36 bits, and the other
+   10 bits are written as 0. Tag writes that have not yet reached the SRAM are
+   bypassed to the compare.
+#. Merge or allocate. A write merges into the line of its address that is
+   still open for merging when that line has its domain and epoch. Otherwise it
+   allocates a free way of the set, and stalls while the set is full. A new
+   line closes every older line of its address to merging and makes it ready.
+   Its ``after_mask`` records the ways of older lines of that address that have
+   not yet entered the tracker. The (domain, epoch) count is incremented here,
+   and a fence marker is counted at this stage too, after every earlier write
+   of the slice.
+#. Merge data. Four 256x64 banks hold one 256-bit beat per row, with row
+   ``{way, set, half}``. The 128x64 byte-valid bank holds the 64 strobes of a
+   line. A first write stores its beats directly. A merge reads the row, merges
+   by strobe and writes it back, because the SRAMs have no byte enables. Bank
+   reads for CHI data have priority, and a merge waits for at most two of them.
+#. Readiness. A line becomes ready when it is full, when a newer line of its
+   address closes it, when a stalled write needs its set (the oldest line of
+   the set is chosen), when its epoch is closed, or when its timer reaches
+   ``close_hold_cycles`` (0 turns the timer off). A ready line requests a
+   tracker entry only when its ``after_mask`` is zero and its epoch is the
+   domain's oldest epoch that has not completed. Taking the entry ends its
+   time open for merging.
+#. Tracker (``wsb_issue``). ``TRACKER_ENTRIES`` entries hold the line address,
+   the merge line index, domain, epoch and whether the line is full. An age
+   matrix orders them. Every allocation, issue and completion compares a line
+   address with all entries, and that 64-way compare has its own register
+   stage. An entry may issue only when no older entry holds its line, and the
+   oldest such entry goes first. The entry number is the TxnID.
+#. CHI port. The request is WriteUniqueFull when all 64 bytes are valid and
+   WriteUniquePtl otherwise. Data follows DBIDResp or CompDBIDResp as two
+   flits read from the banks. The merge line is freed once both beats have
+   been read for sending. The entry is freed once Comp has arrived and both
+   data flits have been sent, so a TxnID is never reused while it is open.
+#. Epoch counters. Each slice counts the live lines of every (domain, epoch).
+   A line adds one when it is allocated and subtracts one when its entry
+   completes. When the marker of (d, e) has been counted and the count is
+   zero, the slice reports ``drain_`` for (d, e) with its sticky error bit, and
+   clears both.
+
+Per-line state (valid, open for merging, ready, held, in tracker, data read,
+``after_mask`` and timer) is kept in flops.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - per slice
+     - at the top
+     - size (um)
+   * - merge tags
+     - ``fakeram_32x46``
+     - 4
+     -
+     - 6.08 x 11.20
+   * - data banks
+     - ``fakeram_256x64``
+     - 4
+     -
+     - 16.72 x 42.00
+   * - byte valid
+     - ``fakeram7_128x64``
+     - 1
+     -
+     - 16.72 x 21.60
+   * - stream table
+     - ``fakeram7_256x32``
+     -
+     - 1
+     - 8.36 x 42.00
+   * - response queues
+     - ``fakeram7_64x28``
+     -
+     - 2
+     - 14.63 x 6.00
+
+That gives 36 macros in the slices and 3 at the top. Each stands behind the
+wrapper ``wsb_sram``, which holds its BIST multiplexer and compare. Read data
+is valid 218 ps after the clock before derating. The macros' Liberty views are
+typical only, so every figure that rests on them is an estimate.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - domain
+   * - ``core_clk``
+     - port
+     - 0.8333 ns (1.2 GHz at SS, 0.63 V, 100 C)
+     - slices and most of the top
+   * - ``cfg_clk``
+     - divider in the top
+     - 1.6667 ns
+     - AXI4-Lite port and configuration registers
+   * - ``tck``
+     - port
+     - 20 ns, asynchronous
+     - TAP
+
+``cfg_clk`` is ``core_clk`` through a clock gate (``wsb_clock_gate``) whose
+enable is a toggle register, so it stays on the ``core_clk`` tree and passes
+one pulse in every second core cycle. Its generated clock is declared at the
+gate output with edges 1, 2 and 5 of ``core_clk`` (high for half a core
+period, low for one and a half). Because the AXI4-Lite port runs on this
+internal clock, the block also gives its phase: ``s_axil_phase`` comes from a
+``core_clk`` register and is high in the core cycle that ends with a rising
+edge of ``cfg_clk``.
+
+Transfers between ``core_clk`` and ``cfg_clk`` are single-cycle paths on the
+shared tree. A configuration command crosses as a whole word, captured by
+``core_clk`` registers when a one-cycle command pulse from the ``cfg_clk``
+side is seen with the phase. Signals between ``tck`` and ``core_clk`` cross
+through two-register synchronizers (``wsb_sync``). The MBIST status is read
+by the TAP only after its done bit has been synchronized, and the status bits
+are stable while done is high. Uncertainty is 25 ps for setup and 8 ps for
+hold on every clock.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - synchronized by
+     - resets
+   * - ``core_rst_n``
+     - two scan registers (``wsb_reset_sync``) on ``core_clk``
+     - the top's core logic, and each slice through one more register per
+       slice placed beside it (``rst_n``)
+   * - ``cfg_rst_n``
+     - two registers on ``core_clk``, then three on ``cfg_clk``
+     - the divider, the AXI4-Lite port and the configuration registers
+   * - ``trst_n``
+     - none (asynchronous)
+     - the TAP controller only
+
+Every flop outside the TAP has a synchronous reset or none, because the kit's
+scan flops have no reset pin. Clocks must run while a reset is asserted. In
+``test_mode`` each reset synchronizer passes its pin straight through, so the
+tester controls the resets. No port accepts a transfer while the logic behind
+it is in reset.
+
+Core reset
+----------
+
+A core reset takes effect at the top two ``core_clk`` edges after the pin falls
+and in the slices one edge later, so the pin must be low for at least four
+core cycles. Taken alone in mid-traffic it does the following.
+
+* The GPU ports drop ``awready``, ``wready`` and ``bvalid``. Writes and fences
+  that were accepted and not yet answered are lost and get no B.
+* Each slice clears its tracker, merge lines and credit counters. Its CHI links
+  fall to STOP at once, without the deactivation handshake, and every
+  transaction in flight on them is lost. The interconnect's side of each link
+  must be reset with the core (see the integration notes).
+* The stream table's valid bits are cleared, so every stream reads as unmapped
+  until it is written again.
+* The AXI4-Lite port keeps working. ``STATUS`` shows the core in reset,
+  ``CTRL``, ``HOLD`` and ``ERRORS`` keep their values, and a ``STREAM_DATA``
+  access is answered SLVERR without effect. A ``STREAM_DATA`` access whose
+  table response has not arrived when the core enters reset is also answered
+  SLVERR.
+* The TAP and the MBIST engines are not affected. MBIST can run only during a
+  core reset (see Test).
+
+After release the first AW that a GPU port accepts is handled like any other.
+Because every stream is unmapped, it is answered SLVERR and counted in
+``ERRORS`` unless its stream has been written since. A ``STREAM_DATA`` access
+that meets the release is either answered SLVERR without effect or performed
+and answered OKAY, and a read of the entry agrees with its response. Each CHI
+link comes up through the activation handshake when ``CTRL.link_enable`` is
+set, and the first request waits for the TX link to reach RUN and for a link
+credit.
+
+Configuration reset
+-------------------
+
+``cfg_rst_n`` is synchronized to ``core_clk`` by two flops. While the
+synchronized level is asserted, the divider's toggle register is held at 1, so
+the gate stays open and ``cfg_clk`` runs at the ``core_clk`` rate. Every
+``cfg_clk`` flop is then in reset and holds a constant, so no path is timed
+by those edges. ``s_axil_phase`` is high in every cycle during this time.
+After release the toggle runs and ``cfg_clk`` returns to half rate. The reset
+of the ``cfg_clk`` logic itself comes from a three-flop shift register on
+``cfg_clk``, cleared by the synchronized level and shifting in ones, so the
+``cfg_clk`` logic leaves reset only after three ``cfg_clk`` edges at half rate.
+About eight core cycles pass from the pin's release to the first accepted
+transfer.
+
+Taken alone in mid-traffic, a configuration reset does the following.
+
+* The AXI4-Lite port drops every ready and valid output while the reset is
+  asserted. A transfer in progress is lost without a response, so the
+  AXI4-Lite manager must be reset with it.
+* A configuration command that has already crossed into ``core_clk`` completes,
+  and one that has not is dropped. A stream table entry is never half written.
+  The response to a completed command is discarded.
+* ``CTRL``, ``HOLD``, ``STREAM_INDEX`` and ``ERRORS`` return to their reset
+  values. This sets ``gpu_enable`` and ``link_enable`` again, so a
+  configuration reset undoes a quiesce in progress.
+* GPU traffic, the CHI links and the stream table are not affected. SLVERR
+  responses sent during the reset are not counted.
+
+An access offered in the first cycle after release waits with its valid held
+until the port's ready rises, and is then performed normally.
+
+TAP reset
+---------
+
+``trst_n`` puts the TAP controller in Test-Logic-Reset with IDCODE selected.
+It does not reset the MBIST engines or their status, so a running test
+completes and its result can be read afterwards. A start or reset of the
+engines whose Update-DR had not happened is not issued, because the engines
+see only synchronized levels. No mission logic depends on the TAP.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+     - use
+   * - ``func``
+     - ``core_clk`` 0.8333 ns, ``cfg_clk``, ``tck``
+     - ``scan_en`` 0, ``test_mode`` 0
+     - mission
+   * - ``shift``
+     - ``core_clk`` 10 ns, ``cfg_clk`` equal to it, ``tck``
+     - ``scan_en`` 1, ``test_mode`` 1
+     - scan load and unload at 100 MHz, every clock gate open
+   * - ``capture``
+     - ``core_clk`` 0.8333 ns, ``cfg_clk``, ``tck``
+     - ``scan_en`` 0, ``test_mode`` 1
+     - at-speed capture, resets from the pins
+   * - ``mbist``
+     - ``core_clk`` 0.8333 ns, ``cfg_clk``, ``tck``
+     - ``scan_en`` 0, ``test_mode`` 0
+     - March C- through the memory wrappers
+
+The divider's clock gate takes ``scan_en`` on its test enable, so in
+``shift`` ``cfg_clk`` is ``core_clk``. The slice has ``core_clk`` only, in the
+same four modes.
+
+CHI transactions
+================
+
+Each write is one WriteUnique of 64 bytes (Size 6) with AllowRetry 1 on its
+first send. The slice accepts every response order that CHI allows for
+WriteUnique.
+
+.. list-table::
+   :header-rows: 1
+
+   * - responses
+     - data flits sent
+     - entry freed
+   * - DBIDResp, then Comp
+     - after DBIDResp
+     - at Comp, once both data flits are sent
+   * - Comp, then DBIDResp
+     - after DBIDResp
+     - when the second data flit is sent
+   * - CompDBIDResp
+     - after CompDBIDResp
+     - when the second data flit is sent
+   * - RetryAck and PCrdGrant, either order
+     - none until the resend is answered
+     - as for the resend's responses
+
+Grants are counted per PCrdType. A RetryAck takes a stored grant of its type
+when there is one, and otherwise waits for the next. The request is then sent
+again with AllowRetry 0, the granted PCrdType and its TxnID. The two data
+flits carry the DBID as TxnID, DataID 0 and then 2, and the line's strobes as
+byte enables, and are sent even when Comp reported an error, so the
+interconnect's DBID is always released.
+
+Ordering and release
+====================
+
+Writes to one line reach CHI in tagging order, which is AW order within a port.
+A newer line waits for older lines of its address through its ``after_mask``,
+and the tracker issues an entry only when no older entry holds its line.
+
+Lines of epoch e+1 of domain d never reach CHI before the fence that closed
+epoch e of d has completed, that is before every earlier write of d has had its
+Comp. Each slice keeps, for every domain, the oldest epoch that has not
+completed (advanced by ``close_done_``) and holds lines of later epochs out of
+its tracker. Such a line can keep merging and can become ready, but it takes
+no tracker entry. Entries of one domain and epoch issue in any order.
+
+The chain of waits has no cycle. A held line waits only for a fence that was
+tagged before any of its writes, and that fence's markers precede the line's
+writes on every request path. The oldest open fence therefore never waits for a
+held line.
+
+Errors
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - response
+     - effect
+   * - write other than one or two 32-byte beats within one line
+     - SLVERR after all its beats are taken
+     - nothing written, no epoch effect
+   * - write or fence on an unmapped stream
+     - SLVERR
+     - nothing written, no epoch effect
+   * - fence with nonzero strobes or ``awlen`` not 0
+     - SLVERR
+     - the epoch stays open
+   * - fourth open fence of a domain
+     - none yet
+     - its port holds ``awready`` low until the domain's oldest fence completes
+   * - Comp or CompDBIDResp with RespErr not 0
+     - the write itself was already answered OKAY
+     - the (d, e) error flag is set, and the fence that closes (d, e) is
+       answered SLVERR
+
+Every SLVERR sent on a GPU port is counted in ``ERRORS``. A CHI error is
+reported only through the fence of its epoch, so software that needs to see it
+must fence the domain.
+
+Quiesce
+=======
+
+A core reset loses nothing when it follows this sequence.
+
+#. Write ``CTRL.gpu_enable`` to 0. The ports stop accepting AW. Beats and
+   responses of accepted writes still flow.
+#. Wait for ``STATUS.idle``. Every accepted write and fence has been answered
+   and every line has completed on CHI.
+#. Write ``CTRL.link_enable`` to 0. Each slice, once idle, lowers
+   ``txlinkactivereq`` and returns its unused credits.
+#. Wait until ``STATUS`` shows every link down.
+
+A partial line that no fence closes leaves its slice only by its timer. With
+``HOLD`` at 0 such a line never becomes ready and step 2 never ends, so the GPU
+must fence every domain it wrote before step 1, or ``HOLD`` must be nonzero.
+
+Floorplan
+=========
+
+The slice outline is an L, a rectangle of width W and height H with a notch of
+0.3 W by 0.35 H cut from its north-east corner in its own drawing. The top
+places the slices 2x2 so that every notch faces the die center.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - position
+     - orientation
+   * - ``u_slice0``
+     - south-west
+     - R0
+   * - ``u_slice1``
+     - south-east
+     - MY
+   * - ``u_slice2``
+     - north-west
+     - MX
+   * - ``u_slice3``
+     - north-east
+     - R180
+
+The four notches and the two channels between the slices form the center
+region, which holds the tagger, crossbar, fence unit, response queues and the
+three top SRAMs. Edge strips hold the GPU registers (west), the CHI registers
+(east) and the AXI4-Lite, TAP, scan and clock entry (south).
+
+Every orientation must put the slice's pins on the top's M4 and M5 tracks and
+its rows on the top's rows. The slice's M1, M3 and M5 tracks and its sites
+repeat every 0.432 um in x, and its M4 tracks and row pairs every 2.16 um in
+y, so W and H are multiples of these, and so are the edge strips that place
+``u_slice0`` (11.664 um west and east, 10.80 um south and north). M4 and M5
+tracks lie 0.012 um past each multiple of 0.048 um, at both levels. A mirrored
+copy puts them 0.036 um past unless its own origin edge lies 0.024 um past a
+multiple, so each channel is 0.024 um more than a multiple of 0.048 um and
+also a whole number of sites and rows. Both channels are 11.88 um (220 sites,
+44 rows, 247.5 pitches). The placement script checks all four orientations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - signal layers
+     - supply layers
+   * - slice
+     - M1 to M5
+     - up to M5, straps on M5
+   * - top
+     - M1 to M7, crossing slices on M6 and M7
+     - M6 and M7 grid, M8 and M9 mesh
+
+No top cell or wire below M6 enters an L. The slice's outline is an L in its
+own database, its abstract and the top's rows.
+
+In the slice's own drawing the four data banks and the byte-valid bank stand in
+a row along the south edge, in R0 and MY pairs whose pin edges face a shared
+channel. The merge datapath and the CHI data flit registers sit above them,
+next to the CHI pins on the east edge below the notch, so the 256-bit bank
+paths stay short. The tag SRAMs are stacked against the notch's west edge
+(4 x 11.20 um in a 0.35 H arm) with their pins facing the ingress logic in the
+north arm. The tracker and epoch counters sit in the body of the L between the
+ingress and CHI logic, away from the notch corner where the crossbar buses
+arrive. The ``req_``, ``wdat_``, ``close_``, ``ack_``, ``drain_`` and
+``mbist_`` pins are spread along both notch edges, and ``core_clk``, ``rst_n``
+and the scan pins stand near the notch's inner corner. Every macro is R0 or MY,
+so its M4 pins stay horizontal in all four placements.
+
+Each CHI link has 402 signal nets (REQ 65, DAT 304, RSP 29, activation 4). The
+CHI pins face the vertical channel, so the links of both slices of a row cross
+the east slice on M6 to the east edge, 804 nets per east slice. At H of about
+158 um the band below the notch has about 1,600 M6 tracks at the 64 nm pitch,
+about two thirds of them usable after straps and derating. Part of the nets
+therefore climb on M7 in the center region and cross in the band beside the
+notch. The top's M6 straps over the slices are as sparse as the drop budget
+allows. The 379 nets of each GPU port cross a west slice in the same way.
+
+Outline derivation
+------------------
+
+The L is sized for 62% utilization (cells, taps and macros over its area) in
+the routed slice. The figures below are the planning estimates. The first
+synthesis and placement replace them, and the run record fills the measured
+column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - planned, low
+     - planned, high
+     - measured
+   * - synthesized cell area (um2)
+     - 8,500
+     - 8,500
+     - not yet measured
+   * - scan flops added (um2)
+     - 730
+     - 730
+     - not yet measured
+   * - taps (um2)
+     - 130
+     - 130
+     - not yet measured
+   * - growth on cells, scan and taps (buffering, clock tree, repair)
+     - 8%
+     - 24%
+     - not yet measured
+   * - cells after growth (um2)
+     - 10,110
+     - 11,610
+     - not yet measured
+   * - macros (um2)
+     - 3,442
+     - 3,442
+     - not yet measured
+   * - L area at 62% (um2)
+     - 21,860
+     - 24,270
+     - not yet measured
+   * - bounding box side, L = 0.895 W H, W = H (um)
+     - 157
+     - 165
+     - not yet measured
+   * - top die side, two slices, channel and strips (um)
+     - 350
+     - 366
+     - not yet measured
+
+The macro area is four tag SRAMs (68.1 um2 each), four data banks (702.2 um2
+each) and the byte-valid bank (361.2 um2).
+
+Budgets
+=======
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - GPU ports (west)
+     - 375 ps input and output delay
+   * - CHI ports (east)
+     - 415 ps input and output delay
+   * - AXI4-Lite, TAP, scan (south)
+     - 40% of the port clock's period, scan in ``shift`` only
+   * - slice inputs
+     - 500 ps outside the slice, 333 ps inside, straight to a register
+   * - slice outputs
+     - 500 ps outside the slice, 333 ps inside, straight from a register
+   * - tag lookup
+     - one cycle from the tag SRAM clock to the hit vector register
+
+The 500 ps outside the slice cover the top's launch or capture register and
+its wire through the crossbar region. The 333 ps inside cover one wire and a
+register, so every slice input goes straight to a register and every output
+comes straight from one.
+
+Fence path
+----------
+
+Cycle 0 is the cycle in which the Comp of the last write that a fence covers
+is at ``chiS_rxrsp``, with that write's data already sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - 1
+     - top east input register
+   * - 2
+     - slice input register
+   * - 3
+     - entry freed, count decremented, ``drain_`` registered
+   * - 4
+     - top drain register
+   * - 5
+     - fence unit completes, response status set
+   * - 6
+     - west ``bvalid`` register
+
+The planned latency is 6 cycles and the limit is 7. Contention adds one cycle
+for each B that the port's response selection takes ahead of the fence, one
+for each cycle in which ``bready`` is low, one for each ``drain_`` of another
+(d, e) that the slice registers first, and the wait until the domain's
+previous fence has completed. When Comp comes before DBIDResp, the path starts
+when the slice sends the second data flit. ``FIGURE fence_latency_cycles``
+counts uncontended fences only.
+
+Throughput
+----------
+
+A tracker entry is held for the interconnect's completion latency L, measured
+at the block's CHI ports, plus the block's own overhead o. The overhead is the
+register stages between the tracker and the CHI ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - direction
+     - stage
+   * - out
+     - tracker issue register
+   * - out
+     - slice output register
+   * - out
+     - top east output register
+   * - in
+     - top east input register
+   * - in
+     - slice input register
+   * - in
+     - completion (entry freed)
+
+That gives o = 6 cycles. By Little's law four slices of T entries carry
+X = 4 T / (L + o) lines per cycle. One line every two cycles holds up to
+L = 8 T - o, which is 506 cycles at T = 64. In the sustained-write run (Comp
+after 7 T = 448 cycles) the expected rate is 256 / 454 = 0.564 lines per
+cycle, or 564 lines per 1,000 cycles, against a goal of 500, with lines spread
+evenly over the slices. A second run at L = 506 reports the figure at the
+edge. The ports (one line per cycle) and each slice's tag pipeline and CHI
+data channel (one line every two cycles) are faster than the tracker at these
+latencies.
+
+Power
+=====
+
+The requirement is a static drop of 3% per rail at 1.25 times the power of the
+sustained-write run. Static drop scales with current, so at the run's own power
+the limit is 2.4%, shared as 2.0% for the top (bumps to slice pins) and 0.4%
+for the slice (its pins to its cells). The drops of the two levels add.
+
+Bumps stand on a 50 um grid over the whole block, with VDD and VSS
+alternating in both directions, so bumps of one rail are 70.7 um apart on the
+diagonal. The model takes each bump as a feed over its pad footprint of
+16 um x 16 um on M9. A die of 350 to 366 um holds 7 x 7 bumps, 25 of one rail
+and 24 of the other. The top's grid runs M6 and M7 under an M8 and M9 mesh
+that the bumps feed, and it joins each slice's M5 straps from M6. An early drop
+run on the top's grid alone, with the slices as current sinks, sizes the M8
+and M9 mesh before the first full pass. Each macro instance carries the SRAM
+power of the requirements at 1.2 GHz (256x64 3.0 mW, 128x64 2.0 mW, 32x46
+1.0 mW, 256x32 2.0 mW, 64x28 0.8 mW).
+
+Test
+====
+
+Every flop outside the TAP is a scan flop. The slice has 16 chains and the top
+8, with the lengths at each level within 2% of each other, stitched in
+placement order after the first global placement. Clock gates take ``scan_en``
+on their test enable. A lockup latch (``DLLx1``) ends each slice chain before
+its ``scan_out``, and one stands wherever a top chain passes between clock
+gates of different branches. Scan ports are in the RTL with outputs tied low
+until stitching. Top scan bit 8 + 16 s + c is chain c of slice s, and bits 7
+to 0 are the top's chains.
+
+Each slice has a March C- engine (``wsb_mbist``) for its nine SRAMs and the
+top has one for its three. An engine drives every wrapper of its level in
+parallel over addresses 0 to 255, and a wrapper acts only on addresses below
+its depth. March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
+up(r0) with all-0 and all-1 data, ten operations per address, so a run takes
+2,560 core cycles and a few more to start and report. The TAP starts all five engines together and reads one done
+bit and 39 per-macro fail bits. The engines run only while ``core_rst_n`` holds
+the mission logic in reset, and they have their own reset from the TAP side, so
+BIST never meets mission traffic. A start while the core is out of reset is
+refused and flagged in the status. ``core_rst_n`` must stay low until the
+status reads done, because the engines own the macros while they run.
+
+Protocol models
+===============
+
+Two Murphi models in ``model/`` check the ordering protocol at the smallest
+size at which requests collide. The message model covers the messages between
+the ports, the tagger, the slices, the interconnect and the fence unit, and
+treats a message that a state does not expect as an error. The pipeline model
+follows the slice pipeline cycle by cycle with its tables, stalls and bypasses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - model
+     - testbench run
+   * - a TxnID is never reused while its transaction is open
+     - message
+     - ``resp_orders``, ``retries``
+   * - each byte of a line ends with the value of its last write in tagging
+       order
+     - pipeline
+     - ``merges``
+   * - no line of epoch e+1 reaches CHI before fence e completes
+     - message
+     - ``fences``
+   * - a fence counts every earlier write of its slice
+     - pipeline
+     - ``fences``
+   * - no deadlock with full sets, a full tracker and held lines
+     - both
+     - ``random``
+
+Each counterexample that the models find becomes a case of the named run.
