@@ -1,0 +1,159 @@
+module wsb_crossbar (
+  input  logic clk,
+  input  logic rst,
+
+  input  logic tag_valid,
+  input  logic tag_fence,
+  input  logic tag_port,
+  input  logic [1:0] tag_slice,
+  input  logic [33:0] tag_line,
+  input  logic tag_half,
+  input  logic tag_beats,
+  input  logic [4:0] tag_domain,
+  input  logic [1:0] tag_epoch,
+  input  logic [6:0] tag_tag,
+  output logic [3:0] req_space,
+  output logic [3:0] order_space,
+
+  input  logic [1:0] beat_valid,
+  input  logic [1:0][1:0] beat_slice,
+  input  logic [1:0][255:0] beat_data,
+  input  logic [1:0][31:0] beat_strb,
+  input  logic [1:0] beat_last,
+  output logic [1:0] beat_ready,
+
+  output logic [3:0] req_valid,
+  input  logic [3:0] req_ready,
+  output logic [3:0] req_fence,
+  output logic [3:0][33:0] req_line,
+  output logic [3:0] req_half,
+  output logic [3:0] req_beats,
+  output logic [3:0][4:0] req_domain,
+  output logic [3:0][1:0] req_epoch,
+  output logic [3:0][6:0] req_tag,
+
+  output logic [3:0] wdat_valid,
+  input  logic [3:0] wdat_ready,
+  output logic [3:0][255:0] wdat_data,
+  output logic [3:0][31:0] wdat_strb,
+  output logic [3:0] wdat_last,
+
+  output logic empty
+);
+
+  localparam int QUEUE_DEPTH = 4;
+
+  typedef struct packed {
+    logic fence;
+    logic [33:0] line;
+    logic half;
+    logic beats;
+    logic [4:0] domain;
+    logic [1:0] epoch;
+    logic [6:0] tag;
+  } req_t;
+
+  req_t tag_req;
+  req_t [3:0] req_head;
+  logic [3:0] req_push;
+  logic [3:0] req_pop;
+  logic [3:0][2:0] req_count;
+  logic [3:0] order_push;
+  logic [3:0] order_pop;
+  logic [3:0] order_valid;
+  logic [3:0] order_head;
+  logic [3:0][2:0] order_count;
+  logic [3:0] wdat_take;
+  logic [3:0] unused_space;
+  logic [3:0] unused_space_next;
+  logic [3:0] unused_order_space;
+  logic [3:0] unused_order_space_next;
+
+  assign tag_req = '{fence: tag_fence, line: tag_line, half: tag_half, beats: tag_beats,
+                     domain: tag_domain, epoch: tag_epoch, tag: tag_tag};
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+
+    // request path, fences go to every slice
+    assign req_push[s] = tag_valid && (tag_fence || (tag_slice == 2'(s)));
+    assign req_pop[s] = req_valid[s] && req_ready[s];
+
+    wsb_gpu_fifo #(
+      .WIDTH($bits(req_t)),
+      .DEPTH(QUEUE_DEPTH)
+    ) u_req_fifo (
+      .clk(clk),
+      .rst(rst),
+      .push(req_push[s]),
+      .push_data(tag_req),
+      .pop(req_pop[s]),
+      .head(req_head[s]),
+      .valid(req_valid[s]),
+      .space(unused_space[s]),
+      .space_next(unused_space_next[s]),
+      .count(req_count[s])
+    );
+
+    // One tagged request can already sit in the tag register, so a path
+    // offers space only while two entries are free.
+    assign req_space[s] = (req_count[s] <= 3'(QUEUE_DEPTH - 2));
+
+    assign req_fence[s] = req_head[s].fence;
+    assign req_line[s] = req_head[s].line;
+    assign req_half[s] = req_head[s].half;
+    assign req_beats[s] = req_head[s].beats;
+    assign req_domain[s] = req_head[s].domain;
+    assign req_epoch[s] = req_head[s].epoch;
+    assign req_tag[s] = req_head[s].tag;
+
+    // source port of each write, in the slice's request order
+    assign order_push[s] = tag_valid && !tag_fence && (tag_slice == 2'(s));
+    assign order_pop[s] = wdat_take[s] && wdat_last[s];
+
+    wsb_gpu_fifo #(
+      .WIDTH(1),
+      .DEPTH(QUEUE_DEPTH)
+    ) u_order_fifo (
+      .clk(clk),
+      .rst(rst),
+      .push(order_push[s]),
+      .push_data(tag_port),
+      .pop(order_pop[s]),
+      .head(order_head[s]),
+      .valid(order_valid[s]),
+      .space(unused_order_space[s]),
+      .space_next(unused_order_space_next[s]),
+      .count(order_count[s])
+    );
+
+    assign order_space[s] = (order_count[s] <= 3'(QUEUE_DEPTH - 2));
+
+    // beats of the port at the head of the order
+    assign wdat_valid[s] = order_valid[s] && beat_valid[order_head[s]] && (beat_slice[order_head[s]] == 2'(s));
+    assign wdat_data[s] = beat_data[order_head[s]];
+    assign wdat_strb[s] = beat_strb[order_head[s]];
+    assign wdat_last[s] = beat_last[order_head[s]];
+    assign wdat_take[s] = wdat_valid[s] && wdat_ready[s];
+
+  end
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      beat_ready[p] = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        if (wdat_take[s] && (order_head[s] == 1'(p))) begin
+          beat_ready[p] = 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= (req_valid == '0) && (order_valid == '0) && !tag_valid;
+    end
+  end
+
+endmodule

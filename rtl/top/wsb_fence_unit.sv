@@ -1,0 +1,141 @@
+module wsb_fence_unit (
+  input  logic clk,
+  input  logic rst,
+
+  input  logic [3:0] drain_valid,
+  input  logic [3:0][4:0] drain_domain,
+  input  logic [3:0][1:0] drain_epoch,
+  input  logic [3:0] drain_error,
+
+  input  logic [31:0][1:0] current_epoch,
+  output logic [31:0][1:0] oldest_epoch,
+
+  output logic [31:0] complete,
+  output logic [31:0] complete_error,
+
+  output logic close_done_valid,
+  output logic [4:0] close_done_domain,
+  output logic [1:0] close_done_epoch,
+
+  output logic idle
+);
+
+  // drain reports, registered at the top
+  logic [3:0] report_valid;
+  logic [3:0][4:0] report_domain;
+  logic [3:0][1:0] report_epoch;
+  logic [3:0] report_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_valid <= '0;
+    end else begin
+      report_valid <= drain_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_domain <= drain_domain;
+    report_epoch <= drain_epoch;
+    report_error <= drain_error;
+  end
+
+  // drained slices and error per domain and epoch
+  logic [31:0][3:0][3:0] drained;
+  logic [31:0][3:0] failed;
+  logic [31:0] announce;
+  logic [31:0][1:0] announce_epoch;
+  logic [31:0][3:0] hit;
+  logic [31:0][3:0] drained_now;
+  logic [31:0] failed_now;
+
+  // The oldest fence of a domain completes in the cycle its last report is
+  // seen, so the response can be set without another register stage.
+  always_comb begin
+    for (int d = 0; d < 32; d++) begin
+      failed_now[d] = failed[d][oldest_epoch[d]];
+      for (int s = 0; s < 4; s++) begin
+        hit[d][s] = report_valid[s] && (report_domain[s] == 5'(d)) && (report_epoch[s] == oldest_epoch[d]);
+        if (hit[d][s] && report_error[s]) begin
+          failed_now[d] = 1'b1;
+        end
+      end
+      drained_now[d] = drained[d][oldest_epoch[d]] | hit[d];
+      complete[d] = (current_epoch[d] != oldest_epoch[d]) && (drained_now[d] == 4'hF) && !announce[d];
+      complete_error[d] = failed_now[d];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drained <= '0;
+      failed <= '0;
+      oldest_epoch <= '0;
+    end else begin
+      for (int d = 0; d < 32; d++) begin
+        for (int e = 0; e < 4; e++) begin
+          if (complete[d] && (oldest_epoch[d] == 2'(e))) begin
+            drained[d][e] <= '0;
+            failed[d][e] <= 1'b0;
+          end else begin
+            for (int s = 0; s < 4; s++) begin
+              if (report_valid[s] && (report_domain[s] == 5'(d)) && (report_epoch[s] == 2'(e))) begin
+                drained[d][e][s] <= 1'b1;
+                if (report_error[s]) begin
+                  failed[d][e] <= 1'b1;
+                end
+              end
+            end
+          end
+        end
+        if (complete[d]) begin
+          oldest_epoch[d] <= oldest_epoch[d] + 2'd1;
+        end
+      end
+    end
+  end
+
+  // close_done broadcast, one domain a cycle
+  logic [31:0] send;
+  logic [4:0] send_domain;
+
+  always_comb begin
+    send = '0;
+    send_domain = '0;
+    for (int d = 31; d >= 0; d--) begin
+      if (announce[d]) begin
+        send = 32'd1 << d;
+        send_domain = 5'(d);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      announce <= '0;
+      close_done_valid <= 1'b0;
+    end else begin
+      announce <= (announce & ~send) | complete;
+      close_done_valid <= (announce != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < 32; d++) begin
+      if (complete[d]) begin
+        announce_epoch[d] <= oldest_epoch[d];
+      end
+    end
+    close_done_domain <= send_domain;
+    close_done_epoch <= announce_epoch[send_domain];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= (current_epoch == oldest_epoch) && (announce == '0);
+    end
+  end
+
+endmodule
