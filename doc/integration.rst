@@ -48,7 +48,8 @@ Resets
      - low for at least four ``core_clk`` cycles, may change at any time,
        synchronized inside, independent of ``core_rst_n``
    * - ``trst_n``
-     - low at power-up, asynchronous, resets the TAP controller only
+     - low at power-up, asynchronous, resets the TAP and holds the MBIST
+       engines in reset
    * - ``test_mode``, ``scan_en``
      - tied to 0 in mission mode
 
@@ -63,10 +64,11 @@ Core reset and the CHI links
 
 A core reset clears each slice's link state at once. The interconnect's side
 of each of the four CHI links must therefore be reset whenever ``core_rst_n``
-is asserted, even after a clean quiesce. After a quiesce the TX links are
-down, but the interconnect may still hold the 15 RSP credits that each slice
-granted, and the slice forgets them in reset. Without a quiesce the
-interconnect must also drop every transaction of the block's TxnIDs.
+is asserted, even after a clean quiesce. A quiesce leaves no transaction open,
+but the interconnect may still hold the 15 RSP credits that each slice granted
+and the TX credits still being returned, and the slice forgets them in reset.
+Without a quiesce the interconnect must also drop every transaction of the
+block's TxnIDs.
 
 Before a planned core reset, software quiesces the block with these steps.
 
@@ -76,7 +78,8 @@ Before a planned core reset, software quiesces the block with these steps.
 #. Poll ``STATUS`` (0x008) until bit 0 (idle) is 1. The GPU must keep
    ``bready`` high so that the remaining responses drain.
 #. Write ``CTRL`` with 0.
-#. Poll ``STATUS`` until bits 4 to 1 are 0.
+#. Poll ``STATUS`` until bits 4 to 1 are 0. A bit falls when its slice starts
+   to take the link down, after its last transaction.
 #. Assert ``core_rst_n`` together with the reset of the interconnect's side of
    the links.
 

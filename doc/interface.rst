@@ -296,11 +296,12 @@ Fields are listed from the least significant bit.
 Configuration registers
 =======================
 
-The AXI4-Lite port runs on ``cfg_clk``. Registers are 32 bits at byte
-addresses, ``awaddr[1:0]`` and ``araddr[1:0]`` are ignored, and ``wstrb`` is
-ignored (a write sets the whole register). Reserved bits read as 0. A write to
-a read-only register is answered OKAY and has no effect. An unmapped address
-answers SLVERR, and a read of one returns 0.
+The AXI4-Lite port runs on ``cfg_clk`` and performs one transfer at a time.
+Registers are 32 bits at word-aligned byte addresses. An address that is not
+word aligned or not listed is unmapped, answers SLVERR and reads as 0.
+``wstrb`` selects the bytes written in ``CTRL``, ``HOLD`` and
+``STREAM_INDEX``, and a ``STREAM_DATA`` write ignores it. Reserved bits read
+as 0. A write to a read-only register is answered OKAY and has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -326,8 +327,8 @@ answers SLVERR, and a read of one returns 0.
      - RO
      -
      - [0] ``idle``, no write or fence is held anywhere in the block and no
-       response is pending. [4:1] TX link of slice 0 to 3 not in STOP
-       (``txlinkactivereq`` or ``txlinkactiveack`` high). [8] core in reset
+       response is pending. [4:1] CHI link of slice 0 to 3 up, with both
+       directions in RUN. [8] core in reset
    * - 0x00C
      - ``HOLD``
      - RW
@@ -353,9 +354,11 @@ answers SLVERR, and a read of one returns 0.
      - [15:0] SLVERR responses sent on the GPU ports, saturating
 
 A ``STREAM_DATA`` access while the core is in reset answers SLVERR and does
-nothing. Its B or R is returned only after the table has been written or read.
-The stream table's valid bits are cleared by a core reset, and the other
-registers by a configuration reset. ``ERRORS`` counts two when both ports send
+nothing, and so does one that is still waiting for the table when the core
+enters reset. Its B or R is returned only after the table has been written or
+read, and a failed read returns 0. The stream table's valid bits and
+``ERRORS`` are cleared by a core reset, and ``CTRL``, ``HOLD`` and
+``STREAM_INDEX`` by a configuration reset. ``ERRORS`` counts two when both ports send
 SLVERR in one cycle.
 
 TAP instructions
@@ -408,8 +411,9 @@ not listed acts as BYPASS.
      - running
 
 In a slice, macro m is tag way m for m 0 to 3, data bank m - 4 for m 4 to 7,
-and the byte-valid bank for m 8. The status is valid only while done is 1. A
-start is refused, and no engine starts, unless ``core_rst_n`` is low.
+and the byte-valid bank for m 8. The fail bits read as 0 until done is 1. A
+start is refused, and no engine starts, unless ``core_rst_n`` is low. The
+engines and the flags are held in reset while the TAP is in Test-Logic-Reset.
 
 Slice ports
 ===========

@@ -214,7 +214,8 @@ Resets
      - the divider, the AXI4-Lite port and the configuration registers
    * - ``trst_n``
      - none (asynchronous)
-     - the TAP controller only
+     - the TAP controller, and through its Test-Logic-Reset state the MBIST
+       engines
 
 Every flop outside the TAP has a synchronous reset or none, because the kit's
 scan flops have no reset pin. Clocks must run while a reset is asserted. In
@@ -238,7 +239,8 @@ core cycles. Taken alone in mid-traffic it does the following.
 * The stream table's valid bits are cleared, so every stream reads as unmapped
   until it is written again.
 * The AXI4-Lite port keeps working. ``STATUS`` shows the core in reset,
-  ``CTRL``, ``HOLD`` and ``ERRORS`` keep their values, and a ``STREAM_DATA``
+  ``CTRL`` and ``HOLD`` keep their values, ``ERRORS`` is cleared, and a
+  ``STREAM_DATA``
   access is answered SLVERR without effect. A ``STREAM_DATA`` access whose
   table response has not arrived when the core enters reset is also answered
   SLVERR.
@@ -277,11 +279,11 @@ Taken alone in mid-traffic, a configuration reset does the following.
 * A configuration command that has already crossed into ``core_clk`` completes,
   and one that has not is dropped. A stream table entry is never half written.
   The response to a completed command is discarded.
-* ``CTRL``, ``HOLD``, ``STREAM_INDEX`` and ``ERRORS`` return to their reset
-  values. This sets ``gpu_enable`` and ``link_enable`` again, so a
-  configuration reset undoes a quiesce in progress.
-* GPU traffic, the CHI links and the stream table are not affected. SLVERR
-  responses sent during the reset are not counted.
+* ``CTRL``, ``HOLD`` and ``STREAM_INDEX`` return to their reset values. This
+  sets ``gpu_enable`` and ``link_enable`` again, so a configuration reset
+  undoes a quiesce in progress.
+* GPU traffic, the CHI links, the stream table and ``ERRORS``, which are
+  ``core_clk`` logic, are not affected.
 
 An access offered in the first cycle after release waits with its valid held
 until the port's ready rises, and is then performed normally.
@@ -289,11 +291,12 @@ until the port's ready rises, and is then performed normally.
 TAP reset
 ---------
 
-``trst_n`` puts the TAP controller in Test-Logic-Reset with IDCODE selected.
-It does not reset the MBIST engines or their status, so a running test
-completes and its result can be read afterwards. A start or reset of the
-engines whose Update-DR had not happened is not issued, because the engines
-see only synchronized levels. No mission logic depends on the TAP.
+``trst_n``, like five ``tck`` cycles with ``tms`` high, puts the TAP
+controller in Test-Logic-Reset with IDCODE selected. While the TAP is in that
+state the MBIST engines, their fail flags and the refused flag are held in
+reset through a synchronizer, so a test in progress is abandoned and must be
+started again. A start whose Update-DR had not happened is not issued. No
+mission logic depends on the TAP, so traffic is not affected.
 
 Modes
 =====
