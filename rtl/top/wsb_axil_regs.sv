@@ -198,7 +198,7 @@ module wsb_axil_regs (
     end
   end
 
-  // The cfg registers clear one cfg_clk edge after cfg_rst rises, so the
+  // the cfg registers clear one cfg_clk edge after cfg_rst rises, so the
   // handshake outputs are masked to keep them low for the whole reset.
   assign s_axil_awready = awready_q && !cfg_rst;
   assign s_axil_wready = wready_q && !cfg_rst;
@@ -264,8 +264,7 @@ module wsb_axil_regs (
     end
   end
 
-  // configuration words into core_clk
-  // The cfg registers change only on cfg_clk edges, so a copy taken in a phase
+  // the cfg registers change only on cfg_clk edges, so a copy taken in a phase
   // cycle is always a whole word.
   always_ff @(posedge core_clk) begin
     if (cfg_in_reset) begin
@@ -308,8 +307,7 @@ module wsb_axil_regs (
     end
   end
 
-  // table answer back to cfg_clk
-  // The pending flag drops in the first phase cycle after it is set, which is
+  // table answer back to cfg_clk, the pending flag drops in the first phase cycle after it is set, which is
   // exactly the cfg_clk edge that samples it.
   always_ff @(posedge core_clk) begin
     if (cfg_in_reset) begin

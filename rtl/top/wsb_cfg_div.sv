@@ -24,8 +24,7 @@ module wsb_cfg_div (
 
   assign cfg_rst_sync = !cfg_rst_sync_n;
 
-  // divider
-  // The toggle is held at 1 during the cfg reset, so cfg_clk runs at core rate
+  // the toggle is held at 1 during the cfg reset, so cfg_clk runs at core rate
   // while every cfg flop is in reset. The core reset never touches it.
   always_ff @(posedge core_clk) begin
     if (cfg_rst_sync) begin
@@ -44,7 +43,7 @@ module wsb_cfg_div (
     end
   end
 
-  // The gate is forced open in shift mode, so cfg flops shift at the
+  // the gate is forced open in shift mode, so cfg flops shift at the
   // scan clock rate together with the rest of the chain.
   wsb_clock_gate u_gate (
     .clk_in(core_clk),

@@ -93,8 +93,7 @@ module wsb_tap (
   assign select_status = (ir == IR_MBIST_STATUS);
   assign select_reset = (ir == IR_MBIST_RESET);
 
-  // data registers
-  // One shift register serves every instruction. Shift-DR enters tdi at the
+  // one shift register serves every instruction. Shift-DR enters tdi at the
   // selected length, and bit 0 always goes to tdo.
   always_comb begin
     dr_shifted = {tdi, dr_shift[41:1]};
@@ -106,7 +105,7 @@ module wsb_tap (
     end
   end
 
-  // The fail bits come straight from the core domain. They are taken only once
+  // the fail bits come straight from the core domain. They are taken only once
   // done has passed the synchronizer, after which they no longer change.
   always_ff @(posedge tck) begin
     if (capture_dr) begin
@@ -172,9 +171,7 @@ module wsb_tap (
   assign start_edge = start_request_core && !start_request_seen;
   assign engine_reset = tap_reset_core || (reset_request_core && !reset_request_seen);
 
-  // engine control
-  // A start is taken only while the core is held in reset, so the engines
-  // never meet functional traffic.
+  // engine control, a start outside the core reset is refused
   always_ff @(posedge core_clk) begin
     mbist_rst <= engine_reset;
     if (engine_reset) begin
