@@ -307,8 +307,8 @@ module wsb_axil_regs (
     end
   end
 
-  // table answer back to cfg_clk, the pending flag drops in the first phase cycle after it is set, which is
-  // exactly the cfg_clk edge that samples it.
+  // the answer flag drops in the first phase cycle after it is set, which is
+  // exactly the cfg_clk edge that samples it
   always_ff @(posedge core_clk) begin
     if (cfg_in_reset) begin
       rsp_pending <= 1'b0;
