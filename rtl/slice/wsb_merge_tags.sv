@@ -1,0 +1,560 @@
+module wsb_merge_tags
+  import wsb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+
+  // request queue head
+  input  logic head_valid,
+  input  logic head_fence,
+  input  logic [LINE_BITS-1:0] head_line,
+  input  logic head_half,
+  input  logic head_beats,
+  input  logic [DOMAIN_BITS-1:0] head_domain,
+  input  logic [EPOCH_BITS-1:0] head_epoch,
+  output logic head_pop,
+
+  // epoch broadcasts
+  input  logic closed_valid,
+  input  logic [DOMAIN_BITS-1:0] closed_domain,
+  input  logic [EPOCH_BITS-1:0] closed_epoch,
+  input  logic completed_valid,
+  input  logic [DOMAIN_BITS-1:0] completed_domain,
+  input  logic [EPOCH_BITS-1:0] completed_epoch,
+  input  logic [9:0] hold_cycles,
+
+  // data operations
+  output logic op_valid,
+  output logic op_first,
+  output logic [LINE_INDEX_BITS-1:0] op_index,
+  output logic op_half,
+  output logic op_beats,
+  input  logic op_ready,
+  input  logic [LINES-1:0] line_busy,
+  input  logic full_valid,
+  input  logic [LINE_INDEX_BITS-1:0] full_index,
+  input  logic free_valid,
+  input  logic [LINE_INDEX_BITS-1:0] free_index,
+
+  // tracker allocation and epoch events
+  output logic alloc_valid,
+  input  logic alloc_ready,
+  output logic [LINE_BITS-1:0] alloc_line,
+  output logic [LINE_INDEX_BITS-1:0] alloc_index,
+  output logic [DOMAIN_BITS-1:0] alloc_domain,
+  output logic [EPOCH_BITS-1:0] alloc_epoch,
+  output logic alloc_full,
+  output logic count_valid,
+  output logic [DOMAIN_BITS-1:0] count_domain,
+  output logic [EPOCH_BITS-1:0] count_epoch,
+  output logic marker_valid,
+  output logic [DOMAIN_BITS-1:0] marker_domain,
+  output logic [EPOCH_BITS-1:0] marker_epoch,
+
+  // memory test
+  input  logic bist_en,
+  input  bist_cmd_t bist,
+  output logic [WAYS-1:0] bist_fail,
+
+  output logic idle
+);
+
+  localparam int TAG_WORD_BITS = 46;
+  localparam int TIMER_BITS = 10;
+
+  // reads on even cycles, writes and tracker lookups on odd cycles
+  logic phase;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase <= 1'b0;
+    end else begin
+      phase <= !phase;
+    end
+  end
+
+  // per-line state
+  logic [LINES-1:0] line_valid;
+  logic [LINES-1:0] line_ready;
+  logic [LINES-1:0] line_held;
+  logic [LINES-1:0] line_asked;
+  logic [LINES-1:0] line_full;
+  logic [DOMAIN_BITS-1:0] line_domain [LINES];
+  logic [EPOCH_BITS-1:0] line_epoch [LINES];
+  logic [WAYS-1:0] line_after [LINES];
+  logic [TIMER_BITS-1:0] line_timer [LINES];
+
+  // age order per set, bit k of pair (i, j) set when way i is older than way j
+  logic [5:0] set_age [SETS];
+
+  // per-domain epochs
+  logic [EPOCH_BITS-1:0] open_epoch [DOMAINS];
+  logic [EPOCH_BITS-1:0] oldest_epoch [DOMAINS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int d = 0; d < DOMAINS; d++) begin
+        open_epoch[d] <= '0;
+        oldest_epoch[d] <= '0;
+      end
+    end else begin
+      if (closed_valid) begin
+        open_epoch[closed_domain] <= closed_epoch + 1'b1;
+      end
+      if (completed_valid) begin
+        oldest_epoch[completed_domain] <= completed_epoch + 1'b1;
+      end
+    end
+  end
+
+  // tag pipeline registers
+  logic s1_valid;
+  logic s1_fence;
+  logic [LINE_BITS-1:0] s1_line;
+  logic s1_half;
+  logic s1_beats;
+  logic [DOMAIN_BITS-1:0] s1_domain;
+  logic [EPOCH_BITS-1:0] s1_epoch;
+  logic s2_valid;
+  logic s2_fence;
+  logic [LINE_BITS-1:0] s2_line;
+  logic s2_half;
+  logic s2_beats;
+  logic [DOMAIN_BITS-1:0] s2_domain;
+  logic [EPOCH_BITS-1:0] s2_epoch;
+  logic [WAYS-1:0] s2_address_match;
+  logic [WAYS-1:0] s2_owner_match;
+
+  // pending tag write
+  logic write_valid;
+  logic [WAY_BITS-1:0] write_way;
+  logic [SET_BITS-1:0] write_set;
+  logic [TAG_WORD_BITS-1:0] write_word;
+
+  // tracker lookup
+  logic lookup_valid;
+  logic [LINES-1:0] lookup_onehot;
+  logic lookup_encoded;
+  logic [LINE_INDEX_BITS-1:0] lookup_index;
+  logic lookup_full;
+  logic lookup_read;
+  logic read_returned;
+
+  // tag memories
+  logic [TAG_WORD_BITS-1:0] tag_rdata [WAYS];
+  logic [WAYS-1:0] tag_ce;
+  logic [WAYS-1:0] tag_we;
+  logic [SET_BITS-1:0] tag_addr [WAYS];
+
+  assign lookup_read = lookup_valid && lookup_encoded && phase
+                       && !(write_valid && (write_way == lookup_index[LINE_INDEX_BITS-1:SET_BITS]))
+                       && (!alloc_valid || alloc_ready);
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_way
+    logic write_here;
+    logic lookup_here;
+
+    assign write_here = write_valid && (write_way == WAY_BITS'(w));
+    assign lookup_here = lookup_read && (lookup_index[LINE_INDEX_BITS-1:SET_BITS] == WAY_BITS'(w));
+    assign tag_ce[w] = phase ? (write_here || lookup_here) : head_valid;
+    assign tag_we[w] = phase && write_here;
+    assign tag_addr[w] = !phase ? head_line[SET_BITS-1:0] : (write_here ? write_set : lookup_index[SET_BITS-1:0]);
+
+    wsb_sram #(
+      .DEPTH(SETS),
+      .WIDTH(TAG_WORD_BITS)
+    ) u_tag (
+      .clk(clk),
+      .ce(tag_ce[w]),
+      .we(tag_we[w]),
+      .addr(tag_addr[w]),
+      .wdata(write_word),
+      .rdata(tag_rdata[w]),
+      .bist_en(bist_en),
+      .bist(bist),
+      .bist_fail(bist_fail[w])
+    );
+  end
+
+  // stage 2 decision
+  logic [SET_BITS-1:0] s2_set;
+  logic [WAYS-1:0] way_valid;
+  logic [WAYS-1:0] way_ready;
+  logic [WAYS-1:0] way_asked;
+  logic [WAYS-1:0] way_hit;
+  logic [WAYS-1:0] way_mergeable;
+  logic [WAYS-1:0] way_oldest;
+  logic [5:0] age;
+  logic merge_any;
+  logic free_any;
+  logic [WAY_BITS-1:0] merge_way;
+  logic [WAY_BITS-1:0] free_way;
+  logic decide;
+  logic do_merge;
+  logic do_alloc;
+  logic do_marker;
+  logic set_stall;
+  logic s2_done;
+  logic new_ready;
+  logic new_held;
+  logic [LINE_INDEX_BITS-1:0] new_index;
+  logic [LINES-1:0] pick_onehot;
+  logic pick_load;
+
+  assign s2_set = s2_line[SET_BITS-1:0];
+  assign age = set_age[s2_set];
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_way_state
+    assign way_valid[w] = line_valid[w*SETS + int'(s2_set)];
+    assign way_ready[w] = line_ready[w*SETS + int'(s2_set)];
+    assign way_asked[w] = line_asked[w*SETS + int'(s2_set)];
+  end
+
+  assign way_hit = s2_address_match & way_valid;
+  assign way_mergeable = way_hit & ~way_ready & s2_owner_match;
+  assign merge_any = |way_mergeable;
+  assign free_any = !(&way_valid);
+
+  always_comb begin
+    merge_way = '0;
+    free_way = '0;
+    for (int w = WAYS - 1; w >= 0; w--) begin
+      if (way_mergeable[w]) begin
+        merge_way = WAY_BITS'(w);
+      end
+      if (!way_valid[w]) begin
+        free_way = WAY_BITS'(w);
+      end
+    end
+  end
+
+  assign way_oldest[0] = age[0] && age[1] && age[2];
+  assign way_oldest[1] = !age[0] && age[3] && age[4];
+  assign way_oldest[2] = !age[1] && !age[3] && age[5];
+  assign way_oldest[3] = !age[2] && !age[4] && !age[5];
+
+  assign decide = s2_valid && !phase;
+  assign do_marker = decide && s2_fence;
+  assign do_merge = decide && !s2_fence && merge_any && op_ready;
+  assign do_alloc = decide && !s2_fence && !merge_any && free_any && op_ready;
+  assign set_stall = decide && !s2_fence && !merge_any && !free_any;
+  assign s2_done = do_marker || do_merge || do_alloc;
+  assign new_index = {free_way, s2_set};
+
+  // a line of an epoch that is already closed, or closing in this cycle, is ready at once
+  assign new_ready = (s2_epoch != open_epoch[s2_domain])
+                     || (closed_valid && (closed_domain == s2_domain) && (closed_epoch == s2_epoch));
+  assign new_held = (s2_epoch != oldest_epoch[s2_domain])
+                    && !(completed_valid && (completed_domain == s2_domain) && ((completed_epoch + 1'b1) == s2_epoch));
+
+  // stage 0 read and stage 1 compare
+  assign head_pop = !phase && head_valid && (!s2_valid || s2_done);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end else begin
+      if (!phase) begin
+        s1_valid <= head_pop;
+        if (s2_done) begin
+          s2_valid <= 1'b0;
+        end
+      end else begin
+        s1_valid <= 1'b0;
+        if (s1_valid) begin
+          s2_valid <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      s1_fence <= head_fence;
+      s1_line <= head_line;
+      s1_half <= head_half;
+      s1_beats <= head_beats;
+      s1_domain <= head_domain;
+      s1_epoch <= head_epoch;
+    end
+  end
+
+  // compare, with the tag write of this cycle taking the place of the stale word
+  logic [WAYS-1:0] address_match;
+  logic [WAYS-1:0] owner_match;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_compare
+    logic bypass;
+    logic [35:0] word;
+
+    assign bypass = write_valid && (write_way == WAY_BITS'(w)) && (write_set == s1_line[SET_BITS-1:0]);
+    assign word = bypass ? write_word[35:0] : tag_rdata[w][35:0];
+    assign address_match[w] = (word[35:7] == s1_line[LINE_BITS-1:SET_BITS]);
+    assign owner_match[w] = (word[6:0] == {s1_domain, s1_epoch});
+  end
+
+  always_ff @(posedge clk) begin
+    if (phase && s1_valid) begin
+      s2_fence <= s1_fence;
+      s2_line <= s1_line;
+      s2_half <= s1_half;
+      s2_beats <= s1_beats;
+      s2_domain <= s1_domain;
+      s2_epoch <= s1_epoch;
+      s2_address_match <= address_match;
+      s2_owner_match <= owner_match;
+    end
+  end
+
+  // tag write, data operation and epoch events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_valid <= 1'b0;
+      op_valid <= 1'b0;
+      count_valid <= 1'b0;
+      marker_valid <= 1'b0;
+    end else begin
+      write_valid <= do_alloc;
+      op_valid <= do_merge || do_alloc;
+      count_valid <= do_alloc;
+      marker_valid <= do_marker;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (do_alloc) begin
+      write_way <= free_way;
+      write_set <= s2_set;
+      write_word <= {10'b0, s2_line[LINE_BITS-1:SET_BITS], s2_domain, s2_epoch};
+    end
+    if (decide) begin
+      op_first <= !merge_any;
+      op_index <= merge_any ? {merge_way, s2_set} : new_index;
+      op_half <= s2_half;
+      op_beats <= s2_beats;
+      count_domain <= s2_domain;
+      count_epoch <= s2_epoch;
+      marker_domain <= s2_domain;
+      marker_epoch <= s2_epoch;
+    end
+  end
+
+  // age update, the new line becomes the youngest of its set
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < SETS; s++) begin
+        set_age[s] <= '0;
+      end
+    end else if (do_alloc) begin
+      case (free_way)
+        2'd0: set_age[s2_set] <= {age[5], age[4], age[3], 3'b000};
+        2'd1: set_age[s2_set] <= {age[5], 2'b00, age[2:1], 1'b1};
+        2'd2: set_age[s2_set] <= {1'b0, age[4], 1'b1, age[2], 1'b1, age[0]};
+        default: set_age[s2_set] <= {1'b1, 1'b1, age[3], 1'b1, age[1:0]};
+      endcase
+    end
+  end
+
+  // per-line state
+  logic [LINES-1:0] eligible;
+  logic [LINES-1:0] eligible_next;
+
+  for (genvar i = 0; i < LINES; i++) begin : g_line
+    localparam int WAY = i / SETS;
+    localparam int SET = i % SETS;
+    logic this_set;
+    logic allocated;
+    logic closed_by_newer;
+    logic needed;
+    logic epoch_closed;
+    logic epoch_released;
+    logic timer_expired;
+    logic made_full;
+    logic freed;
+    logic [WAYS-1:0] leaving;
+
+    assign this_set = (s2_set == SET_BITS'(SET));
+    assign allocated = do_alloc && this_set && (free_way == WAY_BITS'(WAY));
+    assign closed_by_newer = do_alloc && this_set && way_hit[WAY];
+    assign needed = set_stall && this_set && way_oldest[WAY];
+    assign epoch_closed = closed_valid && (closed_domain == line_domain[i]) && (closed_epoch == line_epoch[i]);
+    assign epoch_released = completed_valid && (completed_domain == line_domain[i])
+                            && ((completed_epoch + 1'b1) == line_epoch[i]);
+    assign timer_expired = (hold_cycles != '0) && (line_timer[i] >= hold_cycles);
+    assign made_full = full_valid && (full_index == LINE_INDEX_BITS'(i));
+    assign freed = free_valid && (free_index == LINE_INDEX_BITS'(i));
+
+    for (genvar w = 0; w < WAYS; w++) begin : g_leaving
+      assign leaving[w] = pick_load && pick_onehot[w*SETS + SET];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        line_valid[i] <= 1'b0;
+        line_ready[i] <= 1'b0;
+        line_held[i] <= 1'b0;
+        line_asked[i] <= 1'b0;
+        line_full[i] <= 1'b0;
+        line_after[i] <= '0;
+        line_timer[i] <= '0;
+      end else if (allocated) begin
+        line_valid[i] <= 1'b1;
+        line_ready[i] <= new_ready;
+        line_held[i] <= new_held;
+        line_asked[i] <= 1'b0;
+        line_full[i] <= 1'b0;
+        line_after[i] <= way_hit & ~way_asked & ~leaving;
+        line_timer[i] <= '0;
+      end else begin
+        if (freed) begin
+          line_valid[i] <= 1'b0;
+        end
+        if (closed_by_newer || needed || epoch_closed || timer_expired || made_full) begin
+          line_ready[i] <= 1'b1;
+        end
+        if (epoch_released) begin
+          line_held[i] <= 1'b0;
+        end
+        if (pick_load && pick_onehot[i]) begin
+          line_asked[i] <= 1'b1;
+        end
+        if (made_full) begin
+          line_full[i] <= 1'b1;
+        end
+        line_after[i] <= line_after[i] & ~leaving;
+        if (line_valid[i] && !line_ready[i] && !timer_expired) begin
+          line_timer[i] <= line_timer[i] + 1'b1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocated) begin
+        line_domain[i] <= s2_domain;
+        line_epoch[i] <= s2_epoch;
+      end
+    end
+
+    assign eligible_next[i] = line_valid[i] && line_ready[i] && !line_held[i] && !line_asked[i]
+                              && (line_after[i] == '0) && !line_busy[i]
+                              && !(op_valid && (op_index == LINE_INDEX_BITS'(i)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eligible <= '0;
+    end else begin
+      eligible <= eligible_next;
+    end
+  end
+
+  // tracker lookup, round robin from above the last pick
+  logic [LINES-1:0] above_last;
+  logic [LINES-1:0] last_pick;
+  logic [LINES-1:0] eligible_above;
+  logic [LINES-1:0] pick_above;
+  logic [LINES-1:0] pick_any;
+
+  assign eligible_above = eligible & above_last;
+
+  always_comb begin
+    logic seen_above;
+    logic seen_any;
+    seen_above = 1'b0;
+    seen_any = 1'b0;
+    for (int i = 0; i < LINES; i++) begin
+      pick_above[i] = eligible_above[i] && !seen_above;
+      pick_any[i] = eligible[i] && !seen_any;
+      seen_above = seen_above || eligible_above[i];
+      seen_any = seen_any || eligible[i];
+    end
+  end
+
+  assign pick_onehot = (eligible_above != '0) ? pick_above : pick_any;
+  assign pick_load = !lookup_valid && (eligible != '0);
+
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    for (int i = 0; i < LINES; i++) begin
+      above_last[i] = seen;
+      seen = seen || last_pick[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_valid <= 1'b0;
+      lookup_encoded <= 1'b0;
+      read_returned <= 1'b0;
+      last_pick <= '0;
+    end else begin
+      read_returned <= lookup_read;
+      if (pick_load) begin
+        lookup_valid <= 1'b1;
+        lookup_encoded <= 1'b0;
+        last_pick <= pick_onehot;
+      end else if (lookup_read) begin
+        lookup_valid <= 1'b0;
+      end else if (lookup_valid) begin
+        lookup_encoded <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pick_load) begin
+      lookup_onehot <= pick_onehot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid && !lookup_encoded) begin
+      lookup_index <= '0;
+      lookup_full <= |(line_full & lookup_onehot);
+      for (int i = 0; i < LINES; i++) begin
+        if (lookup_onehot[i]) begin
+          lookup_index <= LINE_INDEX_BITS'(i);
+        end
+      end
+    end
+  end
+
+  // allocation request to the tracker
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      alloc_valid <= 1'b0;
+    end else if (read_returned) begin
+      alloc_valid <= 1'b1;
+    end else if (alloc_ready) begin
+      alloc_valid <= 1'b0;
+    end
+  end
+
+  logic [35:0] read_word;
+
+  always_comb begin
+    read_word = tag_rdata[0][35:0];
+    for (int w = 1; w < WAYS; w++) begin
+      if (alloc_index[LINE_INDEX_BITS-1:SET_BITS] == WAY_BITS'(w)) begin
+        read_word = tag_rdata[w][35:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_read) begin
+      alloc_index <= lookup_index;
+      alloc_full <= lookup_full;
+    end
+    if (read_returned) begin
+      alloc_line <= {read_word[35:7], alloc_index[SET_BITS-1:0]};
+      alloc_domain <= read_word[6:2];
+      alloc_epoch <= read_word[1:0];
+    end
+  end
+
+  assign idle = (line_valid == '0) && !s1_valid && !s2_valid && !op_valid && !lookup_valid && !alloc_valid;
+
+endmodule
