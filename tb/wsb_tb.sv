@@ -1,0 +1,1337 @@
+module wsb_tb;
+
+  import wsb_pkg::*;
+  import wsb_tb_pkg::*;
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_HOLD = 12'h00C;
+  localparam logic [11:0] REG_STREAM_INDEX = 12'h010;
+  localparam logic [11:0] REG_STREAM_DATA = 12'h014;
+  localparam logic [11:0] REG_ERRORS = 12'h018;
+
+  localparam int FULL_LINES = 0;
+  localparam int MIXED = 1;
+
+  // clocks and resets
+  logic core_clk;
+  logic core_rst_n;
+  logic cfg_rst_n;
+  logic tck;
+  bit core_rst_drive;
+  bit cfg_rst_drive;
+  real period_ns;
+  real high_ps;
+  real low_ps;
+  int watchdog;
+  string test_name;
+
+  // dut ports
+  logic gpu0_awvalid;
+  logic gpu0_awready;
+  logic [9:0] gpu0_awid;
+  logic [39:0] gpu0_awaddr;
+  logic [7:0] gpu0_awlen;
+  logic [2:0] gpu0_awsize;
+  logic [1:0] gpu0_awburst;
+  logic [7:0] gpu0_awstream;
+  logic gpu0_awfence;
+  logic gpu0_wvalid;
+  logic gpu0_wready;
+  logic [255:0] gpu0_wdata;
+  logic [31:0] gpu0_wstrb;
+  logic gpu0_wlast;
+  logic gpu0_bvalid;
+  logic gpu0_bready;
+  logic [9:0] gpu0_bid;
+  logic [1:0] gpu0_bresp;
+  logic gpu1_awvalid;
+  logic gpu1_awready;
+  logic [9:0] gpu1_awid;
+  logic [39:0] gpu1_awaddr;
+  logic [7:0] gpu1_awlen;
+  logic [2:0] gpu1_awsize;
+  logic [1:0] gpu1_awburst;
+  logic [7:0] gpu1_awstream;
+  logic gpu1_awfence;
+  logic gpu1_wvalid;
+  logic gpu1_wready;
+  logic [255:0] gpu1_wdata;
+  logic [31:0] gpu1_wstrb;
+  logic gpu1_wlast;
+  logic gpu1_bvalid;
+  logic gpu1_bready;
+  logic [9:0] gpu1_bid;
+  logic [1:0] gpu1_bresp;
+  logic [3:0] txreq_flitv;
+  logic [62:0] txreq_flit [4];
+  logic [3:0] txreq_lcrdv;
+  logic [3:0] txdat_flitv;
+  logic [301:0] txdat_flit [4];
+  logic [3:0] txdat_lcrdv;
+  logic [3:0] rxrsp_flitv;
+  logic [26:0] rxrsp_flit [4];
+  logic [3:0] rxrsp_lcrdv;
+  logic [3:0] txlinkactivereq;
+  logic [3:0] txlinkactiveack;
+  logic [3:0] rxlinkactivereq;
+  logic [3:0] rxlinkactiveack;
+  logic s_axil_awvalid;
+  logic s_axil_awready;
+  logic [11:0] s_axil_awaddr;
+  logic s_axil_wvalid;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0] s_axil_wstrb;
+  logic s_axil_bvalid;
+  logic s_axil_bready;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid;
+  logic s_axil_arready;
+  logic [11:0] s_axil_araddr;
+  logic s_axil_rvalid;
+  logic s_axil_rready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+  logic s_axil_phase;
+  logic tms;
+  logic tdi;
+  logic tdo;
+  logic trst_n;
+  logic [71:0] scan_out;
+
+  wsb_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .gpu0_awvalid(gpu0_awvalid),
+    .gpu0_awready(gpu0_awready),
+    .gpu0_awid(gpu0_awid),
+    .gpu0_awaddr(gpu0_awaddr),
+    .gpu0_awlen(gpu0_awlen),
+    .gpu0_awsize(gpu0_awsize),
+    .gpu0_awburst(gpu0_awburst),
+    .gpu0_awstream(gpu0_awstream),
+    .gpu0_awfence(gpu0_awfence),
+    .gpu0_wvalid(gpu0_wvalid),
+    .gpu0_wready(gpu0_wready),
+    .gpu0_wdata(gpu0_wdata),
+    .gpu0_wstrb(gpu0_wstrb),
+    .gpu0_wlast(gpu0_wlast),
+    .gpu0_bvalid(gpu0_bvalid),
+    .gpu0_bready(gpu0_bready),
+    .gpu0_bid(gpu0_bid),
+    .gpu0_bresp(gpu0_bresp),
+    .gpu1_awvalid(gpu1_awvalid),
+    .gpu1_awready(gpu1_awready),
+    .gpu1_awid(gpu1_awid),
+    .gpu1_awaddr(gpu1_awaddr),
+    .gpu1_awlen(gpu1_awlen),
+    .gpu1_awsize(gpu1_awsize),
+    .gpu1_awburst(gpu1_awburst),
+    .gpu1_awstream(gpu1_awstream),
+    .gpu1_awfence(gpu1_awfence),
+    .gpu1_wvalid(gpu1_wvalid),
+    .gpu1_wready(gpu1_wready),
+    .gpu1_wdata(gpu1_wdata),
+    .gpu1_wstrb(gpu1_wstrb),
+    .gpu1_wlast(gpu1_wlast),
+    .gpu1_bvalid(gpu1_bvalid),
+    .gpu1_bready(gpu1_bready),
+    .gpu1_bid(gpu1_bid),
+    .gpu1_bresp(gpu1_bresp),
+    .chi0_txreq_flitv(txreq_flitv[0]),
+    .chi0_txreq_flit(txreq_flit[0]),
+    .chi0_txreq_lcrdv(txreq_lcrdv[0]),
+    .chi0_txdat_flitv(txdat_flitv[0]),
+    .chi0_txdat_flit(txdat_flit[0]),
+    .chi0_txdat_lcrdv(txdat_lcrdv[0]),
+    .chi0_rxrsp_flitv(rxrsp_flitv[0]),
+    .chi0_rxrsp_flit(rxrsp_flit[0]),
+    .chi0_rxrsp_lcrdv(rxrsp_lcrdv[0]),
+    .chi0_txlinkactivereq(txlinkactivereq[0]),
+    .chi0_txlinkactiveack(txlinkactiveack[0]),
+    .chi0_rxlinkactivereq(rxlinkactivereq[0]),
+    .chi0_rxlinkactiveack(rxlinkactiveack[0]),
+    .chi1_txreq_flitv(txreq_flitv[1]),
+    .chi1_txreq_flit(txreq_flit[1]),
+    .chi1_txreq_lcrdv(txreq_lcrdv[1]),
+    .chi1_txdat_flitv(txdat_flitv[1]),
+    .chi1_txdat_flit(txdat_flit[1]),
+    .chi1_txdat_lcrdv(txdat_lcrdv[1]),
+    .chi1_rxrsp_flitv(rxrsp_flitv[1]),
+    .chi1_rxrsp_flit(rxrsp_flit[1]),
+    .chi1_rxrsp_lcrdv(rxrsp_lcrdv[1]),
+    .chi1_txlinkactivereq(txlinkactivereq[1]),
+    .chi1_txlinkactiveack(txlinkactiveack[1]),
+    .chi1_rxlinkactivereq(rxlinkactivereq[1]),
+    .chi1_rxlinkactiveack(rxlinkactiveack[1]),
+    .chi2_txreq_flitv(txreq_flitv[2]),
+    .chi2_txreq_flit(txreq_flit[2]),
+    .chi2_txreq_lcrdv(txreq_lcrdv[2]),
+    .chi2_txdat_flitv(txdat_flitv[2]),
+    .chi2_txdat_flit(txdat_flit[2]),
+    .chi2_txdat_lcrdv(txdat_lcrdv[2]),
+    .chi2_rxrsp_flitv(rxrsp_flitv[2]),
+    .chi2_rxrsp_flit(rxrsp_flit[2]),
+    .chi2_rxrsp_lcrdv(rxrsp_lcrdv[2]),
+    .chi2_txlinkactivereq(txlinkactivereq[2]),
+    .chi2_txlinkactiveack(txlinkactiveack[2]),
+    .chi2_rxlinkactivereq(rxlinkactivereq[2]),
+    .chi2_rxlinkactiveack(rxlinkactiveack[2]),
+    .chi3_txreq_flitv(txreq_flitv[3]),
+    .chi3_txreq_flit(txreq_flit[3]),
+    .chi3_txreq_lcrdv(txreq_lcrdv[3]),
+    .chi3_txdat_flitv(txdat_flitv[3]),
+    .chi3_txdat_flit(txdat_flit[3]),
+    .chi3_txdat_lcrdv(txdat_lcrdv[3]),
+    .chi3_rxrsp_flitv(rxrsp_flitv[3]),
+    .chi3_rxrsp_flit(rxrsp_flit[3]),
+    .chi3_rxrsp_lcrdv(rxrsp_lcrdv[3]),
+    .chi3_txlinkactivereq(txlinkactivereq[3]),
+    .chi3_txlinkactiveack(txlinkactiveack[3]),
+    .chi3_rxlinkactivereq(rxlinkactivereq[3]),
+    .chi3_rxlinkactiveack(rxlinkactiveack[3]),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_phase(s_axil_phase),
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(72'h0),
+    .scan_out(scan_out)
+  );
+
+  // bench components
+  wsb_tb_gpu #(.PORT(0)) gpu0 (
+    .awvalid(gpu0_awvalid),
+    .awready(gpu0_awready),
+    .awid(gpu0_awid),
+    .awaddr(gpu0_awaddr),
+    .awlen(gpu0_awlen),
+    .awsize(gpu0_awsize),
+    .awburst(gpu0_awburst),
+    .awstream(gpu0_awstream),
+    .awfence(gpu0_awfence),
+    .wvalid(gpu0_wvalid),
+    .wready(gpu0_wready),
+    .wdata(gpu0_wdata),
+    .wstrb(gpu0_wstrb),
+    .wlast(gpu0_wlast),
+    .bvalid(gpu0_bvalid),
+    .bready(gpu0_bready),
+    .bid(gpu0_bid),
+    .bresp(gpu0_bresp)
+  );
+
+  wsb_tb_gpu #(.PORT(1)) gpu1 (
+    .awvalid(gpu1_awvalid),
+    .awready(gpu1_awready),
+    .awid(gpu1_awid),
+    .awaddr(gpu1_awaddr),
+    .awlen(gpu1_awlen),
+    .awsize(gpu1_awsize),
+    .awburst(gpu1_awburst),
+    .awstream(gpu1_awstream),
+    .awfence(gpu1_awfence),
+    .wvalid(gpu1_wvalid),
+    .wready(gpu1_wready),
+    .wdata(gpu1_wdata),
+    .wstrb(gpu1_wstrb),
+    .wlast(gpu1_wlast),
+    .bvalid(gpu1_bvalid),
+    .bready(gpu1_bready),
+    .bid(gpu1_bid),
+    .bresp(gpu1_bresp)
+  );
+
+  wsb_tb_chi #(.SLICE(0)) chi0 (
+    .txreq_flitv(txreq_flitv[0]),
+    .txreq_flit(txreq_flit[0]),
+    .txreq_lcrdv(txreq_lcrdv[0]),
+    .txdat_flitv(txdat_flitv[0]),
+    .txdat_flit(txdat_flit[0]),
+    .txdat_lcrdv(txdat_lcrdv[0]),
+    .rxrsp_flitv(rxrsp_flitv[0]),
+    .rxrsp_flit(rxrsp_flit[0]),
+    .rxrsp_lcrdv(rxrsp_lcrdv[0]),
+    .txlinkactivereq(txlinkactivereq[0]),
+    .txlinkactiveack(txlinkactiveack[0]),
+    .rxlinkactivereq(rxlinkactivereq[0]),
+    .rxlinkactiveack(rxlinkactiveack[0])
+  );
+
+  wsb_tb_chi #(.SLICE(1)) chi1 (
+    .txreq_flitv(txreq_flitv[1]),
+    .txreq_flit(txreq_flit[1]),
+    .txreq_lcrdv(txreq_lcrdv[1]),
+    .txdat_flitv(txdat_flitv[1]),
+    .txdat_flit(txdat_flit[1]),
+    .txdat_lcrdv(txdat_lcrdv[1]),
+    .rxrsp_flitv(rxrsp_flitv[1]),
+    .rxrsp_flit(rxrsp_flit[1]),
+    .rxrsp_lcrdv(rxrsp_lcrdv[1]),
+    .txlinkactivereq(txlinkactivereq[1]),
+    .txlinkactiveack(txlinkactiveack[1]),
+    .rxlinkactivereq(rxlinkactivereq[1]),
+    .rxlinkactiveack(rxlinkactiveack[1])
+  );
+
+  wsb_tb_chi #(.SLICE(2)) chi2 (
+    .txreq_flitv(txreq_flitv[2]),
+    .txreq_flit(txreq_flit[2]),
+    .txreq_lcrdv(txreq_lcrdv[2]),
+    .txdat_flitv(txdat_flitv[2]),
+    .txdat_flit(txdat_flit[2]),
+    .txdat_lcrdv(txdat_lcrdv[2]),
+    .rxrsp_flitv(rxrsp_flitv[2]),
+    .rxrsp_flit(rxrsp_flit[2]),
+    .rxrsp_lcrdv(rxrsp_lcrdv[2]),
+    .txlinkactivereq(txlinkactivereq[2]),
+    .txlinkactiveack(txlinkactiveack[2]),
+    .rxlinkactivereq(rxlinkactivereq[2]),
+    .rxlinkactiveack(rxlinkactiveack[2])
+  );
+
+  wsb_tb_chi #(.SLICE(3)) chi3 (
+    .txreq_flitv(txreq_flitv[3]),
+    .txreq_flit(txreq_flit[3]),
+    .txreq_lcrdv(txreq_lcrdv[3]),
+    .txdat_flitv(txdat_flitv[3]),
+    .txdat_flit(txdat_flit[3]),
+    .txdat_lcrdv(txdat_lcrdv[3]),
+    .rxrsp_flitv(rxrsp_flitv[3]),
+    .rxrsp_flit(rxrsp_flit[3]),
+    .rxrsp_lcrdv(rxrsp_lcrdv[3]),
+    .txlinkactivereq(txlinkactivereq[3]),
+    .txlinkactiveack(txlinkactiveack[3]),
+    .rxlinkactivereq(rxlinkactivereq[3]),
+    .rxlinkactiveack(rxlinkactiveack[3])
+  );
+
+  wsb_tb_axil axil (
+    .awvalid(s_axil_awvalid),
+    .awready(s_axil_awready),
+    .awaddr(s_axil_awaddr),
+    .wvalid(s_axil_wvalid),
+    .wready(s_axil_wready),
+    .wdata(s_axil_wdata),
+    .wstrb(s_axil_wstrb),
+    .bvalid(s_axil_bvalid),
+    .bready(s_axil_bready),
+    .bresp(s_axil_bresp),
+    .arvalid(s_axil_arvalid),
+    .arready(s_axil_arready),
+    .araddr(s_axil_araddr),
+    .rvalid(s_axil_rvalid),
+    .rready(s_axil_rready),
+    .rdata(s_axil_rdata),
+    .rresp(s_axil_rresp),
+    .phase(s_axil_phase)
+  );
+
+  wsb_tb_tap tap (
+    .tck(tck),
+    .tms(tms),
+    .tdi(tdi),
+    .tdo(tdo),
+    .trst_n(trst_n)
+  );
+
+  // clocks
+  initial begin
+    period_ns = 0.8333;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      $display("core_clk period %0.4f ns", period_ns);
+    end
+    high_ps = $floor(period_ns * 500.0 + 0.5);
+    low_ps = $floor(period_ns * 1000.0 + 0.5) - high_ps;
+    core_clk = 1'b0;
+    forever begin
+      #(low_ps * 1ps);
+      core_clk = 1'b1;
+      #(high_ps * 1ps);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    tck = 1'b0;
+    forever begin
+      #10ns;
+      tck = !tck;
+    end
+  end
+
+  // Every pin is driven on the falling edge of core_clk, half a cycle away
+  // from the edges at which the design samples, so no delta race remains in
+  // RTL or in a netlist with zero-delay clock buffers.
+  always @(negedge core_clk) begin
+    cycle++;
+    core_rst_n = core_rst_drive;
+    cfg_rst_n = cfg_rst_drive;
+    chi0.tick();
+    chi1.tick();
+    chi2.tick();
+    chi3.tick();
+    gpu0.tick();
+    gpu1.tick();
+    axil.tick();
+    if (cycle >= watchdog) begin
+      fail($sformatf("watchdog expired in test %s", test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // stimulus helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function automatic void push(int w);
+    if (w_port[w] == 0) begin
+      gpu0.aw_queue.push_back(w);
+      gpu0.w_queue.push_back(w);
+    end else begin
+      gpu1.aw_queue.push_back(w);
+      gpu1.w_queue.push_back(w);
+    end
+  endfunction
+
+  function automatic logic [31:0] random_strobes();
+    logic [31:0] strobes;
+    int first;
+    int last;
+    first = int'($urandom % 32);
+    last = first + int'($urandom % (32 - first));
+    strobes = '0;
+    for (int k = first; k <= last; k++) begin
+      strobes[k] = 1'b1;
+    end
+    return strobes;
+  endfunction
+
+  function automatic int write_half(int port, int id, int stream, logic [33:0] line, int half, logic [31:0] strobes);
+    int w;
+    w = new_write(port, id, stream, {line, half[0], 5'h0}, 0, 5, 1, 1'b0, strobes, '0);
+    push(w);
+    return w;
+  endfunction
+
+  function automatic int write_full(int port, int id, int stream, logic [33:0] line);
+    int w;
+    w = new_write(port, id, stream, {line, 6'h0}, 1, 5, 1, 1'b0, '1, '1);
+    push(w);
+    return w;
+  endfunction
+
+  function automatic int write_raw(int port, int id, int stream, logic [39:0] addr, int len, int size, int burst,
+                                   logic [31:0] strb0, logic [31:0] strb1);
+    int w;
+    w = new_write(port, id, stream, addr, len, size, burst, 1'b0, strb0, strb1);
+    push(w);
+    return w;
+  endfunction
+
+  function automatic int fence(int port, int id, int stream);
+    int w;
+    w = new_write(port, id, stream, 40'h0, 0, 5, 1, 1'b1, '0, '0);
+    push(w);
+    return w;
+  endfunction
+
+  function automatic int fence_raw(int port, int id, int stream, int len, logic [31:0] strobes);
+    int w;
+    w = new_write(port, id, stream, 40'h0, len, 5, 1, 1'b1, strobes, '0);
+    push(w);
+    return w;
+  endfunction
+
+  function automatic logic [33:0] random_line(int slice);
+    logic [33:0] line;
+    line = {2'($urandom), 32'($urandom)};
+    return line_in_slice(line, slice);
+  endfunction
+
+  task automatic wait_b(int w, int limit);
+    int start;
+    start = cycle;
+    while (w_state[w] != 2) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("no B for write %0d (port %0d id %0d) within %0d cycles", w, w_port[w], w_id[w], limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic bit quiet();
+    return outstanding == 0 && !gpu0.busy() && !gpu1.busy() && chi0.idle() && chi1.idle() && chi2.idle()
+           && chi3.idle();
+  endfunction
+
+  task automatic wait_quiet(int limit);
+    int start;
+    start = cycle;
+    while (!quiet()) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("traffic did not drain within %0d cycles (%0d responses outstanding)", limit, outstanding));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // register access
+  task automatic axil_access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata,
+                             output logic [1:0] resp);
+    int start;
+    while (axil.op_busy) begin
+      @(posedge core_clk);
+    end
+    axil.op_busy = 1'b1;
+    axil.op_write = write;
+    axil.op_addr = addr;
+    axil.op_wdata = data;
+    axil.op_done = 1'b0;
+    axil.op_start = 1'b1;
+    start = cycle;
+    while (!axil.op_done) begin
+      if (cycle - start > 400) begin
+        fail($sformatf("AXI4-Lite access to %h not answered", addr));
+        axil.op_abort = 1'b1;
+        @(posedge core_clk);
+        break;
+      end
+      @(posedge core_clk);
+    end
+    rdata = axil.op_rdata;
+    resp = axil.op_resp;
+    axil.op_busy = 1'b0;
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    logic [1:0] resp;
+    axil_access(1'b1, addr, data, unused, resp);
+    if (resp != RESP_OKAY) begin
+      fail($sformatf("register write %h answered %0d", addr, resp));
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    logic [1:0] resp;
+    axil_access(1'b0, addr, 32'h0, data, resp);
+    if (resp != RESP_OKAY) begin
+      fail($sformatf("register read %h answered %0d", addr, resp));
+    end
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] mask, logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if ((data & mask) !== expected) begin
+      fail($sformatf("register %h reads %h, expected %h under mask %h", addr, data, expected, mask));
+    end
+  endtask
+
+  task automatic reg_poll(logic [11:0] addr, logic [31:0] mask, logic [31:0] expected, int limit);
+    logic [31:0] data;
+    int start;
+    start = cycle;
+    forever begin
+      reg_read(addr, data);
+      if ((data & mask) === expected) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("register %h stayed at %h, waiting for %h under mask %h", addr, data, expected, mask));
+        return;
+      end
+    end
+  endtask
+
+  task automatic map_stream(int stream, int domain);
+    reg_write(REG_STREAM_INDEX, 32'(stream));
+    reg_write(REG_STREAM_DATA, 32'(domain));
+    map_valid[stream] = 1'b1;
+    map_domain[stream] = domain;
+  endtask
+
+  task automatic unmap_stream(int stream);
+    reg_write(REG_STREAM_INDEX, 32'(stream));
+    reg_write(REG_STREAM_DATA, 32'h8000_0000);
+    map_valid[stream] = 1'b0;
+  endtask
+
+  task automatic wait_links_up(int limit);
+    int start;
+    start = cycle;
+    while (!(chi0.link_up() && chi1.link_up() && chi2.link_up() && chi3.link_up())) begin
+      if (cycle - start > limit) begin
+        fail("CHI links did not come up");
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_links_down(int limit);
+    int start;
+    start = cycle;
+    while (!(chi0.link_down() && chi1.link_down() && chi2.link_down() && chi3.link_down())) begin
+      if (cycle - start > limit) begin
+        fail("CHI links did not go down");
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  function automatic void chi_defaults();
+    chi_mode = 0;
+    chi_dbid_delay = 16;
+    chi_comp_delay = 7 * TRACKER_ENTRIES;
+    chi_random_delay = 1'b0;
+    chi_retry_pct = 0;
+    chi_grant_first = 0;
+    chi_credit_pct = 100;
+    chi_err_armed = 1'b0;
+  endfunction
+
+  task automatic start(int streams, bit release_core);
+    model_init();
+    chi_defaults();
+    chi_reset = 1'b1;
+    dut_ignore = 1'b1;
+    gpu0.setup();
+    gpu1.setup();
+    axil.setup();
+    tap.setup();
+    core_rst_drive = 1'b0;
+    cfg_rst_drive = 1'b0;
+    wait_cycles(16);
+    chi_reset = 1'b0;
+    cfg_rst_drive = 1'b1;
+    if (!release_core) begin
+      return;
+    end
+    core_rst_drive = 1'b1;
+    wait_cycles(1);
+    dut_ignore = 1'b0;
+    wait_links_up(200);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h5753_0001);
+    for (int s = 0; s < streams; s++) begin
+      map_stream(s, s % DOMAINS);
+    end
+  endtask
+
+  task automatic finish_run();
+    wait_quiet(4000);
+    final_check();
+    chi0.final_check();
+    chi1.final_check();
+    chi2.final_check();
+    chi3.final_check();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+    end
+    $finish;
+  endtask
+
+  // background traffic
+  bit traffic_stop;
+  int line_pool_size;
+  logic [33:0] line_pool [64];
+  int stream_count;
+  int fence_pct;
+  int error_pct;
+
+  function automatic void make_pool(int size);
+    line_pool_size = size;
+    for (int k = 0; k < size; k++) begin
+      line_pool[k] = random_line(k % SLICES);
+    end
+  endfunction
+
+  function automatic void random_request(int port, int profile);
+    int id;
+    int stream;
+    logic [33:0] line;
+    int pick;
+    id = int'($urandom % 16);
+    stream = int'($urandom % stream_count);
+    if (profile == FULL_LINES) begin
+      void'(write_full(port, id, stream, random_line(int'($urandom % 4))));
+      return;
+    end
+    line = line_pool[$urandom % line_pool_size];
+    if (slot_of_line.exists(line) && slot_writes[slot_of_line[line]] >= 250) begin
+      line = random_line(int'($urandom % 4));
+    end
+    pick = int'($urandom % 100);
+    if (pick < fence_pct) begin
+      void'(fence(port, id, stream));
+    end else if (pick < fence_pct + error_pct) begin
+      case ($urandom % 4)
+        0: void'(write_raw(port, id, stream, {line, 6'h0}, 0, 4, 1, random_strobes(), '0));
+        1: void'(write_raw(port, id, stream, {line, 6'h20}, 1, 5, 1, random_strobes(), random_strobes()));
+        2: void'(write_raw(port, id, 200, {line, 6'h0}, 0, 5, 1, random_strobes(), '0));
+        default: void'(fence_raw(port, id, stream, 0, 32'h1));
+      endcase
+    end else if ($urandom % 3 == 0) begin
+      void'(write_raw(port, id, stream, {line, 6'h0}, 1, 5, 1, random_strobes(), random_strobes()));
+    end else begin
+      void'(write_half(port, id, stream, line, int'($urandom % 2), random_strobes()));
+    end
+  endfunction
+
+  task automatic background(int port, int profile);
+    while (!traffic_stop) begin
+      if (port == 0 && gpu0.aw_queue.size() < 4) begin
+        random_request(0, profile);
+      end
+      if (port == 1 && gpu1.aw_queue.size() < 4) begin
+        random_request(1, profile);
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic run_traffic(int profile, int length);
+    traffic_stop = 1'b0;
+    fork
+      background(0, profile);
+      background(1, profile);
+    join_none
+    wait_cycles(length);
+    traffic_stop = 1'b1;
+    wait_cycles(1);
+  endtask
+
+  task automatic close_domains(int count, int limit);
+    int fences [$];
+    for (int s = 0; s < count; s++) begin
+      fences.push_back(fence(s % 2, 900 + s, s));
+    end
+    foreach (fences[k]) begin
+      wait_b(fences[k], limit);
+    end
+  endtask
+
+  // Uncontended fences: a write, its B, then a fence that waits only for
+  // that write's Comp.
+  task automatic fence_figure();
+    int w;
+    int f;
+    chi_defaults();
+    chi_comp_delay = 40;
+    wait_quiet(3000);
+    fence_measure = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      w = write_full(k % 2, 20, k, random_line(k));
+      wait_b(w, 200);
+      f = fence(k % 2, 21, k);
+      wait_b(f, 300);
+    end
+    fence_measure = 1'b0;
+    if (fence_latency_count == 0) begin
+      fail("no uncontended fence was measured");
+    end
+    $display("FIGURE fence_latency_cycles %0d", fence_latency_max);
+    if (fence_latency_max > 7) begin
+      fail($sformatf("uncontended fence latency %0d cycles, limit 7", fence_latency_max));
+    end
+  endtask
+
+  // tests
+
+  task automatic sustained(string figure, int comp_delay);
+    int start_count;
+    int begin_cycle;
+    int rate;
+    start(32, 1'b1);
+    stream_count = 32;
+    chi_comp_delay = comp_delay;
+    traffic_stop = 1'b0;
+    fork
+      background(0, FULL_LINES);
+      background(1, FULL_LINES);
+    join_none
+    wait_cycles(800);
+    start_count = lines_done;
+    begin_cycle = cycle;
+    wait_cycles(2000);
+    rate = (lines_done - start_count) * 1000 / (cycle - begin_cycle);
+    traffic_stop = 1'b1;
+    $display("FIGURE %s %0d", figure, rate);
+    if (rate < 500) begin
+      fail($sformatf("%s is %0d, goal 500", figure, rate));
+    end
+    wait_quiet(4000);
+    fence_figure();
+    finish_run();
+  endtask
+
+  task automatic test_orders();
+    start(32, 1'b1);
+    stream_count = 32;
+    make_pool(48);
+    chi_random_delay = 1'b1;
+    for (int mode = 1; mode <= 3; mode++) begin
+      chi_mode = mode;
+      run_traffic(MIXED, 400);
+      close_domains(8, 2000);
+      wait_quiet(3000);
+    end
+    fence_figure();
+    finish_run();
+  endtask
+
+  task automatic test_retries();
+    start(32, 1'b1);
+    stream_count = 32;
+    make_pool(48);
+    chi_random_delay = 1'b1;
+    chi_mode = 3;
+    chi_retry_pct = 50;
+    for (int order = 0; order <= 2; order++) begin
+      chi_grant_first = order;
+      run_traffic(MIXED, 400);
+      close_domains(8, 3000);
+      wait_quiet(3000);
+    end
+    fence_figure();
+    finish_run();
+  endtask
+
+  task automatic test_fences();
+    int writes [$];
+    int fences [$];
+    int first_write;
+    int first_fence;
+    int fourth;
+    int f;
+    int stalled;
+    logic [33:0] line;
+    start(32, 1'b1);
+
+    // write then fence to an empty slice, each slice
+    chi_comp_delay = 150;
+    for (int s = 0; s < SLICES; s++) begin
+      void'(write_half(s % 2, 3, s, random_line(s), 0, 32'h0000_FFFF));
+      fences.push_back(fence(s % 2, 4, s));
+    end
+    foreach (fences[k]) begin
+      wait_b(fences[k], 1000);
+    end
+    fences.delete();
+
+    // more partial lines than tracker entries, then a fence; the hold timer is off
+    reg_write(REG_HOLD, 32'h0);
+    chi_comp_delay = 60;
+    line = random_line(1);
+    for (int k = 0; k < TRACKER_ENTRIES + 8; k++) begin
+      line[4:0] = 5'(k / 4);
+      line[9:7] = 3'(k % 4);
+      void'(write_half(0, 7, 5, line_in_slice(line, 1), 0, 32'h0000_00FF));
+    end
+    line[4:0] = 5'd0;
+    line[9:7] = 3'd5;
+    void'(write_half(0, 7, 5, line_in_slice(line, 1), 1, 32'hFF00_0000));
+    f = fence(0, 8, 5);
+    wait_b(f, 6000);
+    if (w_b_cycle[f] - w_aw_cycle[f] > 1200) begin
+      fail($sformatf("fence behind %0d partial lines took %0d cycles, bound 1200", TRACKER_ENTRIES + 9,
+                     w_b_cycle[f] - w_aw_cycle[f]));
+    end
+    reg_write(REG_HOLD, 32'd64);
+
+    // two fences in one domain
+    chi_comp_delay = 100;
+    void'(write_full(1, 1, 9, random_line(0)));
+    fences.push_back(fence(1, 2, 9));
+    void'(write_full(1, 1, 9, random_line(2)));
+    fences.push_back(fence(1, 3, 9));
+    foreach (fences[k]) begin
+      wait_b(fences[k], 1000);
+    end
+    if (w_b_cycle[fences[1]] < w_b_cycle[fences[0]]) begin
+      fail("second fence of a domain answered before the first");
+    end
+    fences.delete();
+
+    // a fourth open fence stalls its port
+    chi_comp_delay = 300;
+    first_write = write_full(0, 1, 10, random_line(3));
+    first_fence = fence(0, 2, 10);
+    void'(write_full(0, 1, 10, random_line(1)));
+    void'(fence(0, 2, 10));
+    void'(write_full(0, 1, 10, random_line(2)));
+    void'(fence(0, 2, 10));
+    fourth = fence(0, 2, 10);
+    stalled = write_full(0, 5, 11, random_line(0));
+    wait_b(stalled, 2000);
+    if (w_aw_cycle[fourth] < w_comp[first_write] + 3) begin
+      fail($sformatf("fourth open fence accepted at %0d, the first write completed at %0d", w_aw_cycle[fourth],
+                     w_comp[first_write]));
+    end
+    if (w_aw_cycle[stalled] < w_aw_cycle[fourth]) begin
+      fail("a request passed a stalled fence on its port");
+    end
+    wait_quiet(3000);
+
+    // data to one slice, fence, flag to another slice
+    chi_comp_delay = 200;
+    for (int k = 0; k < 3; k++) begin
+      void'(write_full(k % 2, 6, 12 + k, random_line(k)));
+      fences.push_back(fence(k % 2, 6, 12 + k));
+      writes.push_back(write_half(k % 2, 6, 12 + k, random_line(k + 1), 0, 32'h0000_000F));
+    end
+    foreach (writes[k]) begin
+      wait_b(writes[k], 2000);
+    end
+    wait_quiet(3000);
+    fence_figure();
+    finish_run();
+  endtask
+
+  task automatic test_merges();
+    int first;
+    int second;
+    logic [33:0] line;
+    start(32, 1'b1);
+    chi_comp_delay = 60;
+
+    // merge must not pull a later write into an earlier line
+    reg_write(REG_HOLD, 32'h0);
+    line = random_line(0);
+    first = write_half(0, 5, 1, line, 0, 32'h0000_FFFF);
+    wait_b(first, 300);
+    second = write_half(0, 6, 2, line, 0, 32'h00FF_FF00);
+    wait_b(second, 300);
+    void'(write_half(0, 6, 1, line, 0, 32'hFFFF_FFFF));
+    void'(fence(0, 7, 1));
+    void'(fence(0, 7, 2));
+    wait_quiet(2000);
+
+    // a new line of an address closes and readies the older one
+    line = random_line(2);
+    void'(write_half(1, 1, 1, line, 1, 32'h0000_0FFF));
+    void'(write_half(1, 2, 2, line, 1, 32'h000F_FF00));
+    void'(write_half(1, 3, 1, line, 1, 32'h0FFF_0000));
+    void'(write_half(1, 4, 2, line, 1, 32'hFF00_00F0));
+    void'(fence(1, 5, 1));
+    void'(fence(1, 5, 2));
+    wait_quiet(2000);
+    reg_write(REG_HOLD, 32'd64);
+
+    // partial writes merging into one line, then into a full line
+    line = random_line(3);
+    for (int k = 0; k < 8; k++) begin
+      void'(write_half(k % 2, 9, 4, line, k / 4, 32'h0000_00FF << (4 * k)));
+    end
+    wait_quiet(2000);
+    line = random_line(1);
+    for (int k = 0; k < 4; k++) begin
+      void'(write_half(0, 9, 4, line, k / 2, k % 2 ? 32'hFFFF_0000 : 32'h0000_FFFF));
+    end
+    wait_quiet(2000);
+
+    // both ports on one line
+    line = random_line(2);
+    for (int k = 0; k < 6; k++) begin
+      void'(write_half(0, k, 6, line, int'($urandom % 2), random_strobes()));
+      void'(write_half(1, k, 7, line, int'($urandom % 2), random_strobes()));
+    end
+    void'(write_full(0, 9, 6, line));
+    void'(write_raw(1, 9, 7, {line, 6'h0}, 1, 5, 1, random_strobes(), random_strobes()));
+    close_domains(8, 2000);
+    fence_figure();
+    finish_run();
+  endtask
+
+  task automatic test_errors();
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    int slverr_before;
+    logic [33:0] line;
+    int f;
+    start(32, 1'b1);
+    chi_comp_delay = 50;
+    reg_read(REG_ERRORS, errors_before);
+    slverr_before = slverr_count;
+    line = random_line(1);
+    void'(write_half(0, 1, 3, line, 0, 32'h0000_FFFF));
+    void'(write_raw(0, 2, 3, {line, 6'h0}, 0, 4, 1, '1, '0));
+    void'(write_raw(0, 2, 3, {line, 6'h0}, 2, 5, 1, '1, '1));
+    void'(write_raw(1, 2, 3, {line, 6'h20}, 1, 5, 1, '1, '1));
+    void'(write_raw(1, 3, 3, {line, 6'h0}, 1, 5, 2, '1, '1));
+    void'(write_raw(1, 3, 3, {line, 6'h0}, 1, 5, 0, '1, '1));
+    void'(write_raw(0, 4, 200, {line, 6'h0}, 0, 5, 1, '1, '0));
+    void'(fence_raw(0, 5, 3, 0, 32'h0000_0100));
+    void'(fence_raw(1, 5, 3, 1, 32'h0));
+    void'(fence(1, 6, 201));
+    void'(write_half(1, 7, 3, line, 1, 32'hF000_000F));
+    void'(write_raw(0, 8, 3, {line, 6'h20}, 0, 5, 0, 32'h0F0F_0F0F, '0));
+    wait_quiet(2000);
+    void'(fence(0, 9, 3));
+    wait_quiet(2000);
+
+    // an error Comp turns the fence of its epoch into SLVERR, once
+    line = random_line(2);
+    chi_err_line = line;
+    chi_err_armed = 1'b1;
+    void'(write_full(0, 1, 13, line));
+    f = fence(0, 2, 13);
+    wait_b(f, 1000);
+    void'(write_full(0, 1, 13, random_line(0)));
+    f = fence(0, 2, 13);
+    wait_b(f, 1000);
+    chi_err_line = line;
+    chi_err_armed = 1'b1;
+    chi_mode = 2;
+    void'(write_full(1, 1, 14, line));
+    f = fence(1, 2, 14);
+    wait_b(f, 1000);
+    chi_mode = 0;
+    wait_quiet(2000);
+
+    wait_cycles(20);
+    reg_read(REG_ERRORS, errors_after);
+    if (errors_after - errors_before != 32'(slverr_count - slverr_before)) begin
+      fail($sformatf("ERRORS counted %0d, %0d SLVERR responses were seen", errors_after - errors_before,
+                     slverr_count - slverr_before));
+    end
+    fence_figure();
+    finish_run();
+  endtask
+
+  task automatic test_core_reset();
+    int first;
+    int held;
+    int release_at;
+    logic [31:0] data;
+    logic [1:0] resp;
+    start(32, 1'b1);
+    stream_count = 32;
+    make_pool(32);
+    chi_random_delay = 1'b1;
+
+    // quiesce, then a core reset that loses nothing
+    run_traffic(MIXED, 400);
+    while (gpu0.busy() || gpu1.busy()) begin
+      @(posedge core_clk);
+    end
+    reg_write(REG_CTRL, 32'h2);
+    held = write_full(1, 3, 2, random_line(2));
+    wait_cycles(60);
+    if (w_state[held] != 0) begin
+      fail("a GPU port accepted a write with gpu_enable low");
+    end
+    reg_poll(REG_STATUS, 32'h1, 32'h1, 3000);
+    reg_write(REG_CTRL, 32'h0);
+    reg_poll(REG_STATUS, 32'h1E, 32'h0, 500);
+    wait_links_down(500);
+    if (!quiet()) begin
+      fail("idle status before every write completed");
+    end
+
+    // a register access in flight across the core reset
+    axil.op_busy = 1'b1;
+    axil.op_write = 1'b1;
+    axil.op_addr = REG_HOLD;
+    axil.op_wdata = 32'd99;
+    axil.op_done = 1'b0;
+    axil.op_start = 1'b1;
+    core_rst_drive = 1'b0;
+    dut_ignore = 1'b1;
+    core_reset_model(1'b0);
+    while (!axil.op_done) begin
+      @(posedge core_clk);
+    end
+    axil.op_busy = 1'b0;
+    if (axil.op_resp != RESP_OKAY) begin
+      fail("register write across a core reset failed");
+    end
+    reg_expect(REG_HOLD, 32'h3FF, 32'd99);
+    reg_expect(REG_STATUS, 32'h100, 32'h100);
+    axil_access(1'b0, REG_STREAM_DATA, 32'h0, data, resp);
+    if (resp != RESP_SLVERR) begin
+      fail("stream table read during core reset not answered SLVERR");
+    end
+    wait_cycles(10);
+    core_rst_drive = 1'b1;
+    wait_cycles(1);
+    dut_ignore = 1'b0;
+    axil_access(1'b0, REG_STREAM_DATA, 32'h0, data, resp);
+    if (resp == RESP_OKAY && data[31]) begin
+      fail("stream reads mapped right after a core reset");
+    end
+    reg_write(REG_CTRL, 32'h2);
+    wait_links_up(300);
+    for (int s = 0; s < 4; s++) begin
+      reg_write(REG_STREAM_INDEX, 32'(s));
+      reg_expect(REG_STREAM_DATA, 32'h8000_0000, 32'h0);
+    end
+    for (int s = 0; s < 32; s++) begin
+      map_stream(s, s);
+    end
+    reg_write(REG_HOLD, 32'd64);
+    reg_write(REG_CTRL, 32'h3);
+    wait_b(held, 500);
+    run_traffic(MIXED, 300);
+    close_domains(8, 2000);
+    wait_quiet(3000);
+
+    // a core reset in mid-traffic, the interconnect reset with it
+    traffic_stop = 1'b0;
+    fork
+      background(0, MIXED);
+      background(1, MIXED);
+    join_none
+    wait_cycles(300);
+    traffic_stop = 1'b1;
+    core_rst_drive = 1'b0;
+    dut_ignore = 1'b1;
+    chi_reset = 1'b1;
+    wait_cycles(1);
+    gpu0.clear();
+    gpu1.clear();
+    core_reset_model(1'b1);
+    wait_cycles(20);
+    chi_reset = 1'b0;
+    first = write_half(0, 1, 3, random_line(0), 0, 32'hFF);
+    core_rst_drive = 1'b1;
+    release_at = cycle + 1;
+    wait_cycles(1);
+    dut_ignore = 1'b0;
+    wait_b(first, 300);
+    if (w_aw_cycle[first] < release_at + 2) begin
+      fail($sformatf("port accepted a write at %0d, reset released at %0d", w_aw_cycle[first], release_at));
+    end
+    wait_links_up(300);
+    for (int s = 0; s < 32; s++) begin
+      map_stream(s, s);
+    end
+    run_traffic(MIXED, 300);
+    close_domains(8, 2000);
+    fence_figure();
+    finish_run();
+  endtask
+
+  task automatic test_cfg_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int stream;
+    start(32, 1'b1);
+    stream_count = 32;
+    make_pool(32);
+    chi_random_delay = 1'b1;
+    traffic_stop = 1'b0;
+    fork
+      background(0, MIXED);
+      background(1, MIXED);
+    join_none
+    for (int k = 0; k < 4; k++) begin
+      stream = 100 + k;
+      map_stream(stream, 5);
+      reg_write(REG_HOLD, 32'd80);
+      reg_write(REG_STREAM_INDEX, 32'(stream));
+
+      // the table write is cut by a cfg reset at a chosen point
+      axil.op_busy = 1'b1;
+      axil.op_write = 1'b1;
+      axil.op_addr = REG_STREAM_DATA;
+      axil.op_wdata = 32'(20 + k);
+      axil.op_done = 1'b0;
+      axil.op_start = 1'b1;
+      wait_cycles(1 + 2 * k);
+      cfg_rst_drive = 1'b0;
+      axil.op_abort = 1'b1;
+      wait_cycles(6);
+      axil.quiet_check = 1'b1;
+      wait_cycles(10);
+      axil.quiet_check = 1'b0;
+      axil.op_busy = 1'b0;
+      cfg_rst_drive = 1'b1;
+      reg_expect(REG_ID, 32'hFFFF_FFFF, 32'h5753_0001);
+      reg_expect(REG_HOLD, 32'h3FF, 32'd64);
+      reg_expect(REG_CTRL, 32'h3, 32'h3);
+      reg_write(REG_STREAM_INDEX, 32'(stream));
+      reg_read(REG_STREAM_DATA, data);
+      if (!(data[31] && (data[4:0] == 5'd5 || data[4:0] == 5'(20 + k)))) begin
+        fail($sformatf("stream %0d reads %h after a cfg reset during its write", stream, data));
+      end
+    end
+    traffic_stop = 1'b1;
+    wait_cycles(1);
+    close_domains(8, 2000);
+    fence_figure();
+    finish_run();
+  endtask
+
+  task automatic tap_status(output logic [41:0] status);
+    logic [3:0] captured;
+    logic [63:0] out;
+    tap.ir(4'h9, captured);
+    tap.dr(42, 64'h0, out);
+    status = out[41:0];
+  endtask
+
+  task automatic test_mbist();
+    logic [3:0] captured;
+    logic [63:0] out;
+    logic [41:0] status;
+    int polls;
+    start(32, 1'b0);
+    tap.reset();
+
+    // identification and bypass
+    tap.ir(4'h1, captured);
+    if (captured[1:0] != 2'b01) begin
+      fail($sformatf("instruction register captured %b", captured));
+    end
+    tap.dr(32, 64'h0, out);
+    if (out[31:0] != 32'h0575_B001) begin
+      fail($sformatf("IDCODE %h", out[31:0]));
+    end
+    tap.ir(4'hF, captured);
+    tap.dr(9, 64'h0B5, out);
+    if (out[8:0] != 9'h16A) begin
+      fail($sformatf("BYPASS returned %h for %h", out[8:0], 9'h0B5));
+    end
+
+    // march under core reset
+    tap.ir(4'hA, captured);
+    tap.dr(1, 64'h1, out);
+    tap.ir(4'h8, captured);
+    tap.dr(1, 64'h1, out);
+    polls = 0;
+    do begin
+      tap_status(status);
+      polls++;
+    end while (!status[0] && polls < 12);
+    if (!status[0]) begin
+      fail("MBIST never reported done");
+    end
+    if (status[40:1] != '0) begin
+      fail($sformatf("MBIST status %h: fail or refused bits set", status));
+    end
+    tap.ir(4'hA, captured);
+    tap.dr(1, 64'h1, out);
+
+    // a start outside reset is refused and traffic is untouched
+    core_rst_drive = 1'b1;
+    wait_cycles(1);
+    dut_ignore = 1'b0;
+    wait_links_up(200);
+    for (int s = 0; s < 32; s++) begin
+      map_stream(s, s);
+    end
+    stream_count = 32;
+    make_pool(32);
+    traffic_stop = 1'b0;
+    fork
+      background(0, MIXED);
+      background(1, MIXED);
+    join_none
+    tap.ir(4'h8, captured);
+    tap.dr(1, 64'h1, out);
+    tap_status(status);
+    traffic_stop = 1'b1;
+    if (!status[1] || status[41] || status[0]) begin
+      fail($sformatf("MBIST start during traffic not refused, status %h", status));
+    end
+    wait_cycles(1);
+    close_domains(8, 2000);
+    fence_figure();
+    finish_run();
+  endtask
+
+  task automatic test_random();
+    start(40, 1'b1);
+    for (int s = 32; s < 40; s++) begin
+      map_stream(s, s - 32);
+    end
+    reg_write(REG_HOLD, 32'($urandom % 96));
+    stream_count = 40;
+    make_pool(40);
+    fence_pct = 5;
+    error_pct = 3;
+    chi_mode = 3;
+    chi_random_delay = 1'b1;
+    chi_retry_pct = 15;
+    chi_grant_first = 2;
+    chi_credit_pct = 70;
+    gpu0.bready_pct = 70;
+    gpu1.bready_pct = 80;
+    gpu0.aw_gap_pct = 20;
+    gpu1.w_gap_pct = 20;
+    run_traffic(MIXED, 1500);
+    gpu0.bready_pct = 100;
+    gpu1.bready_pct = 100;
+    close_domains(32, 4000);
+    fence_figure();
+    finish_run();
+  endtask
+
+  initial begin
+    int seed;
+    core_rst_drive = 1'b0;
+    cfg_rst_drive = 1'b0;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    cycle = 0;
+    watchdog = 40000;
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    case (test_name)
+      "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);
+      "edge": sustained("edge_write_lines_per_kcycle", 8 * TRACKER_ENTRIES - 6);
+      "orders": test_orders();
+      "retries": test_retries();
+      "fences": test_fences();
+      "merges": test_merges();
+      "errors": test_errors();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "mbist": test_mbist();
+      "random": test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
