@@ -1,0 +1,12 @@
+set core_period 10000
+set scan_budget [expr {0.4 * $core_period}]
+set cfg_period 10000
+set cfg_edges {1 2 3}
+source constraints/wsb_top/clocks.sdc
+
+# scan load and unload at the tester's rate, every clock gate held open
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+source constraints/wsb_top/ports.sdc
+source constraints/wsb_top/crossings.sdc

@@ -1,0 +1,137 @@
+source flow/common.tcl
+source flow/$level/floorplan.tcl
+
+read_verilog $results/1_synth.v
+link_design $level
+read_sdc constraints/$level/func.sdc
+source $platform/setRC.tcl
+
+# outline
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+proc snap_near {value step} {
+  expr {round($value / $step) * $step}
+}
+
+set macro_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+set routed_area [expr {($synth_area + $scan_area + $tap_area) * $routed_growth + $macro_area}]
+set l_area [expr {$routed_area / $target_utilization}]
+set box_share [expr {1.0 - $notch_width_share * $notch_height_share}]
+set side [snap_up [expr {sqrt($l_area / $box_share)}] $outline_step]
+set width $side
+set height $side
+set notch_x [expr {$width - [snap_near [expr {$notch_width_share * $width}] $outline_step]}]
+set notch_y [expr {$height - [snap_near [expr {$notch_height_share * $height}] $outline_step]}]
+puts [format "outline: %.2f x %.2f um, notch corner at (%.2f, %.2f), L area %.0f um2 for %.0f um2 of cells and macros" \
+  $width $height $notch_x $notch_y [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}] $routed_area]
+
+set m $core_margin
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height] \
+  -core_area [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$notch_y - $m}] \
+    [expr {$notch_x - $m}] [expr {$notch_y - $m}] [expr {$notch_x - $m}] [expr {$height - $m}] $m [expr {$height - $m}]]
+source $platform/openRoad/make_tracks.tcl
+
+# macros
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  lmap pair [lsort -index 0 $found] { lindex $pair 1 }
+}
+proc put_macro {inst x y orient} {
+  global dbu
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+  puts [format "macro %s at (%.3f, %.3f) %s" [$inst getName] $x $y $orient]
+}
+proc macro_width {inst} {
+  global dbu
+  expr {[[$inst getMaster] getWidth] / double($dbu)}
+}
+
+# Data banks stand in pairs along the south edge, the left one mirrored so
+# that both pin edges face the channel between them. The byte-valid bank
+# follows with its pins towards the last pair.
+set banks [macros_of $data_bank_master]
+set valid [macros_of $valid_bank_master]
+if {[llength $banks] != 4 || [llength $valid] != 1} {
+  error "expected four $data_bank_master and one $valid_bank_master, found [llength $banks] and [llength $valid]"
+}
+set x [expr {2 * $core_margin}]
+set y [expr {2 * $core_margin}]
+foreach {left right} $banks {
+  put_macro $left $x $y MY
+  set x [expr {$x + [macro_width $left] + $bank_channel}]
+  put_macro $right $x $y R0
+  set x [expr {$x + [macro_width $right] + $bank_gap}]
+}
+set x [expr {$x + $bank_channel / 2}]
+put_macro [lindex $valid 0] [snap_up $x 0.432] $y R0
+
+# Tag SRAMs stand against the notch's vertical edge, pins facing west into the north arm.
+set tags [macros_of $tag_master]
+if {[llength $tags] != 4} {
+  error "expected four $tag_master, found [llength $tags]"
+}
+set x [expr {floor(($notch_x - 2 * $core_margin - [macro_width [lindex $tags 0]]) / 0.432) * 0.432}]
+set y [expr {$notch_y + 2 * $core_margin}]
+foreach tag $tags {
+  put_macro $tag $x $y R0
+  set y [expr {$y + $tag_pitch}]
+}
+
+# pins
+# The crossbar and fence ports run from the top of the notch's vertical edge
+# down to the notch corner and on along its horizontal edge, in order, so each
+# bus stays together. The link ports take the east edge below the notch.
+set vertical_length [expr {$height - $notch_y - 2 * $core_margin}]
+set horizontal_length [expr {$width - $notch_x - 2 * $core_margin}]
+set notch_ports {}
+foreach pattern $notch_pins {
+  foreach port [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]] {
+    if {$port ni $notch_ports} {
+      lappend notch_ports $port
+    }
+  }
+}
+set pin_step [expr {floor(($vertical_length + $horizontal_length) / [llength $notch_ports] / 0.048) * 0.048}]
+if {$pin_step < 0.096} {
+  error "[llength $notch_ports] ports do not fit along the notch edges"
+}
+set along [expr {$pin_step / 2}]
+set inset [expr {$pin_length / 2}]
+foreach port $notch_ports {
+  if {$along < $vertical_length} {
+    place_pin -pin_name $port -layer M4 -pin_size [list $pin_length $pin_width] \
+      -location [list [expr {$notch_x - $inset}] [expr {$height - $core_margin - $along}]]
+  } else {
+    place_pin -pin_name $port -layer M5 -pin_size [list $pin_width $pin_length] \
+      -location [list [expr {$notch_x + $core_margin + $along - $vertical_length}] [expr {$notch_y - $inset}]]
+  }
+  set along [expr {$along + $pin_step}]
+}
+place_pin -pin_name $clock_pin -layer M4 -pin_size [list $pin_length $pin_width] \
+  -location [list [expr {$notch_x - $inset}] [expr {$notch_y + 0.5 * $core_margin}]]
+
+set_io_pin_constraint -pin_names [get_ports $link_pins] -region right:$core_margin-[expr {$notch_y - $core_margin}]
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $core_margin
+
+# taps and endcaps
+tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+save_stage 2_floorplan

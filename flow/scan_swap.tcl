@@ -1,0 +1,60 @@
+source flow/common.tcl
+source flow/$level/scan.tcl
+read_db $results/3_pdn.odb
+
+# Every DFFHQN becomes the SDFH of the same drive and threshold, under its own
+# name. SE joins scan_en. Until the chains are stitched, SI takes the flop's
+# own output, which adds no cell and no long wire.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set enable [$block findNet $scan_enable_port]
+if {$enable eq "NULL"} {
+  error "no net $scan_enable_port"
+}
+
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_(.*)$} $master_name -> edge drive flavor]} {
+    continue
+  }
+  set scan_master [$db findMaster SDF${edge}${drive}_ASAP7_75t_$flavor]
+  if {$scan_master eq "NULL"} {
+    error "no scan twin for $master_name"
+  }
+
+  set name [$inst getName]
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  if {[dict get $nets QN] eq "NULL"} {
+    dict set nets QN [odb::dbNet_create $block ${name}_QN]
+  }
+  odb::dbInst_destroy $inst
+
+  set scan_inst [odb::dbInst_create $block $scan_master $name]
+  foreach pin {CLK D QN} {
+    [$scan_inst findITerm $pin] connect [dict get $nets $pin]
+  }
+  [$scan_inst findITerm SE] connect $enable
+  [$scan_inst findITerm SI] connect [dict get $nets QN]
+  incr swapped
+}
+global_connect
+
+# every register must now have a scan input
+set plain 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && [$master findMTerm SI] eq "NULL" && ![$master isBlock]} {
+    puts "not a scan flop: [$inst getName] ([$master getName])"
+    incr plain
+  }
+}
+puts "scan flops swapped: $swapped, other sequential cells: $plain"
+if {$plain > $allowed_plain_registers} {
+  error "$plain registers have no scan twin"
+}
+
+save_stage 4_scan

@@ -1,0 +1,2 @@
+set scan_enable_port scan_en
+set allowed_plain_registers 0
