@@ -143,8 +143,8 @@ module wsb_resp_queue (
     end
   end
 
-  // link the new slot behind the tail of its id, unless that tail leaves now
-  assign tail = link_match & busy & ~pop;
+  // link the new slot behind the tail of its id, unless that tail has left
+  assign tail = link_match & busy;
   assign has_tail = link_valid && (tail != '0);
 
   always_comb begin
@@ -157,11 +157,12 @@ module wsb_resp_queue (
   end
 
   // response pick, lowest slot first
-  // A slot with a successor is held back while a link write owns the
-  // SRAM port, because its pointer must be read in the cycle it leaves.
+  // While a link write owns the SRAM port, a slot with a successor is held
+  // back because its pointer must be read in the cycle it leaves, and the
+  // slot being linked is held back so it cannot leave before it is linked.
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
-      pickable[k] = busy[k] && head[k] && done[k] && !(has_next[k] && link_valid);
+      pickable[k] = busy[k] && head[k] && done[k] && !(link_valid && (has_next[k] || link_match[k]));
     end
   end
 

@@ -33,6 +33,7 @@ module wsb_stream_map (
   logic write_mapped;
   logic [4:0] write_domain;
   logic last_grant;
+  logic [7:0] read_addr;
   logic read_mapped;
 
   logic ram_ce;
@@ -122,9 +123,12 @@ module wsb_stream_map (
     end
   end
 
+  // the valid bit is read in the result cycle, beside the sram data
   always_ff @(posedge clk) begin
-    read_mapped <= mapped[ram_addr];
+    read_addr <= ram_addr;
   end
+
+  assign read_mapped = mapped[read_addr];
 
   always_ff @(posedge clk) begin
     if (rst) begin
