@@ -112,6 +112,9 @@ module wsb_epoch_count
   assign look_error = error[look_group];
 
   // last live line notices
+  // An entry is told ahead of time that it holds the last live line of a marked epoch, so its Comp
+  // reports the drain in the next cycle without a second wide lookup. A drain the notice misses is
+  // found by the scan a few cycles later.
   logic event_a_valid_q;
   logic event_b_valid_q;
   logic [GROUP_BITS-1:0] event_a_group_q;

@@ -291,7 +291,9 @@ module wsb_tracker
     dbid_index <= rsp_index;
   end
 
-  // last data flit sent; completes later if comp is already in
+  // last data flit sent
+  // An entry whose Comp is already in completes one cycle after its last flit, behind any Comp of
+  // that cycle. Data flits pause while such a completion waits, so at most one is ever pending.
   logic [ENTRIES-1:0] sent_hit;
   logic sent_comp;
   logic [GROUP_BITS-1:0] sent_group;
