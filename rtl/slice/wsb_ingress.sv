@@ -197,12 +197,13 @@ module wsb_ingress
     end
   end
 
-  // ready for one more after this cycle, assuming a transfer whenever ready is high
+  // ready for one more after this cycle, assuming a transfer whenever ready is high; the request
+  // queue leaves out this cycle's pop because it comes late from the tag decision
   logic [$clog2(REQ_DEPTH)+1:0] req_space_used;
   logic [$clog2(ACK_DEPTH)+1:0] ack_space_used;
   logic [$clog2(BEAT_DEPTH)+1:0] beat_space_used;
 
-  assign req_space_used = req_count + 4'(req_push) + 4'(req_ready) - 4'(head_pop);
+  assign req_space_used = req_count + 4'(req_push) + 4'(req_ready);
   assign ack_space_used = ack_count + 5'(req_push) + 5'(req_ready) - 5'(ack_pop);
   assign beat_space_used = beat_count + 4'(wdat_push) + 4'(wdat_ready) - 4'(beat_pop);
 

@@ -247,6 +247,9 @@ module wsb_merge_tags
   assign new_held = (s2_epoch != oldest_epoch[s2_domain])
                     && !(completed_valid && (completed_domain == s2_domain) && ((completed_epoch + 1'b1) == s2_epoch));
 
+  // only the youngest line of an address is open
+  assert property (@(posedge clk) rst || !decide || ((way_mergeable & (way_mergeable - 1'b1)) == '0));
+
   // stage 0 read and stage 1 compare
   assign head_pop = !phase && head_valid && (!s2_valid || s2_done);
 

@@ -70,7 +70,14 @@ module wsb_slice (
 
   always_ff @(posedge core_clk) begin
     hold_cycles <= close_hold_cycles;
-    link_enable <= chi_link_enable;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (rst) begin
+      link_enable <= 1'b0;
+    end else begin
+      link_enable <= chi_link_enable;
+    end
   end
 
   // memory test
