@@ -343,8 +343,14 @@ module wsb_tracker
 
   assign dec_valid = comp_now || defer_fire;
   assign dec_group = comp_now ? rsp_group : defer_group;
-  assign fast_drain = comp_now && |(rsp_hit & last_live);
-  assign fast_error = |(rsp_hit & last_error) || rsp_error != 2'b00;
+  // a notice that is still on its way to the entries is matched against the response directly
+  logic notice_a_hit;
+  logic notice_b_hit;
+
+  assign notice_a_hit = last_a_valid && rsp_group == last_a_group;
+  assign notice_b_hit = last_b_valid && rsp_group == last_b_group;
+  assign fast_drain = comp_now && (|(rsp_hit & last_live) || notice_a_hit || notice_b_hit);
+  assign fast_error = |(rsp_hit & last_error) || (notice_a_hit && last_a_error) || (notice_b_hit && last_b_error) || rsp_error != 2'b00;
 
   always_ff @(posedge clk) begin
     if (rst) begin
