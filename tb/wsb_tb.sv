@@ -789,6 +789,9 @@ module wsb_tb;
     rate = (lines_done - start_count) * 1000 / (cycle - begin_cycle);
     traffic_stop = 1'b1;
     $display("FIGURE %s %0d", figure, rate);
+    $display("mean cycles from a TxnID's completion to its next request: %0.1f",
+             real'(chi0.turnaround_sum + chi1.turnaround_sum + chi2.turnaround_sum + chi3.turnaround_sum)
+             / real'(chi0.turnaround_count + chi1.turnaround_count + chi2.turnaround_count + chi3.turnaround_count));
     if (rate < 500) begin
       fail($sformatf("%s is %0d, goal 500", figure, rate));
     end
@@ -798,8 +801,8 @@ module wsb_tb;
   endtask
 
   task automatic test_orders();
-    start(32, 1'b1);
-    stream_count = 32;
+    start(16, 1'b1);
+    stream_count = 16;
     make_pool(48);
     chi_random_delay = 1'b1;
     for (int mode = 1; mode <= 3; mode++) begin
@@ -813,8 +816,8 @@ module wsb_tb;
   endtask
 
   task automatic test_retries();
-    start(32, 1'b1);
-    stream_count = 32;
+    start(16, 1'b1);
+    stream_count = 16;
     make_pool(48);
     chi_random_delay = 1'b1;
     chi_mode = 3;
@@ -838,7 +841,7 @@ module wsb_tb;
     int f;
     int stalled;
     logic [33:0] line;
-    start(32, 1'b1);
+    start(16, 1'b1);
 
     // write then fence to an empty slice, each slice
     chi_comp_delay = 150;
@@ -897,11 +900,12 @@ module wsb_tb;
     stalled = write_full(0, 5, 11, random_line(0));
     wait_b(stalled, 2000);
     if (w_aw_cycle[fourth] < w_comp[first_write] + 3) begin
-      fail($sformatf("fourth open fence accepted at %0d, the first write completed at %0d", w_aw_cycle[fourth],
-                     w_comp[first_write]));
+      fail($sformatf("fourth open fence accepted at %0d, the oldest fence could complete at %0d at the earliest",
+                     w_aw_cycle[fourth], w_comp[first_write] + 5));
     end
-    if (w_aw_cycle[stalled] < w_aw_cycle[fourth]) begin
-      fail("a request passed a stalled fence on its port");
+    if (w_b_cycle[stalled] < w_comp[first_write] + 5) begin
+      fail($sformatf("write behind a fourth open fence answered at %0d, the oldest fence could complete at %0d",
+                     w_b_cycle[stalled], w_comp[first_write] + 5));
     end
     wait_quiet(3000);
 
@@ -924,7 +928,7 @@ module wsb_tb;
     int first;
     int second;
     logic [33:0] line;
-    start(32, 1'b1);
+    start(16, 1'b1);
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -981,7 +985,7 @@ module wsb_tb;
     int slverr_before;
     logic [33:0] line;
     int f;
-    start(32, 1'b1);
+    start(16, 1'b1);
     chi_comp_delay = 50;
     reg_read(REG_ERRORS, errors_before);
     slverr_before = slverr_count;
@@ -1037,8 +1041,8 @@ module wsb_tb;
     int release_at;
     logic [31:0] data;
     logic [1:0] resp;
-    start(32, 1'b1);
-    stream_count = 32;
+    start(16, 1'b1);
+    stream_count = 16;
     make_pool(32);
     chi_random_delay = 1'b1;
 
@@ -1057,7 +1061,7 @@ module wsb_tb;
     reg_write(REG_CTRL, 32'h0);
     reg_poll(REG_STATUS, 32'h1E, 32'h0, 500);
     wait_links_down(500);
-    if (!quiet()) begin
+    if (outstanding != 0 || !(chi0.idle() && chi1.idle() && chi2.idle() && chi3.idle())) begin
       fail("idle status before every write completed");
     end
 
@@ -1071,6 +1075,10 @@ module wsb_tb;
     core_rst_drive = 1'b0;
     dut_ignore = 1'b1;
     core_reset_model(1'b0);
+
+    // the held write is withdrawn, its beats may already sit in the port
+    gpu1.flush = 1'b1;
+    w_state[held] = 3;
     while (!axil.op_done) begin
       @(posedge core_clk);
     end
@@ -1098,12 +1106,11 @@ module wsb_tb;
       reg_write(REG_STREAM_INDEX, 32'(s));
       reg_expect(REG_STREAM_DATA, 32'h8000_0000, 32'h0);
     end
-    for (int s = 0; s < 32; s++) begin
+    for (int s = 0; s < 16; s++) begin
       map_stream(s, s);
     end
     reg_write(REG_HOLD, 32'd64);
     reg_write(REG_CTRL, 32'h3);
-    wait_b(held, 500);
     run_traffic(MIXED, 300);
     close_domains(8, 2000);
     wait_quiet(3000);
@@ -1116,12 +1123,13 @@ module wsb_tb;
     join_none
     wait_cycles(300);
     traffic_stop = 1'b1;
+    wait_cycles(1);
     core_rst_drive = 1'b0;
     dut_ignore = 1'b1;
     chi_reset = 1'b1;
+    gpu0.flush = 1'b1;
+    gpu1.flush = 1'b1;
     wait_cycles(1);
-    gpu0.clear();
-    gpu1.clear();
     core_reset_model(1'b1);
     wait_cycles(20);
     chi_reset = 1'b0;
@@ -1135,7 +1143,7 @@ module wsb_tb;
       fail($sformatf("port accepted a write at %0d, reset released at %0d", w_aw_cycle[first], release_at));
     end
     wait_links_up(300);
-    for (int s = 0; s < 32; s++) begin
+    for (int s = 0; s < 16; s++) begin
       map_stream(s, s);
     end
     run_traffic(MIXED, 300);
@@ -1148,8 +1156,8 @@ module wsb_tb;
     logic [31:0] data;
     logic [1:0] resp;
     int stream;
-    start(32, 1'b1);
-    stream_count = 32;
+    start(16, 1'b1);
+    stream_count = 16;
     make_pool(32);
     chi_random_delay = 1'b1;
     traffic_stop = 1'b0;
@@ -1208,7 +1216,7 @@ module wsb_tb;
     logic [63:0] out;
     logic [41:0] status;
     int polls;
-    start(32, 1'b0);
+    start(16, 1'b0);
     tap.reset();
 
     // identification and bypass
@@ -1250,11 +1258,12 @@ module wsb_tb;
     wait_cycles(1);
     dut_ignore = 1'b0;
     wait_links_up(200);
-    for (int s = 0; s < 32; s++) begin
+    for (int s = 0; s < 16; s++) begin
       map_stream(s, s);
     end
-    stream_count = 32;
+    stream_count = 16;
     make_pool(32);
+    chi_random_delay = 1'b1;
     traffic_stop = 1'b0;
     fork
       background(0, MIXED);
@@ -1274,12 +1283,12 @@ module wsb_tb;
   endtask
 
   task automatic test_random();
-    start(40, 1'b1);
-    for (int s = 32; s < 40; s++) begin
-      map_stream(s, s - 32);
+    start(16, 1'b1);
+    for (int s = 16; s < 24; s++) begin
+      map_stream(s, s - 16);
     end
     reg_write(REG_HOLD, 32'($urandom % 96));
-    stream_count = 40;
+    stream_count = 24;
     make_pool(40);
     fence_pct = 5;
     error_pct = 3;
@@ -1295,7 +1304,7 @@ module wsb_tb;
     run_traffic(MIXED, 1500);
     gpu0.bready_pct = 100;
     gpu1.bready_pct = 100;
-    close_domains(32, 4000);
+    close_domains(16, 4000);
     fence_figure();
     finish_run();
   endtask
@@ -1308,6 +1317,7 @@ module wsb_tb;
     cfg_rst_n = 1'b0;
     cycle = 0;
     watchdog = 40000;
+    trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end

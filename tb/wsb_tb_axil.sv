@@ -75,6 +75,7 @@ module wsb_tb_axil (
       bready = 1'b0;
       arvalid = 1'b0;
       rready = 1'b0;
+      op_start = 1'b0;
       if (running) begin
         running = 1'b0;
         op_resp = 2'b11;
@@ -98,6 +99,7 @@ module wsb_tb_axil (
         running = 1'b0;
         op_resp = bresp_seen;
         op_latency = cycle - started;
+        note($sformatf("register write %h data %h resp %0d", op_addr, op_wdata, bresp_seen));
         op_done = 1'b1;
       end
       if (rready && rvalid_seen) begin
@@ -106,9 +108,11 @@ module wsb_tb_axil (
         op_rdata = rdata_seen;
         op_resp = rresp_seen;
         op_latency = cycle - started;
+        note($sformatf("register read %h data %h resp %0d", op_addr, rdata_seen, rresp_seen));
         op_done = 1'b1;
       end
       if (op_start && !running) begin
+        note($sformatf("register %s %h start", op_write ? "write" : "read", op_addr));
         op_start = 1'b0;
         running = 1'b1;
         started = cycle;

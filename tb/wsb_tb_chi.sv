@@ -63,6 +63,9 @@ module wsb_tb_chi #(
   int requests;
   int retries;
   int open_count;
+  int t_freed [128];
+  longint turnaround_sum;
+  int turnaround_count;
 
   function automatic void clear();
     tx_state = LINK_STOP;
@@ -75,6 +78,7 @@ module wsb_tb_chi #(
     for (int t = 0; t < 128; t++) begin
       t_open[t] = 1'b0;
       t_retry[t] = 1'b0;
+      t_freed[t] = NONE;
     end
     for (int d = 0; d < 256; d++) begin
       dbid_txn[d] = NONE;
@@ -207,6 +211,12 @@ module wsb_tb_chi #(
     end else if (t_retry[txn]) begin
       fail($sformatf("slice %0d resent TxnID %0d with AllowRetry 1", SLICE, txn));
     end
+    note($sformatf("slice %0d request txn %0d line %h opcode %h allow_retry %0d", SLICE, txn, line, opcode,
+                   allow_retry));
+    if (allow_retry && t_freed[txn] != NONE) begin
+      turnaround_sum += cycle - t_freed[txn];
+      turnaround_count++;
+    end
     requests++;
     open_count++;
     t_open[txn] = 1'b1;
@@ -234,6 +244,7 @@ module wsb_tb_chi #(
                    t_comp_at[txn], cycle, t_err[txn] != 2'b00);
       dbid_txn[t_dbid[txn]] = NONE;
       t_open[txn] = 1'b0;
+      t_freed[txn] = cycle;
       open_count--;
     end
   endfunction
@@ -262,6 +273,7 @@ module wsb_tb_chi #(
       fail($sformatf("slice %0d sent DataID %0d as beat %0d of TxnID %0d", SLICE, data_id, t_beats[txn], txn));
       return;
     end
+    note($sformatf("slice %0d data txn %0d beat %0d enables %h", SLICE, txn, t_beats[txn], flit[45:14]));
     t_enables[txn][32 * t_beats[txn] +: 32] = flit[45:14];
     t_data[txn][256 * t_beats[txn] +: 256] = flit[301:46];
     t_beats[txn]++;
@@ -330,6 +342,7 @@ module wsb_tb_chi #(
       default: begin
       end
     endcase
+    note($sformatf("slice %0d response %h txn %0d dbid %0d", SLICE, flit.opcode, txn, flit.dbid));
     responses.delete(pick);
     rxrsp_flitv = 1'b1;
     rxrsp_flit = flit;

@@ -39,6 +39,7 @@ module wsb_tb_gpu #(
   int b_first;
   int awready_high;
   int aw_count;
+  bit flush;
 
   function automatic void clear();
     aw_queue.delete();
@@ -51,6 +52,7 @@ module wsb_tb_gpu #(
     wready_seen = 1'b0;
     bvalid_seen = 1'b0;
     aw_not_before = 0;
+    flush = 1'b0;
   endfunction
 
   function automatic void setup();
@@ -84,11 +86,18 @@ module wsb_tb_gpu #(
     bit bvalid_now;
     int w;
 
+    if (flush) begin
+      clear();
+      return;
+    end
+
     // transfers at the last edge
     aw_fired = awvalid && awready_seen;
     w_fired = wvalid && wready_seen;
     b_fired = bvalid_seen && bready;
     if (aw_fired) begin
+      note($sformatf("port %0d AW write %0d id %0d addr %h len %0d fence %0d", PORT, aw_queue[0], awid, awaddr, awlen,
+                     awfence));
       aw_accepted(aw_queue[0], cycle - 1);
       aw_queue.pop_front();
       aw_count++;
@@ -103,6 +112,7 @@ module wsb_tb_gpu #(
       end
     end
     if (b_fired) begin
+      note($sformatf("port %0d B id %0d resp %0d", PORT, bid_seen, bresp_seen));
       b_received(PORT, int'(bid_seen), bresp_seen, cycle - 1, b_first);
     end
 
