@@ -18,6 +18,10 @@ module wsb_epoch_tagger (
   input  logic [31:0][1:0] oldest_epoch,
   output logic [31:0][1:0] current_epoch,
 
+  input  logic [1:0] fence_accept,
+  input  logic [1:0][2:0] fence_in_flight,
+  output logic [1:0] fence_open_ok,
+
   output logic tag_valid,
   output logic tag_fence,
   output logic tag_port,
@@ -79,6 +83,50 @@ module wsb_epoch_tagger (
       current_epoch <= '0;
     end else if (granted && cmd_fence[port]) begin
       current_epoch[cmd_domain[port]] <= cmd_epoch[port] + 2'd1;
+    end
+  end
+
+  // fence admission at the ports
+  // A fence is accepted at a port only while it cannot become the fourth
+  // open fence of any domain, counting every fence still on its way to
+  // the tagger. When only one more fence fits, the ports take turns.
+  logic [31:0][1:0] open_count;
+  logic any_open;
+  logic any_two_open;
+  logic any_three_open;
+  logic [1:0] most_open;
+  logic [4:0] fence_level;
+  logic turn;
+
+  always_comb begin
+    any_open = 1'b0;
+    any_two_open = 1'b0;
+    any_three_open = 1'b0;
+    for (int d = 0; d < 32; d++) begin
+      open_count[d] = current_epoch[d] - oldest_epoch[d];
+      any_open = any_open || (open_count[d] != 2'd0);
+      any_two_open = any_two_open || open_count[d][1];
+      any_three_open = any_three_open || (open_count[d] == 2'd3);
+    end
+    if (any_three_open) begin
+      most_open = 2'd3;
+    end else if (any_two_open) begin
+      most_open = 2'd2;
+    end else begin
+      most_open = {1'b0, any_open};
+    end
+  end
+
+  assign fence_level = 5'(most_open) + 5'(fence_in_flight[0]) + 5'(fence_in_flight[1])
+                       + 5'(fence_accept[0]) + 5'(fence_accept[1]);
+  assign fence_open_ok[0] = (fence_level <= 5'd1) || ((fence_level == 5'd2) && !turn);
+  assign fence_open_ok[1] = (fence_level <= 5'd1) || ((fence_level == 5'd2) && turn);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      turn <= 1'b0;
+    end else begin
+      turn <= !turn;
     end
   end
 

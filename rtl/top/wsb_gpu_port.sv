@@ -58,6 +58,10 @@ module wsb_gpu_port (
   input  logic [1:0] rsp_resp,
   output logic rsp_ready,
 
+  input  logic fence_open_ok,
+  output logic fence_accept,
+  output logic [2:0] fence_in_flight,
+
   output logic slverr_pulse,
   output logic idle
 );
@@ -110,6 +114,8 @@ module wsb_gpu_port (
   logic b_handshake;
   logic [6:0] outstanding;
   logic [6:0] outstanding_next;
+  logic write_waiting;
+  logic fence_leaves;
 
   assign aw_in = '{id: awid, addr: awaddr[39:5], len: awlen, size: awsize, burst: awburst,
                    stream: awstream, fence: awfence};
@@ -143,6 +149,11 @@ module wsb_gpu_port (
     end
   end
 
+  // While a new fence could be refused, awready rises only for a write
+  // that is already waiting on the bus, so a fence is never taken blind.
+  assign fence_accept = aw_push && awfence;
+  assign write_waiting = awvalid && !awready && !awfence;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
@@ -150,8 +161,20 @@ module wsb_gpu_port (
       idle <= 1'b1;
     end else begin
       outstanding <= outstanding_next;
-      awready <= gpu_enable && aw_space_next && (outstanding_next < 7'(RQ_DEPTH));
+      awready <= gpu_enable && aw_space_next && (outstanding_next < 7'(RQ_DEPTH))
+                 && (fence_open_ok || write_waiting);
       idle <= (outstanding_next == '0);
+    end
+  end
+
+  // fences accepted and not yet tagged
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_in_flight <= '0;
+    end else if (fence_accept && !fence_leaves) begin
+      fence_in_flight <= fence_in_flight + 3'd1;
+    end else if (fence_leaves && !fence_accept) begin
+      fence_in_flight <= fence_in_flight - 3'd1;
     end
   end
 
@@ -283,6 +306,7 @@ module wsb_gpu_port (
   assign cmd_valid = head_ready && !cmd_head.error && (!cmd_head.fence || (fence_beat_seen && fence_strobes_clear));
   assign error_pop = head_ready && (cmd_head.error || (cmd_head.fence && fence_beat_seen && !fence_strobes_clear));
   assign cmd_pop = cmd_taken || error_pop;
+  assign fence_leaves = cmd_pop && cmd_head.fence;
 
   assign cmd_fence = cmd_head.fence;
   assign cmd_line = cmd_head.line;

@@ -293,6 +293,9 @@ module wsb_top (
   logic [1:0][9:0] rsp_id;
   logic [1:0][1:0] rsp_resp;
   logic [1:0] rsp_ready;
+  logic [1:0] fence_open_ok;
+  logic [1:0] fence_accept;
+  logic [1:0][2:0] fence_in_flight;
   logic [1:0] port_idle;
   logic [1:0] queue_empty;
 
@@ -349,6 +352,9 @@ module wsb_top (
     .rsp_id(rsp_id[0]),
     .rsp_resp(rsp_resp[0]),
     .rsp_ready(rsp_ready[0]),
+    .fence_open_ok(fence_open_ok[0]),
+    .fence_accept(fence_accept[0]),
+    .fence_in_flight(fence_in_flight[0]),
     .slverr_pulse(slverr_pulse[0]),
     .idle(port_idle[0])
   );
@@ -406,6 +412,9 @@ module wsb_top (
     .rsp_id(rsp_id[1]),
     .rsp_resp(rsp_resp[1]),
     .rsp_ready(rsp_ready[1]),
+    .fence_open_ok(fence_open_ok[1]),
+    .fence_accept(fence_accept[1]),
+    .fence_in_flight(fence_in_flight[1]),
     .slverr_pulse(slverr_pulse[1]),
     .idle(port_idle[1])
   );
@@ -468,6 +477,9 @@ module wsb_top (
     .order_space(order_space),
     .oldest_epoch(oldest_epoch),
     .current_epoch(current_epoch),
+    .fence_accept(fence_accept),
+    .fence_in_flight(fence_in_flight),
+    .fence_open_ok(fence_open_ok),
     .tag_valid(tag_valid),
     .tag_fence(tag_fence),
     .tag_port(tag_port),
@@ -1020,15 +1032,29 @@ module wsb_top (
   assign mbist_fail = {top_bist_fail, slice_mbist_fail[3], slice_mbist_fail[2], slice_mbist_fail[1], slice_mbist_fail[0]};
 
   // block status
+  // Idle is reported only after every unit has been idle for eight cycles
+  // in a row, so a write handed from one unit to the next is never missed.
   logic [3:0] slice_idle;
+  logic all_idle;
+  logic [2:0] idle_cycles;
+
+  assign all_idle = (&port_idle) && (&queue_empty) && crossbar_empty && fence_idle && (&slice_idle);
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       slice_idle <= '0;
+      idle_cycles <= '0;
       status_idle <= 1'b0;
     end else begin
       slice_idle <= drain_idle;
-      status_idle <= (&port_idle) && (&queue_empty) && crossbar_empty && fence_idle && (&slice_idle);
+      if (!all_idle) begin
+        idle_cycles <= '0;
+        status_idle <= 1'b0;
+      end else if (idle_cycles == 3'd7) begin
+        status_idle <= 1'b1;
+      end else begin
+        idle_cycles <= idle_cycles + 3'd1;
+      end
     end
   end
 
