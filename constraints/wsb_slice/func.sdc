@@ -1,5 +1,5 @@
 set core_period 833.3
-set scan_budget 0
+set scan_budget 500
 source constraints/wsb_slice/clocks.sdc
 
 # mission mode, scan chains closed

@@ -1,12 +1,11 @@
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports core_clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# crossbar, fence and link ports
+# crossbar, fence, link and test ports
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
-set inputs [get_ports -filter "direction == input" {rst_n req_* wdat_* close_* chi_* mbist_*}]
+set inputs [get_ports -filter "direction == input" {rst_n scan_en req_* wdat_* close_* chi_* mbist_*}]
 set outputs [get_ports -filter "direction == output" {req_* wdat_* ack_* drain_* chi_* mbist_*}]
 set_input_delay {*}$outside -max 500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
@@ -14,8 +13,6 @@ set_output_delay {*}$outside -max 500 $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # scan chains
-# Only shift mode moves data through the scan ports, so they carry a budget
-# there alone and a zero delay elsewhere, which keeps their hold checks.
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
