@@ -1,0 +1,33 @@
+# Ulexite-WSB: RTL, bench, flow and sign-off. Tool commands are in tools/tools.mk.
+
+LEVELS = wsb_slice wsb_top
+CI_OUT = build/ci
+
+include flow/flow.mk
+
+.PHONY: all model lock function early ci signoff
+
+all: wsb_slice_place wsb_top_synth
+
+# protocol models, outside CI
+model:
+	model/run.sh
+
+lock:
+	signoff lock
+
+# bench, mutants and coverage through the sign-off command
+function: lock
+	signoff run signoff/wsb_slice.toml --only lock,design,bench --out $(CI_OUT)/wsb_slice_function
+	signoff run signoff/wsb_top.toml --only lock,design,bench --out $(CI_OUT)/wsb_top_function
+
+# constraints and taps of each level before routing
+early: wsb_slice_place wsb_top_synth
+	signoff run signoff/wsb_slice.toml --early build/wsb_slice/5_place.def --out $(CI_OUT)/wsb_slice_early
+	signoff run signoff/wsb_top.toml --early build/wsb_top/1_synth.v --out $(CI_OUT)/wsb_top_early
+
+ci:
+	scripts/ci.sh
+
+signoff:
+	scripts/signoff.sh

@@ -1,0 +1,84 @@
+#!/bin/bash
+# CI: function checks, the flow at full size as far as each level goes, the
+# project's own layout checks, the equivalence check and the early sign-off.
+# A failure that signoff/pending lists is reported and does not fail the run.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p $out
+passed=0
+failed=0
+platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > $out/$name.log 2>&1; then
+    echo "ok   $name"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (last lines of $out/$name.log)"
+    tail -15 $out/$name.log
+    failed=$((failed + 1))
+  fi
+}
+
+listed() {
+  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+# items of an own check: each FAIL must be listed in signoff/pending as LEVEL_CHECK_ITEM
+judge_items() {
+  local level=$1 check=$2 log=$3
+  local bad=0
+  if ! grep -q "^$check check: " $log; then
+    echo "$check did not finish"
+    return 1
+  fi
+  if [ "$check" = flow ] && sed -n '/^sdc read begins/,/^sdc read ends/p' $log | grep -q "WARNING\|ERROR"; then
+    sed -n '/^sdc read begins/,/^sdc read ends/p' $log | grep "WARNING\|ERROR"
+    listed ${level}_flow_sdc || bad=1
+  fi
+  while read -r verdict item detail; do
+    if [ "$verdict" = FAIL ]; then
+      if listed ${level}_${check}_${item}; then
+        echo "listed: ${level}_${check}_${item}: $detail"
+      else
+        echo "not listed: ${level}_${check}_${item}: $detail"
+        bad=1
+      fi
+    fi
+  done < <(grep -E "^(PASS|FAIL) " $log)
+  return $bad
+}
+
+layout_checks() {
+  local level=$1 stage=$2 def=$3 macros=$4
+  LEVEL=$level STAGE=$stage LAYOUT=$def MACROS="$macros" PLATFORM_DIR=$platform \
+    openroad -no_splash -exit scripts/check_floorplan.tcl > $out/${level}_floorplan_items.log 2>&1
+  LEVEL=$level STAGE=$stage LAYOUT=$def MACROS="$macros" PLATFORM_DIR=$platform SDC=constraints/$level/func.sdc \
+    openroad -no_splash -exit scripts/check_flow.tcl > $out/${level}_flow_items.log 2>&1
+  local bad=0
+  judge_items $level floorplan $out/${level}_floorplan_items.log || bad=1
+  judge_items $level flow $out/${level}_flow_items.log || bad=1
+  return $bad
+}
+
+slice_macros="fakeram_32x46 fakeram_256x64 fakeram7_128x64"
+
+step lock signoff lock
+step wsb_slice_function signoff run signoff/wsb_slice.toml --only lock,design,bench --out $out/wsb_slice_function
+step wsb_top_function signoff run signoff/wsb_top.toml --only lock,design,bench --out $out/wsb_top_function
+
+step wsb_slice_flow make wsb_slice_place
+step wsb_slice_layout_checks layout_checks wsb_slice place build/wsb_slice/5_place.def "$slice_macros"
+step wsb_slice_equivalence make wsb_slice_equivalence
+step wsb_slice_early signoff run signoff/wsb_slice.toml --early build/wsb_slice/5_place.def --out $out/wsb_slice_early
+
+step wsb_top_flow make wsb_top_synth
+step wsb_top_early signoff run signoff/wsb_top.toml --early build/wsb_top/1_synth.v --out $out/wsb_top_early
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]

@@ -1,0 +1,56 @@
+include = "signoff/wsb_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/wsb_top/1_synth.v"
+def = "build/wsb_top/6_final.def"
+gds = "build/wsb_top/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wsb_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wsb_top/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/wsb_top/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/wsb_top/mbist.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.sv"]
+
+[[macro]]
+name = "fakeram_32x46"
+model = ["rtl/macros/fakeram_32x46.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "wsb_slice"
+lef = "build/wsb_slice/views/wsb_slice.lef"
+gds = "build/wsb_slice/6_final.gds"
+lib = { slow = "build/wsb_slice/views/wsb_slice_slow.lib", typical = "build/wsb_slice/views/wsb_slice_typical.lib", fast = "build/wsb_slice/views/wsb_slice_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
