@@ -1,0 +1,72 @@
+# Top level on the slice abstract: floorplan, grid, scan flops, placement,
+# early drop run and global route. Include after flow/flow.mk.
+
+TOP_BUILD = $(FLOW_BUILD)/wsb_top
+SLICE_SOURCE ?= $(FLOW_BUILD)/wsb_slice/5_place.odb
+SLICE_VIEWS ?= $(FLOW_BUILD)/wsb_slice/views
+SLICE_LEF = $(SLICE_VIEWS)/wsb_slice.lef
+
+# abstract
+$(SLICE_VIEWS)/wsb_slice.stamp: $(SLICE_SOURCE) flow/common.tcl flow/abstract.tcl FORCE
+	$(stamp)
+
+$(SLICE_LEF): export SOURCE_DB = $(SLICE_SOURCE)
+$(SLICE_LEF): $(SLICE_VIEWS)/%.lef: $(SLICE_VIEWS)/%.stamp
+	$(call layout_stage,flow/abstract.tcl)
+
+# stages
+TOP_SCRIPTS = flow/common.tcl $(SLICE_LEF)
+TOP_SDC = $(wildcard constraints/wsb_top/*.sdc)
+
+$(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_SCRIPTS) flow/wsb_top/floorplan.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_floorplan.def $(TOP_SCRIPTS) flow/wsb_top/pdn.tcl flow/wsb_top/grid.tcl FORCE
+	$(stamp)
+
+$(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.def flow/common.tcl flow/scan_swap.tcl flow/wsb_top/scan.tcl FORCE
+	$(stamp)
+
+$(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.def $(TOP_SCRIPTS) flow/wsb_top/place.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/top_ir.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_ir.tcl FORCE
+	$(stamp)
+
+$(TOP_BUILD)/6_global_route.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_congestion.tcl FORCE
+	$(stamp)
+
+$(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/5_place.odb \
+$(TOP_BUILD)/top_ir.txt $(TOP_BUILD)/6_global_route.odb: export SLICE_LEF := $(SLICE_LEF)
+
+$(TOP_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/2_floorplan.stamp
+	$(call layout_stage,flow/wsb_top/floorplan.tcl)
+
+$(TOP_BUILD)/3_pdn.odb: $(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_BUILD)/%/3_pdn.stamp
+	$(call layout_stage,flow/wsb_top/pdn.tcl)
+
+$(TOP_BUILD)/5_place.odb: $(FLOW_BUILD)/%/5_place.odb: $(FLOW_BUILD)/%/5_place.stamp
+	$(call layout_stage,flow/wsb_top/place.tcl)
+
+$(TOP_BUILD)/top_ir.txt: $(FLOW_BUILD)/%/top_ir.txt: $(FLOW_BUILD)/%/top_ir.stamp
+	$(call layout_stage,flow/top_ir.tcl)
+
+$(TOP_BUILD)/6_global_route.odb: $(FLOW_BUILD)/%/6_global_route.odb: $(FLOW_BUILD)/%/6_global_route.stamp
+	$(call layout_stage,flow/top_congestion.tcl)
+
+# pictures
+$(TOP_BUILD)/5_place.png: $(TOP_BUILD)/5_place.def $(SLICE_LEF) flow/wsb_top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(wsb_top_MACROS)" SLICE_LEF=$(SLICE_LEF) \
+	  LAYOUT=$< PICTURE=$@ openroad -no_splash -exit flow/wsb_top/picture.tcl > $(basename $@)_picture.log 2>&1
+
+$(TOP_BUILD)/6_congestion.png: $(TOP_BUILD)/6_global_route.odb flow/wsb_top/congestion_map.py
+	python3 flow/wsb_top/congestion_map.py $(TOP_BUILD)/6_congestion_bins.csv $@
+
+.PHONY: wsb_slice_abstract wsb_top_floorplan wsb_top_pdn wsb_top_scan wsb_top_place wsb_top_ir wsb_top_congestion
+wsb_slice_abstract: $(SLICE_LEF)
+wsb_top_floorplan: $(TOP_BUILD)/2_floorplan.odb
+wsb_top_pdn: $(TOP_BUILD)/3_pdn.odb
+wsb_top_scan: $(TOP_BUILD)/4_scan.odb
+wsb_top_place: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.png
+wsb_top_ir: $(TOP_BUILD)/top_ir.txt
+wsb_top_congestion: $(TOP_BUILD)/6_global_route.odb $(TOP_BUILD)/6_congestion.png
