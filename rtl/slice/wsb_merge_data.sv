@@ -35,8 +35,8 @@ module wsb_merge_data
   output logic [STRB_BITS-1:0] ddata_be,
 
   // memory test
-  input  logic bist_en,
-  input  bist_cmd_t bist,
+  input  logic [4:0] bist_en,
+  input  bist_cmd_t bist [5],
   output logic [4:0] bist_fail,
 
   output logic idle
@@ -298,8 +298,8 @@ module wsb_merge_data
       .addr(bank_row),
       .wdata(bank_wdata[BANK_BITS*b +: BANK_BITS]),
       .rdata(bank_rdata[BANK_BITS*b +: BANK_BITS]),
-      .bist_en(bist_en),
-      .bist(bist),
+      .bist_en(bist_en[b]),
+      .bist(bist[b]),
       .bist_fail(bist_fail[b])
     );
   end
@@ -314,8 +314,8 @@ module wsb_merge_data
     .addr(exec_index),
     .wdata(valid_wdata),
     .rdata(valid_rdata),
-    .bist_en(bist_en),
-    .bist(bist),
+    .bist_en(bist_en[4]),
+    .bist(bist[4]),
     .bist_fail(bist_fail[4])
   );
 

@@ -52,8 +52,8 @@ module wsb_merge_tags
   output logic [EPOCH_BITS-1:0] marker_epoch,
 
   // memory test
-  input  logic bist_en,
-  input  bist_cmd_t bist,
+  input  logic [WAYS-1:0] bist_en,
+  input  bist_cmd_t bist [WAYS],
   output logic [WAYS-1:0] bist_fail,
 
   output logic idle
@@ -170,8 +170,8 @@ module wsb_merge_tags
       .addr(tag_addr[w]),
       .wdata(write_word),
       .rdata(tag_rdata[w]),
-      .bist_en(bist_en),
-      .bist(bist),
+      .bist_en(bist_en[w]),
+      .bist(bist[w]),
       .bist_fail(bist_fail[w])
     );
   end
@@ -200,6 +200,7 @@ module wsb_merge_tags
   logic [LINE_INDEX_BITS-1:0] new_index;
   logic [LINES-1:0] pick_onehot;
   logic pick_load;
+  logic [LINES-1:0] taken;
 
   assign s2_set = s2_line[SET_BITS-1:0];
   assign age = set_age[s2_set];
@@ -208,6 +209,12 @@ module wsb_merge_tags
     assign way_valid[w] = line_valid[w*SETS + int'(s2_set)];
     assign way_ready[w] = line_ready[w*SETS + int'(s2_set)];
     assign way_asked[w] = line_asked[w*SETS + int'(s2_set)];
+  end
+
+  logic [WAYS-1:0] leaving_set;
+
+  for (genvar w = 0; w < WAYS; w++) begin : g_way_leaving
+    assign leaving_set[w] = taken[w*SETS + int'(s2_set)];
   end
 
   assign way_hit = s2_address_match & way_valid;
@@ -343,18 +350,66 @@ module wsb_merge_tags
     end
   end
 
+  // the decision is registered and applied to the line state in the odd cycle that follows,
+  // which keeps its fanout to every line off the decision path
+  logic apply_alloc;
+  logic apply_stall;
+  logic [SET_BITS-1:0] apply_set;
+  logic [WAY_BITS-1:0] apply_way;
+  logic [WAYS-1:0] apply_hit;
+  logic [WAYS-1:0] apply_oldest;
+  logic [WAYS-1:0] apply_after;
+  logic [5:0] apply_age;
+  logic apply_ready;
+  logic apply_held;
+  logic [DOMAIN_BITS-1:0] apply_domain;
+  logic [EPOCH_BITS-1:0] apply_epoch;
+  logic alloc_ready_now;
+  logic alloc_held_now;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      apply_alloc <= 1'b0;
+      apply_stall <= 1'b0;
+    end else begin
+      apply_alloc <= do_alloc;
+      apply_stall <= set_stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      apply_set <= s2_set;
+      apply_way <= free_way;
+      apply_hit <= way_hit;
+      apply_oldest <= way_oldest;
+      apply_after <= way_hit & ~way_asked & ~leaving_set;
+      apply_age <= age;
+      apply_ready <= new_ready;
+      apply_held <= new_held;
+      apply_domain <= s2_domain;
+      apply_epoch <= s2_epoch;
+    end
+  end
+
+  // broadcasts that arrive while the decision is being applied
+  assign alloc_ready_now = apply_ready
+                           || (closed_valid && (closed_domain == apply_domain) && (closed_epoch == apply_epoch));
+  assign alloc_held_now = apply_held
+                          && !(completed_valid && (completed_domain == apply_domain) && ((completed_epoch + 1'b1) == apply_epoch));
+
   // age update, the new line becomes the youngest of its set
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SETS; s++) begin
         set_age[s] <= '0;
       end
-    end else if (do_alloc) begin
-      case (free_way)
-        2'd0: set_age[s2_set] <= {age[5], age[4], age[3], 3'b000};
-        2'd1: set_age[s2_set] <= {age[5], 2'b00, age[2:1], 1'b1};
-        2'd2: set_age[s2_set] <= {1'b0, age[4], 1'b1, age[2], 1'b1, age[0]};
-        default: set_age[s2_set] <= {1'b1, 1'b1, age[3], 1'b1, age[1:0]};
+    end else if (apply_alloc) begin
+      case (apply_way)
+        2'd0: set_age[apply_set] <= {apply_age[5], apply_age[4], apply_age[3], 3'b000};
+        2'd1: set_age[apply_set] <= {apply_age[5], 2'b00, apply_age[2:1], 1'b1};
+        2'd2: set_age[apply_set] <= {1'b0, apply_age[4], 1'b1, apply_age[2], 1'b1, apply_age[0]};
+        default: set_age[apply_set] <= {1'b1, 1'b1, apply_age[3], 1'b1, apply_age[1:0]};
       endcase
     end
   end
@@ -377,10 +432,10 @@ module wsb_merge_tags
     logic freed;
     logic [WAYS-1:0] leaving;
 
-    assign this_set = (s2_set == SET_BITS'(SET));
-    assign allocated = do_alloc && this_set && (free_way == WAY_BITS'(WAY));
-    assign closed_by_newer = do_alloc && this_set && way_hit[WAY];
-    assign needed = set_stall && this_set && way_oldest[WAY];
+    assign this_set = (apply_set == SET_BITS'(SET));
+    assign allocated = apply_alloc && this_set && (apply_way == WAY_BITS'(WAY));
+    assign closed_by_newer = apply_alloc && this_set && apply_hit[WAY];
+    assign needed = apply_stall && this_set && apply_oldest[WAY];
     assign epoch_closed = closed_valid && (closed_domain == line_domain[i]) && (closed_epoch == line_epoch[i]);
     assign epoch_released = completed_valid && (completed_domain == line_domain[i])
                             && ((completed_epoch + 1'b1) == line_epoch[i]);
@@ -389,7 +444,7 @@ module wsb_merge_tags
     assign freed = free_valid && (free_index == LINE_INDEX_BITS'(i));
 
     for (genvar w = 0; w < WAYS; w++) begin : g_leaving
-      assign leaving[w] = pick_load && pick_onehot[w*SETS + SET];
+      assign leaving[w] = taken[w*SETS + SET];
     end
 
     always_ff @(posedge clk) begin
@@ -403,11 +458,11 @@ module wsb_merge_tags
         line_timer[i] <= '0;
       end else if (allocated) begin
         line_valid[i] <= 1'b1;
-        line_ready[i] <= new_ready;
-        line_held[i] <= new_held;
+        line_ready[i] <= alloc_ready_now;
+        line_held[i] <= alloc_held_now;
         line_asked[i] <= 1'b0;
         line_full[i] <= 1'b0;
-        line_after[i] <= way_hit & ~way_asked & ~leaving;
+        line_after[i] <= apply_after & ~leaving;
         line_timer[i] <= '0;
       end else begin
         if (freed) begin
@@ -419,7 +474,7 @@ module wsb_merge_tags
         if (epoch_released) begin
           line_held[i] <= 1'b0;
         end
-        if (pick_load && pick_onehot[i]) begin
+        if (taken[i]) begin
           line_asked[i] <= 1'b1;
         end
         if (made_full) begin
@@ -434,8 +489,8 @@ module wsb_merge_tags
 
     always_ff @(posedge clk) begin
       if (allocated) begin
-        line_domain[i] <= s2_domain;
-        line_epoch[i] <= s2_epoch;
+        line_domain[i] <= apply_domain;
+        line_epoch[i] <= apply_epoch;
       end
     end
 
@@ -444,45 +499,80 @@ module wsb_merge_tags
                               && !(op_valid && (op_index == LINE_INDEX_BITS'(i)));
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      eligible <= '0;
-    end else begin
-      eligible <= eligible_next;
-    end
-  end
-
   // tracker lookup, round robin from above the last pick
+  localparam int GROUP = 8;
+  localparam int GROUPS = LINES / GROUP;
+
   logic [LINES-1:0] above_last;
-  logic [LINES-1:0] last_pick;
+  logic [LINES-1:0] above_mask;
+  logic [LINES-2:0] last_pick;
   logic [LINES-1:0] eligible_above;
   logic [LINES-1:0] pick_above;
   logic [LINES-1:0] pick_any;
 
-  assign eligible_above = eligible & above_last;
+  logic [GROUPS-1:0] group_above;
+  logic [GROUPS-1:0] group_any;
+  logic [GROUPS-2:0] group_last;
 
-  always_comb begin
-    logic seen_above;
-    logic seen_any;
-    seen_above = 1'b0;
-    seen_any = 1'b0;
-    for (int i = 0; i < LINES; i++) begin
-      pick_above[i] = eligible_above[i] && !seen_above;
-      pick_any[i] = eligible[i] && !seen_any;
-      seen_above = seen_above || eligible_above[i];
-      seen_any = seen_any || eligible[i];
+  // the masked copy is registered beside the plain one to keep the and off the pick path
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      eligible <= '0;
+      eligible_above <= '0;
+    end else begin
+      eligible <= eligible_next;
+      eligible_above <= eligible_next & above_mask;
     end
   end
 
-  assign pick_onehot = (eligible_above != '0) ? pick_above : pick_any;
-  assign pick_load = !lookup_valid && (eligible != '0);
+  // prefix or over groups of eight, so no chain runs the length of the vector
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic before_above;
+    logic before_any;
+    logic before_last;
 
-  always_comb begin
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < LINES; i++) begin
-      above_last[i] = seen;
-      seen = seen || last_pick[i];
+    assign group_above[g] = |eligible_above[g*GROUP +: GROUP];
+    assign group_any[g] = |eligible[g*GROUP +: GROUP];
+
+    if (g < GROUPS - 1) begin : g_last
+      assign group_last[g] = |last_pick[g*GROUP +: GROUP];
+    end
+
+    if (g == 0) begin : g_first
+      assign before_above = 1'b0;
+      assign before_any = 1'b0;
+      assign before_last = 1'b0;
+    end else begin : g_rest
+      assign before_above = |group_above[g-1:0];
+      assign before_any = |group_any[g-1:0];
+      assign before_last = |group_last[g-1:0];
+    end
+
+    for (genvar k = 0; k < GROUP; k++) begin : g_bit
+      localparam int I = g * GROUP + k;
+
+      if (k == 0) begin : g_first
+        assign pick_above[I] = eligible_above[I] && !before_above;
+        assign pick_any[I] = eligible[I] && !before_any;
+        assign above_last[I] = before_last;
+      end else begin : g_rest
+        assign pick_above[I] = eligible_above[I] && !before_above && !(|eligible_above[I-1:g*GROUP]);
+        assign pick_any[I] = eligible[I] && !before_any && !(|eligible[I-1:g*GROUP]);
+        assign above_last[I] = before_last || (|last_pick[I-1:g*GROUP]);
+      end
+    end
+  end
+
+  assign pick_onehot = (group_above != '0) ? pick_above : pick_any;
+  assign pick_load = !lookup_valid && (group_any != '0);
+  assign taken = (lookup_valid && !lookup_encoded) ? lookup_onehot : '0;
+
+  // the mask follows the last pick one cycle late, which is harmless since picks are further apart
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      above_mask <= '0;
+    end else begin
+      above_mask <= above_last;
     end
   end
 
@@ -497,7 +587,7 @@ module wsb_merge_tags
       if (pick_load) begin
         lookup_valid <= 1'b1;
         lookup_encoded <= 1'b0;
-        last_pick <= pick_onehot;
+        last_pick <= pick_onehot[LINES-2:0];
       end else if (lookup_read) begin
         lookup_valid <= 1'b0;
       end else if (lookup_valid) begin
@@ -512,15 +602,22 @@ module wsb_merge_tags
     end
   end
 
+  logic [LINE_INDEX_BITS-1:0] lookup_encode;
+
+  for (genvar b = 0; b < LINE_INDEX_BITS; b++) begin : g_encode
+    logic [LINES-1:0] with_bit;
+
+    for (genvar i = 0; i < LINES; i++) begin : g_line
+      assign with_bit[i] = lookup_onehot[i] && (((i >> b) & 1) == 1);
+    end
+
+    assign lookup_encode[b] = |with_bit;
+  end
+
   always_ff @(posedge clk) begin
     if (lookup_valid && !lookup_encoded) begin
-      lookup_index <= '0;
+      lookup_index <= lookup_encode;
       lookup_full <= |(line_full & lookup_onehot);
-      for (int i = 0; i < LINES; i++) begin
-        if (lookup_onehot[i]) begin
-          lookup_index <= LINE_INDEX_BITS'(i);
-        end
-      end
     end
   end
 
@@ -558,6 +655,6 @@ module wsb_merge_tags
     end
   end
 
-  assign idle = (line_valid == '0) && !s1_valid && !s2_valid && !op_valid && !lookup_valid && !alloc_valid;
+  assign idle = (line_valid == '0) && !s1_valid && !s2_valid && !apply_alloc && !op_valid && !lookup_valid && !alloc_valid;
 
 endmodule

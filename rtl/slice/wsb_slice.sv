@@ -86,7 +86,11 @@ module wsb_slice (
   logic mbist_start_prev;
   logic mbist_busy;
   logic mbist_start_pulse;
+  logic mbist_finished;
+  logic [1:0] mbist_done_delay;
   bist_cmd_t bist;
+  logic [8:0] bist_en_macro;
+  bist_cmd_t bist_macro [9];
   logic [WAYS-1:0] tag_fail;
   logic [4:0] data_fail;
 
@@ -104,9 +108,29 @@ module wsb_slice (
     .rst(mbist_rst_q),
     .start(mbist_start_pulse),
     .busy(mbist_busy),
-    .done(mbist_done),
+    .done(mbist_finished),
     .bist(bist)
   );
+
+  // one copy of the test command per macro to split the fanout, and done held back by the
+  // same delay plus the compare cycle so that the fail flags are final when it rises
+  always_ff @(posedge core_clk) begin
+    if (mbist_rst_q) begin
+      bist_en_macro <= '0;
+      mbist_done_delay <= '0;
+    end else begin
+      bist_en_macro <= {9{mbist_busy}};
+      mbist_done_delay <= {mbist_done_delay[0], mbist_finished};
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int m = 0; m < 9; m++) begin
+      bist_macro[m] <= bist;
+    end
+  end
+
+  assign mbist_done = mbist_done_delay[1];
 
   assign mbist_fail = {data_fail[4], data_fail[3:0], tag_fail};
 
@@ -246,8 +270,8 @@ module wsb_slice (
     .marker_valid(marker_valid),
     .marker_domain(marker_domain),
     .marker_epoch(marker_epoch),
-    .bist_en(mbist_busy),
-    .bist(bist),
+    .bist_en(bist_en_macro[3:0]),
+    .bist(bist_macro[0:3]),
     .bist_fail(tag_fail),
     .idle(tags_idle)
   );
@@ -291,8 +315,8 @@ module wsb_slice (
     .ddata_beat(ddata_beat),
     .ddata_data(ddata_data),
     .ddata_be(ddata_be),
-    .bist_en(mbist_busy),
-    .bist(bist),
+    .bist_en(bist_en_macro[8:4]),
+    .bist(bist_macro[4:8]),
     .bist_fail(data_fail),
     .idle(data_idle)
   );
