@@ -112,23 +112,72 @@ set pin_step [expr {floor(($vertical_length + $horizontal_length) / [llength $no
 if {$pin_step < 0.096} {
   error "[llength $notch_ports] ports do not fit along the notch edges"
 }
+foreach layer {M4 M5} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks($layer,x) [$grid getGridX]
+  set tracks($layer,y) [$grid getGridY]
+}
+proc on_track {layer axis microns} {
+  global tracks dbu
+  set index [lsearch -integer -sorted -bisect $tracks($layer,$axis) [expr {round($microns * $dbu)}]]
+  expr {[lindex $tracks($layer,$axis) [expr {max($index, 0)}]] / double($dbu)}
+}
 set along [expr {$pin_step / 2}]
 set inset [expr {$pin_length / 2}]
 foreach port $notch_ports {
   if {$along < $vertical_length} {
-    place_pin -pin_name $port -layer M4 -pin_size [list $pin_length $pin_width] \
-      -location [list [expr {$notch_x - $inset}] [expr {$height - $core_margin - $along}]]
+    set y [on_track M4 y [expr {$height - $core_margin - $along}]]
+    place_pin -pin_name $port -layer M4 -pin_size [list $pin_length $pin_width] -location [list [expr {$notch_x - $inset}] $y]
   } else {
-    place_pin -pin_name $port -layer M5 -pin_size [list $pin_width $pin_length] \
-      -location [list [expr {$notch_x + $core_margin + $along - $vertical_length}] [expr {$notch_y - $inset}]]
+    set x [on_track M5 x [expr {$notch_x + $core_margin + $along - $vertical_length}]]
+    place_pin -pin_name $port -layer M5 -pin_size [list $pin_width $pin_length] -location [list $x [expr {$notch_y - $inset}]]
   }
   set along [expr {$along + $pin_step}]
 }
-place_pin -pin_name $clock_pin -layer M4 -pin_size [list $pin_length $pin_width] \
-  -location [list [expr {$notch_x - $inset}] [expr {$notch_y + 0.5 * $core_margin}]]
+set y [on_track M4 y [expr {$notch_y + 0.5 * $core_margin}]]
+place_pin -pin_name $clock_pin -layer M4 -pin_size [list $pin_length $pin_width] -location [list [expr {$notch_x - $inset}] $y]
 
 set_io_pin_constraint -pin_names [get_ports $link_pins] -region right:$core_margin-[expr {$notch_y - $core_margin}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $core_margin
+
+# mirror check
+# A mirrored copy keeps every row, site and M4/M5 track only if the outline
+# and the notch corner are whole numbers of those pitches and every pin lies
+# on a track of its layer.
+proc off_grid {value pitch} {
+  set steps [expr {$value / $pitch}]
+  expr {abs($steps - round($steps)) > 1e-6}
+}
+set faults {}
+foreach {name value pitches} [list width $width $x_pitches notch_x $notch_x $x_pitches \
+    height $height $y_pitches notch_y $notch_y $y_pitches] {
+  foreach pitch $pitches {
+    if {[off_grid $value $pitch]} {
+      lappend faults "$name $value is no multiple of $pitch"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M4"} {
+        set along [expr {([$box yMin] + [$box yMax]) / 2}]
+        set axis y
+      } else {
+        set along [expr {([$box xMin] + [$box xMax]) / 2}]
+        set axis x
+      }
+      if {[lsearch -exact -integer -sorted $tracks($layer,$axis) $along] < 0} {
+        lappend faults "pin [$bterm getName] is off the $layer tracks"
+      }
+    }
+  }
+}
+if {[llength $faults]} {
+  error "the slice would leave the top's grid when mirrored:\n[join [lrange $faults 0 19] \n]"
+}
+puts "mirror check: outline, notch corner and [llength [$block getBTerms]] pins on the row, site and track grids"
 
 # taps and endcaps
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -14,6 +14,8 @@ set notch_height_share 0.35
 # (0.27 um), sites (0.054 um) and M4 and M5 pitches (0.048 um), so that every
 # orientation of the slice lands on the top's rows and tracks.
 set outline_step 2.16
+set x_pitches {0.054 0.048}
+set y_pitches {0.27 0.048}
 set core_margin 1.08
 
 # macros
