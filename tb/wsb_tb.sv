@@ -366,12 +366,14 @@ module wsb_tb;
     end
     high_ps = $floor(period_ns * 500.0 + 0.5);
     low_ps = $floor(period_ns * 1000.0 + 0.5) - high_ps;
-    core_clk = 1'b0;
+    // The clock starts high so that the first falling edge comes after
+    // every bench variable has been set, whatever its power-up value.
+    core_clk = 1'b1;
     forever begin
-      #(low_ps * 1ps);
-      core_clk = 1'b1;
       #(high_ps * 1ps);
       core_clk = 1'b0;
+      #(low_ps * 1ps);
+      core_clk = 1'b1;
     end
   end
 
@@ -624,6 +626,9 @@ module wsb_tb;
   task automatic start(int streams, bit release_core);
     model_init();
     chi_defaults();
+    traffic_stop = 1'b1;
+    fence_pct = 0;
+    error_pct = 0;
     chi_reset = 1'b1;
     dut_ignore = 1'b1;
     gpu0.setup();
@@ -774,6 +779,9 @@ module wsb_tb;
     int start_count;
     int begin_cycle;
     int rate;
+    int turnaround;
+    int lifetime;
+    int window;
     start(32, 1'b1);
     stream_count = 32;
     chi_comp_delay = comp_delay;
@@ -783,15 +791,21 @@ module wsb_tb;
       background(1, FULL_LINES);
     join_none
     wait_cycles(800);
+
+    // Completions come in waves one entry lifetime apart, so the window is
+    // a whole number of lifetimes (Comp latency plus the measured turnaround).
+    turnaround = int'(real'(chi0.turnaround_sum + chi1.turnaround_sum + chi2.turnaround_sum + chi3.turnaround_sum)
+                      / real'(chi0.turnaround_count + chi1.turnaround_count + chi2.turnaround_count
+                              + chi3.turnaround_count + 1));
+    lifetime = comp_delay + turnaround;
+    window = (2400 / lifetime) * lifetime;
     start_count = lines_done;
     begin_cycle = cycle;
-    wait_cycles(2000);
+    wait_cycles(window);
     rate = (lines_done - start_count) * 1000 / (cycle - begin_cycle);
     traffic_stop = 1'b1;
+    $display("entry lifetime %0d cycles, Comp latency %0d, measured over %0d cycles", lifetime, comp_delay, window);
     $display("FIGURE %s %0d", figure, rate);
-    $display("mean cycles from a TxnID's completion to its next request: %0.1f",
-             real'(chi0.turnaround_sum + chi1.turnaround_sum + chi2.turnaround_sum + chi3.turnaround_sum)
-             / real'(chi0.turnaround_count + chi1.turnaround_count + chi2.turnaround_count + chi3.turnaround_count));
     if (rate < 500) begin
       fail($sformatf("%s is %0d, goal 500", figure, rate));
     end

@@ -88,6 +88,10 @@ module wsb_tb_chi #(
     end
     responses.delete();
     open_count = 0;
+    requests = 0;
+    retries = 0;
+    turnaround_sum = 0;
+    turnaround_count = 0;
     txreq_lcrdv = 1'b0;
     txdat_lcrdv = 1'b0;
     rxrsp_flitv = 1'b0;

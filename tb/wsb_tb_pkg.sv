@@ -156,6 +156,7 @@ package wsb_tb_pkg;
     outstanding = 0;
     slverr_count = 0;
     lines_done = 0;
+    fence_measure = 1'b0;
     fence_latency_max = 0;
     fence_latency_count = 0;
     chi_mode = 0;
