@@ -25,8 +25,8 @@ foreach name $env(MACROS) {
   read_lef $platform/lef/$name.lef
 }
 
-# DFFHQx4 and DFFLQx4 have no scan twin, and scan flops and clock gates come in later or by hand
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* ICG* DHL* DLL*}
+# DFFHQx4 and DFFLQx4 have no scan twin, and scan flops come in after the floorplan
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
 set_thread_count $env(THREADS)
 
@@ -49,6 +49,10 @@ read_rtl -top $level -unit_per_file $files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
+
+# Enables of eight bits or more become ICGx1 gates. Their test enables come out
+# tied low and are joined to scan_en in the scan stage.
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 8
 
 read_sdc -read_dir /opt/signoff -read_dir constraints constraints/$level/func.sdc
 
