@@ -41,18 +41,31 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SI] connect [dict get $nets QN]
   incr swapped
 }
+
+# Every clock gate opens in shift, so the gated flops shift with the rest.
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] ne $enable} {
+      $test_enable disconnect
+      $test_enable connect $enable
+      incr gates
+    }
+  }
+}
 global_connect
 
 # every register must now have a scan input
 set plain 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isSequential] && [$master findMTerm SI] eq "NULL" && ![$master isBlock]} {
+  if {[$master isSequential] && [$master findMTerm SI] eq "NULL" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
     puts "not a scan flop: [$inst getName] ([$master getName])"
     incr plain
   }
 }
-puts "scan flops swapped: $swapped, other sequential cells: $plain"
+puts "scan flops swapped: $swapped, clock gates joined to $scan_enable_port: $gates, other sequential cells: $plain"
 if {$plain > $allowed_plain_registers} {
   error "$plain registers have no scan twin"
 }

@@ -1,9 +1,9 @@
 # outline
 # Cell area and growth give the L for 62% utilization after routing. The cell
-# area is that of the first synthesis of the slice RTL (86,668 cells, 18,681
-# registers), and each register grows by 0.0729 um2 as a scan flop.
-set synth_area 15388
-set scan_area 1362
+# area is that of the synthesized slice (74,467 cells, 19,092 registers), and
+# each register grows by 0.0729 um2 as a scan flop.
+set synth_area 14696
+set scan_area 1392
 set tap_area 150
 set routed_growth 1.16
 set target_utilization 0.62
