@@ -99,15 +99,24 @@ module wsb_fence_unit (
   logic [31:0] send;
   logic [4:0] send_domain;
 
+  // lowest announcing domain, as a tree of two-way picks
   always_comb begin
-    send = '0;
-    send_domain = '0;
-    for (int d = 31; d >= 0; d--) begin
-      if (announce[d]) begin
-        send = 32'd1 << d;
-        send_domain = 5'(d);
+    logic [31:0] found;
+    logic [4:0] index [32];
+    for (int d = 0; d < 32; d++) begin
+      found[d] = announce[d];
+      index[d] = 5'(d);
+    end
+    for (int step = 1; step < 32; step = step * 2) begin
+      for (int d = 0; d < 32; d = d + 2 * step) begin
+        if (!found[d]) begin
+          found[d] = found[d + step];
+          index[d] = index[d + step];
+        end
       end
     end
+    send_domain = index[0];
+    send = found[0] ? (32'd1 << index[0]) : 32'd0;
   end
 
   always_ff @(posedge clk) begin

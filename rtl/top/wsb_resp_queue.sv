@@ -53,6 +53,7 @@ module wsb_resp_queue (
   logic [SLOTS-1:0] match;
   logic [SLOTS-1:0] tail;
   logic has_tail;
+  logic tail_found;
   logic [5:0] tail_slot;
 
   // pick stage
@@ -64,11 +65,10 @@ module wsb_resp_queue (
   logic next_read;
 
   // free slot search
-  logic [SLOTS-1:0] taken;
-  logic [5:0] first_free;
-  logic [5:0] second_free;
-  logic any_free;
-  logic any_second;
+  logic [1:0] candidate_found;
+  logic [1:0][4:0] candidate;
+  logic bank;
+  logic other;
 
   logic ram_ce;
   logic ram_we;
@@ -77,42 +77,63 @@ module wsb_resp_queue (
   logic [27:0] ram_rdata;
   logic unused_rdata;
 
-  // Two candidates are searched from registered state, so the slot for the
-  // next allocation never waits on this cycle's allocation.
-  assign taken = busy | (SLOTS'(slot_valid) << alloc_slot);
-
-  always_comb begin
-    first_free = '0;
-    any_free = 1'b0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (!busy[k]) begin
-        first_free = 6'(k);
-        any_free = 1'b1;
+  // lowest set bit as a tree of two-way picks
+  function automatic logic [5:0] lowest_half(input logic [SLOTS/2-1:0] bits);
+    logic [SLOTS/2-1:0] found;
+    logic [4:0] index [SLOTS/2];
+    for (int k = 0; k < SLOTS / 2; k++) begin
+      found[k] = bits[k];
+      index[k] = 5'(k);
+    end
+    for (int step = 1; step < SLOTS / 2; step = step * 2) begin
+      for (int k = 0; k < SLOTS / 2; k = k + 2 * step) begin
+        if (!found[k]) begin
+          found[k] = found[k + step];
+          index[k] = index[k + step];
+        end
       end
     end
+    return {found[0], index[0]};
+  endfunction
+
+  function automatic logic [6:0] lowest(input logic [SLOTS-1:0] bits);
+    logic [5:0] low;
+    logic [5:0] high;
+    low = lowest_half(bits[SLOTS/2-1:0]);
+    high = lowest_half(bits[SLOTS-1:SLOTS/2]);
+    return low[5] ? {1'b1, 1'b0, low[4:0]} : {high[5], 1'b1, high[4:0]};
+  endfunction
+
+  // Even and odd slots are searched apart from registered state. The bank
+  // that gives a slot is skipped in the next cycle, because its candidate
+  // was found before that allocation reached the busy flags.
+  always_comb begin
+    logic [SLOTS/2-1:0] free_even;
+    logic [SLOTS/2-1:0] free_odd;
+    for (int k = 0; k < SLOTS / 2; k++) begin
+      free_even[k] = !busy[2 * k];
+      free_odd[k] = !busy[2 * k + 1];
+    end
+    {candidate_found[0], candidate[0]} = lowest_half(free_even);
+    {candidate_found[1], candidate[1]} = lowest_half(free_odd);
   end
 
-  always_comb begin
-    second_free = '0;
-    any_second = 1'b0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (!taken[k]) begin
-        second_free = 6'(k);
-        any_second = 1'b1;
-      end
-    end
-  end
+  assign bank = alloc_slot[0];
+  assign other = !bank;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_valid <= 1'b0;
       alloc_slot <= '0;
-    end else if (!slot_valid) begin
-      slot_valid <= any_free;
-      alloc_slot <= first_free;
     end else if (alloc_valid) begin
-      slot_valid <= any_second;
-      alloc_slot <= second_free;
+      slot_valid <= candidate_found[other];
+      alloc_slot <= {candidate[other], other};
+    end else if (candidate_found[other]) begin
+      slot_valid <= 1'b1;
+      alloc_slot <= {candidate[other], other};
+    end else begin
+      slot_valid <= candidate_found[bank];
+      alloc_slot <= {candidate[bank], bank};
     end
   end
 
@@ -145,16 +166,9 @@ module wsb_resp_queue (
 
   // link the new slot behind the tail of its id, unless that tail has left
   assign tail = link_match & busy;
-  assign has_tail = link_valid && (tail != '0);
+  assign has_tail = link_valid && tail_found;
 
-  always_comb begin
-    tail_slot = '0;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (tail[k]) begin
-        tail_slot = tail_slot | 6'(k);
-      end
-    end
-  end
+  assign {tail_found, tail_slot} = lowest(tail);
 
   // response pick, lowest slot first
   // While a link write owns the SRAM port, a slot with a successor is held
@@ -166,29 +180,11 @@ module wsb_resp_queue (
     end
   end
 
-  always_comb begin
-    pick = '0;
-    pick_slot = '0;
-    for (int k = SLOTS - 1; k >= 0; k--) begin
-      if (pickable[k]) begin
-        pick = SLOTS'(1) << k;
-        pick_slot = 6'(k);
-      end
-    end
-  end
+  assign {rsp_valid, pick_slot} = lowest(pickable);
+  assign pick = SLOTS'(1) << pick_slot;
+  assign rsp_id = id[pick_slot];
+  assign rsp_resp = failed[pick_slot] ? RESP_SLVERR : RESP_OKAY;
 
-  always_comb begin
-    rsp_id = '0;
-    rsp_resp = RESP_OKAY;
-    for (int k = 0; k < SLOTS; k++) begin
-      if (pick[k]) begin
-        rsp_id = rsp_id | id[k];
-        rsp_resp = rsp_resp | (failed[k] ? RESP_SLVERR : RESP_OKAY);
-      end
-    end
-  end
-
-  assign rsp_valid = (pickable != '0);
   assign pop_valid = rsp_valid && rsp_ready;
   assign pop = pop_valid ? pick : '0;
 
