@@ -32,6 +32,8 @@ set notch_y [expr {$height - [snap_near [expr {$notch_height_share * $height}] $
 puts [format "outline: %.2f x %.2f um, notch corner at (%.2f, %.2f), L area %.0f um2 for %.0f um2 of cells and macros" \
   $width $height $notch_x $notch_y [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}] $routed_area]
 
+# The die is the L itself, a polygon, so the rows, the taps and the placer
+# keep out of the notch without blockages.
 set m $core_margin
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height] \

@@ -16,6 +16,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cells 0
+set slvt_cells 0
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
@@ -29,6 +30,9 @@ foreach inst [$block getInsts] {
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
   }
 }
 
@@ -57,6 +61,7 @@ puts $report [format "corner           slow (SS, 0.63 V, 100 C), 5%% OCV, 25 ps 
 puts $report [format "setup WNS        %.1f ps" [worst_slack -max]]
 puts $report [format "setup TNS        %.1f ps" [total_negative_slack -max]]
 puts $report [format "cells            %d (without %d taps and endcaps)" $cells [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {[$inst getMaster] getType}] {WELLTAP|ENDCAP}]]]
+puts $report [format "SLVT cells       %.1f %%" [expr {100.0 * $slvt_cells / $cells}]]
 puts $report [format "cell area        %.1f um2" $cell_area]
 puts $report [format "tap area         %.1f um2" $tap_area]
 puts $report [format "macro area       %.1f um2" $macro_area]
