@@ -94,7 +94,7 @@ module wsb_crossbar (
       .count(req_count[s])
     );
 
-    // One tagged request can already sit in the tag register, so a path
+    // one tagged request can already sit in the tag register, so a path
     // offers space only while two entries are free.
     assign req_space[s] = (req_count[s] <= 3'(QUEUE_DEPTH - 2));
 

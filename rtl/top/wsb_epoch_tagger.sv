@@ -87,7 +87,7 @@ module wsb_epoch_tagger (
   end
 
   // fence admission at the ports
-  // A fence is accepted at a port only while it cannot become the fourth
+  // a fence is accepted at a port only while it cannot become the fourth
   // open fence of any domain, counting every fence still on its way to
   // the tagger. When only one more fence fits, the ports take turns.
   logic [31:0][1:0] open_count;

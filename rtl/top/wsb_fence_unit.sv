@@ -49,7 +49,7 @@ module wsb_fence_unit (
   logic [31:0][3:0] drained_now;
   logic [31:0] failed_now;
 
-  // The oldest fence of a domain completes in the cycle its last report is
+  // the oldest fence of a domain completes in the cycle its last report is
   // seen, so the response can be set without another register stage.
   always_comb begin
     for (int d = 0; d < 32; d++) begin

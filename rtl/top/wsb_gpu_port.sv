@@ -149,7 +149,7 @@ module wsb_gpu_port (
     end
   end
 
-  // While a new fence could be refused, awready rises only for a write
+  // while a new fence could be refused, awready rises only for a write
   // that is already waiting on the bus, so a fence is never taken blind.
   assign fence_accept = aw_push && awfence;
   assign write_waiting = awvalid && !awready && !awfence;
@@ -297,7 +297,7 @@ module wsb_gpu_port (
   logic fence_strobes_clear;
   logic error_pop;
 
-  // A fence waits until every earlier beat of the port has left, so the head
+  // a fence waits until every earlier beat of the port has left, so the head
   // beat is its own and the strobes can be checked before it is tagged.
   assign head_ready = cmd_head_valid && slot_valid && route_space;
   assign fence_beat_seen = !route_valid && w_valid;

@@ -104,7 +104,7 @@ module wsb_resp_queue (
     return low[5] ? {1'b1, 1'b0, low[4:0]} : {high[5], 1'b1, high[4:0]};
   endfunction
 
-  // Even and odd slots are searched apart from registered state. The bank
+  // even and odd slots are searched apart from registered state. The bank
   // that gives a slot is skipped in the next cycle, because its candidate
   // was found before that allocation reached the busy flags.
   always_comb begin
@@ -171,7 +171,7 @@ module wsb_resp_queue (
   assign {tail_found, tail_slot} = lowest(tail);
 
   // response pick, lowest slot first
-  // While a link write owns the SRAM port, a slot with a successor is held
+  // while a link write owns the SRAM port, a slot with a successor is held
   // back because its pointer must be read in the cycle it leaves, and the
   // slot being linked is held back so it cannot leave before it is linked.
   always_comb begin

@@ -43,7 +43,7 @@ module wsb_stream_map (
   logic [31:0] ram_rdata;
   logic unused_rdata;
 
-  // table command held as a whole word until the port is free
+  // table command captured as a whole word
   always_ff @(posedge clk) begin
     if (rst) begin
       command_pending <= 1'b0;

@@ -247,7 +247,7 @@ module wsb_top (
     .mbist_fail(mbist_fail)
   );
 
-  // The engine may only start while the core is held in reset, and it owns
+  // the engine may only start while the core is held in reset, and it owns
   // the macros only while that reset lasts.
   wsb_mbist u_mbist (
     .clk(core_clk),
@@ -1032,7 +1032,7 @@ module wsb_top (
   assign mbist_fail = {top_bist_fail, slice_mbist_fail[3], slice_mbist_fail[2], slice_mbist_fail[1], slice_mbist_fail[0]};
 
   // block status
-  // Idle is reported only after every unit has been idle for eight cycles
+  // idle is reported only after every unit has been idle for eight cycles
   // in a row, so a write handed from one unit to the next is never missed.
   logic [3:0] slice_idle;
   logic all_idle;
