@@ -82,14 +82,14 @@ foreach {left right} $banks {
   set x [expr {$x + [macro_width $right] + $bank_gap}]
 }
 set x [expr {$x + $bank_channel / 2}]
-put_macro [lindex $valid 0] [snap_up $x 0.432] $y R0
+put_macro [lindex $valid 0] [snap_up $x $macro_step] $y R0
 
 # Tag SRAMs stand against the notch's vertical edge, pins facing west into the north arm.
 set tags [macros_of $tag_master]
 if {[llength $tags] != 4} {
   error "expected four $tag_master, found [llength $tags]"
 }
-set x [expr {floor(($notch_x - 2 * $core_margin - [macro_width [lindex $tags 0]]) / 0.432) * 0.432}]
+set x [expr {floor(($notch_x - 2 * $core_margin - [macro_width [lindex $tags 0]]) / $macro_step) * $macro_step}]
 set y [expr {$notch_y + 2 * $core_margin}]
 foreach tag $tags {
   put_macro $tag $x $y R0
@@ -110,8 +110,9 @@ foreach pattern $notch_pins {
     }
   }
 }
-set pin_step [expr {floor(($vertical_length + $horizontal_length) / [llength $notch_ports] / 0.048) * 0.048}]
-if {$pin_step < 0.096} {
+set track_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+set pin_step [expr {floor(($vertical_length + $horizontal_length) / [llength $notch_ports] / $track_pitch) * $track_pitch}]
+if {$pin_step < 2 * $track_pitch} {
   error "[llength $notch_ports] ports do not fit along the notch edges"
 }
 foreach layer {M4 M5} {
@@ -142,6 +143,10 @@ place_pin -pin_name $clock_pin -layer M4 -pin_size [list $pin_length $pin_width]
 set_io_pin_constraint -pin_names [get_ports $link_pins] -region right:$core_margin-[expr {$notch_y - $core_margin}]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $core_margin
 
+# taps and endcaps
+tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+  -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
+
 # mirror check
 # A mirrored copy keeps every row, site and M4/M5 track only if the outline
 # and the notch corner are whole numbers of those pitches and every pin lies
@@ -158,6 +163,11 @@ foreach {name value pitches} [list width $width $x_pitches notch_x $notch_x $x_p
       lappend faults "$name $value is no multiple of $pitch"
     }
   }
+}
+foreach layer {M4 M5} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks($layer,x) [$grid getGridX]
+  set tracks($layer,y) [$grid getGridY]
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -180,9 +190,5 @@ if {[llength $faults]} {
   error "the slice would leave the top's grid when mirrored:\n[join [lrange $faults 0 19] \n]"
 }
 puts "mirror check: outline, notch corner and [llength [$block getBTerms]] pins on the row, site and track grids"
-
-# taps and endcaps
-tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-  -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 save_stage 2_floorplan

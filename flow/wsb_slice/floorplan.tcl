@@ -19,6 +19,8 @@ set y_pitches {0.27 0.048}
 set core_margin 1.08
 
 # macros
+# Macros stand on a 0.432 um step in x, a whole number of sites and M5 tracks.
+set macro_step 0.432
 set data_bank_master fakeram_256x64
 set valid_bank_master fakeram7_128x64
 set tag_master fakeram_32x46
