@@ -27,6 +27,14 @@ module wsb_tb;
   int watchdog;
   string test_name;
 
+  // traffic mix
+  bit traffic_stop;
+  int line_pool_size;
+  logic [33:0] line_pool [64];
+  int stream_count;
+  int fence_pct;
+  int error_pct;
+
   // dut ports
   logic gpu0_awvalid;
   logic gpu0_awready;
@@ -366,7 +374,7 @@ module wsb_tb;
     end
     high_ps = $floor(period_ns * 500.0 + 0.5);
     low_ps = $floor(period_ns * 1000.0 + 0.5) - high_ps;
-    // The clock starts high so that the first falling edge comes after
+    // the clock starts high so that the first falling edge comes after
     // every bench variable has been set, whatever its power-up value.
     core_clk = 1'b1;
     forever begin
@@ -385,7 +393,7 @@ module wsb_tb;
     end
   end
 
-  // Every pin is driven on the falling edge of core_clk, half a cycle away
+  // every pin is driven on the falling edge of core_clk, half a cycle away
   // from the edges at which the design samples, so no delta race remains in
   // RTL or in a netlist with zero-delay clock buffers.
   always @(negedge core_clk) begin
@@ -669,12 +677,6 @@ module wsb_tb;
   endtask
 
   // background traffic
-  bit traffic_stop;
-  int line_pool_size;
-  logic [33:0] line_pool [64];
-  int stream_count;
-  int fence_pct;
-  int error_pct;
 
   function automatic void make_pool(int size);
     line_pool_size = size;
@@ -748,7 +750,7 @@ module wsb_tb;
     end
   endtask
 
-  // Uncontended fences: a write, its B, then a fence that waits only for
+  // uncontended fences: a write, its B, then a fence that waits only for
   // that write's Comp.
   task automatic fence_figure();
     int w;
@@ -792,7 +794,7 @@ module wsb_tb;
     join_none
     wait_cycles(800);
 
-    // Completions come in waves one entry lifetime apart, so the window is
+    // completions come in waves one entry lifetime apart, so the window is
     // a whole number of lifetimes (Comp latency plus the measured turnaround).
     turnaround = int'(real'(chi0.turnaround_sum + chi1.turnaround_sum + chi2.turnaround_sum + chi3.turnaround_sum)
                       / real'(chi0.turnaround_count + chi1.turnaround_count + chi2.turnaround_count

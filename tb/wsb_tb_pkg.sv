@@ -137,7 +137,7 @@ package wsb_tb_pkg;
     return moved;
   endfunction
 
-  // Every data byte is the write's sequence number on its line, scrambled per
+  // every data byte is the write's sequence number on its line, scrambled per
   // line and byte, so each byte seen at the interconnect names its write.
   function automatic logic [7:0] key_byte(logic [33:0] line, int index);
     logic [31:0] hash;
@@ -268,7 +268,7 @@ package wsb_tb_pkg;
     return w_beat_strb[w][beat];
   endfunction
 
-  // Bytes without a strobe carry sequence number 0, which names no write.
+  // bytes without a strobe carry sequence number 0, which names no write.
   function automatic logic [255:0] beat_data(int w, int beat);
     logic [255:0] data;
     logic [33:0] line;
@@ -538,8 +538,8 @@ package wsb_tb_pkg;
         if (w_pending[w][index]) begin
           byte_done(w, index, comp_at, at);
         end
-        // Writes that may have been tagged before w count as merged under it.
-        // Between the ports the order is free, so this is lenient there.
+        // writes that may have been tagged before w count as merged under it.
+        // between the ports the order is free, so this is lenient there.
         for (int y = slot_first[slot]; y != NONE; y = w_line_next[y]) begin
           if (y != w && w_ok[y] && w_pending[y][index] && !must_before(w, y)) begin
             byte_done(y, index, comp_at, at);
@@ -558,7 +558,7 @@ package wsb_tb_pkg;
     end
   endfunction
 
-  // After a core reset without the quiesce sequence the interconnect model is
+  // after a core reset without the quiesce sequence the interconnect model is
   // reset too, so every earlier write is history and its bytes are dropped.
   function automatic void core_reset_model(bit lose);
     for (int w = 0; w < write_count; w++) begin
