@@ -1332,13 +1332,16 @@ module wsb_tb;
     core_rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     cycle = 0;
-    watchdog = 40000;
+    watchdog = 12000;
     trace = $test$plusargs("trace");
     if ($value$plusargs("seed=%d", seed)) begin
       void'($urandom(seed));
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    if (test_name == "mbist") begin
+      watchdog = 24000;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);
