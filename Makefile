@@ -4,10 +4,11 @@ LEVELS = wsb_slice wsb_top
 CI_OUT = build/ci
 
 include flow/flow.mk
+include flow/top.mk
 
 .PHONY: all model lock function early ci signoff
 
-all: wsb_slice_place wsb_top_synth
+all: wsb_slice_place wsb_top_place
 
 # protocol models, outside CI
 model:
