@@ -668,6 +668,9 @@ module wsb_tb;
     chi1.final_check();
     chi2.final_check();
     chi3.final_check();
+    $display("interconnect requests %0d, retried %0d",
+             chi0.requests + chi1.requests + chi2.requests + chi3.requests,
+             chi0.retries + chi1.retries + chi2.retries + chi3.retries);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

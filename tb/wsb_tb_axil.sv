@@ -31,11 +31,9 @@ module wsb_tb_axil (
   logic [31:0] op_rdata;
   logic [1:0] op_resp;
   bit op_abort;
-  int op_latency;
   bit quiet_check;
 
   bit running;
-  int started;
   bit phase_seen;
   bit awready_seen;
   bit wready_seen;
@@ -98,7 +96,6 @@ module wsb_tb_axil (
         bready = 1'b0;
         running = 1'b0;
         op_resp = bresp_seen;
-        op_latency = cycle - started;
         note($sformatf("register write %h data %h resp %0d", op_addr, op_wdata, bresp_seen));
         op_done = 1'b1;
       end
@@ -107,7 +104,6 @@ module wsb_tb_axil (
         running = 1'b0;
         op_rdata = rdata_seen;
         op_resp = rresp_seen;
-        op_latency = cycle - started;
         note($sformatf("register read %h data %h resp %0d", op_addr, rdata_seen, rresp_seen));
         op_done = 1'b1;
       end
@@ -115,7 +111,6 @@ module wsb_tb_axil (
         note($sformatf("register %s %h start", op_write ? "write" : "read", op_addr));
         op_start = 1'b0;
         running = 1'b1;
-        started = cycle;
         if (op_write) begin
           awvalid = 1'b1;
           awaddr = op_addr;

@@ -37,8 +37,6 @@ module wsb_tb_gpu #(
   logic [9:0] bid_seen;
   logic [1:0] bresp_seen;
   int b_first;
-  int awready_high;
-  int aw_count;
   bit flush;
 
   function automatic void clear();
@@ -71,8 +69,6 @@ module wsb_tb_gpu #(
     wstrb = '0;
     wlast = 1'b0;
     b_first = 0;
-    awready_high = 0;
-    aw_count = 0;
   endfunction
 
   function automatic bit busy();
@@ -100,7 +96,6 @@ module wsb_tb_gpu #(
                      awfence));
       aw_accepted(aw_queue[0], cycle - 1);
       aw_queue.pop_front();
-      aw_count++;
     end
     if (w_fired) begin
       w = w_queue[0];
@@ -125,9 +120,6 @@ module wsb_tb_gpu #(
       awready_seen = awready === 1'b1;
       wready_seen = wready === 1'b1;
       bvalid_now = bvalid === 1'b1;
-    end
-    if (awready_seen) begin
-      awready_high++;
     end
     if (bvalid_seen && !b_fired) begin
       if (!bvalid_now || bid !== bid_seen || bresp !== bresp_seen) begin
