@@ -17,6 +17,7 @@ set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cells 0
 set slvt_cells 0
+set taps 0
 set cell_area 0.0
 set tap_area 0.0
 set macro_area 0.0
@@ -27,6 +28,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] in {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST ENDCAP}} {
     set tap_area [expr {$tap_area + $area}]
+    incr taps
   } else {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -56,12 +58,13 @@ set die_area [expr {abs($die_area)}]
 set core_margin [expr {[[$block getCoreArea] xMin] / double($dbu)}]
 set core_area [expr {$die_area - $core_margin * $perimeter + 4 * $core_margin * $core_margin}]
 
+set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 set report [open $results/5_place_figures.txt w]
-puts $report [format "corner           slow (SS, 0.63 V, 100 C), 5%% OCV, 25 ps setup uncertainty"]
+puts $report "corner           slow (SS, 0.63 V, 100 C), 5% OCV, 25 ps setup uncertainty"
 puts $report [format "setup WNS        %.1f ps" [worst_slack -max]]
 puts $report [format "setup TNS        %.1f ps" [total_negative_slack -max]]
-puts $report [format "cells            %d (without %d taps and endcaps)" $cells [llength [lsearch -all -inline -regexp [lmap inst [$block getInsts] {[$inst getMaster] getType}] {WELLTAP|ENDCAP}]]]
-puts $report [format "SLVT cells       %.1f %%" [expr {100.0 * $slvt_cells / $cells}]]
+puts $report [format "cells            %d (without %d taps and endcaps)" $cells $taps]
+puts $report [format "SLVT cells       %.1f %%" $slvt_share]
 puts $report [format "cell area        %.1f um2" $cell_area]
 puts $report [format "tap area         %.1f um2" $tap_area]
 puts $report [format "macro area       %.1f um2" $macro_area]
@@ -72,5 +75,9 @@ close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/5_place_paths.txt
 report_tns
 report_wns
+
+if {$slvt_share > $slvt_limit} {
+  error [format "SLVT cells are %.1f%% of all, over the limit of %.0f%%" $slvt_share $slvt_limit]
+}
 
 save_stage 5_place
