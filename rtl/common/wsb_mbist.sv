@@ -58,7 +58,7 @@ module wsb_mbist (
             done <= 1'b1;
           end else begin
             element <= element + 3'd1;
-            addr <= (element == ELEM_R1W0_UP) ? '1 : '0;
+            addr <= (element == ELEM_R1W0_UP || element == ELEM_R0W1_DOWN) ? '1 : '0;
           end
         end else if (descending) begin
           addr <= addr - 1'b1;
