@@ -59,8 +59,10 @@ puts [format "outline: %d rectangles, %.1f um2" [llength $outline] $outline_area
 # Every layer that the block uses (M5 and below, with the cuts between them)
 # is closed over the outline. V5 stays open so that the parent's M6 straps
 # can drop onto the block's M5 supply pins, and M6 to M9 stay free for the
-# parent's wires across the block.
-set closed_layers {M1 V1 M2 V2 M3 V3 M4 V4 M5}
+# parent's wires across the block. The outline is also drawn on the OVERLAP
+# layer, which the top's technology LEF enables, so that placement and its
+# checks take the block as the L alone and may fill the notch.
+set closed_layers {M1 V1 M2 V2 M3 V3 M4 V4 M5 OVERLAP}
 set obs "  OBS\n"
 foreach layer $closed_layers {
   append obs "    LAYER $layer ;\n"

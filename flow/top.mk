@@ -6,16 +6,28 @@ SLICE_SOURCE ?= $(FLOW_BUILD)/wsb_slice/5_place.odb
 SLICE_VIEWS ?= $(FLOW_BUILD)/wsb_slice/views
 SLICE_LEF = $(SLICE_VIEWS)/wsb_slice.lef
 
+# kit
+# The top reads a copy of the platform whose technology LEF enables the
+# OVERLAP layer, on which the slice abstract draws its L. The variable is
+# private, so the slice's own stages and synthesis keep the platform itself.
+KIT_SOURCE := $(PLATFORM_DIR)
+TOP_KIT = $(FLOW_BUILD)/kit/asap7
+TOP_KIT_LEF = $(TOP_KIT)/lef/asap7_tech_1x_201209.lef
+
+$(TOP_KIT_LEF): flow/tech_lef.tcl
+	tclsh flow/tech_lef.tcl $(KIT_SOURCE) $(TOP_KIT)
+
 # abstract
-$(SLICE_VIEWS)/wsb_slice.stamp: $(SLICE_SOURCE) flow/common.tcl flow/abstract.tcl FORCE
+$(SLICE_VIEWS)/wsb_slice.stamp: $(SLICE_SOURCE) $(TOP_KIT_LEF) flow/common.tcl flow/abstract.tcl FORCE
 	$(stamp)
 
 $(SLICE_LEF): export SOURCE_DB = $(SLICE_SOURCE)
+$(SLICE_LEF): private PLATFORM_DIR = $(TOP_KIT)
 $(SLICE_LEF): $(SLICE_VIEWS)/%.lef: $(SLICE_VIEWS)/%.stamp
 	$(call layout_stage,flow/abstract.tcl)
 
 # stages
-TOP_SCRIPTS = flow/common.tcl $(SLICE_LEF)
+TOP_SCRIPTS = flow/common.tcl $(TOP_KIT_LEF) $(SLICE_LEF)
 TOP_SDC = $(wildcard constraints/wsb_top/*.sdc)
 
 $(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_SCRIPTS) flow/wsb_top/floorplan.tcl $(TOP_SDC) FORCE
@@ -24,7 +36,7 @@ $(TOP_BUILD)/2_floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_SCRIPTS) flow/wsb_t
 $(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_floorplan.def $(TOP_SCRIPTS) flow/wsb_top/pdn.tcl flow/wsb_top/grid.tcl FORCE
 	$(stamp)
 
-$(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.def flow/common.tcl flow/scan_swap.tcl flow/wsb_top/scan.tcl FORCE
+$(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.def $(TOP_KIT_LEF) flow/common.tcl flow/scan_swap.tcl flow/wsb_top/scan.tcl FORCE
 	$(stamp)
 
 $(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.def $(TOP_SCRIPTS) flow/wsb_top/place.tcl $(TOP_SDC) FORCE
@@ -38,6 +50,9 @@ $(TOP_BUILD)/6_global_route.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/
 
 $(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/5_place.odb \
 $(TOP_BUILD)/top_ir.txt $(TOP_BUILD)/6_global_route.odb: export SLICE_LEF := $(SLICE_LEF)
+
+$(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/5_place.odb \
+$(TOP_BUILD)/top_ir.txt $(TOP_BUILD)/6_global_route.odb $(TOP_BUILD)/5_place.png: private PLATFORM_DIR = $(TOP_KIT)
 
 $(TOP_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/2_floorplan.stamp
 	$(call layout_stage,flow/wsb_top/floorplan.tcl)

@@ -144,12 +144,31 @@ if {$off_track > 0} {
 }
 puts "slice pins: every pin on a track of the slice lies on a top track"
 
+# slice L
+# Each slice's L is read from its OVERLAP obstructions and placed as the
+# instance is. Rows, blockages and the checks below work on these arms.
+set slice_arms {}
+foreach {name x y orient} $slice_places {
+  set inst [$block findInst $name]
+  set transform [$inst getTransform]
+  foreach box [[$inst getMaster] getObstructions] {
+    if {[[$box getTechLayer] getName] eq "OVERLAP"} {
+      set arm [$box getBox]
+      $transform apply $arm
+      lappend slice_arms $arm
+    }
+  }
+}
+if {[llength $slice_arms] != 8} {
+  error "expected two OVERLAP rectangles for each slice, found [llength $slice_arms]"
+}
+
 # center macros
-# The placer and the legalizer treat a slice as its bounding box, notch
-# included, so the center SRAMs stand in the channels, where the crossing of
-# the two channels meets the notches. The stream table stands in the vertical
-# channel above the crossing, port 0's response queue in the horizontal
-# channel west of it and port 1's east of it, all with pins facing west.
+# The three SRAMs stand at the west edge of the center region, next to the
+# GPU side of the logic. The stream table straddles the horizontal channel,
+# port 0's response queue sits below it in the south-west notch and port 1's
+# above it in the north-west notch. All are mirrored so that their pins face
+# east into the region rather than the slice arm beside them.
 set macro_halo 1.08
 proc snap_up {value step} {
   expr {ceil($value / $step - 1e-6) * $step}
@@ -160,10 +179,10 @@ proc place_center_macro {name x y} {
   if {$inst eq "NULL"} {
     error "no instance $name"
   }
-  $inst setOrient R0
+  $inst setOrient MY
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts [format "macro %s at (%.3f, %.3f) R0" $name $x $y]
+  puts [format "macro %s at (%.3f, %.3f) MY" $name $x $y]
 }
 set macros {}
 foreach inst [$block getInsts] {
@@ -179,19 +198,15 @@ if {[llength $table] != 1 || [llength $queues] != 2} {
 }
 set table_master [[ord::get_db] findMaster fakeram7_256x32]
 set queue_master [[ord::get_db] findMaster fakeram7_64x28]
-set table_width [microns [$table_master getWidth]]
-set queue_width [microns [$queue_master getWidth]]
+set table_height [microns [$table_master getHeight]]
 set queue_height [microns [$queue_master getHeight]]
-set crossing_x0 [expr {$west_x + $slice_width}]
-set crossing_y0 [expr {$south_y + $slice_height}]
-if {$table_width + 2 * $macro_halo > $channel || $queue_height + 2 * $macro_halo > $channel} {
-  error "the center SRAMs do not fit the $channel um channels"
-}
-place_center_macro [lindex $table 0] [snap_down [expr {$crossing_x0 + ($channel - $table_width) / 2}] 0.054] \
-  [snap_up [expr {$north_y + $macro_halo}] 0.27]
-set queue_y [snap_down [expr {$crossing_y0 + ($channel - $queue_height) / 2}] 0.27]
-place_center_macro [lindex $queues 0] [snap_down [expr {$crossing_x0 - $macro_halo - $queue_width}] 0.054] $queue_y
-place_center_macro [lindex $queues 1] [snap_up [expr {$east_x + $macro_halo}] 0.054] $queue_y
+set macro_x [snap_up [expr {$center_x0 + $macro_halo}] 0.054]
+set middle_y [expr {$south_y + $slice_height + $channel / 2}]
+set table_y [snap_down [expr {$middle_y - $table_height / 2}] 0.27]
+set queue_gap 4.32
+place_center_macro [lindex $table 0] $macro_x $table_y
+place_center_macro [lindex $queues 0] $macro_x [expr {$table_y - $queue_gap - $queue_height}]
+place_center_macro [lindex $queues 1] $macro_x [expr {$table_y + $table_height + $queue_gap}]
 
 # pins
 # Clock and resets enter at the foot of the vertical channel. GPU ports take
@@ -217,9 +232,79 @@ set_io_pin_constraint -pin_names [get_ports {chi2_* chi3_*}] -region right:$midd
 set_io_pin_constraint -pin_names [get_ports {s_axil_* tck tms tdi tdo trst_n scan_* test_mode}] -region bottom:*
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $core_margin
 
+# rows
+# The rows of the floorplan are replaced by rows over the core less each
+# slice's L and each SRAM, both with a halo, so the notches hold rows and the
+# arms none. Each row keeps the orientation of the full row at its height.
+set keepouts {}
+set halo [expr {round($macro_halo * $dbu)}]
+foreach arm $slice_arms {
+  lappend keepouts [list [expr {[$arm xMin] - $halo}] [expr {[$arm yMin] - $halo}] \
+    [expr {[$arm xMax] + $halo}] [expr {[$arm yMax] + $halo}]]
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "wsb_slice"} {
+    set box [$inst getBBox]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set full_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend full_rows [list [$box xMin] [$box yMin] [$box xMax] [$row getOrient]]
+  odb::dbRow_destroy $row
+}
+set row_count 0
+foreach full_row $full_rows {
+  lassign $full_row row_x0 row_y row_x1 orient
+  set spans [list [list $row_x0 $row_x1]]
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$row_y + $row_height <= $ky0 || $row_y >= $ky1} {
+      continue
+    }
+    set cut {}
+    foreach span $spans {
+      lassign $span sx0 sx1
+      if {$kx1 <= $sx0 || $kx0 >= $sx1} {
+        lappend cut $span
+        continue
+      }
+      if {$kx0 > $sx0} {
+        lappend cut [list $sx0 [expr {$row_x0 + ($kx0 - $row_x0) / $site_width * $site_width}]]
+      }
+      if {$kx1 < $sx1} {
+        lappend cut [list [expr {$row_x0 + ($kx1 - $row_x0 + $site_width - 1) / $site_width * $site_width}] $sx1]
+      }
+    }
+    set spans $cut
+  }
+  foreach span $spans {
+    lassign $span sx0 sx1
+    set sites [expr {($sx1 - $sx0) / $site_width}]
+    if {$sites < 10} {
+      continue
+    }
+    odb::dbRow_create $block row_[incr row_count] $site $sx0 $row_y $orient HORIZONTAL $sites $site_width
+  }
+}
+puts "rows: $row_count"
+
 # taps and endcaps
+# The tap placer cuts rows around every block's bounding box, which would
+# take the notch rows away again, so the slices count as cover cells while
+# it runs and the rows above stand as they are.
+set slice_master [[ord::get_db] findMaster wsb_slice]
+set slice_type [$slice_master getType]
+$slice_master setType COVER
 set tap_distance 25
 tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
+$slice_master setType $slice_type
 
 save_stage 2_floorplan
