@@ -84,24 +84,30 @@ foreach {left right} $banks {
 set x [expr {$x + $bank_channel / 2}]
 put_macro [lindex $valid 0] [snap_up $x $macro_step] $y R0
 
-# Tag SRAMs stand against the notch's vertical edge, pins facing west into the north arm.
+# Tag SRAMs stand against the notch's vertical edge, pins facing west into the
+# north arm, spread evenly so that the gaps between them let the notch pins
+# beside them through on M4, which the SRAMs block.
 set tags [macros_of $tag_master]
 if {[llength $tags] != 4} {
   error "expected four $tag_master, found [llength $tags]"
 }
+set tag_height [expr {[[[lindex $tags 0] getMaster] getHeight] / double($dbu)}]
+set tag_span [expr {$height - $notch_y - 4 * $core_margin}]
+set tag_pitch [expr {floor(($tag_span - $tag_height) / 3 / $outline_step) * $outline_step}]
 set x [expr {floor(($notch_x - 2 * $core_margin - [macro_width [lindex $tags 0]]) / $macro_step) * $macro_step}]
 set y [expr {$notch_y + 2 * $core_margin}]
+set tag_rows {}
 foreach tag $tags {
   put_macro $tag $x $y R0
+  lappend tag_rows [list [expr {$y - $macro_halo}] [expr {$y + $tag_height + $macro_halo}]]
   set y [expr {$y + $tag_pitch}]
 }
 
 # pins
-# The crossbar and fence ports run from the top of the notch's vertical edge
-# down to the notch corner and on along its horizontal edge, in order, so each
-# bus stays together. The link ports take the east edge below the notch.
-set vertical_length [expr {$height - $notch_y - 2 * $core_margin}]
-set horizontal_length [expr {$width - $notch_x - 2 * $core_margin}]
+# The crossbar and fence ports run down the notch's vertical edge, beside the
+# gaps between the tag SRAMs only, and on along the notch's horizontal edge, in
+# order, so each bus stays together. The link ports take the east edge below
+# the notch, and the clock enters at the notch corner.
 set notch_ports {}
 foreach pattern $notch_pins {
   foreach port [lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]] {
@@ -110,8 +116,31 @@ foreach pattern $notch_pins {
     }
   }
 }
+
+# free stretches of the vertical edge, from the top down, then the horizontal edge
+set stretches {}
+set top [expr {$height - $core_margin}]
+foreach row [lreverse $tag_rows] {
+  lassign $row low high
+  if {$top > $high} {
+    lappend stretches [list M4 $top $high]
+  }
+  set top $low
+}
+set bottom [expr {$notch_y + 2 * $core_margin}]
+if {$top > $bottom} {
+  lappend stretches [list M4 $top $bottom]
+}
+lappend stretches [list M5 [expr {$notch_x + $core_margin}] [expr {$width - $core_margin}]]
+set free_length 0.0
+foreach stretch $stretches {
+  lassign $stretch layer from to
+  set free_length [expr {$free_length + abs($to - $from)}]
+  puts [format "notch pins: %s from %.2f to %.2f um" $layer $from $to]
+}
+
 set track_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
-set pin_step [expr {floor(($vertical_length + $horizontal_length) / [llength $notch_ports] / $track_pitch) * $track_pitch}]
+set pin_step [expr {floor($free_length / [llength $notch_ports] / $track_pitch) * $track_pitch}]
 if {$pin_step < 2 * $track_pitch} {
   error "[llength $notch_ports] ports do not fit along the notch edges"
 }
@@ -125,17 +154,26 @@ proc on_track {layer axis microns} {
   set index [lsearch -integer -sorted -bisect $tracks($layer,$axis) [expr {round($microns * $dbu)}]]
   expr {[lindex $tracks($layer,$axis) [expr {max($index, 0)}]] / double($dbu)}
 }
-set along [expr {$pin_step / 2}]
+
 set inset [expr {$pin_length / 2}]
-foreach port $notch_ports {
-  if {$along < $vertical_length} {
-    set y [on_track M4 y [expr {$height - $core_margin - $along}]]
-    place_pin -pin_name $port -layer M4 -pin_size [list $pin_length $pin_width] -location [list [expr {$notch_x - $inset}] $y]
-  } else {
-    set x [on_track M5 x [expr {$notch_x + $core_margin + $along - $vertical_length}]]
-    place_pin -pin_name $port -layer M5 -pin_size [list $pin_width $pin_length] -location [list $x [expr {$notch_y - $inset}]]
+set ports $notch_ports
+foreach stretch $stretches {
+  lassign $stretch layer from to
+  set along [expr {$pin_step / 2}]
+  while {[llength $ports] && $along < abs($to - $from)} {
+    set ports [lassign $ports port]
+    if {$layer eq "M4"} {
+      set y [on_track M4 y [expr {$from - $along}]]
+      place_pin -pin_name $port -layer M4 -pin_size [list $pin_length $pin_width] -location [list [expr {$notch_x - $inset}] $y]
+    } else {
+      set x [on_track M5 x [expr {$from + $along}]]
+      place_pin -pin_name $port -layer M5 -pin_size [list $pin_width $pin_length] -location [list $x [expr {$notch_y - $inset}]]
+    }
+    set along [expr {$along + $pin_step}]
   }
-  set along [expr {$along + $pin_step}]
+}
+if {[llength $ports]} {
+  error "[llength $ports] notch ports found no place, such as [lindex $ports 0]"
 }
 set y [on_track M4 y [expr {$notch_y + 0.5 * $core_margin}]]
 place_pin -pin_name $clock_pin -layer M4 -pin_size [list $pin_length $pin_width] -location [list [expr {$notch_x - $inset}] $y]

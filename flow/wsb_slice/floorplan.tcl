@@ -27,7 +27,6 @@ set tag_master fakeram_32x46
 set macro_halo 1.08
 set bank_channel 10.8
 set bank_gap 2.16
-set tag_pitch 12.96
 
 # pins
 set notch_pins {req_* wdat_* close_* ack_* drain_* mbist_* rst_n scan_*}
