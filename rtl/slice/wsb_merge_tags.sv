@@ -84,7 +84,8 @@ module wsb_merge_tags
   logic [WAYS-1:0] line_after [LINES];
   logic [TIMER_BITS-1:0] line_timer [LINES];
 
-  // age order per set, bit k of pair (i, j) set when way i is older than way j
+  // age order per set, one bit per pair of ways in the order 01 02 03 12 13 23, set when the
+  // lower way holds the older line
   logic [5:0] set_age [SETS];
 
   // per-domain epochs
