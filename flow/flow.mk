@@ -5,7 +5,7 @@ FLOW_BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_THREADS ?= 8
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 
 FLOW_LEVELS = wsb_slice wsb_top
 LAYOUT_LEVELS = wsb_slice
@@ -19,11 +19,12 @@ wsb_top_BLACKBOXES = wsb_slice
 
 include tools/tools.mk
 
-# A stamp holds the checksums of a stage's inputs and is rewritten only when
-# they change, so an edit that leaves a file's content alone reruns nothing.
+# A stamp holds the checksums of a stage's inputs, and any settings given as
+# its argument, and is rewritten only when they change, so an edit that leaves
+# a file's content alone reruns nothing.
 define stamp
 	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
+	@{ md5sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -32,7 +33,7 @@ FORCE:
 
 define level_rules
 $(FLOW_BUILD)/$(1)/1_synth.stamp: $$($(1)_RTL) tools/synth.tcl $(wildcard constraints/$(1)/*.sdc) FORCE
-	$$(stamp)
+	$$(call stamp,effort $$(SYNTH_EFFORT))
 
 .PHONY: $(1)_synth
 $(1)_synth: $(FLOW_BUILD)/$(1)/1_synth.v
