@@ -114,6 +114,12 @@ foreach group [$block getGroups] {
 }
 puts "instances joined to an edge region: $joined"
 detailed_placement
+
+# A few cells move far in legalization, out of the strips and channels that
+# repair put them in, so setup is repaired once more on the legal placement.
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
 check_placement -verbose -report_file_name $results/5_place_check.json
 $slice_master setType $slice_type
 estimate_parasitics -placement
