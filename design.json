@@ -85,12 +85,17 @@
    "+test=core_reset",
    "+test=cfg_reset",
    "+test=mbist",
-   "+test=random"
-  ]
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "tb/wsb_tb_pkg.sv",
  "macros": [
+  "fakeram_32x46",
+  "fakeram_256x64",
+  "fakeram7_128x64",
   "fakeram7_256x32",
   "fakeram7_64x28",
   "wsb_slice"

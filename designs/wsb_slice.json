@@ -69,8 +69,10 @@
    "+test=core_reset",
    "+test=cfg_reset",
    "+test=mbist",
-   "+test=random"
-  ]
+   "+test=random +seed=1",
+   "+test=random +seed=2"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
  "model": "tb/wsb_tb_pkg.sv",

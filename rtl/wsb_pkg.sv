@@ -1,7 +1,7 @@
 package wsb_pkg;
 
   // sizing
-  localparam int TRACKER_ENTRIES = 64;
+  localparam int TRACKER_ENTRIES = 44;
   localparam int TXN_BITS = $clog2(TRACKER_ENTRIES);
 
   // block shape
