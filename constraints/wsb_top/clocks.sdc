@@ -1,5 +1,6 @@
 create_clock -name core_clk -period $core_period [get_ports core_clk]
-create_clock -name tck -period 20000 [get_ports tck]
+set tck_period 20000
+create_clock -name tck -period $tck_period [get_ports tck]
 
 # cfg_clk is core_clk through the divider's gate, which opens every second cycle.
 create_generated_clock -name cfg_clk -source [get_ports core_clk] -edges $cfg_edges \

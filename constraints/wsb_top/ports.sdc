@@ -41,13 +41,14 @@ set_output_delay {*}$core_outside -min 0 [get_ports s_axil_phase]
 set reset_budget [expr {0.4 * $core_period}]
 set_input_delay {*}$core_outside -max $reset_budget [get_ports {core_rst_n cfg_rst_n}]
 set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n cfg_rst_n}]
-set_input_delay {*}$tck_outside -max 8000 [get_ports trst_n]
+set_input_delay {*}$tck_outside -max [expr {0.4 * $tck_period}] [get_ports trst_n]
 set_input_delay {*}$tck_outside -min 0 [get_ports trst_n]
 
 # tap
-set_input_delay {*}$tck_outside -max 8000 [get_ports {tdi tms}]
+set tap_budget [expr {0.4 * $tck_period}]
+set_input_delay {*}$tck_outside -max $tap_budget [get_ports {tdi tms}]
 set_input_delay {*}$tck_outside -min 0 [get_ports {tdi tms}]
-set_output_delay {*}$tck_outside -max 8000 [get_ports tdo]
+set_output_delay {*}$tck_outside -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 
 # scan chains
