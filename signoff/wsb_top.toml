@@ -2,6 +2,12 @@ include = "signoff/wsb_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# The slice's L is drawn on the OVERLAP layer of its abstract, which the
+# platform's technology LEF leaves commented out; the flow writes a copy with
+# that layer enabled and nothing else changed.
+[platform]
+lef = ["build/kit/asap7/lef/asap7_tech_1x_201209.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef", "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+
 [files]
 synth = "build/wsb_top/1_synth.v"
 def = "build/wsb_top/6_final.def"
