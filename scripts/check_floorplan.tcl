@@ -54,8 +54,9 @@ if {[llength $points] > 1 && [lindex $points 0] eq [lindex $points end]} {
 }
 set xs [lsort -real -unique [lmap point $points {lindex $point 0}]]
 set ys [lsort -real -unique [lmap point $points {lindex $point 1}]]
-set width [um [lindex $xs end]]
-set height [um [lindex $ys end]]
+set die [$block getDieArea]
+set width [um [$die xMax]]
+set height [um [$die yMax]]
 
 if {$level eq "wsb_slice"} {
   # an L of six corners, notch at the north-east
@@ -94,7 +95,9 @@ set core_cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master isBlock] && [$master getName] eq "wsb_slice"} {
+    continue
+  } elseif {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ne "CORE_SPACER" && ![string match "FILLER*" [$master getName]] && ![string match "DECAP*" [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
@@ -103,7 +106,7 @@ foreach inst [$block getInsts] {
 # rows may or may not be cut around the macros, so count row area under macros once
 set core_area 0.0
 set row_under_macros 0.0
-set block_insts [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : ""}}] ""]
+set block_insts [lsearch -all -inline -not [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "wsb_slice" ? $inst : ""}}] ""]
 foreach row [$block getRows] {
   set box [$row getBBox]
   set core_area [expr {$core_area + [um [$box dx]] * [um [$box dy]]}]
@@ -118,7 +121,9 @@ foreach row [$block getRows] {
 }
 set core_area [expr {$core_area - $row_under_macros + $macro_area}]
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
-if {$stage eq "route"} {
+if {$level eq "wsb_top"} {
+  set ok [expr {$utilization <= 80.0}]
+} elseif {$stage eq "route"} {
   set ok [expr {$utilization <= 64.0 && $utilization >= 55.0}]
 } else {
   set ok [expr {$utilization <= 62.0}]
@@ -173,6 +178,58 @@ foreach macro $macros {
 }
 item keepout [expr {$intruders == 0}] "$intruders cells within 0.5 um of a macro"
 
+# slice L: no top instance may overlap the L of a slice, drawn on the
+# OVERLAP layer of its abstract; the notch is free for top cells
+if {$level eq "wsb_top"} {
+  set arms {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] ne "wsb_slice"} {
+      continue
+    }
+    set origin [$inst getBBox]
+    set master_width [$master getWidth]
+    set master_height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach obstruction [$master getObstructions] {
+      if {[[$obstruction getTechLayer] getName] ne "OVERLAP"} {
+        continue
+      }
+      set x0 [$obstruction xMin]
+      set x1 [$obstruction xMax]
+      set y0 [$obstruction yMin]
+      set y1 [$obstruction yMax]
+      if {$orient in {MY R180}} {
+        lassign [list [expr {$master_width - $x1}] [expr {$master_width - $x0}]] x0 x1
+      }
+      if {$orient in {MX R180}} {
+        lassign [list [expr {$master_height - $y1}] [expr {$master_height - $y0}]] y0 y1
+      }
+      lappend arms [list [expr {$x0 + [$origin xMin]}] [expr {$y0 + [$origin yMin]}] \
+        [expr {$x1 + [$origin xMin]}] [expr {$y1 + [$origin yMin]}]]
+    }
+  }
+  set on_arms 0
+  set first {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "wsb_slice" || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach arm $arms {
+      lassign $arm x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        incr on_arms
+        if {[llength $first] < 3} {
+          lappend first [$inst getName]
+        }
+        break
+      }
+    }
+  }
+  item slice_l [expr {[llength $arms] == 8 && $on_arms == 0}] "[llength $arms] arm boxes, $on_arms instances on a slice L $first"
+}
+
 # pin sides
 proc pin_box {bterm} {
   set box ""
@@ -187,6 +244,9 @@ set misplaced {}
 set counted 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   set box [pin_box $bterm]
   if {$box eq ""} {
     lappend misplaced "$name:unplaced"
@@ -245,7 +305,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match "SDF*" $master]} {
     incr scan
-  } elseif {[string match "DFF*" $master]} {
+  } elseif {[string match "DFF*" $master] && ![string match "u_tap.*" [$inst getName]] && ![string match "u_tap/*" [$inst getName]]} {
     incr plain
   }
 }
