@@ -60,9 +60,12 @@ module wsb_slice (
 
   import wsb_pkg::*;
 
+  // the reset pin goes to one flop, whose fanout the layout buffers
   logic rst;
 
-  assign rst = !rst_n;
+  always_ff @(posedge core_clk) begin
+    rst <= !rst_n;
+  end
 
   // static settings
   logic [9:0] hold_cycles;
@@ -116,11 +119,19 @@ module wsb_slice (
   // same delay plus the compare cycle so that the fail flags are final when it rises
   always_ff @(posedge core_clk) begin
     if (mbist_rst_q) begin
-      bist_en_macro <= '0;
       mbist_done_delay <= '0;
     end else begin
-      bist_en_macro <= {9{mbist_busy}};
       mbist_done_delay <= {mbist_done_delay[0], mbist_finished};
+    end
+  end
+
+  // the engine owns the macros only while the slice is held in reset, and the clear on !rst
+  // also covers an engine that was never reset and whose state is unknown
+  always_ff @(posedge core_clk) begin
+    if (mbist_rst_q || !rst) begin
+      bist_en_macro <= '0;
+    end else begin
+      bist_en_macro <= {9{mbist_busy}};
     end
   end
 
