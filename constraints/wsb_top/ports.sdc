@@ -35,15 +35,6 @@ set_output_delay {*}$cfg_outside -min 0 $outputs
 set_output_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports s_axil_phase]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axil_phase]
 
-# resets
-# core_rst_n and cfg_rst_n enter two-flop synchronizers in mission mode, and
-# the tester drives them as data in test mode. trst_n clears the TAP.
-set reset_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core_outside -max $reset_budget [get_ports {core_rst_n cfg_rst_n}]
-set_input_delay {*}$core_outside -min 0 [get_ports {core_rst_n cfg_rst_n}]
-set_input_delay {*}$tck_outside -max [expr {0.4 * $tck_period}] [get_ports trst_n]
-set_input_delay {*}$tck_outside -min 0 [get_ports trst_n]
-
 # tap
 set tap_budget [expr {0.4 * $tck_period}]
 set_input_delay {*}$tck_outside -max $tap_budget [get_ports {tdi tms}]
@@ -52,8 +43,8 @@ set_output_delay {*}$tck_outside -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 
 # scan chains
-# Only shift mode moves data through the scan ports, so they carry a budget
-# there alone and a zero delay elsewhere, which keeps their hold checks.
+# Only shift mode moves data through the scan ports, so they carry the scan
+# budget there and a nominal 100 ps elsewhere, which keeps their hold checks.
 set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]

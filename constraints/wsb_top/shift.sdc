@@ -4,8 +4,9 @@ set cfg_period 10000
 set cfg_edges {1 2 3}
 source constraints/wsb_top/clocks.sdc
 
-# scan load and unload at the tester's rate, every clock gate held open
+# scan chains shift at the tester rate
 set_case_analysis 1 [get_ports scan_en]
+# test mode on, every clock gate held open
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/wsb_top/ports.sdc
