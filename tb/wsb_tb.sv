@@ -14,6 +14,10 @@ module wsb_tb;
   localparam int FULL_LINES = 0;
   localparam int MIXED = 1;
 
+  // entry overhead o of the specification (Throughput), cycles an entry is
+  // held beyond the Comp latency
+  localparam int ENTRY_OVERHEAD = 8;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -34,6 +38,7 @@ module wsb_tb;
   int stream_count;
   int fence_pct;
   int error_pct;
+  int case_errors;
 
   // dut ports
   logic gpu0_awvalid;
@@ -629,6 +634,8 @@ module wsb_tb;
     chi_grant_first = 0;
     chi_credit_pct = 100;
     chi_err_armed = 1'b0;
+    chi_retry_armed = 1'b0;
+    chi_hold = 1'b0;
   endfunction
 
   task automatic start(int streams, bit release_core);
@@ -671,6 +678,7 @@ module wsb_tb;
     $display("interconnect requests %0d, retried %0d",
              chi0.requests + chi1.requests + chi2.requests + chi3.requests,
              chi0.retries + chi1.retries + chi2.retries + chi3.retries);
+    $display("run %s ended at cycle %0d", test_name, cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -778,6 +786,405 @@ module wsb_tb;
     end
   endtask
 
+
+  // directed tests
+
+  function automatic void case_begin(string name);
+    $display("test %s from cycle %0d", name, cycle);
+    case_errors = errors;
+  endfunction
+
+  function automatic void case_end(string name);
+    if (errors == case_errors) begin
+      $display("test %s passed at cycle %0d", name, cycle);
+    end else begin
+      $display("test %s failed with %0d errors", name, errors - case_errors);
+    end
+  endfunction
+
+  function automatic int held_at(int slice, logic [33:0] line);
+    case (slice)
+      0: return chi0.held(line);
+      1: return chi1.held(line);
+      2: return chi2.held(line);
+      default: return chi3.held(line);
+    endcase
+  endfunction
+
+  function automatic void release_at(int slice, logic [33:0] line);
+    case (slice)
+      0: chi0.release_line(line);
+      1: chi1.release_line(line);
+      2: chi2.release_line(line);
+      default: chi3.release_line(line);
+    endcase
+  endfunction
+
+  function automatic void release_everywhere();
+    chi0.release_all();
+    chi1.release_all();
+    chi2.release_all();
+    chi3.release_all();
+  endfunction
+
+  function automatic int retries_seen();
+    return chi0.retries + chi1.retries + chi2.retries + chi3.retries;
+  endfunction
+
+  // answer a held line once its request has reached the interconnect
+  task automatic answer_line(logic [33:0] line, int limit);
+    int start;
+    start = cycle;
+    while (held_at(slice_of(line), line) == 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("no request for line %h within %0d cycles", line, limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+    release_at(slice_of(line), line);
+  endtask
+
+  task automatic wait_accepted(int w, int limit);
+    int start;
+    start = cycle;
+    while (w_state[w] == 0) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("write %0d (port %0d id %0d) not accepted within %0d cycles", w, w_port[w], w_id[w], limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_done(int w, int limit);
+    int start;
+    start = cycle;
+    while (w_done[w] == NONE) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("write %0d to line %h not completed on CHI within %0d cycles", w, w_addr[w][39:6], limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // the interconnect holds this byte of the write's line as written by it
+  function automatic bit byte_from(int w, int index);
+    int slot;
+    slot = w_slot[w];
+    return slot_mem_valid[slot][index]
+           && slot_mem[slot][8*index +: 8] == (8'(w_seq[w]) ^ key_byte(slot_line[slot], index));
+  endfunction
+
+  function automatic void watch(logic [33:0] line);
+    watch_line = line;
+    watch_on = 1'b1;
+    watch_enables.delete();
+    watch_request.delete();
+  endfunction
+
+  // protocol model counterexample: held lookup misses a tag on its way in
+  task automatic held_lookup_bypass();
+    logic [33:0] line_a;
+    logic [33:0] line_b;
+    int w [5];
+    int f [2];
+    case_begin("held_lookup_bypass");
+    chi_comp_delay = 60;
+    line_a = 34'h000;
+    line_b = 34'h0A0;
+    reg_write(REG_HOLD, 32'h0);
+    map_stream(30, 0);
+    map_stream(31, 1);
+    watch(line_a);
+    chi_hold = 1'b1;
+    chi_mode = 1;
+
+    // two ways of set 0 stay taken by lines waiting for DBIDResp
+    void'(write_full(0, 1, 30, 34'h140));
+    void'(write_full(0, 1, 30, 34'h1E0));
+    w[1] = write_full(0, 1, 30, line_b);
+    w[2] = write_half(0, 2, 30, line_a, 0, 32'h1);
+    w[3] = write_half(0, 3, 31, line_a, 1, 32'h1);
+    w[4] = write_half(0, 4, 31, line_a, 0, 32'h1);
+    wait_accepted(w[4], 300);
+    wait_cycles(40);
+
+    // line B leaves the set, write 3 allocates, write 2 closes
+    answer_line(line_b, 300);
+    answer_line(line_a, 300);
+    wait_cycles(40);
+    chi_hold = 1'b0;
+    release_everywhere();
+    f[0] = fence(0, 5, 30);
+    f[1] = fence(0, 6, 31);
+    wait_b(f[1], 2000);
+    wait_quiet(2000);
+    watch_on = 1'b0;
+
+    if (watch_enables.size() != 2) begin
+      fail($sformatf("line A reached CHI %0d times, expected twice (write 2, then writes 3 and 4)",
+                     watch_enables.size()));
+    end else begin
+      if (watch_enables[0] != 64'h1) begin
+        fail($sformatf("first WriteUnique of line A enables %h, expected write 2 alone", watch_enables[0]));
+      end
+      if (watch_enables[1] != 64'h1_0000_0001) begin
+        fail($sformatf("second WriteUnique of line A enables %h, expected bytes 0 and 32", watch_enables[1]));
+      end
+    end
+    if (!byte_from(w[4], 0) || !byte_from(w[3], 32)) begin
+      fail("line A does not end with write 4 in byte 0 and write 3 in byte 32");
+    end
+    for (int index = 0; index < 64; index++) begin
+      if (!byte_from(w[1], index)) begin
+        fail($sformatf("byte %0d of line B is not write 1", index));
+        break;
+      end
+    end
+    chi_defaults();
+    case_end("held_lookup_bypass");
+  endtask
+
+  // protocol model counterexample: merge into a closed line of the address
+  task automatic closed_line_hit();
+    logic [33:0] line_a;
+    int w [5];
+    int f [2];
+    case_begin("closed_line_hit");
+    chi_comp_delay = 60;
+    line_a = 34'h000;
+    reg_write(REG_HOLD, 32'h1);
+    map_stream(30, 0);
+    map_stream(31, 1);
+    watch(line_a);
+
+    // DBIDResp is held with Comp, because a line leaves the set once its data is read
+    chi_hold = 1'b1;
+    w[1] = write_half(0, 1, 30, line_a, 0, 32'h1);
+    wait_b(w[1], 300);
+    wait_cycles(10);
+    w[2] = write_half(0, 2, 30, line_a, 1, 32'h1);
+    wait_b(w[2], 300);
+    wait_cycles(10);
+    w[3] = write_full(0, 3, 31, line_a);
+    w[4] = write_half(0, 4, 30, line_a, 0, 32'h1);
+    wait_accepted(w[4], 300);
+    wait_cycles(40);
+    chi_hold = 1'b0;
+    release_everywhere();
+    f[0] = fence(0, 5, 30);
+    f[1] = fence(0, 6, 31);
+    wait_b(f[1], 2000);
+    wait_quiet(2000);
+    watch_on = 1'b0;
+
+    if (watch_enables.size() != 4) begin
+      fail($sformatf("line A reached CHI %0d times, expected four lines", watch_enables.size()));
+    end else if (watch_enables[2] != '1 || watch_enables[3] != 64'h1) begin
+      fail($sformatf("last WriteUniques of line A enable %h then %h, expected the full line then byte 0",
+                     watch_enables[2], watch_enables[3]));
+    end
+    if (!byte_from(w[4], 0)) begin
+      fail("byte 0 of line A is not write 4");
+    end
+    for (int index = 1; index < 64; index++) begin
+      if (!byte_from(w[3], index)) begin
+        fail($sformatf("byte %0d of line A is not write 3", index));
+        break;
+      end
+    end
+    chi_defaults();
+    case_end("closed_line_hit");
+  endtask
+
+  // protocol model counterexample: data read overtakes a waiting merge
+  task automatic merge_before_read();
+    logic [33:0] line_a;
+    logic [33:0] line_b;
+    int w [5];
+    int f [2];
+    int merged;
+    case_begin("merge_before_read");
+    line_a = 34'h000;
+    line_b = 34'h0A0;
+    map_stream(30, 0);
+    map_stream(31, 1);
+    chi_mode = 2;
+    chi_dbid_delay = 1;
+    merged = 0;
+    for (int hold = 1; hold <= 4; hold++) begin
+      reg_write(REG_HOLD, 32'(hold));
+      for (int gap = 0; gap <= 4; gap++) begin
+        watch(line_a);
+        w[1] = write_half(0, 1, 30, line_b, 0, 32'h1);
+        w[2] = write_half(0, 2, 30, line_a, 0, 32'h1);
+        w[3] = write_half(0, 3, 31, line_a, 1, 32'h1);
+        wait_accepted(w[3], 300);
+        wait_cycles(gap);
+        w[4] = write_half(0, 4, 31, line_a, 0, 32'h1);
+        f[0] = fence(0, 5, 30);
+        f[1] = fence(0, 6, 31);
+        wait_b(f[1], 1000);
+        wait_quiet(1000);
+        foreach (watch_enables[k]) begin
+          if (watch_enables[k] == 64'h1_0000_0001) begin
+            merged++;
+          end
+        end
+        if (!byte_from(w[4], 0) || !byte_from(w[3], 32) || !byte_from(w[1], 0)) begin
+          fail($sformatf("hold %0d gap %0d: line A byte 0 is not write 4, byte 32 not write 3 or B byte 0 not write 1",
+                         hold, gap));
+        end
+      end
+    end
+    watch_on = 1'b0;
+    $display("merge_before_read: writes 3 and 4 shared a line in %0d of 20 timings", merged);
+    if (merged == 0) begin
+      fail("no timing of merge_before_read merged write 4 into the line of write 3");
+    end
+    chi_defaults();
+    case_end("merge_before_read");
+  endtask
+
+  // an older partial line must not overwrite a newer write to its address
+  task automatic older_line_overwrite();
+    logic [33:0] line;
+    int last;
+    int f [2];
+    case_begin("older_line_overwrite");
+    reg_write(REG_HOLD, 32'd64);
+    chi_comp_delay = 60;
+    for (int port = 0; port < 2; port++) begin
+      line = random_line(1 + port);
+      void'(write_half(port, 1, 3, line, 0, '1));
+      void'(write_half(port, 2, 5, line, 1, '1));
+      last = write_full(port, 3, 3, line);
+      f[0] = fence(port, 4, 3);
+      f[1] = fence(port, 4, 5);
+      wait_b(f[1], 2000);
+      wait_quiet(2000);
+      for (int index = 0; index < 64; index++) begin
+        if (!byte_from(last, index)) begin
+          fail($sformatf("byte %0d of line %h is not the last write to it", index, line));
+          break;
+        end
+      end
+    end
+    chi_comp_delay = 7 * TRACKER_ENTRIES;
+    case_end("older_line_overwrite");
+  endtask
+
+  // cfg_rst_n low for a long time while the core carries traffic
+  task automatic cfg_reset_hold();
+    int released;
+    logic last_phase;
+    logic [31:0] data;
+    logic [1:0] resp;
+    case_begin("cfg_reset_hold");
+    cfg_rst_drive = 1'b0;
+    wait_cycles(6);
+    axil.quiet_check = 1'b1;
+    repeat (1500) begin
+      @(negedge core_clk);
+      if (s_axil_phase !== 1'b1) begin
+        fail("s_axil_phase low during a cfg reset, cfg_clk is no longer at the core rate");
+        break;
+      end
+    end
+    axil.quiet_check = 1'b0;
+    cfg_rst_drive = 1'b1;
+    released = cycle;
+
+    // half rate again a few cycles after the release
+    wait_cycles(6);
+    @(negedge core_clk);
+    last_phase = s_axil_phase;
+    repeat (200) begin
+      @(negedge core_clk);
+      if (s_axil_phase === last_phase || $isunknown(s_axil_phase)) begin
+        fail($sformatf("s_axil_phase irregular %0d cycles after a cfg reset", cycle - released));
+        break;
+      end
+      last_phase = s_axil_phase;
+    end
+    axil_access(1'b0, REG_ID, 32'h0, data, resp);
+    if (resp != RESP_OKAY || data != 32'h5753_0001) begin
+      fail($sformatf("first register read after a long cfg reset gave %h response %0d", data, resp));
+    end
+    reg_write(REG_HOLD, 32'd33);
+    reg_expect(REG_HOLD, 32'h3FF, 32'd33);
+    reg_write(REG_HOLD, 32'd64);
+    case_end("cfg_reset_hold");
+  endtask
+
+  // PCrdGrant reaches the slice ahead of its RetryAck
+  task automatic grant_before_retry();
+    logic [33:0] line;
+    int w;
+    int f;
+    int retries_before;
+    case_begin("grant_before_retry");
+    for (int grant_first = 1; grant_first >= 0; grant_first--) begin
+      line = random_line(2);
+      retries_before = retries_seen();
+      chi_retry_line = line;
+      chi_retry_grant_first = grant_first[0];
+      chi_retry_armed = 1'b1;
+      w = write_full(1, 1, 2, line);
+      f = fence(1, 2, 2);
+      wait_b(f, 1000);
+      if (retries_seen() != retries_before + 1 || chi_retry_armed) begin
+        fail("the armed RetryAck was not given");
+      end
+      if (w_done[w] == NONE) begin
+        fail($sformatf("retried write %0d never completed", w));
+      end
+    end
+    case_end("grant_before_retry");
+  endtask
+
+  // data to one slice, fence, flag to another slice of the same domain,
+  // with the data retried; the flag must wait for the data's Comp
+  task automatic flag_after_retried_data();
+    logic [33:0] data_line;
+    logic [33:0] flag_line;
+    int data;
+    int flag;
+    int f;
+    int retries_before;
+    case_begin("flag_after_retried_data");
+    chi_comp_delay = 120;
+    for (int k = 0; k < 2; k++) begin
+      data_line = random_line(k);
+      flag_line = random_line(k + 2);
+      retries_before = retries_seen();
+      chi_retry_line = data_line;
+      chi_retry_grant_first = k[0];
+      chi_retry_armed = 1'b1;
+      watch(flag_line);
+      data = write_full(0, 6, 14, data_line);
+      f = fence(0, 6, 14);
+      flag = write_half(0, 6, 14, flag_line, 0, 32'h0000_000F);
+      wait_b(flag, 1000);
+      wait_b(f, 2000);
+      wait_done(flag, 2000);
+      wait_quiet(2000);
+      if (retries_seen() != retries_before + 1) begin
+        fail("the data write was not retried");
+      end
+      if (watch_request.size() != 1) begin
+        fail($sformatf("flag line reached CHI %0d times", watch_request.size()));
+      end else if (w_comp[data] == NONE || watch_request[0] <= w_comp[data]) begin
+        fail($sformatf("flag request at %0d, data Comp at %0d", watch_request[0], w_comp[data]));
+      end
+    end
+    watch_on = 1'b0;
+    chi_comp_delay = 7 * TRACKER_ENTRIES;
+    case_end("flag_after_retried_data");
+  endtask
+
   // tests
 
   task automatic sustained(string figure, int comp_delay);
@@ -838,6 +1245,7 @@ module wsb_tb;
     start(16, 1'b1);
     stream_count = 16;
     make_pool(48);
+    grant_before_retry();
     chi_random_delay = 1'b1;
     chi_mode = 3;
     chi_retry_pct = 50;
@@ -939,6 +1347,7 @@ module wsb_tb;
       wait_b(writes[k], 2000);
     end
     wait_quiet(3000);
+    flag_after_retried_data();
     fence_figure();
     finish_run();
   endtask
@@ -948,6 +1357,10 @@ module wsb_tb;
     int second;
     logic [33:0] line;
     start(16, 1'b1);
+    held_lookup_bypass();
+    closed_line_hit();
+    merge_before_read();
+    older_line_overwrite();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -1026,6 +1439,7 @@ module wsb_tb;
     wait_quiet(2000);
 
     // an error Comp turns the fence of its epoch into SLVERR, once
+    case_begin("error_fence");
     line = random_line(2);
     chi_err_line = line;
     chi_err_armed = 1'b1;
@@ -1043,6 +1457,7 @@ module wsb_tb;
     wait_b(f, 1000);
     chi_mode = 0;
     wait_quiet(2000);
+    case_end("error_fence");
 
     wait_cycles(20);
     reg_read(REG_ERRORS, errors_after);
@@ -1215,6 +1630,7 @@ module wsb_tb;
         fail($sformatf("stream %0d reads %h after a cfg reset during its write", stream, data));
       end
     end
+    cfg_reset_hold();
     traffic_stop = 1'b1;
     wait_cycles(1);
     close_domains(8, 2000);
@@ -1348,7 +1764,7 @@ module wsb_tb;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);
-      "edge": sustained("edge_write_lines_per_kcycle", 8 * TRACKER_ENTRIES - 6);
+      "edge": sustained("edge_write_lines_per_kcycle", 8 * TRACKER_ENTRIES - ENTRY_OVERHEAD);
       "orders": test_orders();
       "retries": test_retries();
       "fences": test_fences();

@@ -23,6 +23,7 @@ module wsb_tb_chi #(
   localparam int LINK_ACTIVATE = 1;
   localparam int LINK_RUN = 2;
   localparam int LINK_DEACTIVATE = 3;
+  localparam int HELD = 32'h4000_0000;
 
   typedef struct packed {
     logic [31:0] due;
@@ -114,6 +115,9 @@ module wsb_tb_chi #(
 
   function automatic void schedule(int due, logic [4:0] opcode, int txn, logic [3:0] pcrd);
     response_t entry;
+    if (chi_hold) begin
+      due = HELD + due - cycle;
+    end
     entry.due = 32'(due);
     entry.opcode = opcode;
     entry.txn = 8'(txn);
@@ -127,6 +131,18 @@ module wsb_tb_chi #(
     int comp_delay;
     int retry_delay;
     logic [3:0] pcrd;
+    if (allow_retry && chi_retry_armed && t_line[txn] == chi_retry_line) begin
+      chi_retry_armed = 1'b0;
+      pcrd = 4'($urandom % 4);
+      if (chi_retry_grant_first) begin
+        schedule(cycle + 2, RSP_PCRD_GRANT, 0, pcrd);
+        schedule(cycle + 12, RSP_RETRY_ACK, txn, pcrd);
+      end else begin
+        schedule(cycle + 4, RSP_RETRY_ACK, txn, pcrd);
+        schedule(cycle + 30, RSP_PCRD_GRANT, 0, pcrd);
+      end
+      return;
+    end
     if (allow_retry && ($urandom % 100) < chi_retry_pct) begin
       pcrd = 4'($urandom % 4);
       retry_delay = 4 + $urandom % 12;
@@ -246,6 +262,10 @@ module wsb_tb_chi #(
     if (t_open[txn] && t_comp_sent[txn] && t_beats[txn] == 2) begin
       chi_complete(SLICE, t_line[txn], t_enables[txn], t_data[txn], t_full[txn], t_request[txn],
                    t_comp_at[txn], cycle, t_err[txn] != 2'b00);
+      if (watch_on && t_line[txn] == watch_line) begin
+        watch_enables.push_back(t_enables[txn]);
+        watch_request.push_back(t_request[txn]);
+      end
       dbid_txn[t_dbid[txn]] = NONE;
       t_open[txn] = 1'b0;
       t_freed[txn] = cycle;
@@ -294,6 +314,34 @@ module wsb_tb_chi #(
     end
     fail("interconnect model ran out of DBIDs");
     return 0;
+  endfunction
+
+  // held responses keep their spacing and go out from the release on
+  function automatic int held(logic [33:0] line);
+    int count;
+    count = 0;
+    foreach (responses[k]) begin
+      if (int'(responses[k].due) >= HELD && t_line[responses[k].txn] == line) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic void release_line(logic [33:0] line);
+    foreach (responses[k]) begin
+      if (int'(responses[k].due) >= HELD && t_line[responses[k].txn] == line) begin
+        responses[k].due = 32'(cycle + int'(responses[k].due) - HELD);
+      end
+    end
+  endfunction
+
+  function automatic void release_all();
+    foreach (responses[k]) begin
+      if (int'(responses[k].due) >= HELD) begin
+        responses[k].due = 32'(cycle + int'(responses[k].due) - HELD);
+      end
+    end
   endfunction
 
   function automatic void send_response();

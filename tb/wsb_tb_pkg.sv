@@ -25,7 +25,17 @@ package wsb_tb_pkg;
   bit chi_reset;
   bit chi_err_armed;
   logic [33:0] chi_err_line;
+  bit chi_retry_armed;
+  logic [33:0] chi_retry_line;
+  bit chi_retry_grant_first;
+  bit chi_hold;
   int lines_done;
+
+  // WriteUniques of one watched line, in the order they reached CHI
+  bit watch_on;
+  logic [33:0] watch_line;
+  logic [63:0] watch_enables [$];
+  int watch_request [$];
 
   // stream table as the bench wrote it
   bit map_valid [STREAMS];
@@ -163,6 +173,11 @@ package wsb_tb_pkg;
     chi_dbid_delay = 16;
     chi_comp_delay = 7 * TRACKER_ENTRIES;
     chi_credit_pct = 100;
+    chi_retry_armed = 1'b0;
+    chi_hold = 1'b0;
+    watch_on = 1'b0;
+    watch_enables.delete();
+    watch_request.delete();
     for (int port = 0; port < 2; port++) begin
       aw_order_next[port] = 0;
       for (int id = 0; id < 1024; id++) begin
