@@ -1,9 +1,9 @@
 # outline
 # Cell area and growth give the L for 62% utilization after routing. The cell
-# area is that of the synthesized slice (74,467 cells, 19,092 registers), and
-# each register grows by 0.0729 um2 as a scan flop.
-set synth_area 14696
-set scan_area 1392
+# area is that of the synthesized slice at 44 tracker entries (62,614 cells,
+# 15,729 registers), and each register grows by 0.0729 um2 as a scan flop.
+set synth_area 12936
+set scan_area 1147
 set tap_area 150
 set routed_growth 1.16
 set target_utilization 0.62
