@@ -69,6 +69,64 @@ module wsb_crossbar (
   logic [3:0] unused_order_space;
   logic [3:0] unused_order_space_next;
 
+  typedef struct packed {
+    logic [1:0] slice;
+    logic [255:0] data;
+    logic [31:0] strb;
+    logic last;
+  } beat_t;
+
+  beat_t [1:0] beat_in;
+  beat_t [1:0] beat_held;
+  beat_t [1:0] beat_spare;
+  logic [1:0] held_valid;
+  logic [1:0] spare_valid;
+  logic [1:0] spare_valid_next;
+  logic [1:0] beat_load;
+  logic [1:0] beat_take;
+
+  // beat registers per port
+  // a skid pair, so the ports see a registered ready and a slice's ready
+  // never reaches the wide port buffers in the same cycle.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      beat_in[p] = '{slice: beat_slice[p], data: beat_data[p], strb: beat_strb[p], last: beat_last[p]};
+      beat_load[p] = beat_valid[p] && beat_ready[p];
+      if (!held_valid[p] || beat_take[p]) begin
+        spare_valid_next[p] = 1'b0;
+      end else begin
+        spare_valid_next[p] = spare_valid[p] || beat_load[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= '0;
+      spare_valid <= '0;
+      beat_ready <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (!held_valid[p] || beat_take[p]) begin
+          held_valid[p] <= spare_valid[p] || beat_load[p];
+        end
+      end
+      spare_valid <= spare_valid_next;
+      beat_ready <= ~spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (!held_valid[p] || beat_take[p]) begin
+        beat_held[p] <= spare_valid[p] ? beat_spare[p] : beat_in[p];
+      end
+      if (!spare_valid[p]) begin
+        beat_spare[p] <= beat_in[p];
+      end
+    end
+  end
+
   assign tag_req = '{fence: tag_fence, line: tag_line, half: tag_half, beats: tag_beats,
                      domain: tag_domain, epoch: tag_epoch, tag: tag_tag};
 
@@ -129,20 +187,20 @@ module wsb_crossbar (
     assign order_space[s] = (order_count[s] <= 3'(QUEUE_DEPTH - 2));
 
     // beats of the port at the head of the order
-    assign wdat_valid[s] = order_valid[s] && beat_valid[order_head[s]] && (beat_slice[order_head[s]] == 2'(s));
-    assign wdat_data[s] = beat_data[order_head[s]];
-    assign wdat_strb[s] = beat_strb[order_head[s]];
-    assign wdat_last[s] = beat_last[order_head[s]];
+    assign wdat_valid[s] = order_valid[s] && held_valid[order_head[s]] && (beat_held[order_head[s]].slice == 2'(s));
+    assign wdat_data[s] = beat_held[order_head[s]].data;
+    assign wdat_strb[s] = beat_held[order_head[s]].strb;
+    assign wdat_last[s] = beat_held[order_head[s]].last;
     assign wdat_take[s] = wdat_valid[s] && wdat_ready[s];
 
   end
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      beat_ready[p] = 1'b0;
+      beat_take[p] = 1'b0;
       for (int s = 0; s < 4; s++) begin
         if (wdat_take[s] && (order_head[s] == 1'(p))) begin
-          beat_ready[p] = 1'b1;
+          beat_take[p] = 1'b1;
         end
       end
     end
@@ -152,7 +210,7 @@ module wsb_crossbar (
     if (rst) begin
       empty <= 1'b1;
     end else begin
-      empty <= (req_valid == '0) && (order_valid == '0) && !tag_valid;
+      empty <= (req_valid == '0) && (order_valid == '0) && !tag_valid && (held_valid == '0) && (spare_valid == '0);
     end
   end
 

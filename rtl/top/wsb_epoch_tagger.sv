@@ -10,8 +10,7 @@ module wsb_epoch_tagger (
   input  logic [1:0][4:0] cmd_domain,
   input  logic [1:0][1:0] cmd_slice,
   input  logic [1:0][5:0] cmd_slot,
-  output logic [1:0] cmd_taken,
-  output logic [1:0][1:0] cmd_epoch,
+  output logic [1:0] cmd_ready,
 
   input  logic [3:0] req_space,
   input  logic [3:0] order_space,
@@ -38,21 +37,83 @@ module wsb_epoch_tagger (
   output logic [1:0] close_epoch
 );
 
+  typedef struct packed {
+    logic fence;
+    logic [33:0] line;
+    logic half;
+    logic beats;
+    logic [4:0] domain;
+    logic [1:0] slice;
+    logic [5:0] slot;
+  } cmd_t;
+
+  cmd_t [1:0] cmd_in;
+  cmd_t [1:0] held;
+  cmd_t [1:0] spare;
+  logic [1:0] held_valid;
+  logic [1:0] spare_valid;
+  logic [1:0] spare_valid_next;
+  logic [1:0] load;
+  logic [1:0] grant;
+  logic [1:0][1:0] held_epoch;
   logic [1:0] eligible;
   logic last_port;
   logic port;
   logic granted;
 
+  // command registers per port
+  // a skid pair, so the port sees a registered ready and the grant below
+  // never reaches back to the port queues in the same cycle.
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      cmd_in[p] = '{fence: cmd_fence[p], line: cmd_line[p], half: cmd_half[p], beats: cmd_beats[p],
+                    domain: cmd_domain[p], slice: cmd_slice[p], slot: cmd_slot[p]};
+      load[p] = cmd_valid[p] && cmd_ready[p];
+      if (!held_valid[p] || grant[p]) begin
+        spare_valid_next[p] = 1'b0;
+      end else begin
+        spare_valid_next[p] = spare_valid[p] || load[p];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid <= '0;
+      spare_valid <= '0;
+      cmd_ready <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        if (!held_valid[p] || grant[p]) begin
+          held_valid[p] <= spare_valid[p] || load[p];
+        end
+      end
+      spare_valid <= spare_valid_next;
+      cmd_ready <= ~spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      if (!held_valid[p] || grant[p]) begin
+        held[p] <= spare_valid[p] ? spare[p] : cmd_in[p];
+      end
+      if (!spare_valid[p]) begin
+        spare[p] <= cmd_in[p];
+      end
+    end
+  end
+
   // per-port checks against the target request paths
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      cmd_epoch[p] = current_epoch[cmd_domain[p]];
-      if (cmd_fence[p]) begin
+      held_epoch[p] = current_epoch[held[p].domain];
+      if (held[p].fence) begin
         // a fourth open fence of the domain waits for the oldest to complete
-        eligible[p] = cmd_valid[p] && (req_space == 4'hF)
-                      && ((cmd_epoch[p] - oldest_epoch[cmd_domain[p]]) != 2'd3);
+        eligible[p] = held_valid[p] && (req_space == 4'hF)
+                      && ((held_epoch[p] - oldest_epoch[held[p].domain]) != 2'd3);
       end else begin
-        eligible[p] = cmd_valid[p] && req_space[cmd_slice[p]] && order_space[cmd_slice[p]];
+        eligible[p] = held_valid[p] && req_space[held[p].slice] && order_space[held[p].slice];
       end
     end
   end
@@ -66,8 +127,8 @@ module wsb_epoch_tagger (
   end
 
   assign granted = eligible != 2'b00;
-  assign cmd_taken[0] = granted && !port;
-  assign cmd_taken[1] = granted && port;
+  assign grant[0] = granted && !port;
+  assign grant[1] = granted && port;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -81,22 +142,24 @@ module wsb_epoch_tagger (
   always_ff @(posedge clk) begin
     if (rst) begin
       current_epoch <= '0;
-    end else if (granted && cmd_fence[port]) begin
-      current_epoch[cmd_domain[port]] <= cmd_epoch[port] + 2'd1;
+    end else if (granted && held[port].fence) begin
+      current_epoch[held[port].domain] <= held_epoch[port] + 2'd1;
     end
   end
 
   // fence admission at the ports
   // a fence is accepted at a port only while it cannot become the fourth
   // open fence of any domain, counting every fence still on its way to
-  // the tagger. When only one more fence fits, the ports take turns.
+  // the tagger. The answer is registered and each port takes at most one
+  // fence in three cycles, so up to two fences can be unseen here. When
+  // only one more fits, each port gets one cycle in six, three apart.
   logic [31:0][1:0] open_count;
   logic any_open;
   logic any_two_open;
   logic any_three_open;
   logic [1:0] most_open;
   logic [4:0] fence_level;
-  logic turn;
+  logic [2:0] phase;
 
   always_comb begin
     any_open = 1'b0;
@@ -117,16 +180,23 @@ module wsb_epoch_tagger (
     end
   end
 
-  assign fence_level = 5'(most_open) + 5'(fence_in_flight[0]) + 5'(fence_in_flight[1])
-                       + 5'(fence_accept[0]) + 5'(fence_accept[1]);
-  assign fence_open_ok[0] = (fence_level <= 5'd1) || ((fence_level == 5'd2) && !turn);
-  assign fence_open_ok[1] = (fence_level <= 5'd1) || ((fence_level == 5'd2) && turn);
+  // fences held here are neither in flight at the ports nor open yet
+  always_comb begin
+    fence_level = 5'(most_open) + 5'(fence_in_flight[0]) + 5'(fence_in_flight[1])
+                  + 5'(fence_accept[0]) + 5'(fence_accept[1]);
+    for (int p = 0; p < 2; p++) begin
+      fence_level = fence_level + 5'(held_valid[p] && held[p].fence) + 5'(spare_valid[p] && spare[p].fence);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      turn <= 1'b0;
+      phase <= '0;
+      fence_open_ok <= '0;
     end else begin
-      turn <= !turn;
+      phase <= (phase == 3'd5) ? 3'd0 : phase + 3'd1;
+      fence_open_ok[0] <= (fence_level <= 5'd1) || ((fence_level == 5'd2) && (phase == 3'd0));
+      fence_open_ok[1] <= (fence_level <= 5'd1) || ((fence_level == 5'd2) && (phase == 3'd3));
     end
   end
 
@@ -137,22 +207,22 @@ module wsb_epoch_tagger (
       close_valid <= 1'b0;
     end else begin
       tag_valid <= granted;
-      close_valid <= granted && cmd_fence[port];
+      close_valid <= granted && held[port].fence;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_fence <= cmd_fence[port];
+    tag_fence <= held[port].fence;
     tag_port <= port;
-    tag_slice <= cmd_slice[port];
-    tag_line <= cmd_line[port];
-    tag_half <= cmd_half[port];
-    tag_beats <= cmd_beats[port];
-    tag_domain <= cmd_domain[port];
-    tag_epoch <= cmd_epoch[port];
-    tag_tag <= {port, cmd_slot[port]};
-    close_domain <= cmd_domain[port];
-    close_epoch <= cmd_epoch[port];
+    tag_slice <= held[port].slice;
+    tag_line <= held[port].line;
+    tag_half <= held[port].half;
+    tag_beats <= held[port].beats;
+    tag_domain <= held[port].domain;
+    tag_epoch <= held_epoch[port];
+    tag_tag <= {port, held[port].slot};
+    close_domain <= held[port].domain;
+    close_epoch <= held_epoch[port];
   end
 
 endmodule

@@ -35,7 +35,7 @@ module wsb_gpu_port (
   output logic cmd_beats,
   output logic [4:0] cmd_domain,
   output logic [1:0] cmd_slice,
-  input  logic cmd_taken,
+  input  logic cmd_ready,
 
   input  logic slot_valid,
   output logic alloc_valid,
@@ -103,56 +103,108 @@ module wsb_gpu_port (
   } beat_t;
 
   // aw edge register
+  // the bus handshake decides admission, so awready is a register computed
+  // one cycle ahead. The edge register loads every cycle and its valid bit
+  // pushes into the address queue unconditionally, so awready leaves room
+  // for the beat in the edge register as well as the one being accepted.
   aw_t aw_in;
+  aw_t aw_edge;
   aw_t aw_head;
-  logic aw_push;
+  logic aw_accept;
+  logic aw_edge_valid;
   logic aw_pop;
   logic aw_valid;
-  logic aw_space;
-  logic aw_space_next;
-  logic [1:0] aw_count;
-  logic b_handshake;
+  logic [2:0] aw_count;
+  logic aw_room;
+  logic b_done;
+  logic b_done_error;
   logic [6:0] outstanding;
   logic [6:0] outstanding_next;
+  logic [7:0] outstanding_ahead;
   logic write_waiting;
+  logic fence_taken;
+  logic fence_allowed;
   logic fence_leaves;
 
   assign aw_in = '{id: awid, addr: awaddr[39:5], len: awlen, size: awsize, burst: awburst,
                    stream: awstream, fence: awfence};
-  assign aw_push = awvalid && awready;
+  assign aw_accept = awvalid && awready;
 
-  wsb_gpu_fifo #(
-    .WIDTH($bits(aw_t)),
-    .DEPTH(2)
-  ) u_aw_fifo (
-    .clk(clk),
-    .rst(rst),
-    .push(aw_push),
-    .push_data(aw_in),
-    .pop(aw_pop),
-    .head(aw_head),
-    .valid(aw_valid),
-    .space(aw_space),
-    .space_next(aw_space_next),
-    .count(aw_count)
-  );
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_edge_valid <= 1'b0;
+    end else begin
+      aw_edge_valid <= aw_accept;
+    end
+  end
 
-  // responses owed to the master
-  assign b_handshake = bvalid && bready;
+  always_ff @(posedge clk) begin
+    aw_edge <= aw_in;
+  end
 
+  // address queue as a ring, so a pop moves only the read pointer
+  aw_t aw_entry [4];
+  logic [1:0] aw_write;
+  logic [1:0] aw_read;
+  logic [2:0] aw_count_next;
+
+  assign aw_count_next = aw_count + {2'd0, aw_edge_valid} - {2'd0, aw_pop};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_write <= '0;
+      aw_read <= '0;
+      aw_count <= '0;
+      aw_valid <= 1'b0;
+    end else begin
+      if (aw_edge_valid) begin
+        aw_write <= aw_write + 2'd1;
+      end
+      if (aw_pop) begin
+        aw_read <= aw_read + 2'd1;
+      end
+      aw_count <= aw_count_next;
+      aw_valid <= (aw_count_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (aw_edge_valid) begin
+      aw_entry[aw_write] <= aw_edge;
+    end
+  end
+
+  assign aw_head = aw_entry[aw_read];
+  assign aw_room = ({1'b0, aw_count} + {3'd0, aw_edge_valid} + {3'd0, aw_accept}) <= 4'd3;
+
+  // responses owed to the master, counted from the edge register
   always_comb begin
     outstanding_next = outstanding;
-    if (aw_push && !b_handshake) begin
+    if (aw_edge_valid && !b_done) begin
       outstanding_next = outstanding + 7'd1;
-    end else if (b_handshake && !aw_push) begin
+    end else if (b_done && !aw_edge_valid) begin
       outstanding_next = outstanding - 7'd1;
     end
   end
 
-  // while a new fence could be refused, awready rises only for a write
-  // that is already waiting on the bus, so a fence is never taken blind.
-  assign fence_accept = aw_push && awfence;
+  assign outstanding_ahead = {1'b0, outstanding_next} + {7'd0, aw_accept};
+
+  // fence admission
+  // the open fence level reaches the port two cycles late, so a port takes
+  // at most one fence in any three cycles and the tagger leaves room for
+  // the fences it has not yet seen.
+  assign fence_taken = aw_accept && awfence;
   assign write_waiting = awvalid && !awready && !awfence;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fence_accept <= 1'b0;
+    end else begin
+      fence_accept <= fence_taken;
+    end
+  end
+
+  assign fence_allowed = fence_open_ok && !fence_taken && !fence_accept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -161,9 +213,9 @@ module wsb_gpu_port (
       idle <= 1'b1;
     end else begin
       outstanding <= outstanding_next;
-      awready <= gpu_enable && aw_space_next && (outstanding_next < 7'(RQ_DEPTH))
-                 && (fence_open_ok || write_waiting);
-      idle <= (outstanding_next == '0);
+      awready <= gpu_enable && aw_room && (outstanding_ahead < 8'(RQ_DEPTH))
+                 && (fence_allowed || write_waiting);
+      idle <= (outstanding_next == '0) && !aw_accept;
     end
   end
 
@@ -179,31 +231,65 @@ module wsb_gpu_port (
   end
 
   // w edge register and beat buffer
+  beat_t w_edge;
   beat_t w_head;
-  logic w_push;
+  logic w_edge_valid;
+  logic w_accept;
   logic w_pop;
   logic w_valid;
-  logic w_space_next;
   logic [2:0] w_count;
+  logic [2:0] w_count_next;
+  logic w_room;
   logic unused_w;
 
-  assign w_push = wvalid && wready;
+  assign w_accept = wvalid && wready;
+  assign w_count_next = w_count + {2'd0, w_edge_valid} - {2'd0, w_pop};
+  assign w_room = ({1'b0, w_count_next} + {3'd0, w_accept}) <= 4'd3;
 
-  wsb_gpu_fifo #(
-    .WIDTH($bits(beat_t)),
-    .DEPTH(4)
-  ) u_w_fifo (
-    .clk(clk),
-    .rst(rst),
-    .push(w_push),
-    .push_data({wdata, wstrb}),
-    .pop(w_pop),
-    .head(w_head),
-    .valid(w_valid),
-    .space(wready),
-    .space_next(w_space_next),
-    .count(w_count)
-  );
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_edge_valid <= 1'b0;
+      wready <= 1'b0;
+    end else begin
+      w_edge_valid <= w_accept;
+      wready <= w_room;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    w_edge <= '{data: wdata, strb: wstrb};
+  end
+
+  // beat buffer as a ring, so a pop moves only the read pointer
+  beat_t w_entry [4];
+  logic [1:0] w_write;
+  logic [1:0] w_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_write <= '0;
+      w_read <= '0;
+      w_count <= '0;
+      w_valid <= 1'b0;
+    end else begin
+      if (w_edge_valid) begin
+        w_write <= w_write + 2'd1;
+      end
+      if (w_pop) begin
+        w_read <= w_read + 2'd1;
+      end
+      w_count <= w_count_next;
+      w_valid <= (w_count_next != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (w_edge_valid) begin
+      w_entry[w_write] <= w_edge;
+    end
+  end
+
+  assign w_head = w_entry[w_read];
 
   // stream lookup, result the cycle after the grant
   logic lookup_pending;
@@ -220,6 +306,7 @@ module wsb_gpu_port (
   cmd_t cmd_head;
   logic cmd_head_valid;
   logic cmd_pop;
+  logic cmd_taken;
 
   assign cmd_room = ({1'b0, cmd_count} + {3'd0, lookup_pending}) < 4'd4;
   assign lookup_valid = aw_valid && cmd_room;
@@ -234,10 +321,9 @@ module wsb_gpu_port (
     end
   end
 
+  // loaded every cycle, used only after a grant
   always_ff @(posedge clk) begin
-    if (lookup_grant) begin
-      lookup_aw <= aw_head;
-    end
+    lookup_aw <= aw_head;
   end
 
   // request checks
@@ -305,6 +391,7 @@ module wsb_gpu_port (
 
   assign cmd_valid = head_ready && !cmd_head.error && (!cmd_head.fence || (fence_beat_seen && fence_strobes_clear));
   assign error_pop = head_ready && (cmd_head.error || (cmd_head.fence && fence_beat_seen && !fence_strobes_clear));
+  assign cmd_taken = cmd_valid && cmd_ready;
   assign cmd_pop = cmd_taken || error_pop;
   assign fence_leaves = cmd_pop && cmd_head.fence;
 
@@ -377,42 +464,54 @@ module wsb_gpu_port (
     error_slot <= route_head.slot;
   end
 
-  // b edge register
-  logic [11:0] b_head;
+  // b edge register, a skid pair so rsp_ready comes from a register
+  logic [11:0] b_spare;
+  logic b_spare_valid;
   logic b_push;
-  logic [1:0] b_count;
-  logic b_space_next;
+  logic b_pop;
 
   assign b_push = rsp_valid && rsp_ready;
-
-  wsb_gpu_fifo #(
-    .WIDTH(12),
-    .DEPTH(2)
-  ) u_b_fifo (
-    .clk(clk),
-    .rst(rst),
-    .push(b_push),
-    .push_data({rsp_id, rsp_resp}),
-    .pop(bready),
-    .head(b_head),
-    .valid(bvalid),
-    .space(rsp_ready),
-    .space_next(b_space_next),
-    .count(b_count)
-  );
-
-  assign bid = b_head[11:2];
-  assign bresp = b_head[1:0];
+  assign b_pop = bvalid && bready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slverr_pulse <= 1'b0;
+      bvalid <= 1'b0;
+      b_spare_valid <= 1'b0;
+      rsp_ready <= 1'b0;
     end else begin
-      slverr_pulse <= b_handshake && (bresp == RESP_SLVERR);
+      if (!bvalid || b_pop) begin
+        bvalid <= b_spare_valid || b_push;
+        b_spare_valid <= 1'b0;
+        rsp_ready <= 1'b1;
+      end else if (b_push) begin
+        b_spare_valid <= 1'b1;
+        rsp_ready <= 1'b0;
+      end
     end
   end
 
-  assign unused_w = ^{aw_space, aw_count, w_space_next, w_count, cmd_space, cmd_space_next, route_count,
-                      route_space_next, b_count, b_space_next, wlast, awaddr[4:0], lookup_aw.stream};
+  always_ff @(posedge clk) begin
+    if (!bvalid || b_pop) begin
+      {bid, bresp} <= b_spare_valid ? b_spare : {rsp_id, rsp_resp};
+    end
+    if (!b_spare_valid) begin
+      b_spare <= {rsp_id, rsp_resp};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_done <= 1'b0;
+      b_done_error <= 1'b0;
+    end else begin
+      b_done <= b_pop;
+      b_done_error <= b_pop && (bresp == RESP_SLVERR);
+    end
+  end
+
+  assign slverr_pulse = b_done_error;
+
+  assign unused_w = ^{cmd_space, cmd_space_next, route_count,
+                      route_space_next, wlast, awaddr[4:0], lookup_aw.stream};
 
 endmodule

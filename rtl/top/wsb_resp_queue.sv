@@ -6,9 +6,12 @@ module wsb_resp_queue (
   input  logic alloc_fence,
   input  logic [9:0] alloc_id,
   input  logic [4:0] alloc_domain,
-  input  logic [1:0] alloc_epoch,
   output logic [5:0] alloc_slot,
   output logic slot_valid,
+
+  input  logic epoch_valid,
+  input  logic [5:0] epoch_slot,
+  input  logic [1:0] epoch_value,
 
   input  logic [3:0] ack_valid,
   input  logic [3:0][5:0] ack_slot,
@@ -41,6 +44,7 @@ module wsb_resp_queue (
   logic [SLOTS-1:0] failed;
   logic [SLOTS-1:0] has_next;
   logic [SLOTS-1:0] fence;
+  logic [SLOTS-1:0] epoch_known;
   logic [9:0] id [SLOTS];
   logic [4:0] domain [SLOTS];
   logic [1:0] epoch [SLOTS];
@@ -264,7 +268,7 @@ module wsb_resp_queue (
               done[k] <= 1'b1;
               failed[k] <= 1'b1;
             end
-            if (fence[k] && fence_complete[domain[k]] && (fence_epoch[domain[k]] == epoch[k])) begin
+            if (fence[k] && epoch_known[k] && fence_complete[domain[k]] && (fence_epoch[domain[k]] == epoch[k])) begin
               done[k] <= 1'b1;
               failed[k] <= fence_error[domain[k]];
             end
@@ -279,7 +283,30 @@ module wsb_resp_queue (
       if (alloc_valid && (alloc_slot == 6'(k))) begin
         id[k] <= alloc_id;
         domain[k] <= alloc_domain;
-        epoch[k] <= alloc_epoch;
+      end
+    end
+  end
+
+  // a fence learns its epoch when it is epoch_known, a few cycles after its
+  // slot was given out, and cannot complete before then.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      epoch_known <= '0;
+    end else begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (alloc_valid && (alloc_slot == 6'(k))) begin
+          epoch_known[k] <= 1'b0;
+        end else if (epoch_valid && (epoch_slot == 6'(k))) begin
+          epoch_known[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SLOTS; k++) begin
+      if (epoch_valid && (epoch_slot == 6'(k))) begin
+        epoch[k] <= epoch_value;
       end
     end
   end

@@ -168,6 +168,9 @@ module wsb_top (
   logic status_idle;
   logic [3:0] status_links_up;
   logic [1:0] slverr_pulse;
+  logic config_gpu_enable;
+  logic config_link_enable;
+  logic [9:0] config_hold_cycles;
 
   wsb_cfg_div u_cfg_div (
     .core_clk(core_clk),
@@ -206,9 +209,9 @@ module wsb_top (
     .s_axil_rready(s_axil_rready),
     .s_axil_rdata(s_axil_rdata),
     .s_axil_rresp(s_axil_rresp),
-    .gpu_enable(gpu_enable),
-    .link_enable(link_enable),
-    .hold_cycles(hold_cycles),
+    .gpu_enable(config_gpu_enable),
+    .link_enable(config_link_enable),
+    .hold_cycles(config_hold_cycles),
     .table_cmd_valid(table_cmd_valid),
     .table_cmd_write(table_cmd_write),
     .table_cmd_index(table_cmd_index),
@@ -221,6 +224,26 @@ module wsb_top (
     .status_links_up(status_links_up),
     .slverr_pulse(slverr_pulse)
   );
+
+  // static controls cross the die in two register stages
+  // gpu_enable is left out, because a port must stop accepting writes by the
+  // time the register write that cleared it has been answered.
+  logic [1:0] link_enable_stage;
+  logic [1:0][9:0] hold_cycles_stage;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      link_enable_stage <= '1;
+      hold_cycles_stage <= {2{10'd64}};
+    end else begin
+      link_enable_stage <= {link_enable_stage[0], config_link_enable};
+      hold_cycles_stage <= {hold_cycles_stage[0], config_hold_cycles};
+    end
+  end
+
+  assign gpu_enable = config_gpu_enable;
+  assign link_enable = link_enable_stage[1];
+  assign hold_cycles = hold_cycles_stage[1];
 
   // test access and memory bist
   logic mbist_rst;
@@ -273,8 +296,7 @@ module wsb_top (
   logic [1:0] cmd_beats;
   logic [1:0][4:0] cmd_domain;
   logic [1:0][1:0] cmd_slice;
-  logic [1:0] cmd_taken;
-  logic [1:0][1:0] cmd_epoch;
+  logic [1:0] cmd_ready;
   logic [1:0] slot_valid;
   logic [1:0][5:0] alloc_slot;
   logic [1:0] alloc_valid;
@@ -333,7 +355,7 @@ module wsb_top (
     .cmd_beats(cmd_beats[0]),
     .cmd_domain(cmd_domain[0]),
     .cmd_slice(cmd_slice[0]),
-    .cmd_taken(cmd_taken[0]),
+    .cmd_ready(cmd_ready[0]),
     .slot_valid(slot_valid[0]),
     .alloc_valid(alloc_valid[0]),
     .alloc_fence(alloc_fence[0]),
@@ -393,7 +415,7 @@ module wsb_top (
     .cmd_beats(cmd_beats[1]),
     .cmd_domain(cmd_domain[1]),
     .cmd_slice(cmd_slice[1]),
-    .cmd_taken(cmd_taken[1]),
+    .cmd_ready(cmd_ready[1]),
     .slot_valid(slot_valid[1]),
     .alloc_valid(alloc_valid[1]),
     .alloc_fence(alloc_fence[1]),
@@ -471,8 +493,7 @@ module wsb_top (
     .cmd_domain(cmd_domain),
     .cmd_slice(cmd_slice),
     .cmd_slot(alloc_slot),
-    .cmd_taken(cmd_taken),
-    .cmd_epoch(cmd_epoch),
+    .cmd_ready(cmd_ready),
     .req_space(req_space),
     .order_space(order_space),
     .oldest_epoch(oldest_epoch),
@@ -609,6 +630,11 @@ module wsb_top (
   end
 
   // response queues
+  // a fence slot takes its epoch from the tag register
+  logic [1:0] fence_tagged;
+
+  assign fence_tagged[0] = tag_valid && tag_fence && !tag_port;
+  assign fence_tagged[1] = tag_valid && tag_fence && tag_port;
 
   wsb_resp_queue u_resp_queue0 (
     .clk(core_clk),
@@ -617,9 +643,11 @@ module wsb_top (
     .alloc_fence(alloc_fence[0]),
     .alloc_id(alloc_id[0]),
     .alloc_domain(alloc_domain[0]),
-    .alloc_epoch(cmd_epoch[0]),
     .alloc_slot(alloc_slot[0]),
     .slot_valid(slot_valid[0]),
+    .epoch_valid(fence_tagged[0]),
+    .epoch_slot(tag_tag[5:0]),
+    .epoch_value(tag_epoch),
     .ack_valid(port_ack[0]),
     .ack_slot(ack_slot),
     .error_valid(error_valid[0]),
@@ -644,9 +672,11 @@ module wsb_top (
     .alloc_fence(alloc_fence[1]),
     .alloc_id(alloc_id[1]),
     .alloc_domain(alloc_domain[1]),
-    .alloc_epoch(cmd_epoch[1]),
     .alloc_slot(alloc_slot[1]),
     .slot_valid(slot_valid[1]),
+    .epoch_valid(fence_tagged[1]),
+    .epoch_slot(tag_tag[5:0]),
+    .epoch_value(tag_epoch),
     .ack_valid(port_ack[1]),
     .ack_slot(ack_slot),
     .error_valid(error_valid[1]),
@@ -1034,31 +1064,66 @@ module wsb_top (
   // block status
   // idle is reported only after every unit has been idle for eight cycles
   // in a row, so a write handed from one unit to the next is never missed.
+  // Both status words then pass two more register stages on their way to
+  // the register block in the corner.
   logic [3:0] slice_idle;
+  logic [1:0] port_idle_seen;
+  logic [1:0] queue_empty_seen;
+  logic crossbar_empty_seen;
+  logic fence_idle_seen;
   logic all_idle;
   logic [2:0] idle_cycles;
-
-  assign all_idle = (&port_idle) && (&queue_empty) && crossbar_empty && fence_idle && (&slice_idle);
+  logic block_idle;
+  logic [1:0] idle_stage;
+  logic [1:0][3:0] links_up_stage;
 
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       slice_idle <= '0;
-      idle_cycles <= '0;
-      status_idle <= 1'b0;
+      port_idle_seen <= '0;
+      queue_empty_seen <= '0;
+      crossbar_empty_seen <= 1'b0;
+      fence_idle_seen <= 1'b0;
     end else begin
       slice_idle <= drain_idle;
+      port_idle_seen <= port_idle;
+      queue_empty_seen <= queue_empty;
+      crossbar_empty_seen <= crossbar_empty;
+      fence_idle_seen <= fence_idle;
+    end
+  end
+
+  assign all_idle = (&port_idle_seen) && (&queue_empty_seen) && crossbar_empty_seen && fence_idle_seen
+                    && (&slice_idle);
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      idle_cycles <= '0;
+      block_idle <= 1'b0;
+    end else begin
       if (!all_idle) begin
         idle_cycles <= '0;
-        status_idle <= 1'b0;
+        block_idle <= 1'b0;
       end else if (idle_cycles == 3'd7) begin
-        status_idle <= 1'b1;
+        block_idle <= 1'b1;
       end else begin
         idle_cycles <= idle_cycles + 3'd1;
       end
     end
   end
 
-  assign status_links_up = link_up;
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      idle_stage <= '0;
+      links_up_stage <= '0;
+    end else begin
+      idle_stage <= {idle_stage[0], block_idle};
+      links_up_stage <= {links_up_stage[0], link_up};
+    end
+  end
+
+  assign status_idle = idle_stage[1];
+  assign status_links_up = links_up_stage[1];
 
   // top chains are stitched after placement
   assign scan_out[7:0] = '0;
