@@ -64,6 +64,7 @@ module wsb_ingress
 
   // input registers
   logic req_sample;
+  logic req_ready_q;
   logic req_ready_seen;
   logic req_fence_q;
   logic [LINE_BITS-1:0] req_line_q;
@@ -73,6 +74,7 @@ module wsb_ingress
   logic [EPOCH_BITS-1:0] req_epoch_q;
   logic [TAG_BITS-1:0] req_tag_q;
   logic wdat_sample;
+  logic wdat_ready_q;
   logic wdat_ready_seen;
   logic [DATA_BITS-1:0] wdat_data_q;
   logic [STRB_BITS-1:0] wdat_strb_q;
@@ -88,9 +90,9 @@ module wsb_ingress
       completed_valid <= 1'b0;
     end else begin
       req_sample <= req_valid;
-      req_ready_seen <= req_ready;
+      req_ready_seen <= req_ready_q;
       wdat_sample <= wdat_valid;
-      wdat_ready_seen <= wdat_ready;
+      wdat_ready_seen <= wdat_ready_q;
       closed_valid <= close_valid;
       completed_valid <= close_done_valid;
     end
@@ -120,9 +122,25 @@ module wsb_ingress
   assign req_push = req_sample && req_ready_seen;
   assign wdat_push = wdat_sample && wdat_ready_seen;
 
-  // request queue
+  // request queue, popped a cycle late to keep the tag decision off the count; pops are at
+  // least two cycles apart, so the head is up to date before the next one
   logic [REQ_WIDTH-1:0] req_head;
   logic [$clog2(REQ_DEPTH):0] req_count;
+  logic head_pop_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_pop_q <= 1'b0;
+    end else begin
+      head_pop_q <= head_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(head_pop && head_pop_q));
+    end
+  end
 
   wsb_ingress_fifo #(
     .WIDTH(REQ_WIDTH),
@@ -132,7 +150,7 @@ module wsb_ingress
     .rst(rst),
     .push(req_push),
     .push_data({req_fence_q, req_line_q, req_half_q, req_beats_q, req_domain_q, req_epoch_q}),
-    .pop(head_pop),
+    .pop(head_pop_q),
     .head(req_head),
     .count(req_count)
   );
@@ -198,22 +216,32 @@ module wsb_ingress
   end
 
   // ready for one more after this cycle, assuming a transfer whenever ready is high; the request
-  // queue leaves out this cycle's pop because it comes late from the tag decision
+  // queue leaves out its pops still to be applied, and the beat pop only selects between two
+  // limits to keep it at the end of the path
   logic [$clog2(REQ_DEPTH)+1:0] req_space_used;
   logic [$clog2(ACK_DEPTH)+1:0] ack_space_used;
   logic [$clog2(BEAT_DEPTH)+1:0] beat_space_used;
+  logic req_ready_next;
+  logic wdat_ready_next;
 
-  assign req_space_used = req_count + 4'(req_push) + 4'(req_ready);
-  assign ack_space_used = ack_count + 5'(req_push) + 5'(req_ready) - 5'(ack_pop);
-  assign beat_space_used = beat_count + 4'(wdat_push) + 4'(wdat_ready) - 4'(beat_pop);
+  assign req_space_used = req_count + 4'(req_push) + 4'(req_ready_q);
+  assign ack_space_used = ack_count + 5'(req_push) + 5'(req_ready_q) - 5'(ack_pop);
+  assign beat_space_used = beat_count + 4'(wdat_push) + 4'(wdat_ready_q);
+  assign req_ready_next = (req_space_used < 4'(REQ_DEPTH)) && (ack_space_used < 5'(ACK_DEPTH));
+  assign wdat_ready_next = beat_pop ? (beat_space_used <= 4'(BEAT_DEPTH)) : (beat_space_used < 4'(BEAT_DEPTH));
 
+  // the copies that drive the ports are kept apart from those used inside
   always_ff @(posedge clk) begin
     if (rst) begin
       req_ready <= 1'b0;
       wdat_ready <= 1'b0;
+      req_ready_q <= 1'b0;
+      wdat_ready_q <= 1'b0;
     end else begin
-      req_ready <= (req_space_used < 4'(REQ_DEPTH)) && (ack_space_used < 5'(ACK_DEPTH));
-      wdat_ready <= (beat_space_used < 4'(BEAT_DEPTH));
+      req_ready <= req_ready_next;
+      wdat_ready <= wdat_ready_next;
+      req_ready_q <= req_ready_next;
+      wdat_ready_q <= wdat_ready_next;
     end
   end
 

@@ -138,7 +138,15 @@ module wsb_merge_data
   assign beats_left = beat_count - 3'(beat_pop);
   assign beats_needed = queue_beats[0] ? 3'd2 : 3'd1;
   assign write_startable = queue_valid[0] && (beats_left >= beats_needed);
-  assign dread_ready = next_free && !(write_startable && (reads_passed == 2'd2));
+  // a read of a line waits while a first write or a merge into it is pending, or the line
+  // could be freed with that write lost
+  logic read_blocked;
+
+  assign read_blocked = (op_valid && (op_index == dread_index))
+                        || (queue_valid[0] && (queue_index[0] == dread_index))
+                        || (queue_valid[1] && (queue_index[1] == dread_index))
+                        || (exec_valid && (exec_kind != KIND_READ) && (exec_index == dread_index));
+  assign dread_ready = next_free && !(write_startable && (reads_passed == 2'd2)) && !read_blocked;
   assign start_read = dread_valid && dread_ready;
   assign start_write = next_free && write_startable && !start_read;
   assign queue_pop = start_write;

@@ -133,13 +133,9 @@ module wsb_merge_tags
   logic [TAG_WORD_BITS-1:0] write_word;
 
   // tracker lookup
-  logic lookup_valid;
-  logic [LINES-1:0] lookup_onehot;
-  logic lookup_encoded;
-  logic [LINE_INDEX_BITS-1:0] lookup_index;
-  logic lookup_full;
-  logic lookup_read;
-  logic read_returned;
+  logic look_valid;
+  logic [LINE_INDEX_BITS-1:0] look_index;
+  logic look_read;
 
   // tag memories
   logic [TAG_WORD_BITS-1:0] tag_rdata [WAYS];
@@ -147,19 +143,17 @@ module wsb_merge_tags
   logic [WAYS-1:0] tag_we;
   logic [SET_BITS-1:0] tag_addr [WAYS];
 
-  assign lookup_read = lookup_valid && lookup_encoded && phase
-                       && !(write_valid && (write_way == lookup_index[LINE_INDEX_BITS-1:SET_BITS]))
-                       && (!alloc_valid || alloc_ready);
+  assign look_read = look_valid && phase && !(write_valid && (write_way == look_index[LINE_INDEX_BITS-1:SET_BITS]));
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
     logic write_here;
     logic lookup_here;
 
     assign write_here = write_valid && (write_way == WAY_BITS'(w));
-    assign lookup_here = lookup_read && (lookup_index[LINE_INDEX_BITS-1:SET_BITS] == WAY_BITS'(w));
+    assign lookup_here = look_read && (look_index[LINE_INDEX_BITS-1:SET_BITS] == WAY_BITS'(w));
     assign tag_ce[w] = phase ? (write_here || lookup_here) : head_valid;
     assign tag_we[w] = phase && write_here;
-    assign tag_addr[w] = !phase ? head_line[SET_BITS-1:0] : (write_here ? write_set : lookup_index[SET_BITS-1:0]);
+    assign tag_addr[w] = !phase ? head_line[SET_BITS-1:0] : (write_here ? write_set : look_index[SET_BITS-1:0]);
 
     wsb_sram #(
       .DEPTH(SETS),
@@ -199,8 +193,6 @@ module wsb_merge_tags
   logic new_ready;
   logic new_held;
   logic [LINE_INDEX_BITS-1:0] new_index;
-  logic [LINES-1:0] pick_onehot;
-  logic pick_load;
   logic [LINES-1:0] taken;
 
   assign s2_set = s2_line[SET_BITS-1:0];
@@ -255,8 +247,14 @@ module wsb_merge_tags
   assign new_held = (s2_epoch != oldest_epoch[s2_domain])
                     && !(completed_valid && (completed_domain == s2_domain) && ((completed_epoch + 1'b1) == s2_epoch));
 
-  // only the youngest line of an address is open
-  assert property (@(posedge clk) rst || !decide || ((way_mergeable & (way_mergeable - 1'b1)) == '0));
+  // only the youngest line of an address is open, and a request in the compare stage never
+  // waits behind a held one, so the bypass of the write in flight covers every tag write
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!decide || ((way_mergeable & (way_mergeable - 1'b1)) == '0));
+      assert (!(phase && s1_valid && s2_valid));
+    end
+  end
 
   // stage 0 read and stage 1 compare
   assign head_pop = !phase && head_valid && (!s2_valid || s2_done);
@@ -495,167 +493,210 @@ module wsb_merge_tags
       end
     end
 
-    assign eligible_next[i] = line_valid[i] && line_ready[i] && !line_held[i] && !line_asked[i]
+    assign taken[i] = look_valid && (look_index == LINE_INDEX_BITS'(i));
+    assign eligible_next[i] = line_valid[i] && line_ready[i] && !line_held[i] && !line_asked[i] && !taken[i]
                               && (line_after[i] == '0) && !line_busy[i]
                               && !(op_valid && (op_index == LINE_INDEX_BITS'(i)));
   end
 
-  // tracker lookup, round robin from above the last pick
+  // tracker lookup in two cycles, first the lowest candidate of each group of eight, then a round
+  // robin over the groups; picks are never in consecutive cycles, so the group registers have
+  // always seen the taken line masked off
   localparam int GROUP = 8;
   localparam int GROUPS = LINES / GROUP;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int MEMBER_BITS = $clog2(GROUP);
+  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
 
-  logic [LINES-1:0] above_last;
-  logic [LINES-1:0] above_mask;
-  logic [LINES-2:0] last_pick;
-  logic [LINES-1:0] eligible_above;
-  logic [LINES-1:0] pick_above;
-  logic [LINES-1:0] pick_any;
-
-  logic [GROUPS-1:0] group_above;
+  logic [LINES-1:0] candidate;
   logic [GROUPS-1:0] group_any;
-  logic [GROUPS-2:0] group_last;
+  logic [MEMBER_BITS-1:0] group_member [GROUPS];
+  logic [GROUPS-1:0] group_above;
+  logic [GROUPS-1:0] above_mask;
+  logic [GROUP_BITS-1:0] pick_group;
+  logic [LINE_INDEX_BITS-1:0] pick_index;
+  logic pick_load;
+  logic [QUEUE_BITS-1:0] queue_used;
+  logic queue_pop;
 
-  // the masked copy is registered beside the plain one to keep the and off the pick path
   always_ff @(posedge clk) begin
     if (rst) begin
       eligible <= '0;
-      eligible_above <= '0;
     end else begin
       eligible <= eligible_next;
-      eligible_above <= eligible_next & above_mask;
     end
   end
 
-  // prefix or over groups of eight, so no chain runs the length of the vector
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic before_above;
-    logic before_any;
-    logic before_last;
+  assign candidate = eligible & ~taken;
 
-    assign group_above[g] = |eligible_above[g*GROUP +: GROUP];
-    assign group_any[g] = |eligible[g*GROUP +: GROUP];
-
-    if (g < GROUPS - 1) begin : g_last
-      assign group_last[g] = |last_pick[g*GROUP +: GROUP];
-    end
-
-    if (g == 0) begin : g_first
-      assign before_above = 1'b0;
-      assign before_any = 1'b0;
-      assign before_last = 1'b0;
-    end else begin : g_rest
-      assign before_above = |group_above[g-1:0];
-      assign before_any = |group_any[g-1:0];
-      assign before_last = |group_last[g-1:0];
-    end
-
-    for (genvar k = 0; k < GROUP; k++) begin : g_bit
-      localparam int I = g * GROUP + k;
-
-      if (k == 0) begin : g_first
-        assign pick_above[I] = eligible_above[I] && !before_above;
-        assign pick_any[I] = eligible[I] && !before_any;
-        assign above_last[I] = before_last;
-      end else begin : g_rest
-        assign pick_above[I] = eligible_above[I] && !before_above && !(|eligible_above[I-1:g*GROUP]);
-        assign pick_any[I] = eligible[I] && !before_any && !(|eligible[I-1:g*GROUP]);
-        assign above_last[I] = before_last || (|last_pick[I-1:g*GROUP]);
+  // lowest candidate per group
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      group_any <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_any[g] <= |candidate[g*GROUP +: GROUP];
       end
     end
   end
 
-  assign pick_onehot = (group_above != '0) ? pick_above : pick_any;
-  assign pick_load = !lookup_valid && (group_any != '0);
-  assign taken = (lookup_valid && !lookup_encoded) ? lookup_onehot : '0;
-
-  // the mask follows the last pick one cycle late, which is harmless since picks are further apart
   always_ff @(posedge clk) begin
-    if (rst) begin
-      above_mask <= '0;
-    end else begin
-      above_mask <= above_last;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_member[g] <= '0;
+      for (int k = GROUP - 1; k >= 0; k--) begin
+        if (candidate[g*GROUP + k]) begin
+          group_member[g] <= MEMBER_BITS'(k);
+        end
+      end
     end
   end
 
+  // round robin over the groups, from above the last pick
+  assign group_above = group_any & above_mask;
+
+  always_comb begin
+    pick_group = '0;
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_any[g]) begin
+        pick_group = GROUP_BITS'(g);
+      end
+    end
+    for (int g = GROUPS - 1; g >= 0; g--) begin
+      if (group_above[g]) begin
+        pick_group = GROUP_BITS'(g);
+      end
+    end
+  end
+
+  assign pick_index = {pick_group, group_member[pick_group]};
+  assign pick_load = !look_valid && (group_any != '0) && (queue_used < QUEUE_BITS'(QUEUE_DEPTH));
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      lookup_valid <= 1'b0;
-      lookup_encoded <= 1'b0;
-      read_returned <= 1'b0;
-      last_pick <= '0;
+      look_valid <= 1'b0;
+      above_mask <= '0;
     end else begin
-      read_returned <= lookup_read;
       if (pick_load) begin
-        lookup_valid <= 1'b1;
-        lookup_encoded <= 1'b0;
-        last_pick <= pick_onehot[LINES-2:0];
-      end else if (lookup_read) begin
-        lookup_valid <= 1'b0;
-      end else if (lookup_valid) begin
-        lookup_encoded <= 1'b1;
+        look_valid <= 1'b1;
+      end else if (look_read) begin
+        look_valid <= 1'b0;
+      end
+      if (look_valid) begin
+        for (int g = 0; g < GROUPS; g++) begin
+          above_mask[g] <= (GROUP_BITS'(g) > look_index[LINE_INDEX_BITS-1:MEMBER_BITS]);
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (pick_load) begin
-      lookup_onehot <= pick_onehot;
+      look_index <= pick_index;
     end
   end
 
-  logic [LINE_INDEX_BITS-1:0] lookup_encode;
+  // tag read return, with the line's domain, epoch and fill from its flops
+  logic fetch_valid;
+  logic [LINE_INDEX_BITS-1:0] fetch_index;
+  logic [DOMAIN_BITS-1:0] fetch_domain;
+  logic [EPOCH_BITS-1:0] fetch_epoch;
+  logic fetch_full;
+  logic [TAG_ADDR_BITS-1:0] fetch_tag;
 
-  for (genvar b = 0; b < LINE_INDEX_BITS; b++) begin : g_encode
-    logic [LINES-1:0] with_bit;
-
-    for (genvar i = 0; i < LINES; i++) begin : g_line
-      assign with_bit[i] = lookup_onehot[i] && (((i >> b) & 1) == 1);
-    end
-
-    assign lookup_encode[b] = |with_bit;
-  end
-
-  always_ff @(posedge clk) begin
-    if (lookup_valid && !lookup_encoded) begin
-      lookup_index <= lookup_encode;
-      lookup_full <= |(line_full & lookup_onehot);
-    end
-  end
-
-  // allocation request to the tracker
   always_ff @(posedge clk) begin
     if (rst) begin
-      alloc_valid <= 1'b0;
-    end else if (read_returned) begin
-      alloc_valid <= 1'b1;
-    end else if (alloc_ready) begin
-      alloc_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= look_read;
     end
   end
 
-  logic [35:0] read_word;
+  always_ff @(posedge clk) begin
+    if (look_read) begin
+      fetch_index <= look_index;
+      fetch_domain <= line_domain[look_index];
+      fetch_epoch <= line_epoch[look_index];
+      fetch_full <= line_full[look_index];
+    end
+  end
 
-  always_comb begin
-    read_word = tag_rdata[0][35:0];
-    for (int w = 1; w < WAYS; w++) begin
-      if (alloc_index[LINE_INDEX_BITS-1:SET_BITS] == WAY_BITS'(w)) begin
-        read_word = tag_rdata[w][35:0];
+  assign fetch_tag = tag_rdata[fetch_index[LINE_INDEX_BITS-1:SET_BITS]][35:7];
+
+  // queue ahead of the tracker, so that a freed entry is taken again at once; a slot is reserved
+  // at the pick, and lines leave in pick order, which keeps the order of the after masks
+  logic [QUEUE_DEPTH-1:0] queue_valid;
+  logic [LINE_BITS-1:0] queue_line [QUEUE_DEPTH];
+  logic [LINE_INDEX_BITS-1:0] queue_index [QUEUE_DEPTH];
+  logic [DOMAIN_BITS-1:0] queue_domain [QUEUE_DEPTH];
+  logic [EPOCH_BITS-1:0] queue_epoch [QUEUE_DEPTH];
+  logic queue_full [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] shifted_valid;
+  logic [QUEUE_DEPTH-1:0] push_here;
+
+  assign queue_pop = queue_valid[0] && alloc_ready;
+
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
+    if (k == QUEUE_DEPTH - 1) begin : g_last
+      assign shifted_valid[k] = !queue_pop && queue_valid[k];
+    end else begin : g_inner
+      assign shifted_valid[k] = queue_pop ? queue_valid[k+1] : queue_valid[k];
+    end
+
+    if (k == 0) begin : g_head
+      assign push_here[k] = fetch_valid && !shifted_valid[k];
+    end else begin : g_tail
+      assign push_here[k] = fetch_valid && !shifted_valid[k] && shifted_valid[k-1];
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_valid[k] <= 1'b0;
+      end else begin
+        queue_valid[k] <= shifted_valid[k] || push_here[k];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push_here[k]) begin
+        queue_line[k] <= {fetch_tag, fetch_index[SET_BITS-1:0]};
+        queue_index[k] <= fetch_index;
+        queue_domain[k] <= fetch_domain;
+        queue_epoch[k] <= fetch_epoch;
+        queue_full[k] <= fetch_full;
+      end else if (queue_pop && (k < QUEUE_DEPTH - 1)) begin
+        queue_line[k] <= queue_line[(k+1) % QUEUE_DEPTH];
+        queue_index[k] <= queue_index[(k+1) % QUEUE_DEPTH];
+        queue_domain[k] <= queue_domain[(k+1) % QUEUE_DEPTH];
+        queue_epoch[k] <= queue_epoch[(k+1) % QUEUE_DEPTH];
+        queue_full[k] <= queue_full[(k+1) % QUEUE_DEPTH];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (lookup_read) begin
-      alloc_index <= lookup_index;
-      alloc_full <= lookup_full;
-    end
-    if (read_returned) begin
-      alloc_line <= {read_word[35:7], alloc_index[SET_BITS-1:0]};
-      alloc_domain <= read_word[6:2];
-      alloc_epoch <= read_word[1:0];
+    if (rst) begin
+      queue_used <= '0;
+    end else begin
+      queue_used <= queue_used + QUEUE_BITS'(pick_load) - QUEUE_BITS'(queue_pop);
     end
   end
 
-  assign idle = (line_valid == '0) && !s1_valid && !s2_valid && !apply_alloc && !op_valid && !lookup_valid && !alloc_valid;
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!fetch_valid || !queue_valid[QUEUE_DEPTH-1] || queue_pop);
+    end
+  end
+
+  // allocation request to the tracker
+  assign alloc_valid = queue_valid[0];
+  assign alloc_line = queue_line[0];
+  assign alloc_index = queue_index[0];
+  assign alloc_domain = queue_domain[0];
+  assign alloc_epoch = queue_epoch[0];
+  assign alloc_full = queue_full[0];
+
+  assign idle = (line_valid == '0) && !s1_valid && !s2_valid && !apply_alloc && !op_valid && !look_valid && !fetch_valid
+                && (queue_valid == '0);
 
 endmodule
