@@ -216,8 +216,8 @@ module wsb_ingress
   end
 
   // ready for one more after this cycle, assuming a transfer whenever ready is high; the request
-  // queue leaves out its pops still to be applied, and the beat pop only selects between two
-  // limits to keep it at the end of the path
+  // queue leaves out its pops still to be applied, and the beat and acceptance pops only select
+  // between two limits to keep them at the end of the path
   logic [$clog2(REQ_DEPTH)+1:0] req_space_used;
   logic [$clog2(ACK_DEPTH)+1:0] ack_space_used;
   logic [$clog2(BEAT_DEPTH)+1:0] beat_space_used;
@@ -225,9 +225,10 @@ module wsb_ingress
   logic wdat_ready_next;
 
   assign req_space_used = req_count + 4'(req_push) + 4'(req_ready_q);
-  assign ack_space_used = ack_count + 5'(req_push) + 5'(req_ready_q) - 5'(ack_pop);
+  assign ack_space_used = ack_count + 5'(req_push) + 5'(req_ready_q);
   assign beat_space_used = beat_count + 4'(wdat_push) + 4'(wdat_ready_q);
-  assign req_ready_next = (req_space_used < 4'(REQ_DEPTH)) && (ack_space_used < 5'(ACK_DEPTH));
+  assign req_ready_next = (req_space_used < 4'(REQ_DEPTH))
+                          && (ack_pop ? (ack_space_used <= 5'(ACK_DEPTH)) : (ack_space_used < 5'(ACK_DEPTH)));
   assign wdat_ready_next = beat_pop ? (beat_space_used <= 4'(BEAT_DEPTH)) : (beat_space_used < 4'(BEAT_DEPTH));
 
   // the copies that drive the ports are kept apart from those used inside
