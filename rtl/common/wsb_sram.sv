@@ -14,6 +14,7 @@ module wsb_sram #(
 );
 
   localparam int ADDR_BITS = $clog2(DEPTH);
+  localparam int GROUPS = (WIDTH + 7) / 8;
 
   logic macro_ce;
   logic macro_we;
@@ -22,6 +23,7 @@ module wsb_sram #(
   logic bist_in_range;
   logic check_pending;
   logic check_expect;
+  logic [GROUPS-1:0] group_mismatch;
 
   // bist mux
   assign bist_in_range = (int'(bist.addr) < DEPTH);
@@ -36,10 +38,23 @@ module wsb_sram #(
     check_expect <= bist.data;
   end
 
+  // The read data arrives late from the macro, so each byte's mismatch is
+  // registered first and the fail flag takes their OR a cycle later.
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
+      group_mismatch[group] <= 1'b0;
+      for (int bit_index = group * 8; bit_index < (group + 1) * 8 && bit_index < WIDTH; bit_index++) begin
+        if (check_pending && (rdata[bit_index] != check_expect)) begin
+          group_mismatch[group] <= 1'b1;
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (bist.clear) begin
       bist_fail <= 1'b0;
-    end else if (check_pending && (rdata != {WIDTH{check_expect}})) begin
+    end else if (|group_mismatch) begin
       bist_fail <= 1'b1;
     end
   end
