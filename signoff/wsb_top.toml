@@ -29,6 +29,14 @@ sdc = ["constraints/wsb_top/capture.sdc"]
 name = "mbist"
 sdc = ["constraints/wsb_top/mbist.sdc"]
 
+# Scan ports carry no transfers outside shift, but the flow gives them a token
+# delay so that no port is left unconstrained in the other modes.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/macros/fakeram7_256x32.sv"]
