@@ -116,10 +116,31 @@ module wsb_crossbar (
     end
   end
 
+  // the spare select reaches every bit of a wide register that is spread
+  // out between the ports and the slices, so it is kept in one copy per
+  // group of bits to avoid a long buffer chain.
+  localparam int BEAT_BITS = $bits(beat_t);
+  localparam int GROUPS = 8;
+  localparam int GROUP_BITS = (BEAT_BITS + GROUPS - 1) / GROUPS;
+
+  logic [1:0][GROUPS-1:0] use_spare;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      use_spare <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        use_spare[p] <= {GROUPS{spare_valid_next[p]}};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (!held_valid[p] || beat_take[p]) begin
-        beat_held[p] <= spare_valid[p] ? beat_spare[p] : beat_in[p];
+        for (int b = 0; b < BEAT_BITS; b++) begin
+          beat_held[p][b] <= use_spare[p][b / GROUP_BITS] ? beat_spare[p][b] : beat_in[p][b];
+        end
       end
       if (!spare_valid[p]) begin
         beat_spare[p] <= beat_in[p];

@@ -158,6 +158,7 @@ module wsb_epoch_tagger (
   logic any_two_open;
   logic any_three_open;
   logic [1:0] most_open;
+  logic [1:0] most_open_seen;
   logic [4:0] fence_level;
   logic [2:0] phase;
 
@@ -180,9 +181,19 @@ module wsb_epoch_tagger (
     end
   end
 
+  // the open count is registered, so a fence tagged in the last cycle is
+  // counted on its own until the count includes it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      most_open_seen <= '0;
+    end else begin
+      most_open_seen <= most_open;
+    end
+  end
+
   // fences held here are neither in flight at the ports nor open yet
   always_comb begin
-    fence_level = 5'(most_open) + 5'(fence_in_flight[0]) + 5'(fence_in_flight[1])
+    fence_level = 5'(most_open_seen) + 5'(close_valid) + 5'(fence_in_flight[0]) + 5'(fence_in_flight[1])
                   + 5'(fence_accept[0]) + 5'(fence_accept[1]);
     for (int p = 0; p < 2; p++) begin
       fence_level = fence_level + 5'(held_valid[p] && held[p].fence) + 5'(spare_valid[p] && spare[p].fence);

@@ -20,24 +20,28 @@ module wsb_fence_unit (
   output logic idle
 );
 
-  // drain reports, registered at the top
-  logic [3:0] report_valid;
-  logic [3:0][4:0] report_domain;
-  logic [3:0][1:0] report_epoch;
-  logic [3:0] report_error;
+  // drain reports, registered at the top as one bit per domain, epoch and
+  // slice, so the completion below needs no compare after the register.
+  logic [31:0][3:0][3:0] report;
+  logic [31:0][3:0] report_failed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      report_valid <= '0;
+      report <= '0;
+      report_failed <= '0;
     end else begin
-      report_valid <= drain_valid;
+      for (int d = 0; d < 32; d++) begin
+        for (int e = 0; e < 4; e++) begin
+          report_failed[d][e] <= 1'b0;
+          for (int s = 0; s < 4; s++) begin
+            report[d][e][s] <= drain_valid[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == 2'(e));
+            if (drain_valid[s] && drain_error[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == 2'(e))) begin
+              report_failed[d][e] <= 1'b1;
+            end
+          end
+        end
+      end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    report_domain <= drain_domain;
-    report_epoch <= drain_epoch;
-    report_error <= drain_error;
   end
 
   // drained slices and error per domain and epoch
@@ -45,7 +49,6 @@ module wsb_fence_unit (
   logic [31:0][3:0] failed;
   logic [31:0] announce;
   logic [31:0][1:0] announce_epoch;
-  logic [31:0][3:0] hit;
   logic [31:0][3:0] drained_now;
   logic [31:0] failed_now;
 
@@ -53,14 +56,8 @@ module wsb_fence_unit (
   // seen, so the response can be set without another register stage.
   always_comb begin
     for (int d = 0; d < 32; d++) begin
-      failed_now[d] = failed[d][oldest_epoch[d]];
-      for (int s = 0; s < 4; s++) begin
-        hit[d][s] = report_valid[s] && (report_domain[s] == 5'(d)) && (report_epoch[s] == oldest_epoch[d]);
-        if (hit[d][s] && report_error[s]) begin
-          failed_now[d] = 1'b1;
-        end
-      end
-      drained_now[d] = drained[d][oldest_epoch[d]] | hit[d];
+      drained_now[d] = drained[d][oldest_epoch[d]] | report[d][oldest_epoch[d]];
+      failed_now[d] = failed[d][oldest_epoch[d]] | report_failed[d][oldest_epoch[d]];
       complete[d] = (current_epoch[d] != oldest_epoch[d]) && (drained_now[d] == 4'hF) && !announce[d];
       complete_error[d] = failed_now[d];
     end
@@ -78,14 +75,8 @@ module wsb_fence_unit (
             drained[d][e] <= '0;
             failed[d][e] <= 1'b0;
           end else begin
-            for (int s = 0; s < 4; s++) begin
-              if (report_valid[s] && (report_domain[s] == 5'(d)) && (report_epoch[s] == 2'(e))) begin
-                drained[d][e][s] <= 1'b1;
-                if (report_error[s]) begin
-                  failed[d][e] <= 1'b1;
-                end
-              end
-            end
+            drained[d][e] <= drained[d][e] | report[d][e];
+            failed[d][e] <= failed[d][e] | report_failed[d][e];
           end
         end
         if (complete[d]) begin

@@ -114,13 +114,15 @@ module wsb_gpu_port (
   logic aw_edge_valid;
   logic aw_pop;
   logic aw_valid;
+  logic aw_space;
+  logic aw_space_next;
   logic [2:0] aw_count;
   logic aw_room;
   logic b_done;
   logic b_done_error;
   logic [6:0] outstanding;
   logic [6:0] outstanding_next;
-  logic [7:0] outstanding_ahead;
+  logic outstanding_room;
   logic write_waiting;
   logic fence_taken;
   logic fence_allowed;
@@ -142,40 +144,25 @@ module wsb_gpu_port (
     aw_edge <= aw_in;
   end
 
-  // address queue as a ring, so a pop moves only the read pointer
-  aw_t aw_entry [4];
-  logic [1:0] aw_write;
-  logic [1:0] aw_read;
-  logic [2:0] aw_count_next;
+  wsb_gpu_fifo #(
+    .WIDTH($bits(aw_t)),
+    .DEPTH(4)
+  ) u_aw_fifo (
+    .clk(clk),
+    .rst(rst),
+    .push(aw_edge_valid),
+    .push_data(aw_edge),
+    .pop(aw_pop),
+    .head(aw_head),
+    .valid(aw_valid),
+    .space(aw_space),
+    .space_next(aw_space_next),
+    .count(aw_count)
+  );
 
-  assign aw_count_next = aw_count + {2'd0, aw_edge_valid} - {2'd0, aw_pop};
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      aw_write <= '0;
-      aw_read <= '0;
-      aw_count <= '0;
-      aw_valid <= 1'b0;
-    end else begin
-      if (aw_edge_valid) begin
-        aw_write <= aw_write + 2'd1;
-      end
-      if (aw_pop) begin
-        aw_read <= aw_read + 2'd1;
-      end
-      aw_count <= aw_count_next;
-      aw_valid <= (aw_count_next != '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (aw_edge_valid) begin
-      aw_entry[aw_write] <= aw_edge;
-    end
-  end
-
-  assign aw_head = aw_entry[aw_read];
-  assign aw_room = ({1'b0, aw_count} + {3'd0, aw_edge_valid} + {3'd0, aw_accept}) <= 4'd3;
+  // both answers are ready before the bus handshake selects one
+  assign aw_room = aw_accept ? (({1'b0, aw_count} + {3'd0, aw_edge_valid}) <= 4'd2)
+                             : (({1'b0, aw_count} + {3'd0, aw_edge_valid}) <= 4'd3);
 
   // responses owed to the master, counted from the edge register
   always_comb begin
@@ -187,7 +174,7 @@ module wsb_gpu_port (
     end
   end
 
-  assign outstanding_ahead = {1'b0, outstanding_next} + {7'd0, aw_accept};
+  assign outstanding_room = aw_accept ? (outstanding_next < 7'(RQ_DEPTH - 1)) : (outstanding_next < 7'(RQ_DEPTH));
 
   // fence admission
   // the open fence level reaches the port two cycles late, so a port takes
@@ -213,7 +200,7 @@ module wsb_gpu_port (
       idle <= 1'b1;
     end else begin
       outstanding <= outstanding_next;
-      awready <= gpu_enable && aw_room && (outstanding_ahead < 8'(RQ_DEPTH))
+      awready <= gpu_enable && aw_room && outstanding_room
                  && (fence_allowed || write_waiting);
       idle <= (outstanding_next == '0) && !aw_accept;
     end
@@ -237,6 +224,8 @@ module wsb_gpu_port (
   logic w_accept;
   logic w_pop;
   logic w_valid;
+  logic w_space;
+  logic w_space_next;
   logic [2:0] w_count;
   logic [2:0] w_count_next;
   logic w_room;
@@ -244,7 +233,7 @@ module wsb_gpu_port (
 
   assign w_accept = wvalid && wready;
   assign w_count_next = w_count + {2'd0, w_edge_valid} - {2'd0, w_pop};
-  assign w_room = ({1'b0, w_count_next} + {3'd0, w_accept}) <= 4'd3;
+  assign w_room = w_accept ? (w_count_next <= 3'd2) : (w_count_next <= 3'd3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -260,36 +249,21 @@ module wsb_gpu_port (
     w_edge <= '{data: wdata, strb: wstrb};
   end
 
-  // beat buffer as a ring, so a pop moves only the read pointer
-  beat_t w_entry [4];
-  logic [1:0] w_write;
-  logic [1:0] w_read;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      w_write <= '0;
-      w_read <= '0;
-      w_count <= '0;
-      w_valid <= 1'b0;
-    end else begin
-      if (w_edge_valid) begin
-        w_write <= w_write + 2'd1;
-      end
-      if (w_pop) begin
-        w_read <= w_read + 2'd1;
-      end
-      w_count <= w_count_next;
-      w_valid <= (w_count_next != '0);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (w_edge_valid) begin
-      w_entry[w_write] <= w_edge;
-    end
-  end
-
-  assign w_head = w_entry[w_read];
+  wsb_gpu_fifo #(
+    .WIDTH($bits(beat_t)),
+    .DEPTH(4)
+  ) u_w_fifo (
+    .clk(clk),
+    .rst(rst),
+    .push(w_edge_valid),
+    .push_data(w_edge),
+    .pop(w_pop),
+    .head(w_head),
+    .valid(w_valid),
+    .space(w_space),
+    .space_next(w_space_next),
+    .count(w_count)
+  );
 
   // stream lookup, result the cycle after the grant
   logic lookup_pending;
@@ -464,40 +438,34 @@ module wsb_gpu_port (
     error_slot <= route_head.slot;
   end
 
-  // b edge register, a skid pair so rsp_ready comes from a register
-  logic [11:0] b_spare;
-  logic b_spare_valid;
+  // b edge register
+  logic [11:0] b_head;
   logic b_push;
   logic b_pop;
+  logic [1:0] b_count;
+  logic b_space_next;
 
   assign b_push = rsp_valid && rsp_ready;
   assign b_pop = bvalid && bready;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bvalid <= 1'b0;
-      b_spare_valid <= 1'b0;
-      rsp_ready <= 1'b0;
-    end else begin
-      if (!bvalid || b_pop) begin
-        bvalid <= b_spare_valid || b_push;
-        b_spare_valid <= 1'b0;
-        rsp_ready <= 1'b1;
-      end else if (b_push) begin
-        b_spare_valid <= 1'b1;
-        rsp_ready <= 1'b0;
-      end
-    end
-  end
+  wsb_gpu_fifo #(
+    .WIDTH(12),
+    .DEPTH(2)
+  ) u_b_fifo (
+    .clk(clk),
+    .rst(rst),
+    .push(b_push),
+    .push_data({rsp_id, rsp_resp}),
+    .pop(bready),
+    .head(b_head),
+    .valid(bvalid),
+    .space(rsp_ready),
+    .space_next(b_space_next),
+    .count(b_count)
+  );
 
-  always_ff @(posedge clk) begin
-    if (!bvalid || b_pop) begin
-      {bid, bresp} <= b_spare_valid ? b_spare : {rsp_id, rsp_resp};
-    end
-    if (!b_spare_valid) begin
-      b_spare <= {rsp_id, rsp_resp};
-    end
-  end
+  assign bid = b_head[11:2];
+  assign bresp = b_head[1:0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -511,7 +479,7 @@ module wsb_gpu_port (
 
   assign slverr_pulse = b_done_error;
 
-  assign unused_w = ^{cmd_space, cmd_space_next, route_count,
+  assign unused_w = ^{aw_space, aw_space_next, w_space, w_space_next, b_count, b_space_next, cmd_space, cmd_space_next, route_count,
                       route_space_next, wlast, awaddr[4:0], lookup_aw.stream};
 
 endmodule

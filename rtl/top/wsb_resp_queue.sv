@@ -67,6 +67,8 @@ module wsb_resp_queue (
   logic [5:0] pick_slot;
   logic pop_valid;
   logic next_read;
+  logic pick_failed;
+  logic pick_has_next;
 
   // free slot search
   logic [1:0] candidate_found;
@@ -184,17 +186,53 @@ module wsb_resp_queue (
     end
   end
 
-  assign {rsp_valid, pick_slot} = lowest(pickable);
-  assign pick = SLOTS'(1) << pick_slot;
-  assign rsp_id = id[pick_slot];
-  assign rsp_resp = failed[pick_slot] ? RESP_SLVERR : RESP_OKAY;
+  // one-hot pick from eight groups of eight, then an and-or read of the
+  // slot, which is shallower than encoding the slot and muxing by it.
+  always_comb begin
+    logic [7:0] group_any;
+    logic [7:0] group_before;
+    logic [SLOTS-1:0] slot_before;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |pickable[8 * g +: 8];
+    end
+    for (int g = 0; g < 8; g++) begin
+      group_before[g] = 1'b0;
+      for (int h = 0; h < g; h++) begin
+        group_before[g] = group_before[g] | group_any[h];
+      end
+    end
+    for (int k = 0; k < SLOTS; k++) begin
+      slot_before[k] = 1'b0;
+      for (int j = 8 * (k / 8); j < k; j++) begin
+        slot_before[k] = slot_before[k] | pickable[j];
+      end
+      pick[k] = pickable[k] && !group_before[k / 8] && !slot_before[k];
+    end
+    rsp_valid = |group_any;
+  end
+
+  always_comb begin
+    pick_slot = '0;
+    rsp_id = '0;
+    pick_failed = 1'b0;
+    pick_has_next = 1'b0;
+    for (int k = 0; k < SLOTS; k++) begin
+      pick_slot = pick_slot | (pick[k] ? 6'(k) : 6'd0);
+      rsp_id = rsp_id | (pick[k] ? id[k] : 10'd0);
+      pick_failed = pick_failed | (pick[k] && failed[k]);
+      pick_has_next = pick_has_next | (pick[k] && has_next[k]);
+    end
+  end
+
+  assign rsp_resp = pick_failed ? RESP_SLVERR : RESP_OKAY;
 
   assign pop_valid = rsp_valid && rsp_ready;
   assign pop = pop_valid ? pick : '0;
 
   // next pointers
   always_comb begin
-    ram_ce = has_tail || (pop_valid && has_next[pick_slot]);
+    // a read of the picked slot is harmless when nothing leaves
+    ram_ce = has_tail || rsp_valid;
     ram_we = has_tail;
     ram_addr = has_tail ? tail_slot : pick_slot;
     ram_wdata = {22'd0, link_slot};
@@ -221,7 +259,23 @@ module wsb_resp_queue (
     if (rst) begin
       next_read <= 1'b0;
     end else begin
-      next_read <= pop_valid && has_next[pick_slot];
+      next_read <= pop_valid && pick_has_next;
+    end
+  end
+
+  // fence completion per slot
+  // the slot's domain is decoded ahead and anded with the late completion
+  // flags, so they pass an and-or tree rather than a deep mux.
+  logic [SLOTS-1:0] fence_done_now;
+  logic [SLOTS-1:0] fence_failed_now;
+
+  always_comb begin
+    logic [31:0] select;
+    for (int k = 0; k < SLOTS; k++) begin
+      select = 32'd1 << domain[k];
+      fence_done_now[k] = fence[k] && epoch_known[k] && (fence_epoch[domain[k]] == epoch[k])
+                          && ((select & fence_complete) != '0);
+      fence_failed_now[k] = (select & fence_error) != '0;
     end
   end
 
@@ -268,9 +322,9 @@ module wsb_resp_queue (
               done[k] <= 1'b1;
               failed[k] <= 1'b1;
             end
-            if (fence[k] && epoch_known[k] && fence_complete[domain[k]] && (fence_epoch[domain[k]] == epoch[k])) begin
+            if (fence_done_now[k]) begin
               done[k] <= 1'b1;
-              failed[k] <= fence_error[domain[k]];
+              failed[k] <= fence_failed_now[k];
             end
           end
         end

@@ -144,9 +144,21 @@ module wsb_top (
 
   assign core_rst = !core_rst_n_sync;
 
-  // one stage per slice, placed beside its slice
+  // one stage per slice, placed beside its slice, and one per datapath
+  // unit, so the synchronized reset never crosses the die in one cycle.
+  // The stream table keeps the synchronized reset, because the register
+  // block may send it a command in the first cycle after reset.
+  logic [1:0] port_rst;
+  logic [1:0] queue_rst;
+  logic center_rst;
+  logic [3:0] edge_rst;
+
   always_ff @(posedge core_clk) begin
     slice_rst_n <= {4{core_rst_n_sync}};
+    port_rst <= {2{!core_rst_n_sync}};
+    queue_rst <= {2{!core_rst_n_sync}};
+    center_rst <= !core_rst_n_sync;
+    edge_rst <= {4{!core_rst_n_sync}};
   end
 
   // configuration clock and registers
@@ -323,7 +335,7 @@ module wsb_top (
 
   wsb_gpu_port u_port0 (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(port_rst[0]),
     .gpu_enable(gpu_enable),
     .awvalid(gpu0_awvalid),
     .awready(gpu0_awready),
@@ -383,7 +395,7 @@ module wsb_top (
 
   wsb_gpu_port u_port1 (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(port_rst[1]),
     .gpu_enable(gpu_enable),
     .awvalid(gpu1_awvalid),
     .awready(gpu1_awready),
@@ -484,7 +496,7 @@ module wsb_top (
 
   wsb_epoch_tagger u_tagger (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(center_rst),
     .cmd_valid(cmd_valid),
     .cmd_fence(cmd_fence),
     .cmd_line(cmd_line),
@@ -535,7 +547,7 @@ module wsb_top (
 
   wsb_crossbar u_crossbar (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(center_rst),
     .tag_valid(tag_valid),
     .tag_fence(tag_fence),
     .tag_port(tag_port),
@@ -586,7 +598,7 @@ module wsb_top (
 
   wsb_fence_unit u_fence_unit (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(center_rst),
     .drain_valid(drain_valid),
     .drain_domain(drain_domain),
     .drain_epoch(drain_epoch),
@@ -610,7 +622,7 @@ module wsb_top (
   logic [3:0][5:0] ack_slot;
 
   always_ff @(posedge core_clk) begin
-    if (core_rst) begin
+    if (center_rst) begin
       ack_seen <= '0;
     end else begin
       ack_seen <= ack_valid;
@@ -638,7 +650,7 @@ module wsb_top (
 
   wsb_resp_queue u_resp_queue0 (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(queue_rst[0]),
     .alloc_valid(alloc_valid[0]),
     .alloc_fence(alloc_fence[0]),
     .alloc_id(alloc_id[0]),
@@ -667,7 +679,7 @@ module wsb_top (
 
   wsb_resp_queue u_resp_queue1 (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(queue_rst[1]),
     .alloc_valid(alloc_valid[1]),
     .alloc_fence(alloc_fence[1]),
     .alloc_id(alloc_id[1]),
@@ -769,7 +781,7 @@ module wsb_top (
 
   wsb_chi_edge u_edge0 (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(edge_rst[0]),
     .slice_txreq_flitv(slice_txreq_flitv[0]),
     .slice_txreq_flit(slice_txreq_flit[0]),
     .slice_txreq_lcrdv(slice_txreq_lcrdv[0]),
@@ -855,7 +867,7 @@ module wsb_top (
 
   wsb_chi_edge u_edge1 (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(edge_rst[1]),
     .slice_txreq_flitv(slice_txreq_flitv[1]),
     .slice_txreq_flit(slice_txreq_flit[1]),
     .slice_txreq_lcrdv(slice_txreq_lcrdv[1]),
@@ -941,7 +953,7 @@ module wsb_top (
 
   wsb_chi_edge u_edge2 (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(edge_rst[2]),
     .slice_txreq_flitv(slice_txreq_flitv[2]),
     .slice_txreq_flit(slice_txreq_flit[2]),
     .slice_txreq_lcrdv(slice_txreq_lcrdv[2]),
@@ -1027,7 +1039,7 @@ module wsb_top (
 
   wsb_chi_edge u_edge3 (
     .clk(core_clk),
-    .rst(core_rst),
+    .rst(edge_rst[3]),
     .slice_txreq_flitv(slice_txreq_flitv[3]),
     .slice_txreq_flit(slice_txreq_flit[3]),
     .slice_txreq_lcrdv(slice_txreq_lcrdv[3]),
