@@ -1414,6 +1414,7 @@ module wsb_tb;
   task automatic test_errors();
     logic [31:0] errors_before;
     logic [31:0] errors_after;
+    logic [1:0] resp;
     int slverr_before;
     logic [33:0] line;
     int f;
@@ -1458,6 +1459,52 @@ module wsb_tb;
     chi_mode = 0;
     wait_quiet(2000);
     case_end("error_fence");
+
+    // an error Comp on a line that is not the last of its epoch in the slice
+    case_begin("error_not_last");
+    for (int mode = 0; mode <= 2; mode++) begin
+      chi_mode = mode;
+      chi_comp_delay = 80;
+      line = random_line(3);
+      chi_err_line = line;
+      chi_err_armed = 1'b1;
+      void'(write_full(1, 3, 15, line));
+      void'(write_full(1, 3, 15, random_line(3)));
+      void'(write_half(1, 3, 15, random_line(3), 1, 32'h00FF_0000));
+      f = fence(1, 4, 15);
+      wait_b(f, 2000);
+      if (chi_err_armed) begin
+        fail("the armed error Comp was not given");
+      end
+    end
+    chi_defaults();
+    wait_quiet(2000);
+    case_end("error_not_last");
+
+    // unmapped register addresses and an unmapped stream
+    case_begin("unmapped");
+    axil.ready_late = 3;
+    axil_access(1'b0, 12'h01C, 32'h0, errors_after, resp);
+    if (resp != RESP_SLVERR) begin
+      fail($sformatf("read of unmapped register 01c answered %0d", resp));
+    end
+    axil_access(1'b1, 12'h100, 32'h1234_5678, errors_after, resp);
+    if (resp != RESP_SLVERR) begin
+      fail($sformatf("write of unmapped register 100 answered %0d", resp));
+    end
+    axil.ready_late = 0;
+    reg_expect(REG_HOLD, 32'h3FF, 32'd64);
+    unmap_stream(6);
+    reg_write(REG_STREAM_INDEX, 32'd6);
+    reg_expect(REG_STREAM_DATA, 32'h8000_001F, 32'h0);
+    f = write_half(0, 10, 6, random_line(0), 0, 32'hFF);
+    wait_b(f, 500);
+    map_stream(6, 6);
+    reg_expect(REG_STREAM_DATA, 32'h8000_001F, 32'h8000_0006);
+    f = write_half(0, 10, 6, random_line(0), 0, 32'hFF);
+    wait_b(f, 500);
+    wait_quiet(2000);
+    case_end("unmapped");
 
     wait_cycles(20);
     reg_read(REG_ERRORS, errors_after);
@@ -1668,6 +1715,23 @@ module wsb_tb;
     if (out[8:0] != 9'h16A) begin
       fail($sformatf("BYPASS returned %h for %h", out[8:0], 9'h0B5));
     end
+
+    // scans through the pause states, and captures with no shift
+    tap.ir(4'h1, captured);
+    tap.shift_paused(1'b0, 32, 13, 64'h0, out);
+    if (out[31:0] != 32'h0575_B001) begin
+      fail($sformatf("IDCODE through the pause state %h", out[31:0]));
+    end
+    tap.skip(1'b0);
+    tap.shift_paused(1'b1, 4, 2, 64'hF, out);
+    if (out[1:0] != 2'b01) begin
+      fail($sformatf("instruction register captured %b through the pause state", out[3:0]));
+    end
+    tap.dr(9, 64'h0B5, out);
+    if (out[8:0] != 9'h16A) begin
+      fail($sformatf("BYPASS loaded through the pause state returned %h for %h", out[8:0], 9'h0B5));
+    end
+    tap.skip(1'b1);
 
     // march under core reset
     tap.ir(4'hA, captured);

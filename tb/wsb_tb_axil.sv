@@ -32,6 +32,8 @@ module wsb_tb_axil (
   logic [1:0] op_resp;
   bit op_abort;
   bit quiet_check;
+  int ready_late;
+  int late_count;
 
   bit running;
   bit phase_seen;
@@ -50,6 +52,8 @@ module wsb_tb_axil (
     op_done = 1'b0;
     op_abort = 1'b0;
     quiet_check = 1'b0;
+    ready_late = 0;
+    late_count = 0;
     running = 1'b0;
     phase_seen = 1'b0;
     awvalid = 1'b0;
@@ -107,21 +111,29 @@ module wsb_tb_axil (
         note($sformatf("register read %h data %h resp %0d", op_addr, rdata_seen, rresp_seen));
         op_done = 1'b1;
       end
+      if (running && late_count > 0) begin
+        late_count--;
+        if (late_count == 0) begin
+          bready = op_write;
+          rready = !op_write;
+        end
+      end
       if (op_start && !running) begin
         note($sformatf("register %s %h start", op_write ? "write" : "read", op_addr));
         op_start = 1'b0;
         running = 1'b1;
+        late_count = ready_late;
         if (op_write) begin
           awvalid = 1'b1;
           awaddr = op_addr;
           wvalid = 1'b1;
           wdata = op_wdata;
           wstrb = 4'hF;
-          bready = 1'b1;
+          bready = ready_late == 0;
         end else begin
           arvalid = 1'b1;
           araddr = op_addr;
-          rready = 1'b1;
+          rready = ready_late == 0;
         end
       end
     end
