@@ -215,7 +215,7 @@ module mbist_tb;
         running_seen = 1'b1;
       end
       if (status[0] === 1'b1) begin
-        $display("done after %0d status reads, at %0t", poll + 1, $time);
+        $display("done after %0d status reads, at %0d ns", poll + 1, $time);
         break;
       end
     end

@@ -256,7 +256,6 @@ module scan_tb;
       end
     end
     total = total + 2 * GAP;
-    start = cycle + 1;
     for (int offset = 0; offset < 2 * total; offset++) begin
       logic [CHAINS-1:0] data_in;
       for (int k = 0; k < CHAINS; k++) begin

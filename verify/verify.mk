@@ -33,9 +33,9 @@ define verify_sim
 	@mkdir -p $(VERIFY_BUILD)
 	$(file >$(VERIFY_BUILD)/$(1).f,$(subst $(eval) ,$(verify_newline),$(strip $(3))))
 	$(call $(2),$(VERIFY_BUILD)/$(1).f,$(4)) $(5) > $(VERIFY_BUILD)/$(1).log 2>&1 \
-	  || { tail -60 $(VERIFY_BUILD)/$(1).log; echo "$(1) failed, log in $(VERIFY_BUILD)/$(1).log"; exit 1; }
+	  || { grep -i -e fail -e error $(VERIFY_BUILD)/$(1).log | head -60; echo "$(1) failed, log in $(VERIFY_BUILD)/$(1).log"; exit 1; }
 	@grep -q '^$(6): [0-9]* passed, 0 failed$$' $(VERIFY_BUILD)/$(1).log \
-	  || { tail -60 $(VERIFY_BUILD)/$(1).log; echo "$(1) gave no passing result"; exit 1; }
+	  || { tail -20 $(VERIFY_BUILD)/$(1).log; echo "$(1) gave no passing result"; exit 1; }
 	@grep -v -e '^  ' -e 'warning' $(VERIFY_BUILD)/$(1).log | tail -6
 	@grep -e '^  .*FAIL' $(VERIFY_BUILD)/$(1).log || true
 endef
@@ -44,7 +44,7 @@ define verify_netlists
 	@for netlist in $(1); do test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; done
 endef
 
-.PHONY: reset-x reset-x-netlist mbist-rtl mbist-netlist scan-shift verify-lint
+.PHONY: reset-x reset-x-netlist mbist-rtl mbist-netlist mbist-verilator scan-shift verify-lint
 
 $(VERIFY_BUILD)/cell_flavors.v: verify/cell_flavors.py $(CELL_MODELS)
 	@mkdir -p $(@D)
@@ -76,3 +76,14 @@ verify-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module reset_x_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/verify_tap.sv verify/reset_x_tb.sv
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module mbist_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/verify_tap.sv verify/mbist_tb.sv
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module scan_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/scan_tb.sv
+
+# the memory test bench in two states, built in about three minutes
+VERIFY_THREADS ?= $(or $(FLOW_THREADS),8)
+
+mbist-verilator:
+	@mkdir -p $(VERIFY_BUILD)
+	verilator --binary --timing -j $(VERIFY_THREADS) -Wno-TIMESCALEMOD --top-module mbist_tb --Mdir $(VERIFY_BUILD)/mbist_verilator -o mbist_tb \
+	  $(VERIFY_RTL) $(MACRO_MODELS) verify/verify_tap.sv verify/mbist_tb.sv > $(VERIFY_BUILD)/mbist_verilator_build.log 2>&1 \
+	  || { tail -30 $(VERIFY_BUILD)/mbist_verilator_build.log; exit 1; }
+	$(VERIFY_BUILD)/mbist_verilator/mbist_tb > $(VERIFY_BUILD)/mbist_verilator.log 2>&1 || { tail -60 $(VERIFY_BUILD)/mbist_verilator.log; exit 1; }
+	@grep '^mbist: [0-9]* passed, 0 failed$$' $(VERIFY_BUILD)/mbist_verilator.log
