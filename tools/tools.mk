@@ -36,3 +36,29 @@ $(FLOW_BUILD)/%/5_place.odb: $(FLOW_BUILD)/%/5_place.stamp
 # each stage writes its DEF beside the database
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb
 	@test -f $@
+
+# Equivalence of a level's last flow netlist with its RTL. The scan
+# ports are taken off both sides and scan_en is held low, so the check covers
+# the mission function; the reference is the RTL as synthesis reads it.
+EQ_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib.gz)) \
+  $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+EQ_WALL ?= 1800
+
+$(FLOW_BUILD)/%/equivalence/report.json: $(FLOW_BUILD)/%/5_place.v
+	rm -rf $(@D) && mkdir -p $(@D)/in
+	gatesyn ref --top $* $(foreach lib,$(EQ_LIBS) $(foreach m,$($*_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib),--lib $(lib)) \
+	  $(foreach m,$($*_MACROS) $($*_BLACKBOXES),--blackbox $(m)) --remove-port scan_out \
+	  -o $(@D)/in/ref.v --findings $(@D)/in/ref.findings $($*_RTL) > $(@D)/ref.log 2>&1
+	python3 tools/strip_scan_out.py $< $(@D)/in/netlist.v
+	cp -r $(FLOW_BUILD)/$*/stages $(@D)/in/stages
+	python3 tools/eq_job.py $* $(@D)/job.yaml $(EQ_WALL) $(EQ_LIBS) $(foreach m,$($*_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+	cd $(@D) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+	  || { rm -f report.json; tail -5 eqcheck.log; exit 1; }
+
+# placed netlist, written beside the database
+$(FLOW_BUILD)/%/5_place.v: $(FLOW_BUILD)/%/5_place.odb
+	@test -f $@
+
+.PHONY: wsb_slice_equivalence wsb_top_equivalence
+wsb_slice_equivalence: $(FLOW_BUILD)/wsb_slice/equivalence/report.json
+wsb_top_equivalence: $(FLOW_BUILD)/wsb_top/equivalence/report.json
