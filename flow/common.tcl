@@ -28,4 +28,5 @@ proc save_stage {name} {
   global results
   write_db $results/$name.odb
   write_def $results/$name.def
+  write_verilog $results/$name.v
 }
