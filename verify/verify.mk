@@ -44,7 +44,7 @@ define verify_netlists
 	@for netlist in $(1); do test -f $$netlist || { echo "no netlist $$netlist"; exit 1; }; done
 endef
 
-.PHONY: reset-x reset-x-netlist mbist-rtl mbist-netlist mbist-verilator scan-shift verify-lint
+.PHONY: reset-x reset-x-netlist mbist-rtl mbist-netlist mbist-verilator scan-shift scan-shift-slice verify-lint
 
 $(VERIFY_BUILD)/cell_flavors.v: verify/cell_flavors.py $(CELL_MODELS)
 	@mkdir -p $(@D)
@@ -69,13 +69,18 @@ mbist-netlist: $(VERIFY_BUILD)/cell_flavors.v
 # chains must be stitched in both netlists
 scan-shift: $(VERIFY_BUILD)/cell_flavors.v
 	$(call verify_netlists,$(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST))
-	$(call verify_sim,scan_shift,SIM_GATES,$(GATE_MODELS) $(MACRO_MODELS) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) verify/scan_tb.sv,scan_tb,,scan-shift)
+	$(call verify_sim,scan_shift,SIM_GATES,$(GATE_MODELS) $(MACRO_MODELS) $(SCAN_SLICE_NETLIST) $(SCAN_TOP_NETLIST) verify/scan_chains.sv verify/scan_tb.sv,scan_tb,,scan-shift)
+
+scan-shift-slice: $(VERIFY_BUILD)/cell_flavors.v
+	$(call verify_netlists,$(SCAN_SLICE_NETLIST))
+	$(call verify_sim,scan_shift_slice,SIM_GATES,$(GATE_MODELS) $(MACRO_MODELS) $(SCAN_SLICE_NETLIST) verify/scan_chains.sv verify/scan_slice_tb.sv,scan_slice_tb,,scan-shift)
 
 # the benches must also build in Verilator
 verify-lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module reset_x_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/verify_tap.sv verify/reset_x_tb.sv
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module mbist_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/verify_tap.sv verify/mbist_tb.sv
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module scan_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/scan_tb.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module scan_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/scan_chains.sv verify/scan_tb.sv
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module scan_slice_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/scan_chains.sv verify/scan_slice_tb.sv
 
 # the memory test bench in two states, built in about three minutes
 VERIFY_THREADS ?= $(or $(FLOW_THREADS),8)
