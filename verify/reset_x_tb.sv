@@ -133,6 +133,7 @@ module reset_x_tb;
   int first_known [CONTROLS];
   bit seen_known [CONTROLS];
   int cycle;
+  int unknown_at_start;
   bit released;
   int errors;
 
@@ -249,6 +250,11 @@ module reset_x_tb;
   end
 
   always @(negedge core_clk) begin
+    if (cycle == 1) begin
+      for (int k = 1; k < CONTROLS; k++) begin
+        unknown_at_start += $isunknown(control[k]);
+      end
+    end
     for (int k = 1; k < CONTROLS; k++) begin
       if (!$isunknown(control[k])) begin
         if (!seen_known[k]) begin
@@ -325,6 +331,12 @@ module reset_x_tb;
     end
     if (tap.unknown_tdo != 0) begin
       $display("FAIL tdo unknown in %0d of %0d shift cycles", tap.unknown_tdo, tap.shift_cycles);
+      failed++;
+    end
+    // a simulation that starts its registers at a known value proves nothing
+    $display("%0d of %0d control outputs unknown in cycle 1", unknown_at_start, CONTROLS - 1);
+    if (unknown_at_start == 0) begin
+      $display("FAIL the simulation did not start unknown");
       failed++;
     end
     failed += errors;
