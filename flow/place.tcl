@@ -8,6 +8,15 @@ set_routing_layers -signal $signal_layers
 
 global_placement -timing_driven -virtual_cts -density $place_density
 estimate_parasitics -placement
+set placed_wns [worst_slack -max]
+set placed_tns [total_negative_slack -max]
+
+# electrical repair and setup repair on the global placement, then legalize
+repair_design
+repair_timing -setup
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -61,6 +70,8 @@ set core_area [expr {$die_area - $core_margin * $perimeter + 4 * $core_margin * 
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 set report [open $results/5_place_figures.txt w]
 puts $report "corner           slow (SS, 0.63 V, 100 C), 5% OCV, 25 ps setup uncertainty"
+puts $report [format "setup WNS placed %.1f ps (before repair)" $placed_wns]
+puts $report [format "setup TNS placed %.1f ps (before repair)" $placed_tns]
 puts $report [format "setup WNS        %.1f ps" [worst_slack -max]]
 puts $report [format "setup TNS        %.1f ps" [total_negative_slack -max]]
 puts $report [format "cells            %d (without %d taps and endcaps)" $cells $taps]
