@@ -207,7 +207,7 @@ module mbist_tb;
     // reset, start, poll
     write_bit(IR_MBIST_RESET);
     read_status(status);
-    check("status before start", status[1:0] == 2'b00 && status[41] == 1'b0, status);
+    check("status before start", status[1:0] === 2'b00 && status[41] === 1'b0, status);
     write_bit(IR_MBIST_START);
     for (int poll = 0; poll < POLL_LIMIT; poll++) begin
       read_status(status);

@@ -2,6 +2,7 @@
 # with the kit's cell models, each called with a file list and a top module
 
 VERIFY_BUILD ?= $(or $(FLOW_BUILD),build)/verify
+VERIFY_SEED ?= 1
 VERIFY_FLOW_HOME ?= $(or $(FLOW_HOME),/opt/orfs/flow)
 CELL_MODEL_DIR ?= $(VERIFY_FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(wildcard $(CELL_MODEL_DIR)/empty.v)
@@ -29,7 +30,7 @@ endef
 
 # $(call verify_sim,RUN,SIMULATOR,FILES,TOP,PLUSARGS,CLOSING)
 define verify_sim
-	@test -n '$(value $(2))' || { echo "$(2) is not defined"; exit 1; }
+	$(if $(value $(2)),,$(error $(2) is not defined))
 	@mkdir -p $(VERIFY_BUILD)
 	$(file >$(VERIFY_BUILD)/$(1).f,$(subst $(eval) ,$(verify_newline),$(strip $(3))))
 	$(call $(2),$(VERIFY_BUILD)/$(1).f,$(4)) $(5) > $(VERIFY_BUILD)/$(1).log 2>&1 \
@@ -76,11 +77,14 @@ scan-shift-slice: $(VERIFY_BUILD)/cell_flavors.v
 	$(call verify_sim,scan_shift_slice,SIM_GATES,$(GATE_MODELS) $(MACRO_MODELS) $(SCAN_SLICE_NETLIST) verify/scan_chains.sv verify/scan_slice_tb.sv,scan_slice_tb,,scan-shift)
 
 # the benches must also build in Verilator
+VERIFY_LINT = verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-TIMESCALEMOD -Wno-BLKSEQ --timing
+
 verify-lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module reset_x_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/verify_tap.sv verify/reset_x_tb.sv
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module mbist_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/verify_tap.sv verify/mbist_tb.sv
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module scan_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/scan_chains.sv verify/scan_tb.sv
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-TIMESCALEMOD -Wno-UNUSEDPARAM -Wno-BLKSEQ --timing --top-module scan_slice_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/scan_chains.sv verify/scan_slice_tb.sv
+	$(VERIFY_LINT) --top-module reset_x_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/verify_tap.sv verify/reset_x_tb.sv
+	$(VERIFY_LINT) --top-module mbist_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/verify_tap.sv verify/mbist_tb.sv
+	$(VERIFY_LINT) --top-module scan_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/scan_chains.sv verify/scan_tb.sv
+	$(VERIFY_LINT) --top-module scan_slice_tb $(VERIFY_RTL) $(MACRO_MODELS) verify/scan_chains.sv verify/scan_slice_tb.sv
+	verilator --lint-only -Wall $(FAULT_MODEL)
 
 # the memory test bench in two states, built in about three minutes
 VERIFY_THREADS ?= $(or $(FLOW_THREADS),8)
