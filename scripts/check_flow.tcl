@@ -67,7 +67,17 @@ foreach inst [$block getInsts] {
     incr unplaced
   }
 }
+# The padding check takes a block's bounding box, notch included, so at the top
+# the slices are judged as cover cells here and the floorplan check's slice_l
+# item holds every instance off their L.
+set slice_master [[ord::get_db] findMaster wsb_slice]
+if {$slice_master ne "NULL"} {
+  $slice_master setType COVER
+}
 set legal [expr {![catch {check_placement -verbose} message]}]
+if {$slice_master ne "NULL"} {
+  $slice_master setType BLOCK
+}
 item placement [expr {$legal && $unplaced == 0}] "$unplaced unplaced; check_placement [expr {$legal ? "clean" : $message}]"
 
 # supplies

@@ -55,11 +55,11 @@ judge_items() {
 }
 
 layout_checks() {
-  local level=$1 stage=$2 def=$3 macros=$4
-  LEVEL=$level STAGE=$stage LAYOUT=$def MACROS="$macros" PLATFORM_DIR=$platform \
+  local level=$1 stage=$2 def=$3 macros=$4 kit=$5 extra_lef=${6:-}
+  LEVEL=$level STAGE=$stage LAYOUT=$def MACROS="$macros" PLATFORM_DIR=$kit EXTRA_LEF="$extra_lef" \
     openroad -no_splash -exit scripts/check_floorplan.tcl > $out/${level}_floorplan_items.log 2>&1
-  LEVEL=$level STAGE=$stage LAYOUT=$def MACROS="$macros" PLATFORM_DIR=$platform SDC=constraints/$level/func.sdc \
-    openroad -no_splash -exit scripts/check_flow.tcl > $out/${level}_flow_items.log 2>&1
+  LEVEL=$level STAGE=$stage LAYOUT=$def MACROS="$macros" PLATFORM_DIR=$kit EXTRA_LEF="$extra_lef" \
+    SDC=constraints/$level/func.sdc openroad -no_splash -exit scripts/check_flow.tcl > $out/${level}_flow_items.log 2>&1
   local bad=0
   judge_items $level floorplan $out/${level}_floorplan_items.log || bad=1
   judge_items $level flow $out/${level}_flow_items.log || bad=1
@@ -67,18 +67,25 @@ layout_checks() {
 }
 
 slice_macros="fakeram_32x46 fakeram_256x64 fakeram7_128x64"
+top_macros="fakeram7_256x32 fakeram7_64x28"
+top_kit=build/kit/asap7
+slice_lef=build/wsb_slice/views/wsb_slice.lef
 
 step lock signoff lock
 step wsb_slice_function signoff run signoff/wsb_slice.toml --only lock,design,bench --out $out/wsb_slice_function
 step wsb_top_function signoff run signoff/wsb_top.toml --only lock,design,bench --out $out/wsb_top_function
 
 step wsb_slice_flow make wsb_slice_place
-step wsb_slice_layout_checks layout_checks wsb_slice place build/wsb_slice/5_place.def "$slice_macros"
+step wsb_slice_layout_checks layout_checks wsb_slice place build/wsb_slice/5_place.def "$slice_macros" $platform
 step wsb_slice_equivalence make wsb_slice_equivalence
 step wsb_slice_early signoff run signoff/wsb_slice.toml --early build/wsb_slice/5_place.def --out $out/wsb_slice_early
 
-step wsb_top_flow make wsb_top_synth
-step wsb_top_early signoff run signoff/wsb_top.toml --early build/wsb_top/1_synth.v --out $out/wsb_top_early
+step wsb_top_flow make wsb_top_place
+step wsb_top_layout_checks layout_checks wsb_top place build/wsb_top/5_place.def "$top_macros" $top_kit $slice_lef
+step wsb_top_equivalence make wsb_top_equivalence
+step wsb_top_early signoff run signoff/wsb_top.toml --early build/wsb_top/5_place.def --out $out/wsb_top_early
+
+step check_tests scripts/test_checks.sh build/wsb_slice/5_place.def build/wsb_top/5_place.def $top_kit $slice_lef
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
