@@ -31,7 +31,7 @@ endef
 # $(call verify_sim,RUN,SIMULATOR,FILES,TOP,PLUSARGS,CLOSING)
 define verify_sim
 	$(if $(value $(2)),,$(error $(2) is not defined))
-	@mkdir -p $(VERIFY_BUILD)
+	$(shell mkdir -p $(VERIFY_BUILD))
 	$(file >$(VERIFY_BUILD)/$(1).f,$(subst $(eval) ,$(verify_newline),$(strip $(3))))
 	$(call $(2),$(VERIFY_BUILD)/$(1).f,$(4)) $(5) > $(VERIFY_BUILD)/$(1).log 2>&1 \
 	  || { grep -i -e fail -e error $(VERIFY_BUILD)/$(1).log | head -60; echo "$(1) failed, log in $(VERIFY_BUILD)/$(1).log"; exit 1; }
