@@ -1000,15 +1000,40 @@ module wsb_tb;
   endtask
 
   // protocol model counterexample: data read overtakes a waiting merge
-  task automatic merge_before_read();
+  task automatic merge_before_read_once(int hold, int gap, int late, inout int merged);
     logic [33:0] line_a;
     logic [33:0] line_b;
     int w [5];
     int f [2];
-    int merged;
-    case_begin("merge_before_read");
     line_a = 34'h000;
     line_b = 34'h0A0;
+    watch(line_a);
+    w[1] = write_half(0, 1, 30, line_b, 0, 32'h1);
+    w[2] = write_half(0, 2, 30, line_a, 0, 32'h1);
+    w[3] = write_half(0, 3, 31, line_a, 1, 32'h1);
+    wait_accepted(w[3], 300);
+    wait_cycles(gap);
+    w[4] = write_half(0, 4, 31, line_a, 0, 32'h1);
+    w_data_delay[w[4]] = late;
+    f[0] = fence(0, 5, 30);
+    f[1] = fence(0, 6, 31);
+    wait_b(f[1], 1000);
+    wait_quiet(1000);
+    watch_on = 1'b0;
+    foreach (watch_enables[k]) begin
+      if (watch_enables[k] == 64'h1_0000_0001) begin
+        merged++;
+      end
+    end
+    if (!byte_from(w[4], 0) || !byte_from(w[3], 32) || !byte_from(w[1], 0)) begin
+      fail($sformatf("hold %0d, gap %0d, data %0d late: line A byte 0 is not write 4, byte 32 not write 3 or B byte 0 not write 1",
+                     hold, gap, late));
+    end
+  endtask
+
+  task automatic merge_before_read();
+    int merged;
+    case_begin("merge_before_read");
     map_stream(30, 0);
     map_stream(31, 1);
     chi_mode = 2;
@@ -1017,30 +1042,19 @@ module wsb_tb;
     for (int hold = 1; hold <= 4; hold++) begin
       reg_write(REG_HOLD, 32'(hold));
       for (int gap = 0; gap <= 4; gap++) begin
-        watch(line_a);
-        w[1] = write_half(0, 1, 30, line_b, 0, 32'h1);
-        w[2] = write_half(0, 2, 30, line_a, 0, 32'h1);
-        w[3] = write_half(0, 3, 31, line_a, 1, 32'h1);
-        wait_accepted(w[3], 300);
-        wait_cycles(gap);
-        w[4] = write_half(0, 4, 31, line_a, 0, 32'h1);
-        f[0] = fence(0, 5, 30);
-        f[1] = fence(0, 6, 31);
-        wait_b(f[1], 1000);
-        wait_quiet(1000);
-        foreach (watch_enables[k]) begin
-          if (watch_enables[k] == 64'h1_0000_0001) begin
-            merged++;
-          end
-        end
-        if (!byte_from(w[4], 0) || !byte_from(w[3], 32) || !byte_from(w[1], 0)) begin
-          fail($sformatf("hold %0d gap %0d: line A byte 0 is not write 4, byte 32 not write 3 or B byte 0 not write 1",
-                         hold, gap));
-        end
+        merge_before_read_once(hold, gap, 0, merged);
       end
     end
-    watch_on = 1'b0;
-    $display("merge_before_read: writes 3 and 4 shared a line in %0d of 20 timings", merged);
+
+    // the tracker issues the domain 1 line of A only after the line of write 2
+    // has completed, about 50 cycles on, so these rounds hold back the data of
+    // write 4 that long to keep its merge waiting until the line is read.
+    for (int hold = 1; hold <= 4; hold++) begin
+      reg_write(REG_HOLD, 32'(hold));
+      merge_before_read_once(hold, 0, 50, merged);
+      merge_before_read_once(hold, 1, 60, merged);
+    end
+    $display("merge_before_read: writes 3 and 4 shared a line in %0d of 28 timings", merged);
     if (merged == 0) begin
       fail("no timing of merge_before_read merged write 4 into the line of write 3");
     end

@@ -71,6 +71,14 @@ module wsb_tb_gpu #(
     b_first = 0;
   endfunction
 
+  // a write may hold its data back for some cycles after its AW was taken
+  function automatic bit data_due(int w);
+    if (w_data_delay[w] == 0) begin
+      return 1'b1;
+    end
+    return w_state[w] != 0 && cycle >= w_aw_cycle[w] + w_data_delay[w];
+  endfunction
+
   function automatic bit busy();
     return aw_queue.size() != 0 || w_queue.size() != 0;
   endfunction
@@ -153,7 +161,7 @@ module wsb_tb_gpu #(
     // data channel, never ahead of its address
     if (!wvalid || w_fired) begin
       wvalid = 1'b0;
-      if (w_queue.size() != 0 && w_shown[w_queue[0]] && ($urandom % 100) >= w_gap_pct) begin
+      if (w_queue.size() != 0 && w_shown[w_queue[0]] && data_due(w_queue[0]) && ($urandom % 100) >= w_gap_pct) begin
         w = w_queue[0];
         wvalid = 1'b1;
         wdata = beat_data(w, w_beat);
