@@ -32,3 +32,10 @@ ci:
 
 signoff:
 	scripts/signoff.sh
+
+# small layout pictures for the README and the run records
+.PHONY: pictures
+pictures: runs/wsb_slice_place.png runs/wsb_top_place.png
+
+runs/%_place.png: build/%/5_place.png scripts/shrink_png.py
+	python3 scripts/shrink_png.py $< $@ 3
