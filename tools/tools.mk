@@ -62,3 +62,8 @@ $(FLOW_BUILD)/%/5_place.v: $(FLOW_BUILD)/%/5_place.odb
 .PHONY: wsb_slice_equivalence wsb_top_equivalence
 wsb_slice_equivalence: $(FLOW_BUILD)/wsb_slice/equivalence/report.json
 wsb_top_equivalence: $(FLOW_BUILD)/wsb_top/equivalence/report.json
+
+# simulator commands of the project's own checks: $(call SIM_FOUR_STATE,FILELIST,TOP)
+VERIFY_SEED ?= 1
+SIM_FOUR_STATE = poppy sim --seed $(VERIFY_SEED) -f $(1) --top $(2)
+SIM_GATES = poppy sim -nospecify --seed $(VERIFY_SEED) -f $(1) --top $(2)
