@@ -85,6 +85,12 @@ step wsb_top_layout_checks layout_checks wsb_top place build/wsb_top/5_place.def
 step wsb_top_equivalence make wsb_top_equivalence
 step wsb_top_early signoff run signoff/wsb_top.toml --early build/wsb_top/5_place.def --out $out/wsb_top_early
 
+step reset_x_rtl make reset-x
+step mbist_rtl make mbist-rtl
+placed="SLICE_NETLIST=build/wsb_slice/5_place.v TOP_NETLIST=build/wsb_top/5_place.v"
+step reset_x_placed make reset-x-netlist $placed
+step mbist_placed make mbist-netlist $placed
+
 step check_tests scripts/test_checks.sh build/wsb_slice/5_place.def build/wsb_top/5_place.def $top_kit $slice_lef
 
 echo "$passed passed, $failed failed"
