@@ -116,29 +116,57 @@ module wsb_crossbar (
     end
   end
 
-  // the spare select reaches every bit of a wide register that is spread
-  // out between the ports and the slices, so it is kept in one copy per
-  // group of bits to avoid a long buffer chain.
+  // the spare select and the load enable reach every bit of a wide
+  // register that is spread out between the ports and the slices, so each
+  // group of bits has its own copy of the select, of the valid bit and of
+  // the target slice, and works out its own load enable.
   localparam int BEAT_BITS = $bits(beat_t);
   localparam int GROUPS = 8;
   localparam int GROUP_BITS = (BEAT_BITS + GROUPS - 1) / GROUPS;
 
   logic [1:0][GROUPS-1:0] use_spare;
+  logic [1:0][GROUPS-1:0] group_valid;
+  logic [1:0][GROUPS-1:0][1:0] group_slice;
+  logic [1:0][GROUPS-1:0] group_load;
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        group_load[p][g] = !group_valid[p][g];
+        for (int s = 0; s < 4; s++) begin
+          if (order_valid[s] && wdat_ready[s] && (order_head[s] == 1'(p)) && (group_slice[p][g] == 2'(s))) begin
+            group_load[p][g] = 1'b1;
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       use_spare <= '0;
+      group_valid <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         use_spare[p] <= {GROUPS{spare_valid_next[p]}};
+        for (int g = 0; g < GROUPS; g++) begin
+          if (group_load[p][g]) begin
+            group_valid[p][g] <= spare_valid[p] || beat_load[p];
+          end
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      if (!held_valid[p] || beat_take[p]) begin
-        for (int b = 0; b < BEAT_BITS; b++) begin
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_load[p][g]) begin
+          group_slice[p][g] <= use_spare[p][g] ? beat_spare[p].slice : beat_in[p].slice;
+        end
+      end
+      for (int b = 0; b < BEAT_BITS; b++) begin
+        if (group_load[p][b / GROUP_BITS]) begin
           beat_held[p][b] <= use_spare[p][b / GROUP_BITS] ? beat_spare[p][b] : beat_in[p][b];
         end
       end
