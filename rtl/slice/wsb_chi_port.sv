@@ -13,7 +13,7 @@ module wsb_chi_port
   input  logic req_full,
   input  logic req_allow_retry,
   input  logic [3:0] req_pcrd_type,
-  output logic req_pop,
+  output logic req_room,
 
   // data flits
   input  logic dat_valid,
@@ -50,8 +50,6 @@ module wsb_chi_port
   output logic chi_rxlinkactiveack
 );
 
-  localparam int SLOTS = 4;
-  localparam int SLOT_BITS = $clog2(SLOTS);
   localparam int CREDIT_BITS = $clog2(LINK_CREDITS + 1);
 
   localparam logic [1:0] STOP = 2'd0;
@@ -91,12 +89,8 @@ module wsb_chi_port
   assign rsp_error = rxrsp_flit_q.resp_err;
   assign rsp_pcrd_type = rxrsp_flit_q.pcrd_type;
 
-  // request flit queue
+  // request flit, sent in the cycle after the tracker selects it
   req_flit_t req_new;
-  logic [REQ_FLIT_BITS-1:0] req_store [SLOTS];
-  logic [SLOT_BITS-1:0] req_write;
-  logic [SLOT_BITS-1:0] req_read;
-  logic [SLOT_BITS:0] req_count;
 
   always_comb begin
     req_new.pcrd_type = req_pcrd_type;
@@ -105,29 +99,6 @@ module wsb_chi_port
     req_new.addr = {req_line, 6'b0};
     req_new.opcode = req_full ? REQ_WRITE_UNIQUE_FULL : REQ_WRITE_UNIQUE_PTL;
     req_new.txn_id = 8'(req_entry);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      req_write <= '0;
-      req_read <= '0;
-      req_count <= '0;
-    end else begin
-      if (req_valid) begin
-        req_write <= req_write + SLOT_BITS'(1);
-      end
-      if (req_pop) begin
-        req_read <= req_read + SLOT_BITS'(1);
-      end
-      if (req_valid && !req_pop) begin
-        req_count <= req_count + (SLOT_BITS+1)'(1);
-      end else if (req_pop && !req_valid) begin
-        req_count <= req_count - (SLOT_BITS+1)'(1);
-      end
-    end
-    if (req_valid) begin
-      req_store[req_write] <= req_new;
-    end
   end
 
   // transmit link state
@@ -140,14 +111,16 @@ module wsb_chi_port
   logic dat_send;
   logic req_return;
   logic dat_return;
+  logic txdat_nonzero;
 
   assign tx_run = tx_state == RUN;
   assign tx_return = tx_state == DEACTIVATE;
-  assign req_pop = tx_run && txreq_credit != '0 && req_count != '0;
-  assign dat_pop = tx_run && txdat_credit != '0 && dat_valid && !dat_hold;
+  // a selection spends its credit one cycle ahead of the flit
+  assign req_room = tx_run && txreq_credit > CREDIT_BITS'(req_valid);
+  assign dat_pop = tx_run && txdat_nonzero && dat_valid && !dat_hold;
   assign req_return = tx_return && txreq_credit != '0;
-  assign dat_return = tx_return && txdat_credit != '0;
-  assign req_send = req_pop || req_return;
+  assign dat_return = tx_return && txdat_nonzero;
+  assign req_send = req_valid || req_return;
   assign dat_send = dat_pop || dat_return;
 
   always_ff @(posedge clk) begin
@@ -168,7 +141,7 @@ module wsb_chi_port
           end
         end
         RUN: begin
-          if (!link_enable && quiet && req_count == '0 && !dat_valid) begin
+          if (!link_enable && quiet && !req_valid && !dat_valid) begin
             chi_txlinkactivereq <= 1'b0;
             tx_state <= DEACTIVATE;
           end
@@ -187,7 +160,13 @@ module wsb_chi_port
     if (rst || tx_state == STOP) begin
       txreq_credit <= '0;
       txdat_credit <= '0;
+      txdat_nonzero <= 1'b0;
     end else begin
+      if (txdat_lcrdv_q) begin
+        txdat_nonzero <= 1'b1;
+      end else if (dat_send) begin
+        txdat_nonzero <= txdat_credit > CREDIT_BITS'(1);
+      end
       if (txreq_lcrdv_q && !req_send) begin
         txreq_credit <= txreq_credit + CREDIT_BITS'(1);
       end else if (req_send && !txreq_lcrdv_q) begin
@@ -210,19 +189,15 @@ module wsb_chi_port
       sent_valid <= 1'b0;
     end else begin
       chi_txreq_flitv <= req_send;
-      if (req_pop) begin
-        chi_txreq_flit <= req_store[req_read];
+      if (req_valid) begin
+        chi_txreq_flit <= req_new;
       end else if (req_return) begin
         chi_txreq_flit <= '0;
       end
       chi_txdat_flitv <= dat_send;
       sent_valid <= dat_pop && dat_last;
     end
-    if (dat_pop) begin
-      chi_txdat_flit <= dat_flit;
-    end else if (dat_return) begin
-      chi_txdat_flit <= '0;
-    end
+    chi_txdat_flit <= tx_return ? '0 : dat_flit;
     sent_entry <= dat_entry;
   end
 
@@ -279,6 +254,6 @@ module wsb_chi_port
     end
   end
 
-  assign empty = req_count == '0 && !chi_txreq_flitv && !chi_txdat_flitv;
+  assign empty = !req_valid && !chi_txreq_flitv && !chi_txdat_flitv;
 
 endmodule

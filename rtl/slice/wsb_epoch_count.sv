@@ -25,13 +25,17 @@ module wsb_epoch_count
   output logic look_last,
   output logic look_error,
 
-  // groups whose last live line became known
+  // groups whose last live line became known, and the groups one cycle ahead
+  output logic [DOMAIN_BITS+EPOCH_BITS-1:0] next_a_group,
   output logic last_a_valid,
   output logic [DOMAIN_BITS+EPOCH_BITS-1:0] last_a_group,
   output logic last_a_error,
   output logic last_b_valid,
   output logic [DOMAIN_BITS+EPOCH_BITS-1:0] last_b_group,
   output logic last_b_error,
+  output logic last_c_valid,
+  output logic [DOMAIN_BITS+EPOCH_BITS-1:0] last_c_group,
+  output logic last_c_error,
 
   // drain reports
   output logic drain_valid,
@@ -47,12 +51,12 @@ module wsb_epoch_count
   localparam logic [1:0] SCAN = 2'd0;
   localparam logic [1:0] PICK = 2'd1;
   localparam logic [1:0] REPORT = 2'd2;
+  localparam logic [1:0] SETTLE = 2'd3;
 
   logic [COUNT_BITS-1:0] count [GROUPS];
   logic [GROUPS-1:0] marker;
   logic [GROUPS-1:0] error;
   logic [GROUPS-1:0] zero;
-  logic [GROUPS-1:0] last;
 
   logic [GROUP_BITS-1:0] count_group;
   logic [GROUP_BITS-1:0] marker_group;
@@ -68,11 +72,39 @@ module wsb_epoch_count
   assign fast_fire = dec_valid && fast_drain;
   assign slow_fire = scan_state == REPORT && !fast_fire;
 
+  // completion events
+  // Completions come straight from the response decode, so they are registered before they touch
+  // the 128 groups and are applied one cycle later. Every read of a group's state below adds the
+  // event still held here.
+  logic hold_dec_valid;
+  logic [GROUP_BITS-1:0] hold_dec_group;
+  logic hold_fast;
+  logic hold_err_valid;
+  logic [GROUP_BITS-1:0] hold_err_group;
+  logic hold_clear_valid;
+  logic [GROUP_BITS-1:0] hold_clear_group;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_dec_valid <= 1'b0;
+      hold_fast <= 1'b0;
+      hold_err_valid <= 1'b0;
+      hold_clear_valid <= 1'b0;
+    end else begin
+      hold_dec_valid <= dec_valid;
+      hold_fast <= fast_fire;
+      hold_err_valid <= err_valid;
+      hold_clear_valid <= fast_fire || scan_state == REPORT;
+    end
+    hold_dec_group <= dec_group;
+    hold_err_group <= err_group;
+    hold_clear_group <= fast_fire ? dec_group : pick_q;
+  end
+
   // per group state
   always_comb begin
     for (int k = 0; k < GROUPS; k++) begin
       zero[k] = count[k] == '0;
-      last[k] = marker[k] && count[k] == COUNT_BITS'(1);
     end
   end
 
@@ -82,8 +114,8 @@ module wsb_epoch_count
       logic dec_hit;
       logic clear_hit;
       inc_hit = count_valid && count_group == GROUP_BITS'(k);
-      dec_hit = dec_valid && dec_group == GROUP_BITS'(k);
-      clear_hit = (fast_fire && dec_group == GROUP_BITS'(k)) || (slow_fire && pick_q == GROUP_BITS'(k));
+      dec_hit = hold_dec_valid && hold_dec_group == GROUP_BITS'(k);
+      clear_hit = hold_clear_valid && hold_clear_group == GROUP_BITS'(k);
       if (rst) begin
         count[k] <= '0;
         marker[k] <= 1'b0;
@@ -101,56 +133,96 @@ module wsb_epoch_count
         end
         if (clear_hit) begin
           error[k] <= 1'b0;
-        end else if (err_valid && err_group == GROUP_BITS'(k)) begin
+        end else if (hold_err_valid && hold_err_group == GROUP_BITS'(k)) begin
           error[k] <= 1'b1;
         end
       end
     end
   end
 
-  assign look_last = last[look_group];
-  assign look_error = error[look_group];
+  // group state with the held event applied
+  function automatic logic held_last(input logic [GROUP_BITS-1:0] group);
+    logic cleared;
+    logic [COUNT_BITS-1:0] live;
+    cleared = hold_clear_valid && hold_clear_group == group;
+    live = (hold_dec_valid && hold_dec_group == group) ? COUNT_BITS'(2) : COUNT_BITS'(1);
+    return marker[group] && !cleared && count[group] == live;
+  endfunction
+
+  function automatic logic held_error(input logic [GROUP_BITS-1:0] group);
+    logic cleared;
+    cleared = hold_clear_valid && hold_clear_group == group;
+    return (error[group] || (hold_err_valid && hold_err_group == group)) && !cleared;
+  endfunction
+
+  // the held completion left one live line, for a Comp in this very cycle
+  always_comb begin
+    look_last = held_last(look_group);
+    look_error = held_error(look_group);
+    last_c_valid = hold_dec_valid && !hold_fast && marker[hold_dec_group] && count[hold_dec_group] == COUNT_BITS'(2)
+                   && !(hold_clear_valid && hold_clear_group == hold_dec_group);
+    last_c_error = held_error(hold_dec_group);
+  end
+
+  assign last_c_group = hold_dec_group;
 
   // last live line notices
   // An entry is told ahead of time that it holds the last live line of a marked epoch, so its Comp
   // reports the drain in the next cycle without a second wide lookup. A drain the notice misses is
   // found by the scan a few cycles later.
   logic event_a_valid_q;
-  logic event_b_valid_q;
   logic [GROUP_BITS-1:0] event_a_group_q;
-  logic [GROUP_BITS-1:0] event_b_group_q;
+
+  assign next_a_group = event_a_group_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       event_a_valid_q <= 1'b0;
-      event_b_valid_q <= 1'b0;
       last_a_valid <= 1'b0;
       last_b_valid <= 1'b0;
     end else begin
       event_a_valid_q <= marker_valid;
-      event_b_valid_q <= dec_valid && !fast_drain;
-      last_a_valid <= event_a_valid_q && last[event_a_group_q];
-      last_b_valid <= event_b_valid_q && last[event_b_group_q];
+      last_a_valid <= event_a_valid_q && held_last(event_a_group_q);
+      last_b_valid <= last_c_valid;
     end
     event_a_group_q <= marker_group;
-    event_b_group_q <= dec_group;
     last_a_group <= event_a_group_q;
-    last_b_group <= event_b_group_q;
-    last_a_error <= error[event_a_group_q];
-    last_b_error <= error[event_b_group_q];
+    last_b_group <= last_c_group;
+    last_a_error <= held_error(event_a_group_q);
+    last_b_error <= last_c_error;
   end
 
-  // drains found by scanning
-  logic [GROUP_BITS-1:0] first_ready;
-  always_comb begin
-    first_ready = '0;
-    for (int k = GROUPS - 1; k >= 0; k--) begin
-      if (ready_q[k]) begin
-        first_ready = GROUP_BITS'(k);
+  // lowest set bit by a binary tree, the lower half winning at every node
+  localparam int PICK_LEVELS = $clog2(GROUPS);
+  localparam int PICK_LEAVES = 1 << PICK_LEVELS;
+
+  function automatic logic [PICK_LEVELS:0] first_set(input logic [GROUPS-1:0] bits);
+    logic [PICK_LEAVES-1:0] found;
+    logic [PICK_LEVELS-1:0] place [PICK_LEAVES];
+    found = PICK_LEAVES'(bits);
+    for (int leaf = 0; leaf < PICK_LEAVES; leaf++) begin
+      place[leaf] = '0;
+    end
+    for (int level = 1; level <= PICK_LEVELS; level++) begin
+      for (int node = 0; node < (PICK_LEAVES >> level); node++) begin
+        if (found[2*node]) begin
+          place[node] = place[2*node];
+        end else begin
+          place[node] = place[2*node+1] | PICK_LEVELS'(1 << (level - 1));
+        end
+        found[node] = found[2*node] || found[2*node+1];
       end
     end
-  end
+    return {found[0], place[0]};
+  endfunction
 
+  // drains found by scanning
+  logic ready_any;
+  logic [GROUP_BITS-1:0] first_ready;
+
+  assign {ready_any, first_ready} = first_set(ready_q);
+
+  // a report waits one cycle before the next scan, until its clear has reached the marker
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_state <= SCAN;
@@ -164,12 +236,15 @@ module wsb_epoch_count
         end
         PICK: begin
           pick_q <= first_ready;
-          scan_state <= (|ready_q) ? REPORT : SCAN;
+          scan_state <= ready_any ? REPORT : SCAN;
+        end
+        REPORT: begin
+          if (!fast_fire) begin
+            scan_state <= SETTLE;
+          end
         end
         default: begin
-          if (!fast_fire) begin
-            scan_state <= SCAN;
-          end
+          scan_state <= SCAN;
         end
       endcase
     end
@@ -184,13 +259,8 @@ module wsb_epoch_count
       drain_error <= 1'b0;
     end else begin
       drain_valid <= fast_fire || slow_fire;
-      if (fast_fire) begin
-        {drain_domain, drain_epoch} <= dec_group;
-        drain_error <= fast_error;
-      end else if (slow_fire) begin
-        {drain_domain, drain_epoch} <= pick_q;
-        drain_error <= error[pick_q];
-      end
+      {drain_domain, drain_epoch} <= fast_fire ? dec_group : pick_q;
+      drain_error <= fast_fire ? fast_error : held_error(pick_q);
     end
   end
 

@@ -59,6 +59,7 @@ module wsb_issue
   localparam int GROUP_BITS = DOMAIN_BITS + EPOCH_BITS;
 
   logic [GROUP_BITS-1:0] look_group;
+  logic [GROUP_BITS-1:0] next_a_group;
   logic look_last;
   logic look_error;
   logic last_a_valid;
@@ -67,13 +68,16 @@ module wsb_issue
   logic last_b_valid;
   logic [GROUP_BITS-1:0] last_b_group;
   logic last_b_error;
+  logic last_c_valid;
+  logic [GROUP_BITS-1:0] last_c_group;
+  logic last_c_error;
   logic req_valid;
   logic [TXN_BITS-1:0] req_entry;
   logic [LINE_BITS-1:0] req_line;
   logic req_full;
   logic req_allow_retry;
   logic [3:0] req_pcrd_type;
-  logic req_pop;
+  logic req_room;
   logic rsp_valid;
   logic [4:0] rsp_opcode;
   logic [7:0] rsp_txn;
@@ -115,6 +119,7 @@ module wsb_issue
     .alloc_epoch,
     .alloc_full,
     .look_group,
+    .next_a_group,
     .look_last,
     .look_error,
     .last_a_valid,
@@ -123,13 +128,16 @@ module wsb_issue
     .last_b_valid,
     .last_b_group,
     .last_b_error,
+    .last_c_valid,
+    .last_c_group,
+    .last_c_error,
     .req_valid,
     .req_entry,
     .req_line,
     .req_full,
     .req_allow_retry,
     .req_pcrd_type,
-    .req_pop,
+    .req_room,
     .rsp_valid,
     .rsp_opcode,
     .rsp_txn,
@@ -168,6 +176,7 @@ module wsb_issue
     .err_valid,
     .err_group,
     .look_group,
+    .next_a_group,
     .look_last,
     .look_error,
     .last_a_valid,
@@ -176,6 +185,9 @@ module wsb_issue
     .last_b_valid,
     .last_b_group,
     .last_b_error,
+    .last_c_valid,
+    .last_c_group,
+    .last_c_error,
     .drain_valid,
     .drain_domain,
     .drain_epoch,
@@ -219,7 +231,7 @@ module wsb_issue
     .req_full,
     .req_allow_retry,
     .req_pcrd_type,
-    .req_pop,
+    .req_room,
     .dat_valid,
     .dat_flit,
     .dat_entry,
@@ -271,6 +283,10 @@ module wsb_issue
     end
   end
 
-  a_beat_entry: assert property (@(posedge clk) rst || !ddata_valid || ddata_entry < 7'(TRACKER_ENTRIES));
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_beat_entry: assert (!ddata_valid || ddata_entry < 7'(TRACKER_ENTRIES));
+    end
+  end
 
 endmodule

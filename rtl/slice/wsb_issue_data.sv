@@ -34,14 +34,26 @@ module wsb_issue_data
   localparam int BEATS = 4;
   localparam int BEAT_BITS = $clog2(BEATS);
 
-  // dbid queue, one slot per entry so it never overflows
+  // dbid of every entry, read back by the entry of a returned beat
+  logic [7:0] entry_dbid [ENTRIES];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (dbid_valid && dbid_entry == TXN_BITS'(i)) begin
+        entry_dbid[i] <= dbid_dbid;
+      end
+    end
+  end
+
+  // entries waiting for a read, one slot per entry so the queue never overflows
   logic [TXN_BITS-1:0] queue_entry [ENTRIES];
-  logic [7:0] queue_dbid [ENTRIES];
   logic [LINE_INDEX_BITS-1:0] queue_index [ENTRIES];
   logic [TXN_BITS-1:0] queue_write;
   logic [TXN_BITS-1:0] queue_read;
   logic [TXN_BITS:0] queue_count;
   logic queue_pop;
+  logic [TXN_BITS-1:0] head_entry;
+  logic [LINE_INDEX_BITS-1:0] head_index;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -61,19 +73,29 @@ module wsb_issue_data
         queue_count <= queue_count - (TXN_BITS+1)'(1);
       end
     end
-    if (dbid_valid) begin
-      queue_entry[queue_write] <= dbid_entry;
-      queue_dbid[queue_write] <= dbid_dbid;
-      queue_index[queue_write] <= dbid_index;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (dbid_valid && queue_write == TXN_BITS'(i)) begin
+        queue_entry[i] <= dbid_entry;
+        queue_index[i] <= dbid_index;
+      end
+    end
+  end
+
+  always_comb begin
+    head_entry = '0;
+    head_index = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (queue_read == TXN_BITS'(i)) begin
+        head_entry = queue_entry[i];
+        head_index = queue_index[i];
+      end
     end
   end
 
   // read request, issued only with room for both beats
+  // dread_ready comes late from the merge side, so it only ends the request here.
   logic [2:0] reserved;
-  logic [7:0] dread_dbid;
-  logic dread_fire;
 
-  assign dread_fire = dread_valid && dread_ready;
   assign queue_pop = !dread_valid && queue_count != '0 && reserved <= 3'(BEATS - 2);
 
   always_ff @(posedge clk) begin
@@ -83,7 +105,7 @@ module wsb_issue_data
     end else begin
       if (queue_pop) begin
         dread_valid <= 1'b1;
-      end else if (dread_fire) begin
+      end else if (dread_ready) begin
         dread_valid <= 1'b0;
       end
       if (queue_pop && !dat_pop) begin
@@ -95,50 +117,57 @@ module wsb_issue_data
       end
     end
     if (queue_pop) begin
-      dread_index <= queue_index[queue_read];
-      dread_entry <= queue_entry[queue_read];
-      dread_dbid <= queue_dbid[queue_read];
+      dread_index <= head_index;
+      dread_entry <= head_entry;
     end
   end
 
-  // reads in flight
-  logic [TXN_BITS-1:0] flight_entry [2];
-  logic [7:0] flight_dbid [2];
-  logic flight_write;
-  logic flight_read;
-  logic [1:0] flight_count;
-  logic flight_done;
-
-  assign flight_done = ddata_valid && ddata_beat;
+  // returned beats
+  // The merge side drives these from deep logic, so they are registered before any count or enable.
+  logic beat_valid;
+  logic [TXN_BITS-1:0] beat_entry;
+  logic beat_last;
+  logic [DATA_BITS-1:0] beat_data;
+  logic [STRB_BITS-1:0] beat_be;
+  logic [7:0] beat_dbid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      flight_write <= 1'b0;
-      flight_read <= 1'b0;
-      flight_count <= '0;
+      beat_valid <= 1'b0;
     end else begin
-      if (dread_fire) begin
-        flight_write <= !flight_write;
-      end
-      if (flight_done) begin
-        flight_read <= !flight_read;
-      end
-      if (dread_fire && !flight_done) begin
-        flight_count <= flight_count + 2'd1;
-      end else if (flight_done && !dread_fire) begin
-        flight_count <= flight_count - 2'd1;
-      end
+      beat_valid <= ddata_valid;
     end
-    if (dread_fire) begin
-      flight_entry[flight_write] <= dread_entry;
-      flight_dbid[flight_write] <= dread_dbid;
+    beat_entry <= ddata_entry;
+    beat_last <= ddata_beat;
+    beat_data <= ddata_data;
+    beat_be <= ddata_be;
+  end
+
+  always_comb begin
+    beat_dbid = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (beat_entry == TXN_BITS'(i)) begin
+        beat_dbid = entry_dbid[i];
+      end
     end
   end
 
-  logic [TXN_BITS-1:0] flight_head;
-  assign flight_head = flight_entry[flight_read];
+  // beats outstanding, for the order check only
+  logic [2:0] beats_due;
 
-  a_beat_order: assert property (@(posedge clk) rst || !ddata_valid || (flight_count != '0 && ddata_entry == flight_head));
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_due <= '0;
+    end else begin
+      beats_due <= beats_due + ((queue_pop) ? 3'd2 : 3'd0) - (beat_valid ? 3'd1 : 3'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_beat_expected: assert (!beat_valid || beats_due != '0);
+    end
+  end
 
   // data flit queue
   dat_flit_t beat_flit;
@@ -150,11 +179,11 @@ module wsb_issue_data
   logic [BEAT_BITS:0] flit_count;
 
   always_comb begin
-    beat_flit.data = ddata_data;
-    beat_flit.be = ddata_be;
-    beat_flit.data_id = {ddata_beat, 1'b0};
+    beat_flit.data = beat_data;
+    beat_flit.be = beat_be;
+    beat_flit.data_id = {beat_last, 1'b0};
     beat_flit.opcode = DAT_NON_COPY_BACK_WR_DATA;
-    beat_flit.txn_id = flight_dbid[flight_read];
+    beat_flit.txn_id = beat_dbid;
   end
 
   always_ff @(posedge clk) begin
@@ -164,22 +193,22 @@ module wsb_issue_data
       flit_count <= '0;
       flit_last <= '0;
     end else begin
-      if (ddata_valid) begin
+      if (beat_valid) begin
         flit_write <= flit_write + BEAT_BITS'(1);
-        flit_last[flit_write] <= ddata_beat;
+        flit_last[flit_write] <= beat_last;
       end
       if (dat_pop) begin
         flit_read <= flit_read + BEAT_BITS'(1);
       end
-      if (ddata_valid && !dat_pop) begin
+      if (beat_valid && !dat_pop) begin
         flit_count <= flit_count + (BEAT_BITS+1)'(1);
-      end else if (dat_pop && !ddata_valid) begin
+      end else if (dat_pop && !beat_valid) begin
         flit_count <= flit_count - (BEAT_BITS+1)'(1);
       end
     end
-    if (ddata_valid) begin
+    if (beat_valid) begin
       flit_store[flit_write] <= beat_flit;
-      flit_entry[flit_write] <= flight_head;
+      flit_entry[flit_write] <= beat_entry;
     end
   end
 
@@ -188,6 +217,6 @@ module wsb_issue_data
   assign dat_entry = flit_entry[flit_read];
   assign dat_last = flit_last[flit_read];
 
-  assign empty = queue_count == '0 && !dread_valid && flight_count == '0 && flit_count == '0;
+  assign empty = queue_count == '0 && !dread_valid && beats_due == '0 && flit_count == '0;
 
 endmodule

@@ -14,6 +14,7 @@ module wsb_tracker
   input  logic alloc_full,
 
   // fence state of the epoch counters
+  input  logic [DOMAIN_BITS+EPOCH_BITS-1:0] next_a_group,
   output logic [DOMAIN_BITS+EPOCH_BITS-1:0] look_group,
   input  logic look_last,
   input  logic look_error,
@@ -23,6 +24,9 @@ module wsb_tracker
   input  logic last_b_valid,
   input  logic [DOMAIN_BITS+EPOCH_BITS-1:0] last_b_group,
   input  logic last_b_error,
+  input  logic last_c_valid,
+  input  logic [DOMAIN_BITS+EPOCH_BITS-1:0] last_c_group,
+  input  logic last_c_error,
 
   // requests to send
   output logic req_valid,
@@ -31,7 +35,7 @@ module wsb_tracker
   output logic req_full,
   output logic req_allow_retry,
   output logic [3:0] req_pcrd_type,
-  input  logic req_pop,
+  input  logic req_room,
 
   // responses
   input  logic rsp_valid,
@@ -62,11 +66,33 @@ module wsb_tracker
 
   localparam int ENTRIES = TRACKER_ENTRIES;
   localparam int GROUP_BITS = DOMAIN_BITS + EPOCH_BITS;
-  localparam int REQ_SLOTS = 4;
+
+  // lowest set bit by a binary tree, the lower half winning at every node
+  localparam int PICK_LEVELS = $clog2(ENTRIES);
+  localparam int PICK_LEAVES = 1 << PICK_LEVELS;
+
+  function automatic logic [PICK_LEVELS:0] first_set(input logic [ENTRIES-1:0] bits);
+    logic [PICK_LEAVES-1:0] found;
+    logic [PICK_LEVELS-1:0] place [PICK_LEAVES];
+    found = PICK_LEAVES'(bits);
+    for (int leaf = 0; leaf < PICK_LEAVES; leaf++) begin
+      place[leaf] = '0;
+    end
+    for (int level = 1; level <= PICK_LEVELS; level++) begin
+      for (int node = 0; node < (PICK_LEAVES >> level); node++) begin
+        if (found[2*node]) begin
+          place[node] = place[2*node];
+        end else begin
+          place[node] = place[2*node+1] | PICK_LEVELS'(1 << (level - 1));
+        end
+        found[node] = found[2*node] || found[2*node+1];
+      end
+    end
+    return {found[0], place[0]};
+  endfunction
 
   // entry state
   logic [ENTRIES-1:0] occupied;
-  logic [ENTRIES-1:0] linked;
   logic [ENTRIES-1:0] tail;
   logic [ENTRIES-1:0] has_prev;
   logic [ENTRIES-1:0] want_send;
@@ -83,173 +109,15 @@ module wsb_tracker
   logic [TXN_BITS-1:0] prev [ENTRIES];
   logic [3:0] pcrd_type [ENTRIES];
 
-  // free entry search
-  logic alloc_ready_q;
-  logic [TXN_BITS-1:0] free_entry_q;
-  logic free_any;
-  logic [TXN_BITS-1:0] free_entry;
-  logic alloc_fire;
-
-  always_comb begin
-    free_any = 1'b0;
-    free_entry = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (!occupied[i]) begin
-        free_any = 1'b1;
-        free_entry = TXN_BITS'(i);
-      end
-    end
-  end
-
-  assign alloc_fire = alloc_valid && alloc_ready_q;
-  assign alloc_ready = alloc_ready_q;
-
-  // an allocation is followed by one idle cycle so the same-line search of the next one sees its tail bit
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      alloc_ready_q <= 1'b0;
-    end else begin
-      alloc_ready_q <= !alloc_fire && free_any;
-    end
-    free_entry_q <= free_entry;
-  end
-
-  // same-line search
-  logic s1_valid;
-  logic [TXN_BITS-1:0] s1_entry;
-  logic [LINE_BITS-1:0] s1_line;
-  logic [GROUP_BITS-1:0] s1_group;
-  logic s2_valid;
-  logic [TXN_BITS-1:0] s2_entry;
-  logic [ENTRIES-1:0] s2_match;
-  logic [ENTRIES-1:0] match_live;
-  logic [TXN_BITS-1:0] match_entry;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      s1_valid <= 1'b0;
-      s2_valid <= 1'b0;
-    end else begin
-      s1_valid <= alloc_fire;
-      s2_valid <= s1_valid;
-    end
-    s1_entry <= free_entry_q;
-    s1_line <= alloc_line;
-    s1_group <= {alloc_domain, alloc_epoch};
-    s2_entry <= s1_entry;
-    for (int j = 0; j < ENTRIES; j++) begin
-      s2_match[j] <= occupied[j] && tail[j] && line[j] == s1_line;
-    end
-  end
-
-  assign look_group = s1_group;
-  assign match_live = s2_match & occupied;
-
-  always_comb begin
-    match_entry = '0;
-    for (int j = 0; j < ENTRIES; j++) begin
-      if (match_live[j]) begin
-        match_entry = match_entry | TXN_BITS'(j);
-      end
-    end
-  end
-
-  // age matrix, lower triangle only
-  logic [ENTRIES-1:0] older [ENTRIES];
-
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_age_row
-    assign older[i][i] = 1'b0;
-    for (genvar j = 0; j < i; j++) begin : g_age_bit
-      logic j_older_q;
-      always_ff @(posedge clk) begin
-        if (rst) begin
-          j_older_q <= 1'b0;
-        end else if (alloc_fire && free_entry_q == TXN_BITS'(i)) begin
-          j_older_q <= 1'b1;
-        end else if (alloc_fire && free_entry_q == TXN_BITS'(j)) begin
-          j_older_q <= 1'b0;
-        end
-      end
-      assign older[i][j] = j_older_q;
-      assign older[j][i] = !j_older_q;
-    end
-  end
-
-  // oldest issuable entry
-  logic [ENTRIES-1:0] issuable_q;
-  logic [ENTRIES-1:0] select_q;
-  logic [ENTRIES-1:0] candidate;
-  logic [ENTRIES-1:0] oldest;
-  localparam int CREDIT_BITS = $clog2(REQ_SLOTS + 1);
-  logic [CREDIT_BITS-1:0] req_credit;
-  logic select_fire;
-
-  assign candidate = issuable_q & ~select_q;
-
-  always_comb begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      oldest[i] = candidate[i] && !(|(candidate & older[i]));
-    end
-  end
-
-  assign select_fire = req_credit != '0 && |candidate;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      issuable_q <= '0;
-      select_q <= '0;
-      req_credit <= CREDIT_BITS'(REQ_SLOTS);
-    end else begin
-      issuable_q <= linked & want_send & ~has_prev;
-      select_q <= select_fire ? oldest : '0;
-      if (select_fire && !req_pop) begin
-        req_credit <= req_credit - CREDIT_BITS'(1);
-      end else if (req_pop && !select_fire) begin
-        req_credit <= req_credit + CREDIT_BITS'(1);
-      end
-    end
-  end
-
-  // request fields of the selected entry
-  logic [TXN_BITS-1:0] select_entry;
-  logic [LINE_BITS-1:0] select_line;
-  logic [3:0] select_pcrd_type;
-
-  always_comb begin
-    select_entry = '0;
-    select_line = '0;
-    select_pcrd_type = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (select_q[i]) begin
-        select_entry = select_entry | TXN_BITS'(i);
-        select_line = select_line | line[i];
-        select_pcrd_type = select_pcrd_type | pcrd_type[i];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      req_valid <= 1'b0;
-    end else begin
-      req_valid <= |select_q;
-    end
-    req_entry <= select_entry;
-    req_line <= select_line;
-    req_full <= |(select_q & full);
-    req_allow_retry <= |(select_q & allow_retry);
-    req_pcrd_type <= select_pcrd_type;
-  end
-
   // response decode
   logic rsp_in_range;
   logic [TXN_BITS-1:0] rsp_entry;
-  logic [ENTRIES-1:0] rsp_select;
   logic [ENTRIES-1:0] rsp_hit;
   logic is_retry;
   logic is_comp;
   logic is_dbid;
   logic is_grant;
+  logic rsp_any;
   logic [GROUP_BITS-1:0] rsp_group;
   logic [LINE_INDEX_BITS-1:0] rsp_index;
   logic comp_now;
@@ -260,12 +128,29 @@ module wsb_tracker
   assign is_comp = rsp_opcode == RSP_COMP || rsp_opcode == RSP_COMP_DBID_RESP;
   assign is_dbid = rsp_opcode == RSP_DBID_RESP || rsp_opcode == RSP_COMP_DBID_RESP;
   assign is_grant = rsp_opcode == RSP_PCRD_GRANT;
+  assign rsp_any = rsp_valid && rsp_in_range && !is_grant;
+
+  // the TxnID is decoded in two halves to keep the fanout of the flit register low
+  localparam int LOW_BITS = TXN_BITS / 2;
+  localparam int HIGH_BITS = TXN_BITS - LOW_BITS;
+  logic [(1 << LOW_BITS)-1:0] rsp_low;
+  logic [(1 << HIGH_BITS)-1:0] rsp_high;
+  logic [ENTRIES-1:0] rsp_select;
+  logic [ENTRIES-1:0] comp_hit;
 
   always_comb begin
+    for (int k = 0; k < (1 << LOW_BITS); k++) begin
+      rsp_low[k] = rsp_entry[LOW_BITS-1:0] == LOW_BITS'(k);
+    end
+    for (int k = 0; k < (1 << HIGH_BITS); k++) begin
+      rsp_high[k] = rsp_any && rsp_entry[TXN_BITS-1:LOW_BITS] == HIGH_BITS'(k);
+    end
     rsp_group = '0;
     rsp_index = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      rsp_select[i] = rsp_in_range && rsp_entry == TXN_BITS'(i);
+      rsp_select[i] = rsp_low[i % (1 << LOW_BITS)] && rsp_high[i >> LOW_BITS];
+      rsp_hit[i] = rsp_select[i];
+      comp_hit[i] = rsp_select[i] && is_comp && data_done[i];
       if (rsp_select[i]) begin
         rsp_group = rsp_group | group[i];
         rsp_index = rsp_index | index[i];
@@ -273,23 +158,10 @@ module wsb_tracker
     end
   end
 
-  assign rsp_hit = rsp_valid ? rsp_select : '0;
-  assign comp_now = is_comp && |(rsp_hit & data_done);
+  assign comp_now = |comp_hit;
 
-  assign err_valid = is_comp && |rsp_hit && rsp_error != 2'b00;
+  assign err_valid = is_comp && rsp_any && rsp_error != 2'b00;
   assign err_group = rsp_group;
-
-  // dbid to the data side
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      dbid_valid <= 1'b0;
-    end else begin
-      dbid_valid <= is_dbid && |rsp_hit;
-    end
-    dbid_entry <= rsp_entry;
-    dbid_dbid <= rsp_dbid;
-    dbid_index <= rsp_index;
-  end
 
   // last data flit sent
   // An entry whose Comp is already in completes one cycle after its last flit, behind any Comp of
@@ -306,16 +178,18 @@ module wsb_tracker
     sent_group = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       sent_hit[i] = sent_valid && sent_entry == TXN_BITS'(i);
-      if (sent_hit[i]) begin
+      if (sent_entry == TXN_BITS'(i)) begin
         sent_group = sent_group | group[i];
       end
     end
   end
 
-  assign sent_comp = |(sent_hit & comp_seen) || (is_comp && |rsp_hit && rsp_entry == sent_entry);
-  assign defer_fire = defer_valid && !comp_now;
+  assign sent_comp = |(sent_hit & comp_seen) || (is_comp && rsp_any && rsp_entry == sent_entry);
+  // a waiting completion gives way to any Comp flit, which keeps comp_now off its path
+  assign defer_fire = defer_valid && !(rsp_any && is_comp);
   assign dat_hold = defer_valid;
 
+  // the capture runs while nothing waits, to keep the deep sent_comp off an enable
   always_ff @(posedge clk) begin
     if (rst) begin
       defer_valid <= 1'b0;
@@ -324,98 +198,304 @@ module wsb_tracker
     end else if (defer_fire) begin
       defer_valid <= 1'b0;
     end
-    if (sent_valid && sent_comp) begin
+    if (!defer_valid) begin
       defer_entry <= sent_entry;
       defer_group <= sent_group;
     end
   end
 
   // completion
+  logic free_now;
+  logic [TXN_BITS-1:0] free_entry;
   logic [ENTRIES-1:0] free_hit;
   logic freed_valid;
   logic [TXN_BITS-1:0] freed_entry;
 
+  assign free_now = comp_now || defer_fire;
+  assign free_entry = comp_now ? rsp_entry : defer_entry;
+
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      free_hit[i] = (comp_now && rsp_hit[i]) || (defer_fire && defer_entry == TXN_BITS'(i));
+      free_hit[i] = comp_hit[i] || (defer_fire && defer_entry == TXN_BITS'(i));
     end
   end
 
-  assign dec_valid = comp_now || defer_fire;
+  assign dec_valid = free_now;
   assign dec_group = comp_now ? rsp_group : defer_group;
+
   // a notice that is still on its way to the entries is matched against the response directly
   logic notice_a_hit;
   logic notice_b_hit;
+  logic notice_c_hit;
 
   assign notice_a_hit = last_a_valid && rsp_group == last_a_group;
   assign notice_b_hit = last_b_valid && rsp_group == last_b_group;
-  assign fast_drain = comp_now && (|(rsp_hit & last_live) || notice_a_hit || notice_b_hit);
-  assign fast_error = |(rsp_hit & last_error) || (notice_a_hit && last_a_error) || (notice_b_hit && last_b_error) || rsp_error != 2'b00;
+  assign notice_c_hit = last_c_valid && rsp_group == last_c_group;
+  assign fast_drain = comp_now && (|(rsp_hit & last_live) || notice_a_hit || notice_b_hit || notice_c_hit);
+  assign fast_error = |(rsp_hit & last_error) || (notice_a_hit && last_a_error) || (notice_b_hit && last_b_error)
+                      || (notice_c_hit && last_c_error) || rsp_error != 2'b00;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       freed_valid <= 1'b0;
     end else begin
-      freed_valid <= dec_valid;
+      freed_valid <= free_now;
     end
-    freed_entry <= comp_now ? rsp_entry : defer_entry;
+    freed_entry <= free_entry;
   end
 
-  // credit grants per type and the retry queue
-  localparam int GRANT_BITS = TXN_BITS + 1;
-  logic [GRANT_BITS-1:0] grant_count [16];
-  logic [15:0] grant_any;
-  logic [ENTRIES-1:0] grant_candidate;
-  logic [ENTRIES-1:0] grant_first;
-  logic [ENTRIES-1:0] grant_select_q;
-  logic grant_select_valid;
-  logic [3:0] grant_type_q;
-  logic [3:0] grant_first_type;
+  // free entry pick
+  // The pick register always names a free entry when alloc_ready is high. An entry freed while
+  // no other is free is picked in the same edge, so it can be allocated in the next cycle.
+  logic pick_valid;
+  logic [TXN_BITS-1:0] pick_entry;
+  logic alloc_fire;
+  logic [ENTRIES-1:0] pick_mask;
+  logic [ENTRIES-1:0] free_other;
+  logic free_other_any;
+  logic [TXN_BITS-1:0] free_other_entry;
+
+  assign alloc_fire = alloc_valid && pick_valid;
+  assign alloc_ready = pick_valid;
 
   always_comb begin
-    for (int t = 0; t < 16; t++) begin
-      grant_any[t] = grant_count[t] != '0;
-    end
     for (int i = 0; i < ENTRIES; i++) begin
-      grant_candidate[i] = wait_grant[i] && grant_any[pcrd_type[i]];
+      pick_mask[i] = pick_valid && pick_entry == TXN_BITS'(i);
     end
-    grant_first = '0;
-    grant_first_type = '0;
-    for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (grant_candidate[i]) begin
-        grant_first = '0;
-        grant_first[i] = 1'b1;
-        grant_first_type = pcrd_type[i];
+  end
+
+  assign free_other = ~occupied & ~pick_mask;
+
+  assign {free_other_any, free_other_entry} = first_set(free_other);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pick_valid <= 1'b0;
+      pick_entry <= '0;
+    end else if (!pick_valid || alloc_fire) begin
+      pick_valid <= free_other_any || free_now;
+      pick_entry <= free_other_any ? free_other_entry : free_entry;
+    end
+  end
+
+  // same-line search
+  // The new line is compared with every entry in the cycle after the allocation and the raw
+  // result is registered; the tail mask and the encoding follow one cycle later. The tail bits are
+  // read only then, so they hold every earlier allocation and drop any entry freed in between.
+  logic s1_valid;
+  logic [TXN_BITS-1:0] s1_entry;
+  logic [LINE_BITS-1:0] s1_line;
+  logic [GROUP_BITS-1:0] s1_group;
+  logic s2_valid;
+  logic [TXN_BITS-1:0] s2_entry;
+  logic [ENTRIES-1:0] same_line_q;
+  logic [ENTRIES-1:0] match;
+  logic match_any;
+  logic [TXN_BITS-1:0] match_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+    end else begin
+      s1_valid <= alloc_fire;
+      s2_valid <= s1_valid;
+    end
+    s1_entry <= pick_entry;
+    s1_line <= alloc_line;
+    s1_group <= {alloc_domain, alloc_epoch};
+    s2_entry <= s1_entry;
+    for (int j = 0; j < ENTRIES; j++) begin
+      same_line_q[j] <= line[j] == s1_line;
+    end
+  end
+
+  assign look_group = s1_group;
+  assign match = same_line_q & tail;
+  assign match_any = |match;
+
+  always_comb begin
+    match_entry = '0;
+    for (int j = 0; j < ENTRIES; j++) begin
+      if (match[j]) begin
+        match_entry = match_entry | TXN_BITS'(j);
       end
+    end
+  end
+
+  // age matrix, lower triangle only
+  logic [ENTRIES-1:0] older [ENTRIES];
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_age_row
+    assign older[i][i] = 1'b0;
+    for (genvar j = 0; j < i; j++) begin : g_age_bit
+      logic j_older_q;
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          j_older_q <= 1'b0;
+        end else if (alloc_fire && pick_entry == TXN_BITS'(i)) begin
+          j_older_q <= 1'b1;
+        end else if (alloc_fire && pick_entry == TXN_BITS'(j)) begin
+          j_older_q <= 1'b0;
+        end
+      end
+      assign older[i][j] = j_older_q;
+      assign older[j][i] = !j_older_q;
+    end
+  end
+
+  // oldest issuable entry, sent in the next cycle
+  // A new entry without an older one of its line is selected in the cycle it is linked when no
+  // linked entry waits, because it is then the oldest candidate.
+  logic [ENTRIES-1:0] candidate;
+  logic [ENTRIES-1:0] oldest;
+  logic [ENTRIES-1:0] select_q;
+  logic candidate_any;
+  logic fresh_fire;
+
+  assign candidate = want_send & ~has_prev;
+  assign candidate_any = |candidate;
+  assign fresh_fire = req_room && !candidate_any && s2_valid && !match_any;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      oldest[i] = candidate[i] && !(|(candidate & older[i]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant_select_valid <= 1'b0;
-      grant_select_q <= '0;
-      grant_type_q <= '0;
+      req_valid <= 1'b0;
+      select_q <= '0;
+    end else begin
+      req_valid <= req_room && (candidate_any || (s2_valid && !match_any));
+      for (int i = 0; i < ENTRIES; i++) begin
+        select_q[i] <= req_room && (oldest[i] || (fresh_fire && s2_entry == TXN_BITS'(i)));
+      end
+    end
+  end
+
+  // request fields of the selected entry
+  always_comb begin
+    req_entry = '0;
+    req_line = '0;
+    req_pcrd_type = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (select_q[i]) begin
+        req_entry = req_entry | TXN_BITS'(i);
+        req_line = req_line | line[i];
+        req_pcrd_type = req_pcrd_type | pcrd_type[i];
+      end
+    end
+  end
+
+  assign req_full = |(select_q & full);
+  assign req_allow_retry = |(select_q & allow_retry);
+
+  // dbid to the data side
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      dbid_valid <= 1'b0;
+    end else begin
+      dbid_valid <= is_dbid && rsp_any;
+    end
+    dbid_entry <= rsp_entry;
+    dbid_dbid <= rsp_dbid;
+    dbid_index <= rsp_index;
+  end
+
+  // credit grants per type and the retry queue
+  // A grant takes four cycles (candidates, pick, apply, settle), so the candidate vector and the
+  // pick each have a cycle of their own. The settle cycle lets the registered grant_any see the
+  // count after the take. Nothing but the apply step clears a waiting entry.
+  localparam int GRANT_BITS = TXN_BITS + 1;
+  localparam logic [1:0] GRANT_LOOK = 2'd0;
+  localparam logic [1:0] GRANT_PICK = 2'd1;
+  localparam logic [1:0] GRANT_APPLY = 2'd2;
+  localparam logic [1:0] GRANT_SETTLE = 2'd3;
+
+  logic [GRANT_BITS-1:0] grant_count [16];
+  logic [15:0] grant_any;
+  logic [1:0] grant_state;
+  logic [ENTRIES-1:0] grant_candidate_q;
+  logic grant_found;
+  logic [TXN_BITS-1:0] grant_first;
+  logic [TXN_BITS-1:0] grant_entry_q;
+  logic [3:0] grant_type;
+  logic grant_take;
+
+  always_comb begin
+    grant_type = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (grant_entry_q == TXN_BITS'(i)) begin
+        grant_type = pcrd_type[i];
+      end
+    end
+  end
+
+  assign {grant_found, grant_first} = first_set(grant_candidate_q);
+
+  assign grant_take = grant_state == GRANT_APPLY;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      grant_state <= GRANT_LOOK;
+      grant_candidate_q <= '0;
+      grant_any <= '0;
       for (int t = 0; t < 16; t++) begin
         grant_count[t] <= '0;
       end
     end else begin
-      if (grant_select_valid) begin
-        grant_select_valid <= 1'b0;
-      end else begin
-        grant_select_valid <= |grant_candidate;
-        grant_select_q <= grant_first;
-        grant_type_q <= grant_first_type;
+      for (int t = 0; t < 16; t++) begin
+        grant_any[t] <= grant_count[t] != '0;
       end
+      case (grant_state)
+        GRANT_LOOK: begin
+          grant_state <= GRANT_PICK;
+        end
+        GRANT_PICK: begin
+          grant_state <= grant_found ? GRANT_APPLY : GRANT_LOOK;
+        end
+        GRANT_APPLY: begin
+          grant_state <= GRANT_SETTLE;
+        end
+        default: begin
+          grant_state <= GRANT_LOOK;
+        end
+      endcase
       for (int t = 0; t < 16; t++) begin
         logic add;
         logic take;
         add = rsp_valid && is_grant && rsp_pcrd_type == 4'(t);
-        take = grant_select_valid && grant_type_q == 4'(t);
+        take = grant_take && grant_type == 4'(t);
         if (add && !take) begin
           grant_count[t] <= grant_count[t] + GRANT_BITS'(1);
         end else if (take && !add) begin
           grant_count[t] <= grant_count[t] - GRANT_BITS'(1);
         end
+      end
+      for (int i = 0; i < ENTRIES; i++) begin
+        grant_candidate_q[i] <= wait_grant[i] && grant_any[pcrd_type[i]];
+      end
+    end
+    grant_entry_q <= grant_first;
+  end
+
+  // notice targets
+  // Entries are compared with a notice's group one cycle ahead of the notice, to keep the wide
+  // fanout of the group apart from the entry updates. An entry allocated in that edge is left
+  // out, because its own lookup already sees the state behind the notice.
+  logic [ENTRIES-1:0] notice_a_target;
+  logic [ENTRIES-1:0] notice_b_target;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (rst) begin
+        notice_a_target[i] <= 1'b0;
+        notice_b_target[i] <= 1'b0;
+      end else begin
+        notice_a_target[i] <= occupied[i] && group[i] == next_a_group;
+        notice_b_target[i] <= occupied[i] && group[i] == last_c_group;
       end
     end
   end
@@ -425,7 +505,6 @@ module wsb_tracker
     for (int i = 0; i < ENTRIES; i++) begin
       if (rst) begin
         occupied[i] <= 1'b0;
-        linked[i] <= 1'b0;
         tail[i] <= 1'b0;
         has_prev[i] <= 1'b0;
         want_send[i] <= 1'b0;
@@ -435,7 +514,7 @@ module wsb_tracker
         last_live[i] <= 1'b0;
         last_error[i] <= 1'b0;
       end else begin
-        if (alloc_fire && free_entry_q == TXN_BITS'(i)) begin
+        if (alloc_fire && pick_entry == TXN_BITS'(i)) begin
           occupied[i] <= 1'b1;
           last_live[i] <= 1'b0;
           last_error[i] <= 1'b0;
@@ -450,13 +529,13 @@ module wsb_tracker
           end
         end
 
-        if (last_a_valid && occupied[i] && group[i] == last_a_group) begin
+        if (last_a_valid && occupied[i] && notice_a_target[i]) begin
           last_live[i] <= 1'b1;
           if (last_a_error) begin
             last_error[i] <= 1'b1;
           end
         end
-        if (last_b_valid && occupied[i] && group[i] == last_b_group) begin
+        if (last_b_valid && occupied[i] && notice_b_target[i]) begin
           last_live[i] <= 1'b1;
           if (last_b_error) begin
             last_error[i] <= 1'b1;
@@ -464,23 +543,22 @@ module wsb_tracker
         end
 
         if (s2_valid && s2_entry == TXN_BITS'(i)) begin
-          linked[i] <= 1'b1;
           tail[i] <= 1'b1;
-          has_prev[i] <= |match_live;
-          want_send[i] <= 1'b1;
+          has_prev[i] <= match_any;
+          want_send[i] <= !fresh_fire;
         end else if (freed_valid && prev[i] == freed_entry) begin
           has_prev[i] <= 1'b0;
         end
 
-        if (s2_valid && match_live[i]) begin
+        if (s2_valid && match[i]) begin
           tail[i] <= 1'b0;
         end
 
-        if (select_fire && oldest[i]) begin
+        if (req_room && oldest[i]) begin
           want_send[i] <= 1'b0;
         end
 
-        if (grant_select_valid && grant_select_q[i]) begin
+        if (grant_take && grant_entry_q == TXN_BITS'(i)) begin
           wait_grant[i] <= 1'b0;
           want_send[i] <= 1'b1;
         end
@@ -491,13 +569,12 @@ module wsb_tracker
         if (rsp_hit[i] && is_comp) begin
           comp_seen[i] <= 1'b1;
         end
-        if (sent_hit[i] && !sent_comp) begin
+        if (sent_hit[i]) begin
           data_done[i] <= 1'b1;
         end
 
         if (free_hit[i]) begin
           occupied[i] <= 1'b0;
-          linked[i] <= 1'b0;
           tail[i] <= 1'b0;
           has_prev[i] <= 1'b0;
           want_send[i] <= 1'b0;
@@ -514,7 +591,7 @@ module wsb_tracker
   // entry fields
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
-      if (alloc_fire && free_entry_q == TXN_BITS'(i)) begin
+      if (alloc_fire && pick_entry == TXN_BITS'(i)) begin
         line[i] <= alloc_line;
         index[i] <= alloc_index;
         group[i] <= {alloc_domain, alloc_epoch};
@@ -536,6 +613,14 @@ module wsb_tracker
       empty <= 1'b1;
     end else begin
       empty <= !(|occupied);
+    end
+  end
+
+  // entry bookkeeping checks
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      a_pick_free: assert (!pick_valid || !occupied[pick_entry]);
+      a_grant_waits: assert (!grant_take || wait_grant[grant_entry_q]);
     end
   end
 
