@@ -1090,6 +1090,63 @@ module wsb_tb;
     case_end("older_line_overwrite");
   endtask
 
+  function automatic int first_request(logic [33:0] line);
+    foreach (request_log[k]) begin
+      if (request_log[k] == line) begin
+        return k;
+      end
+    end
+    return NONE;
+  endfunction
+
+  // a write to a full set makes its oldest line ready, and a fence closes
+  // the open lines in every way
+  task automatic set_full_order();
+    logic [33:0] lines [8];
+    logic [33:0] line;
+    int f;
+    int position [8];
+    case_begin("set_full_order");
+    reg_write(REG_HOLD, 32'h0);
+    chi_comp_delay = 40;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int round = 0; round < 2; round++) begin
+        request_log.delete();
+        for (int k = 0; k < 8; k++) begin
+          line = random_line(slice);
+          line[4:0] = round == 0 ? 5'd9 : 5'd22;
+          lines[k] = line_in_slice(line, slice);
+        end
+        for (int k = 0; k < 4; k++) begin
+          void'(write_half(round, 1, 8 + slice, lines[k], k % 2, 32'h1 << k));
+        end
+        wait_cycles(20);
+        for (int k = 4; k < 8; k++) begin
+          void'(write_half(round, 1, 8 + slice, lines[k], k % 2, 32'h1 << k));
+        end
+        wait_cycles(30);
+        f = fence(round, 2, 8 + slice);
+        wait_b(f, 2000);
+        wait_quiet(2000);
+        for (int k = 0; k < 8; k++) begin
+          position[k] = first_request(lines[k]);
+          if (position[k] == NONE) begin
+            fail($sformatf("line %h of a full set never reached CHI", lines[k]));
+          end
+        end
+        for (int k = 1; k < 5; k++) begin
+          if (position[k] < position[k - 1]) begin
+            fail($sformatf("slice %0d: line %0d of a full set reached CHI before the older line %0d", slice, k,
+                           k - 1));
+          end
+        end
+      end
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_comp_delay = 7 * TRACKER_ENTRIES;
+    case_end("set_full_order");
+  endtask
+
   // cfg_rst_n low for a long time while the core carries traffic
   task automatic cfg_reset_hold();
     int released;
@@ -1375,6 +1432,7 @@ module wsb_tb;
     closed_line_hit();
     merge_before_read();
     older_line_overwrite();
+    set_full_order();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line

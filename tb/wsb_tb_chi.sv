@@ -237,6 +237,9 @@ module wsb_tb_chi #(
       turnaround_sum += cycle - t_freed[txn];
       turnaround_count++;
     end
+    if (allow_retry) begin
+      request_log.push_back(line);
+    end
     requests++;
     open_count++;
     t_open[txn] = 1'b1;

@@ -37,6 +37,9 @@ package wsb_tb_pkg;
   logic [63:0] watch_enables [$];
   int watch_request [$];
 
+  // lines in the order their first WriteUnique reached CHI
+  logic [33:0] request_log [$];
+
   // stream table as the bench wrote it
   bit map_valid [STREAMS];
   int map_domain [STREAMS];
@@ -141,10 +144,14 @@ package wsb_tb_pkg;
   endfunction
 
   // move a line to a slice without changing its set
+  // bit 6 is the low bit of its pair in the fold and bit 5 the high bit
   function automatic logic [33:0] line_in_slice(logic [33:0] line, int slice);
     logic [33:0] moved;
+    logic [1:0] change;
     moved = line;
-    moved[6:5] = moved[6:5] ^ 2'(slice_of(line) ^ slice);
+    change = 2'(slice_of(line) ^ slice);
+    moved[6] = moved[6] ^ change[0];
+    moved[5] = moved[5] ^ change[1];
     return moved;
   endfunction
 
