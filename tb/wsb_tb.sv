@@ -1150,6 +1150,7 @@ module wsb_tb;
   // cfg_rst_n low for a long time while the core carries traffic
   task automatic cfg_reset_hold();
     int released;
+    int edges;
     logic last_phase;
     logic [31:0] data;
     logic [1:0] resp;
@@ -1165,12 +1166,23 @@ module wsb_tb;
       end
     end
     axil.quiet_check = 1'b0;
-    cfg_rst_drive = 1'b1;
-    released = cycle;
 
-    // half rate again a few cycles after the release
-    wait_cycles(6);
+    // the pin rises at the next falling edge, then two synchronizer flops
+    // and the phase register take one rising edge each
+    @(posedge core_clk);
+    cfg_rst_drive = 1'b1;
     @(negedge core_clk);
+    released = cycle;
+    edges = 0;
+    while (s_axil_phase === 1'b1 && edges < 20) begin
+      @(negedge core_clk);
+      edges++;
+    end
+    if (edges != 3) begin
+      fail($sformatf("s_axil_phase first low %0d cycles after cfg_rst_n rose, expected 3", edges));
+    end
+
+    // half rate from then on
     last_phase = s_axil_phase;
     repeat (200) begin
       @(negedge core_clk);
@@ -1854,12 +1866,12 @@ module wsb_tb;
   endtask
 
   task automatic test_random();
-    start(16, 1'b1);
-    for (int s = 16; s < 24; s++) begin
-      map_stream(s, s - 16);
+    start(32, 1'b1);
+    for (int s = 32; s < 40; s++) begin
+      map_stream(s, s - 32);
     end
     reg_write(REG_HOLD, 32'($urandom % 96));
-    stream_count = 24;
+    stream_count = 40;
     make_pool(40);
     fence_pct = 5;
     error_pct = 3;
@@ -1875,7 +1887,7 @@ module wsb_tb;
     run_traffic(MIXED, 1500);
     gpu0.bready_pct = 100;
     gpu1.bready_pct = 100;
-    close_domains(16, 4000);
+    close_domains(32, 4000);
     fence_figure();
     finish_run();
   endtask
