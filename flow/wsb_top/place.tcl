@@ -51,8 +51,8 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set bottom [$core yMin]
 set top [$core yMax]
 set edge_groups [list \
-  gpu0_edge [list $west_edge $bottom $strip_west_end $middle] {u_port0.u_aw_fifo* u_port0.u_w_fifo* u_port0.u_b_fifo*} \
-  gpu1_edge [list $west_edge $middle $strip_west_end $top] {u_port1.u_aw_fifo* u_port1.u_w_fifo* u_port1.u_b_fifo*} \
+  gpu0_edge [list $west_edge $bottom $strip_west_end $middle] {u_port0.u_aw_fifo* u_port0.u_w_fifo* u_port0.u_b_fifo* u_port0.aw_edge* u_port0.w_edge* u_port0.awready* u_port0.wready*} \
+  gpu1_edge [list $west_edge $middle $strip_west_end $top] {u_port1.u_aw_fifo* u_port1.u_w_fifo* u_port1.u_b_fifo* u_port1.aw_edge* u_port1.w_edge* u_port1.awready* u_port1.wready*} \
   chi_south_edge [list $strip_east_start $bottom $east_edge $middle] {u_edge0.* u_edge1.*} \
   chi_north_edge [list $strip_east_start $middle $east_edge $top] {u_edge2.* u_edge3.*}]
 foreach {name box patterns} $edge_groups {
