@@ -16,7 +16,7 @@ $(FLOW_BUILD)/%/1_synth.v: $(FLOW_BUILD)/%/1_synth.stamp
 	  || { tail -20 $(@D)/1_synth.log; exit 1; }
 
 define layout_stage
-	LEVEL=$* RESULTS=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$($*_MACROS)" \
+	LEVEL=$* RESULTS=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$($*_MACROS)" THREADS=$(FLOW_THREADS) \
 	  $(LAYOUT_TOOL) -exit $(1) > $(basename $@).log 2>&1 \
 	  || { tail -20 $(basename $@).log; exit 1; }
 endef
@@ -32,6 +32,38 @@ $(FLOW_BUILD)/%/4_scan.odb: $(FLOW_BUILD)/%/4_scan.stamp
 
 $(FLOW_BUILD)/%/5_place.odb: $(FLOW_BUILD)/%/5_place.stamp
 	$(call layout_stage,flow/place.tcl)
+
+$(FLOW_BUILD)/%/5_1_stitch.odb: $(FLOW_BUILD)/%/5_1_stitch.stamp
+	$(call layout_stage,flow/scan_stitch.tcl)
+
+$(FLOW_BUILD)/%/5_2_cts.odb: $(FLOW_BUILD)/%/5_2_cts.stamp
+	$(call layout_stage,flow/cts.tcl)
+
+$(FLOW_BUILD)/%/5_3_route.odb: $(FLOW_BUILD)/%/5_3_route.stamp
+	$(call layout_stage,flow/route.tcl)
+
+$(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/6_final.stamp
+	$(call layout_stage,flow/finish.tcl)
+
+# Hand-off views of a block, each in a session of its own: the abstract, then
+# one Liberty view per corner with that corner alone loaded.
+$(FLOW_BUILD)/%/views/views.done: $(FLOW_BUILD)/%/views/views.stamp
+	LEVEL=$* RESULTS=$(FLOW_BUILD)/$*/views SOURCE_DB=$(FLOW_BUILD)/$*/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACROS="$($*_MACROS)" $(LAYOUT_TOOL) -exit flow/abstract.tcl > $(@D)/abstract.log 2>&1 \
+	  || { tail -20 $(@D)/abstract.log; exit 1; }
+	for corner in slow typical fast; do \
+	  LEVEL=$* RESULTS=$(FLOW_BUILD)/$* CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$($*_MACROS)" \
+	    $(LAYOUT_TOOL) -exit flow/views.tcl > $(@D)/$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# an ECO round on the final database of LEVEL
+define eco_round
+	LEVEL=$(1) RESULTS=$(FLOW_BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$($(1)_MACROS)" THREADS=$(FLOW_THREADS) \
+	  $(LAYOUT_TOOL) -exit flow/eco.tcl > $(FLOW_BUILD)/$(1)/6_eco.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/$(1)/6_eco.log; exit 1; }
+endef
 
 # each stage writes its DEF beside the database
 $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb
