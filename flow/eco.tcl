@@ -79,7 +79,13 @@ lassign [judge_markers $markers [notch_pin_boxes]] marker_count notch_markers ma
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set extra {}
 lappend extra [format "before ECO       setup WNS %.1f ps, hold WNS %.1f ps (%s)" $before_wns $before_hold $source]
-lappend extra "changed cells    [expr {[llength [$block getInsts]] - [dict size $before_insts]}] more instances, $touched nets routed again"
+set added 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isFiller] && ![dict exists $before_insts [$inst getName]]} {
+    incr added
+  }
+}
+lappend extra "changed cells    $added added, $touched nets cleared for routing"
 lappend extra "router markers   $marker_count, $notch_markers of them at notch-edge pins ($marker_kinds)"
 write_figures 6_eco $extra
 
