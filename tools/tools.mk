@@ -99,3 +99,7 @@ wsb_top_equivalence: $(FLOW_BUILD)/wsb_top/equivalence/report.json
 VERIFY_SEED ?= 1
 SIM_FOUR_STATE = poppy sim --seed $(VERIFY_SEED) -f $(1) --top $(2)
 SIM_GATES = poppy sim -nospecify --seed $(VERIFY_SEED) -f $(1) --top $(2)
+
+# the top-level bench in the four-state simulator: make bench-sim TEST=orders
+BENCH_TIMESCALE = 1ns/1ps
+SIM_BENCH = poppy sim --timescale $(BENCH_TIMESCALE) --seed $(VERIFY_SEED) -f $(1) --top $(2)
