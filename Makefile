@@ -40,3 +40,16 @@ pictures: runs/wsb_slice_place.png runs/wsb_top_place.png
 
 runs/%_place.png: build/%/5_place.png scripts/shrink_png.py
 	python3 scripts/shrink_png.py $< $@ 3
+
+# the top-level bench in the project's four-state simulator, one run per test
+BENCH_TESTS = workload edge orders retries fences merges errors core_reset cfg_reset mbist random
+BENCH_BUILD = build/bench
+.PHONY: bench-sim
+bench-sim: $(foreach test,$(BENCH_TESTS),$(BENCH_BUILD)/$(test).log)
+
+$(BENCH_BUILD)/%.log: $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) tb/wsb_tb.f sim/ICGx1_ASAP7_75t_R.sv
+	@mkdir -p $(@D)
+	@(echo sim/ICGx1_ASAP7_75t_R.sv; cat tb/wsb_tb.f) > $(@D)/files.f
+	$(call SIM_BENCH,$(@D)/files.f,wsb_tb) +test=$* +period_ns=0.8333 > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
+	@tail -1 $@.tmp | grep -q "^BENCH PASS" || { grep -E "ERROR|FIGURE" $@.tmp | head; tail -1 $@.tmp; exit 1; }
+	@mv $@.tmp $@
