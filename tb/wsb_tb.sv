@@ -1567,7 +1567,7 @@ module wsb_tb;
 
     // unmapped register addresses and an unmapped stream
     case_begin("unmapped");
-    axil.ready_late = 3;
+    axil.ready_late = 8;
     axil_access(1'b0, 12'h01C, 32'h0, errors_after, resp);
     if (resp != RESP_SLVERR) begin
       fail($sformatf("read of unmapped register 01c answered %0d", resp));
