@@ -1,10 +1,16 @@
-# Top level on the slice abstract: floorplan, grid, scan flops, placement,
-# early drop run and global route. Include after flow/flow.mk.
+# Top level on the slice abstract and timing views: floorplan, grid, scan
+# flops, placement, early drop run, scan stitching, clock tree and routing.
+# Include after flow/flow.mk.
 
 TOP_BUILD = $(FLOW_BUILD)/wsb_top
-SLICE_SOURCE ?= $(FLOW_BUILD)/wsb_slice/5_place.odb
+
+# The abstract comes from the routed slice once it exists, else from the
+# placed one. The Liberty views come from the slice's own view stage.
+SLICE_SOURCE ?= $(firstword $(wildcard $(FLOW_BUILD)/wsb_slice/6_final.odb) $(FLOW_BUILD)/wsb_slice/5_place.odb)
 SLICE_VIEWS ?= $(FLOW_BUILD)/wsb_slice/views
 SLICE_LEF = $(SLICE_VIEWS)/wsb_slice.lef
+SLICE_LIB_SLOW = $(SLICE_VIEWS)/wsb_slice_slow.lib
+SLICE_LIB_FAST = $(SLICE_VIEWS)/wsb_slice_fast.lib
 
 # kit
 # The top reads a copy of the platform whose technology LEF enables the
@@ -18,8 +24,11 @@ $(TOP_KIT_LEF): flow/tech_lef.tcl
 	tclsh flow/tech_lef.tcl $(KIT_SOURCE) $(TOP_KIT)
 
 # abstract
-$(SLICE_VIEWS)/wsb_slice.stamp: $(SLICE_SOURCE) $(TOP_KIT_LEF) flow/common.tcl flow/abstract.tcl FORCE
-	$(stamp)
+# The slice database is an input, never a target, so that a top run does not
+# rebuild the slice. Its checksum goes into the stamp instead.
+$(SLICE_VIEWS)/wsb_slice.stamp: $(TOP_KIT_LEF) flow/common.tcl flow/abstract.tcl FORCE
+	@test -f $(SLICE_SOURCE) || { echo "no slice database $(SLICE_SOURCE)"; exit 1; }
+	$(call stamp,$(shell md5sum $(SLICE_SOURCE)))
 
 $(SLICE_LEF): export SOURCE_DB = $(SLICE_SOURCE)
 $(SLICE_LEF): private PLATFORM_DIR = $(TOP_KIT)
@@ -39,20 +48,41 @@ $(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_floorplan.def $(TOP_SCRIPTS) flow/wsb_t
 $(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.def $(TOP_KIT_LEF) flow/common.tcl flow/scan_swap.tcl flow/wsb_top/scan.tcl FORCE
 	$(stamp)
 
-$(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.def $(TOP_SCRIPTS) flow/wsb_top/place.tcl $(TOP_SDC) FORCE
+$(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) flow/wsb_top/corners.tcl flow/wsb_top/place.tcl \
+  $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/5_1_stitch.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) flow/wsb_top/corners.tcl \
+  flow/wsb_top/figures.tcl flow/wsb_top/stitch.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/5_2_cts.stamp: $(TOP_BUILD)/5_1_stitch.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+  flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/cts.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/5_3_global_route.stamp: $(TOP_BUILD)/5_2_cts.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+  flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/global_route.tcl \
+  flow/wsb_top/crossings.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/5_4_route.stamp: $(TOP_BUILD)/5_3_global_route.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+  flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/route.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP_BUILD)/top_ir.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_ir.tcl FORCE
 	$(stamp)
 
-$(TOP_BUILD)/6_global_route.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_congestion.tcl FORCE
+$(TOP_BUILD)/6_global_route.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_congestion.tcl flow/wsb_top/crossings.tcl FORCE
 	$(stamp)
 
-$(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/5_place.odb \
-$(TOP_BUILD)/top_ir.txt $(TOP_BUILD)/6_global_route.odb: export SLICE_LEF := $(SLICE_LEF)
+TOP_STAGES = $(foreach stage,2_floorplan 3_pdn 5_place 5_1_stitch 5_2_cts 5_3_global_route 5_4_route 6_global_route,$(TOP_BUILD)/$(stage).odb) \
+  $(TOP_BUILD)/top_ir.txt
 
-$(TOP_BUILD)/2_floorplan.odb $(TOP_BUILD)/3_pdn.odb $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/5_place.odb \
-$(TOP_BUILD)/top_ir.txt $(TOP_BUILD)/6_global_route.odb $(TOP_BUILD)/5_place.png: private PLATFORM_DIR = $(TOP_KIT)
+$(TOP_STAGES): export SLICE_LEF := $(SLICE_LEF)
+$(TOP_STAGES): export SLICE_LIB_SLOW := $(SLICE_LIB_SLOW)
+$(TOP_STAGES): export SLICE_LIB_FAST := $(SLICE_LIB_FAST)
+
+$(TOP_STAGES) $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/5_place.png: private PLATFORM_DIR = $(TOP_KIT)
 
 $(TOP_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/%/2_floorplan.odb: $(FLOW_BUILD)/%/2_floorplan.stamp
 	$(call layout_stage,flow/wsb_top/floorplan.tcl)
@@ -69,6 +99,18 @@ $(TOP_BUILD)/top_ir.txt: $(FLOW_BUILD)/%/top_ir.txt: $(FLOW_BUILD)/%/top_ir.stam
 $(TOP_BUILD)/6_global_route.odb: $(FLOW_BUILD)/%/6_global_route.odb: $(FLOW_BUILD)/%/6_global_route.stamp
 	$(call layout_stage,flow/top_congestion.tcl)
 
+$(TOP_BUILD)/5_1_stitch.odb: $(FLOW_BUILD)/%/5_1_stitch.odb: $(FLOW_BUILD)/%/5_1_stitch.stamp
+	$(call layout_stage,flow/wsb_top/stitch.tcl)
+
+$(TOP_BUILD)/5_2_cts.odb: $(FLOW_BUILD)/%/5_2_cts.odb: $(FLOW_BUILD)/%/5_2_cts.stamp
+	$(call layout_stage,flow/wsb_top/cts.tcl)
+
+$(TOP_BUILD)/5_3_global_route.odb: $(FLOW_BUILD)/%/5_3_global_route.odb: $(FLOW_BUILD)/%/5_3_global_route.stamp
+	$(call layout_stage,flow/wsb_top/global_route.tcl)
+
+$(TOP_BUILD)/5_4_route.odb: $(FLOW_BUILD)/%/5_4_route.odb: $(FLOW_BUILD)/%/5_4_route.stamp
+	$(call layout_stage,flow/wsb_top/route.tcl)
+
 # pictures
 $(TOP_BUILD)/5_place.png: $(TOP_BUILD)/5_place.def $(SLICE_LEF) flow/wsb_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(wsb_top_MACROS)" SLICE_LEF=$(SLICE_LEF) \
@@ -77,7 +119,8 @@ $(TOP_BUILD)/5_place.png: $(TOP_BUILD)/5_place.def $(SLICE_LEF) flow/wsb_top/pic
 $(TOP_BUILD)/6_congestion.png: $(TOP_BUILD)/6_global_route.odb flow/wsb_top/congestion_map.py
 	python3 flow/wsb_top/congestion_map.py $(TOP_BUILD)/6_congestion_bins.csv $@
 
-.PHONY: wsb_slice_abstract wsb_top_floorplan wsb_top_pdn wsb_top_scan wsb_top_place wsb_top_ir wsb_top_congestion
+.PHONY: wsb_slice_abstract wsb_top_floorplan wsb_top_pdn wsb_top_scan wsb_top_place wsb_top_ir wsb_top_congestion \
+  wsb_top_stitch wsb_top_cts wsb_top_global_route wsb_top_route
 wsb_slice_abstract: $(SLICE_LEF)
 wsb_top_floorplan: $(TOP_BUILD)/2_floorplan.odb
 wsb_top_pdn: $(TOP_BUILD)/3_pdn.odb
@@ -85,3 +128,7 @@ wsb_top_scan: $(TOP_BUILD)/4_scan.odb
 wsb_top_place: $(TOP_BUILD)/5_place.odb $(TOP_BUILD)/5_place.png
 wsb_top_ir: $(TOP_BUILD)/top_ir.txt
 wsb_top_congestion: $(TOP_BUILD)/6_global_route.odb $(TOP_BUILD)/6_congestion.png
+wsb_top_stitch: $(TOP_BUILD)/5_1_stitch.odb
+wsb_top_cts: $(TOP_BUILD)/5_2_cts.odb
+wsb_top_global_route: $(TOP_BUILD)/5_3_global_route.odb
+wsb_top_route: $(TOP_BUILD)/5_4_route.odb

@@ -1,8 +1,14 @@
 source flow/common.tcl
+source flow/wsb_top/corners.tcl
 read_lef $env(SLICE_LEF)
+read_slice_view slow
 read_db $results/4_scan.odb
 read_sdc constraints/$level/func.sdc
 source $platform/setRC.tcl
+
+# The lockup latches launch scan_out on the falling edge. It is read in
+# shift mode only, where the period is 10 ns.
+set_false_path -setup -to [get_ports scan_out*]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}
 set_routing_layers -signal M2-M7
 
@@ -242,7 +248,7 @@ foreach row [$block getRows] {
 
 set report [open $results/5_place_figures.txt w]
 puts $report "corner             slow (SS, 0.63 V, 100 C), 5% OCV, 25 ps setup uncertainty"
-puts $report "slices             abstract L, no timing view"
+puts $report "slices             abstract L, slow Liberty view of the routed slice"
 puts $report [format "setup WNS placed   %.1f ps (timing-driven placement, before repair)" $placed_wns]
 puts $report [format "setup TNS placed   %.1f ps" $placed_tns]
 puts $report [format "setup WNS repaired %.1f ps (after repair_design, repair_timing and legalization)" [worst_slack -max]]
