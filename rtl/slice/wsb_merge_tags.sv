@@ -62,6 +62,15 @@ module wsb_merge_tags
   localparam int TAG_WORD_BITS = 46;
   localparam int TIMER_BITS = 10;
 
+  function automatic logic [WAY_BITS-1:0] way_of(logic [WAYS-1:0] onehot);
+    way_of = '0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (onehot[w]) begin
+        way_of = WAY_BITS'(w);
+      end
+    end
+  endfunction
+
   // reads on even cycles, writes and tracker lookups on odd cycles
   logic phase;
 
@@ -569,8 +578,35 @@ module wsb_merge_tags
     end
   end
 
-  assign pick_index = {pick_group, group_member[pick_group]};
-  assign pick_load = !look_valid && (group_any != '0) && (queue_used < QUEUE_BITS'(QUEUE_DEPTH));
+  // the line a stalled write waits for goes ahead of the round robin
+  logic urgent_valid;
+  logic [LINE_INDEX_BITS-1:0] urgent_index;
+  logic urgent_candidate;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      urgent_valid <= 1'b0;
+      urgent_candidate <= 1'b0;
+    end else begin
+      if (apply_stall) begin
+        urgent_valid <= 1'b1;
+      end else if (pick_load && urgent_candidate) begin
+        urgent_valid <= 1'b0;
+      end
+      urgent_candidate <= urgent_valid && !apply_stall && !(pick_load && urgent_candidate)
+                          && candidate[urgent_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (apply_stall) begin
+      urgent_index <= {way_of(apply_oldest), apply_set};
+    end
+  end
+
+  assign pick_index = urgent_candidate ? urgent_index : {pick_group, group_member[pick_group]};
+  assign pick_load = !look_valid && ((group_any != '0) || urgent_candidate)
+                     && (queue_used < QUEUE_BITS'(QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin
     if (rst) begin
