@@ -79,7 +79,9 @@
  "macros": [
   "fakeram_32x46",
   "fakeram_256x64",
-  "fakeram7_128x64"
+  "fakeram7_128x64",
+  "fakeram7_256x32",
+  "fakeram7_64x28"
  ],
  "platform": "asap7",
  "flow": {
