@@ -36,9 +36,11 @@ set global_tns [total_negative_slack -max -scene slow]
 set global_hold [worst_slack -min -scene fast]
 set first_overflow [expr {[file exists $congestion] ? [lindex [read_overflow $congestion] 0] : 0}]
 
-# Repair on the global routes, then route again from scratch. The slices
-# are cover cells while cells move, as at placement.
-repair_design
+# Repair timing on the global routes, then route again from scratch. The
+# slices are cover cells while cells move, as at placement. Design repair is
+# left out here: on these routes it put 37,600 buffers on 19,400 nets over
+# and into the slices, which no slew or load limit asked for, and the new
+# route overflowed on 20,000 gcell edges.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 $slice_master setType COVER

@@ -42,6 +42,9 @@ if {[llength $slice_arms] != 8} {
 # edge regions
 # The registers at the GPU ports stay in the west strip, each port in its own
 # half, and those of the CHI links in the east strip beside their slices.
+# The AW and W FIFOs are left free. Held in the strip beside the channel
+# mouth they packed it so that the global route overflowed there, and
+# their paths are register to register, with a whole period.
 # The strips are the core between the die edge and the slices.
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -57,8 +60,8 @@ set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set bottom [$core yMin]
 set top [$core yMax]
 set edge_groups [list \
-  gpu0_edge [list $west_edge $bottom $strip_west_end $middle] {u_port0.u_aw_fifo* u_port0.u_w_fifo* u_port0.u_b_fifo* u_port0.aw_edge* u_port0.w_edge* u_port0.awready* u_port0.wready*} \
-  gpu1_edge [list $west_edge $middle $strip_west_end $top] {u_port1.u_aw_fifo* u_port1.u_w_fifo* u_port1.u_b_fifo* u_port1.aw_edge* u_port1.w_edge* u_port1.awready* u_port1.wready*} \
+  gpu0_edge [list $west_edge $bottom $strip_west_end $middle] {u_port0.u_b_fifo* u_port0.aw_edge* u_port0.w_edge* u_port0.awready* u_port0.wready*} \
+  gpu1_edge [list $west_edge $middle $strip_west_end $top] {u_port1.u_b_fifo* u_port1.aw_edge* u_port1.w_edge* u_port1.awready* u_port1.wready*} \
   chi_south_edge [list $strip_east_start $bottom $east_edge $middle] {u_edge0.* u_edge1.*} \
   chi_north_edge [list $strip_east_start $middle $east_edge $top] {u_edge2.* u_edge3.*}]
 foreach {name box patterns} $edge_groups {
