@@ -119,6 +119,9 @@ $(TOP_BUILD)/5_place.png: $(TOP_BUILD)/5_place.def $(SLICE_LEF) flow/wsb_top/pic
 $(TOP_BUILD)/6_congestion.png: $(TOP_BUILD)/6_global_route.odb flow/wsb_top/congestion_map.py
 	python3 flow/wsb_top/congestion_map.py $(TOP_BUILD)/6_congestion_bins.csv $@
 
+$(TOP_BUILD)/5_3_crossings.png: $(TOP_BUILD)/5_3_global_route.odb flow/wsb_top/congestion_map.py
+	python3 flow/wsb_top/congestion_map.py $(TOP_BUILD)/5_3_crossings_bins.csv $@
+
 .PHONY: wsb_slice_abstract wsb_top_floorplan wsb_top_pdn wsb_top_scan wsb_top_place wsb_top_ir wsb_top_congestion \
   wsb_top_stitch wsb_top_cts wsb_top_global_route wsb_top_route
 wsb_slice_abstract: $(SLICE_LEF)
@@ -130,5 +133,5 @@ wsb_top_ir: $(TOP_BUILD)/top_ir.txt
 wsb_top_congestion: $(TOP_BUILD)/6_global_route.odb $(TOP_BUILD)/6_congestion.png
 wsb_top_stitch: $(TOP_BUILD)/5_1_stitch.odb
 wsb_top_cts: $(TOP_BUILD)/5_2_cts.odb
-wsb_top_global_route: $(TOP_BUILD)/5_3_global_route.odb
+wsb_top_global_route: $(TOP_BUILD)/5_3_global_route.odb $(TOP_BUILD)/5_3_crossings.png
 wsb_top_route: $(TOP_BUILD)/5_4_route.odb
