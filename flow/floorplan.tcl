@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/$level/floorplan.tcl
+source flow/$level/pdn.tcl
 
 read_verilog $results/1_synth.v
 link_design $level
@@ -21,20 +22,35 @@ foreach inst [[ord::get_db_block] getInsts] {
     set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
 }
-set routed_area [expr {($synth_area + $scan_area + $tap_area) * $routed_growth + $macro_area}]
-set l_area [expr {$routed_area / $target_utilization}]
+set routed_area [expr {($synth_area + $scan_area) * $routed_growth + $tap_area + $macro_area}]
+set core_target [expr {$routed_area / $target_utilization}]
+
+# The core is the L inset by the margin, and an L has the perimeter of its
+# bounding box. The side grows a step at a time from a first guess until
+# the core, with its notch snapped to the step, holds the target.
+set m $core_margin
 set box_share [expr {1.0 - $notch_width_share * $notch_height_share}]
-set side [snap_up [expr {sqrt($l_area / $box_share)}] $outline_step]
+set side [snap_up [expr {sqrt($core_target / $box_share)}] $outline_step]
+set side [expr {$side - 4 * $outline_step}]
+while 1 {
+  set notch_width [snap_near [expr {$notch_width_share * $side}] $outline_step]
+  set notch_height [snap_near [expr {$notch_height_share * $side}] $outline_step]
+  set l_area [expr {$side * $side - $notch_width * $notch_height}]
+  set core_area [expr {$l_area - 4 * $m * $side + 4 * $m * $m}]
+  if {$core_area >= $core_target} {
+    break
+  }
+  set side [expr {$side + $outline_step}]
+}
 set width $side
 set height $side
-set notch_x [expr {$width - [snap_near [expr {$notch_width_share * $width}] $outline_step]}]
-set notch_y [expr {$height - [snap_near [expr {$notch_height_share * $height}] $outline_step]}]
-puts [format "outline: %.2f x %.2f um, notch corner at (%.2f, %.2f), L area %.0f um2 for %.0f um2 of cells and macros" \
-  $width $height $notch_x $notch_y [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}] $routed_area]
+set notch_x [expr {$width - $notch_width}]
+set notch_y [expr {$height - $notch_height}]
+puts [format "outline: %.2f x %.2f um, notch corner at (%.2f, %.2f), core %.0f um2 for %.0f um2 of cells, taps and macros (%.1f %%)" \
+  $width $height $notch_x $notch_y $core_area $routed_area [expr {100 * $routed_area / $core_area}]]
 
 # The die is the L itself, a polygon, so the rows, the taps and the placer
 # keep out of the notch without blockages.
-set m $core_margin
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width 0 $width $notch_y $notch_x $notch_y $notch_x $height 0 $height] \
   -core_area [list $m $m [expr {$width - $m}] $m [expr {$width - $m}] [expr {$notch_y - $m}] \
@@ -84,6 +100,53 @@ foreach {left right} $banks {
 set x [expr {$x + $bank_channel / 2}]
 put_macro [lindex $valid 0] [snap_up $x $macro_step] $y R0
 
+# channel mouths
+# Wires from the channels between the banks turn at the banks' corners,
+# where the gcells were over capacity. Soft blockages over both ends of each
+# channel, and over the ends of the row, keep the global placer out and
+# leave room for those turns. They are soft because taps and endcaps stand
+# in them.
+set row [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} [concat $banks $valid]]
+set mouths {}
+set previous ""
+foreach inst $row {
+  set box [$inst getBBox]
+  set left [expr {[$box xMin] / double($dbu)}]
+  if {$previous eq ""} {
+    lappend mouths [list $left $left [expr {[$box yMax] / double($dbu)}] 0]
+  } else {
+    set right [expr {[[$previous getBBox] xMax] / double($dbu)}]
+    set top [expr {max([[$previous getBBox] yMax], [$box yMax]) / double($dbu)}]
+    lappend mouths [list $right $left $top [expr {[$box yMin] / double($dbu)}]]
+  }
+  set previous $inst
+}
+set right [expr {[[$previous getBBox] xMax] / double($dbu)}]
+lappend mouths [list $right $right [expr {[[$previous getBBox] yMax] / double($dbu)}] 0]
+foreach mouth $mouths {
+  lassign $mouth from to top bottom
+  set x0 [expr {max($from - $mouth_overhang, $core_margin)}]
+  set x1 [expr {min($to + $mouth_overhang, $width - $core_margin)}]
+  set regions [list [list $x0 [expr {$top - ($bottom > 0 ? $mouth_depth : 0)}] $x1 [expr {$top + $mouth_depth}]]]
+  if {$bottom > 0} {
+    lappend regions [list $x0 $core_margin $x1 [expr {$bottom + $mouth_depth}]]
+  }
+  foreach region $regions {
+    create_blockage -region $region -soft
+    puts [format "mouth blockage from (%.2f, %.2f) to (%.2f, %.2f)" {*}$region]
+  }
+}
+
+# The crossbar buses turn round the notch corner, where the pins of dense
+# register cells left too few tracks, so soft blockages keep the global
+# placer back from it on both sides.
+foreach region [list \
+    [list [expr {$notch_x - $corner_keepout}] [expr {$notch_y - $corner_keepout}] [expr {$notch_x + $corner_keepout}] $notch_y] \
+    [list [expr {$notch_x - $corner_keepout}] $notch_y $notch_x [expr {$notch_y + $corner_keepout}]]] {
+  create_blockage -region $region -soft
+  puts [format "corner blockage from (%.2f, %.2f) to (%.2f, %.2f)" {*}$region]
+}
+
 # Tag SRAMs stand against the notch's vertical edge, pins facing west into the
 # north arm, spread evenly so that the gaps between them let the notch pins
 # beside them through on M4, which the SRAMs block.
@@ -131,19 +194,11 @@ set bottom [expr {$notch_y + 2 * $core_margin}]
 if {$top > $bottom} {
   lappend stretches [list M4 $top $bottom]
 }
-lappend stretches [list M5 [expr {$notch_x + $core_margin}] [expr {$width - $core_margin}]]
-set free_length 0.0
+lappend stretches [list M5 [expr {$notch_x + $corner_clearance}] [expr {$width - $core_margin}]]
 foreach stretch $stretches {
-  lassign $stretch layer from to
-  set free_length [expr {$free_length + abs($to - $from)}]
-  puts [format "notch pins: %s from %.2f to %.2f um" $layer $from $to]
+  puts [format "notch pins: %s from %.2f to %.2f um" {*}$stretch]
 }
 
-set track_pitch [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
-set pin_step [expr {floor($free_length / [llength $notch_ports] / $track_pitch) * $track_pitch}]
-if {$pin_step < 2 * $track_pitch} {
-  error "[llength $notch_ports] ports do not fit along the notch edges"
-}
 foreach layer {M4 M5} {
   set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
   set tracks($layer,x) [$grid getGridX]
@@ -155,25 +210,59 @@ proc on_track {layer axis microns} {
   expr {[lindex $tracks($layer,$axis) [expr {max($index, 0)}]] / double($dbu)}
 }
 
-set inset [expr {$pin_length / 2}]
-set ports $notch_ports
+# The M5 straps reach the die edge as the block's supply pins. A notch pin
+# keeps the wide-metal spacing from them, so the tracks beside each pair of
+# straps take no pin.
+set strap_clearance [expr {$wide_spacing + $pin_width / 2}]
+proc beside_strap {x} {
+  global core_margin strap_offset strap_pitch strap_width strap_spacing strap_clearance
+  set low [expr {$core_margin + $strap_offset - $strap_width / 2 - $strap_clearance}]
+  set high [expr {$low + 2 * $strap_width + $strap_spacing + 2 * $strap_clearance}]
+  set into [expr {fmod($x - $low, $strap_pitch)}]
+  if {$into < 0} {
+    set into [expr {$into + $strap_pitch}]
+  }
+  expr {$into < $high - $low}
+}
+
+# Every other track of each stretch is a place for a pin, in the order of the
+# stretches, and the ports are spread evenly over these places.
+set places {}
 foreach stretch $stretches {
   lassign $stretch layer from to
-  set along [expr {$pin_step / 2}]
-  while {[llength $ports] && $along < abs($to - $from)} {
-    set ports [lassign $ports port]
-    if {$layer eq "M4"} {
-      set y [on_track M4 y [expr {$from - $along}]]
-      place_pin -pin_name $port -layer M4 -pin_size [list $pin_length $pin_width] -location [list [expr {$notch_x - $inset}] $y]
-    } else {
-      set x [on_track M5 x [expr {$from + $along}]]
-      place_pin -pin_name $port -layer M5 -pin_size [list $pin_width $pin_length] -location [list $x [expr {$notch_y - $inset}]]
+  set axis [expr {$layer eq "M4" ? "y" : "x"}]
+  set low [expr {round(min($from, $to) * $dbu)}]
+  set high [expr {round(max($from, $to) * $dbu)}]
+  set found {}
+  set index 0
+  foreach track $tracks($layer,$axis) {
+    set microns [expr {$track / double($dbu)}]
+    if {$index % 2 == 0 && $track >= $low && $track <= $high && !($layer eq "M5" && [beside_strap $microns])} {
+      lappend found [list $layer $microns]
     }
-    set along [expr {$along + $pin_step}]
+    incr index
   }
+  if {$from > $to} {
+    set found [lreverse $found]
+  }
+  lappend places {*}$found
 }
-if {[llength $ports]} {
-  error "[llength $ports] notch ports found no place, such as [lindex $ports 0]"
+set port_count [llength $notch_ports]
+set place_count [llength $places]
+if {$place_count < $port_count} {
+  error "$port_count notch ports for $place_count places along the notch edges"
+}
+puts [format "notch pins: %d ports on %d places, one in %.2f" $port_count $place_count [expr {double($place_count) / $port_count}]]
+
+set inset [expr {$pin_length / 2}]
+for {set i 0} {$i < $port_count} {incr i} {
+  lassign [lindex $places [expr {int(($i + 0.5) * $place_count / $port_count)}]] layer along
+  set port [lindex $notch_ports $i]
+  if {$layer eq "M4"} {
+    place_pin -pin_name $port -layer M4 -pin_size [list $pin_length $pin_width] -location [list [expr {$notch_x - $inset}] $along]
+  } else {
+    place_pin -pin_name $port -layer M5 -pin_size [list $pin_width $pin_length] -location [list $along [expr {$notch_y - $inset}]]
+  }
 }
 set y [on_track M4 y [expr {$notch_y + 0.5 * $core_margin}]]
 place_pin -pin_name $clock_pin -layer M4 -pin_size [list $pin_length $pin_width] -location [list [expr {$notch_x - $inset}] $y]

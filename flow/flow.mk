@@ -40,7 +40,7 @@ $(1)_synth: $(FLOW_BUILD)/$(1)/1_synth.v
 endef
 
 define layout_rules
-$(FLOW_BUILD)/$(1)/2_floorplan.stamp: $(FLOW_BUILD)/$(1)/1_synth.v flow/common.tcl flow/floorplan.tcl flow/$(1)/floorplan.tcl $(wildcard constraints/$(1)/*.sdc) FORCE
+$(FLOW_BUILD)/$(1)/2_floorplan.stamp: $(FLOW_BUILD)/$(1)/1_synth.v flow/common.tcl flow/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard constraints/$(1)/*.sdc) FORCE
 	$$(stamp)
 
 $(FLOW_BUILD)/$(1)/3_pdn.stamp: $(FLOW_BUILD)/$(1)/2_floorplan.def flow/common.tcl flow/pdn.tcl flow/$(1)/pdn.tcl FORCE

@@ -24,6 +24,46 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo $macro_gr
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
+
+# via keep-out
+# The vias from the rails up to an M5 strap take four of every eleven M4
+# tracks beside it. Where the buses from the notch's horizontal edge turn
+# west under the notch corner, the first strap pair keeps no vias, and its
+# rails are fed from the next pairs on either side. Every supply shape wholly
+# inside the keep-out goes, which takes the vias and their metal patches and
+# leaves the straps and rails that run through it.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set corner {}
+foreach point [[$block getDieAreaPolygon] getPoints] {
+  lassign $point x y
+  if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+    set corner [list $x $y]
+  }
+}
+set cleared 0
+if {[llength $corner] && [llength $via_keepout]} {
+  lassign $corner corner_x corner_y
+  lassign $via_keepout west south east north
+  set x0 [expr {$corner_x - round($west * $dbu)}]
+  set y0 [expr {$corner_y - round($south * $dbu)}]
+  set x1 [expr {$corner_x + round($east * $dbu)}]
+  set y1 [expr {$corner_y + round($north * $dbu)}]
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMin] >= $y0 && [$box yMax] <= $y1} {
+          odb::dbSBox_destroy $box
+          incr cleared
+        }
+      }
+    }
+  }
+  puts [format "via keep-out from (%.2f, %.2f) to (%.2f, %.2f): %d shapes removed" \
+    [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $cleared]
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -6,7 +6,7 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
-global_placement -timing_driven -virtual_cts -density $place_density
+global_placement -timing_driven -routability_driven -virtual_cts -density $place_density
 estimate_parasitics -placement
 set placed_wns [worst_slack -max]
 set placed_tns [total_negative_slack -max]

@@ -11,9 +11,14 @@ set_false_path -setup -to [get_ports $shift_only_outputs]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
 # global route
+# The router writes a congestion report only when some edge is over, so an
+# old one goes first.
+file delete $results/5_3_congestion.rpt
 global_route -congestion_report_file $results/5_3_congestion.rpt -allow_congestion -congestion_iterations 100
 estimate_parasitics -global_routing
 set global_wns [worst_slack -max -scene slow]
@@ -26,6 +31,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+file delete $results/5_3_congestion.rpt
 global_route -congestion_report_file $results/5_3_congestion.rpt -allow_congestion -congestion_iterations 100
 estimate_parasitics -global_routing
 lassign [read_overflow $results/5_3_congestion.rpt] overflow overflow_edges

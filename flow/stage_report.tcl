@@ -196,6 +196,9 @@ proc judge_markers {markers pins {reach 0.1}} {
 proc read_overflow {file} {
   set tracks 0
   set edges 0
+  if {![file exists $file]} {
+    return [list 0 0]
+  }
   set handle [open $file]
   while {[gets $handle line] >= 0} {
     if {[regexp {congestion:(\d+)} $line -> over]} {

@@ -1,11 +1,19 @@
 # outline
-# Cell area and growth give the L for 62% utilization after routing. The cell
-# area is that of the synthesized slice at 44 tracker entries (62,614 cells,
-# 15,729 registers), and each register grows by 0.0729 um2 as a scan flop.
-set synth_area 12936
-set scan_area 1147
-set tap_area 150
-set routed_growth 1.16
+# The L is sized for 62% utilization of its core (cells, taps and macros over
+# the core) in the routed slice. The figures were measured on a routed slice
+# at 44 tracker entries: synthesis gives 9,665 um2 of cells (63,072 cells,
+# 16,019 registers, without the 3,343 um2 that it counts for the SRAMs),
+# and each register grows by 0.0729 um2 as a scan flop, which makes 10,833
+# um2 after scan. Placement, stitching, the clock tree and repair took that
+# to 11,957 um2 after routing, a growth of 10.4% after scan and of 23.7%
+# over synthesis. With 128 um2 of taps and 3,442.5 um2 of SRAMs the routed
+# slice holds 15,530 um2, so its core needs 25,048 um2. An L of side s with
+# a core margin m has a core of (1 - 0.30 * 0.35) s^2 - 4 m s + 4 m^2,
+# which first reaches that at s = 170.64 um on the 2.16 um step, at 61.5%.
+set synth_area 9665
+set scan_area 1168
+set tap_area 128
+set routed_growth 1.104
 set target_utilization 0.62
 set notch_width_share 0.30
 set notch_height_share 0.35
@@ -25,8 +33,13 @@ set data_bank_master fakeram_256x64
 set valid_bank_master fakeram7_128x64
 set tag_master fakeram_32x46
 set macro_halo 1.08
-set bank_channel 10.8
+
+# Each pair of banks shares a channel as wide as the 12 um limit allows on
+# the macro step.
+set bank_channel 11.664
 set bank_gap 2.16
+set mouth_overhang 3.24
+set mouth_depth 4.32
 
 # pins
 set notch_pins {req_* wdat_* close_* ack_* drain_* mbist_* rst_n scan_*}
@@ -34,6 +47,12 @@ set link_pins {chi_*}
 set clock_pin core_clk
 set pin_length 0.084
 set pin_width 0.024
+
+# The horizontal edge's pins start clear of the notch corner, where the
+# clock enters and the vertical edge's wires turn.
+set corner_clearance 3.24
+set corner_keepout 4.32
+set wide_spacing 0.072
 
 # taps
 set tap_distance 25

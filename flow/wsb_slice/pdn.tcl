@@ -10,3 +10,8 @@ set strap_offset 0.3
 
 # SRAM grids
 set macro_grid_halo 1.08
+
+# Via keep-out beside the notch corner, in um west, south, east and north of
+# it. It covers the first strap pair east of the corner, along the band where
+# global routing found its M4 crossings full.
+set via_keepout {0 21.6 5.4 0}
