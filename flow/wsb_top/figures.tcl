@@ -160,7 +160,9 @@ proc clock_figures {} {
     }
     set pin_min [tcl::mathfunc::min {*}$pins]
     set pin_max [tcl::mathfunc::max {*}$pins]
-    lappend lines [format "%-5s top registers mean insertion %.1f ps" $scene $top]
+    set offsets [lmap {pin time} [dict get [::clock_arrival::sinks core_clk] $scene] { expr {$time - $top} }]
+    lappend lines [format "%-5s top registers mean insertion %.1f ps, %d registers from %.1f to %.1f ps off it" \
+      $scene $top [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
     lappend lines [format "%-5s slice clock pins %.1f to %.1f ps, registers behind them %.1f to %.1f ps (view %.1f to %.1f)" \
       $scene $pin_min $pin_max [expr {$pin_min + $inner_min}] [expr {$pin_max + $inner_max}] $inner_min $inner_max]
     lappend lines [format "%-5s slice registers less top mean %.1f to %.1f ps (mean of the view)" \
