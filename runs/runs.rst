@@ -1,0 +1,32 @@
+Runs
+====
+
+One row per run that reached a stage and decided something. Setup is the
+worst slack at the slow corner (SS, 0.63 V, 100 C) with 5 % OCV and 25 ps of
+setup uncertainty, hold the worst at the fast corner. Figures before routing
+rest on estimated wires. The SRAM Liberty views are typical only, so every
+figure that includes them is an estimate.
+
+=== ========= ================================== ============ ============= ========== ========== ========== ==============
+#   level     stage reached                      WNS (ps)     TNS (ps)      hold (ps)  overflow   markers    cell area (um2)
+=== ========= ================================== ============ ============= ========== ========== ========== ==============
+1   slice     placement, 64 entries, no repair   -400.8       -761,103      n/a        n/a        n/a        13,967
+2   slice     placement, 44 entries, repair      +23.9        0             n/a        n/a        n/a        11,079
+3   top       placement, bounding-box slices     -1,077       -1,361,655    n/a        0          n/a        n/a
+4   top       placement, notches, repair         -884         -452,000      n/a        n/a        n/a        9,799
+5   top       placement, edge registers          -43          -1,100        n/a        n/a        n/a        n/a
+6   slice     final (routed, extracted)          +40.5        0             +2.1       9 tracks   949        11,957
+7   top       global route, slice views          -27.7        -108.7        +1.1       27 tracks  n/a        13,840
+=== ========= ================================== ============ ============= ========== ========== ========== ==============
+
+Records:
+
+- 1 and 2: slice placement timing
+- 3 and 4: the L-shaped slice at the top
+- 5: top placement timing
+- 6: first routed slice
+- 7: top clock tree and global route
+
+Other records: slice sizing at first synthesis, the early static drop of the
+top grid, the top's global route over the east slices, and the first sign-off
+run of the slice.
