@@ -23,14 +23,19 @@ in *Ulexite-WSB interface*.
    * - slice
      - ``wsb_slice``
      - ``u_slice0`` to ``u_slice3`` in ``wsb_top``
-     - 64,000 cells at 64 tracker entries, 9 SRAMs
+     - 64,000 cells, set by 44 tracker entries, 9 SRAMs
    * - top
      - ``wsb_top``
      - the block
-     - 30,000 cells of its own, 3 SRAMs
+     - 60,000 cells of its own, 3 SRAMs
 
 The slice is hardened once and placed four times. ``TRACKER_ENTRIES`` in the
-package ``wsb_pkg`` sets its size (64 planned, 24 to 80 accepted).
+package ``wsb_pkg`` sets its size (24 to 80 accepted). It is 44, the value at
+which the first synthesis of the slice came nearest 64,000 cells (63,592
+cells, against 74,800 at 64 entries). The top was planned at 30,000 cells of
+its own. It synthesizes to about 60,000, because its edge registers, skid
+buffers, response-queue status and fence bookkeeping are flops, so its
+planned size is 60,000.
 
 Data flow at the top
 ====================
@@ -484,7 +489,16 @@ also a whole number of sites and rows. Both channels are 11.88 um (220 sites,
      - M6 and M7 grid, M8 and M9 mesh
 
 No top cell or wire below M6 enters an L. The slice's outline is an L in its
-own database, its abstract and the top's rows.
+own database, its abstract and the top's rows. The abstract blocks M1 to M5
+over the L only, and draws the L on the OVERLAP layer, which the technology
+LEF of the kit leaves commented out and the flow enables in a run-time copy.
+While the top is placed, repaired and legalized, the slices count as cover
+cells with hard blockages over each L, so the placer and legalizer fill the
+notches. Treated as ordinary blocks, the slices' bounding boxes cover the
+notches, and the placer, the legalizer and the padding check of
+check_placement keep every cell out of them. The sign-off command's placement
+and macro checks judge a block by its bounding box, which is recorded as a
+tool fault in the pending list, and the flow's own L check stands in.
 
 In the slice's own drawing the four data banks and the byte-valid bank stand in
 a row along the south edge, in R0 and MY pairs whose pin edges face a shared
@@ -511,10 +525,9 @@ allows. The 379 nets of each GPU port cross a west slice in the same way.
 Outline derivation
 ------------------
 
-The L is sized for 62% utilization (cells, taps and macros over its area) in
-the routed slice. The figures below are the planning estimates. The first
-synthesis and placement replace them, and the run record fills the measured
-column.
+The L is sized for 62% utilization (cells, taps and macros over its core) in
+the routed slice. The plan's estimates were replaced by the figures of a
+routed slice at 44 tracker entries.
 
 .. list-table::
    :header-rows: 1
@@ -526,39 +539,46 @@ column.
    * - synthesized cell area (um2)
      - 8,500
      - 8,500
-     - not yet measured
+     - 9,665
    * - scan flops added (um2)
      - 730
      - 730
-     - not yet measured
+     - 1,168
    * - taps (um2)
      - 130
      - 130
-     - not yet measured
-   * - growth on cells, scan and taps (buffering, clock tree, repair)
+     - 128
+   * - growth on cells and scan (buffering, clock tree, repair)
      - 8%
      - 24%
-     - not yet measured
+     - 10.4%
    * - cells after growth (um2)
      - 10,110
      - 11,610
-     - not yet measured
+     - 11,957
    * - macros (um2)
      - 3,442
      - 3,442
-     - not yet measured
-   * - L area at 62% (um2)
+     - 3,442.5
+   * - core of the L at 62% (um2)
      - 21,860
      - 24,270
-     - not yet measured
-   * - bounding box side, L = 0.895 W H, W = H (um)
+     - 25,048
+   * - bounding box side, W = H (um)
      - 157
      - 165
-     - not yet measured
+     - 170.64
    * - top die side, two slices, channel and strips (um)
      - 350
      - 366
-     - not yet measured
+     - 375.5
+
+Each scan flop is 0.0729 um2 larger than the flop it replaces, and the
+slice has about 16,000 flops. An L of side s with a core margin m has a core
+of (1 - 0.30 x 0.35) s^2 - 4 m s + 4 m^2. With m = 1.08 um this first reaches
+25,048 um2 at s = 170.64 um on the 2.16 um step that keeps every orientation
+on the top's rows and tracks. The top die adds one 11.88 um channel and two
+11.664 um edge strips to two slices.
 
 The macro area is four tag SRAMs (68.1 um2 each), four data banks (702.2 um2
 each) and the byte-valid bank (361.2 um2).
@@ -629,35 +649,49 @@ Throughput
 
 A tracker entry is held for the interconnect's completion latency L, measured
 at the block's CHI ports, plus the block's own overhead o. The overhead is the
-register stages between the tracker and the CHI ports.
+number of cycles from a Comp at a ``chiN_rxrsp`` port until the freed entry's
+next request leaves the block. With the Comp at the port in
+cycle 0:
 
 .. list-table::
    :header-rows: 1
 
-   * - direction
-     - stage
-   * - out
-     - tracker issue register
-   * - out
-     - slice output register
-   * - out
-     - top east output register
-   * - in
+   * - edge
+     - what happens
+   * - 1
      - top east input register
-   * - in
+   * - 2
      - slice input register
-   * - in
-     - completion (entry freed)
+   * - 3
+     - entry freed and the drain report registered; the freed entry enters the
+       free-entry pick register
+   * - 4
+     - allocation of a waiting line to the entry, line address copied
+   * - 5
+     - same-line compare against every entry registered
+   * - 6
+     - selection (an entry with no older entry of its line and no other
+       entry waiting is selected at once)
+   * - 7
+     - slice output register
+   * - 8
+     - top east output register, the request is at the port
 
-That gives o = 6 cycles. By Little's law four slices of T entries carry
-X = 4 T / (L + o) lines per cycle. One line every two cycles holds up to
-L = 8 T - o, which is 506 cycles at T = 64. In the sustained-write run (Comp
-after 7 T = 448 cycles) the expected rate is 256 / 454 = 0.564 lines per
-cycle, or 564 lines per 1,000 cycles, against a goal of 500, with lines spread
-evenly over the slices. A second run at L = 506 reports the figure at the
-edge. The ports (one line per cycle) and each slice's tag pipeline and CHI
-data channel (one line every two cycles) are faster than the tracker at these
-latencies.
+That gives o = 8 cycles. When another entry of the slice is already waiting
+to issue, a new entry is selected by age one cycle later.
+
+By Little's law four slices of T entries carry X = 4 T / (L + o) lines per
+cycle. One line every two cycles holds up to L = 8 T - o, which is 344 cycles
+at T = 44. In the sustained-write run (Comp after 7 T = 308 cycles) the bound
+is 176 / 316 = 0.557 lines per cycle, or 557 lines per 1,000 cycles, against a
+goal of 500. It is reached only while every slice's tracker is full. Lines
+are spread over the slices by the hash, and each GPU port and the tagger take
+requests in order, so a burst of lines to one slice whose tracker is full
+holds back lines to the others. The measured figures are in the run records.
+A second run at L = 344 reports the figure at the edge, where the bound is
+exactly 500. The ports (one line per cycle) and each slice's tag pipeline and
+CHI data channel (one line every two cycles) are faster than the tracker at
+these latencies.
 
 Power
 =====
