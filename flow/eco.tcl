@@ -11,12 +11,15 @@ set_false_path -setup -to [get_ports $shift_only_outputs]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 
-# Sign-off's parasitics are used where that run left them, else the
-# layout is extracted here.
+# Sign-off's parasitics are used where that run left them for this
+# database, else the layout is extracted here.
 set source extracted
 foreach {scene file} $signoff_parasitics {
-  if {[file exists $file]} {
+  if {[file exists $file] && [file mtime $file] > [file mtime $results/6_final.odb]} {
     read_spef -corner $scene $file
     set source "sign-off parasitics"
   }
@@ -53,7 +56,6 @@ detailed_placement
 check_placement
 
 # nets whose pins changed or moved lose their wires and are routed again
-set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]} {
@@ -63,11 +65,18 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr touched
     }
   }
 }
 global_route -end_incremental
+
+# Only nets without wires are routed, which shows how much the round touched.
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
 detailed_route -output_drc $results/6_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer $top_layer -verbose 1
 filler_placement $fill_cells
@@ -85,7 +94,7 @@ foreach inst [$block getInsts] {
     incr added
   }
 }
-lappend extra "changed cells    $added added, $touched nets cleared for routing"
+lappend extra "changed cells    $added added, $unrouted of [llength [$block getNets]] nets routed again"
 lappend extra "router markers   $marker_count, $notch_markers of them at notch-edge pins ($marker_kinds)"
 write_figures 6_eco $extra
 

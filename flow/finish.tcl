@@ -12,12 +12,12 @@ source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Routed timing is repaired only where extraction shows a miss, because
-# each round routes again.
+# Routed timing is repaired only where extraction shows less than the
+# margins, because each round routes again.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set routed_wns [worst_slack -max -scene slow]
 set routed_hold [worst_slack -min -scene fast]
-if {$routed_wns < 0 || $routed_hold < 0} {
+if {$routed_wns < $setup_margin || $routed_hold < $hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 }

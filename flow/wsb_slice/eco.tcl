@@ -1,9 +1,10 @@
 set signal_layers M2-M5
 set clock_layers M4-M5
 set top_layer M5
+set layer_adjustments {M2-M5 0.0}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}
 set setup_margin 5
-set hold_margin 10
+set hold_margin 12
 set shift_only_outputs scan_out*
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

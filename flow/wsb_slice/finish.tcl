@@ -2,7 +2,11 @@ set signal_layers M2-M5
 set clock_layers M4-M5
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}
 set setup_margin 5
-set hold_margin 10
+
+# The top loses 4 to 6 ps of hold inside the slice when both are timed flat,
+# so the slice keeps 10 ps. Repair aims 2 ps higher, which fill and the last
+# extraction may take back.
+set hold_margin 12
 set shift_only_outputs scan_out*
 
 # Plain fillers only, because decap cells laid after routing can break
