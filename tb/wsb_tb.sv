@@ -636,6 +636,8 @@ module wsb_tb;
     chi_err_armed = 1'b0;
     chi_retry_armed = 1'b0;
     chi_hold = 1'b0;
+    chi_req_stop = 1'b0;
+    chi_retry_typed = 1'b0;
   endfunction
 
   task automatic start(int streams, bit release_core);
@@ -1268,6 +1270,449 @@ module wsb_tb;
     case_end("flag_after_retried_data");
   endtask
 
+  // a line of the slice in set k, so a fill never stalls on a full set
+  function automatic logic [33:0] line_in_set(int slice, int k);
+    logic [33:0] line;
+    line = random_line(slice);
+    line[4:0] = 5'(k % SETS);
+    return line_in_slice(line, slice);
+  endfunction
+
+  function automatic int requests_at(int slice);
+    case (slice)
+      0: return chi0.requests;
+      1: return chi1.requests;
+      2: return chi2.requests;
+      default: return chi3.requests;
+    endcase
+  endfunction
+
+  function automatic bit all_requests_seen(int sent_before [SLICES], int count);
+    for (int s = 0; s < SLICES; s++) begin
+      if (requests_at(s) - sent_before[s] < count) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_requests(int sent_before [SLICES], int count, int limit);
+    int start;
+    start = cycle;
+    while (!all_requests_seen(sent_before, count)) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("fewer than %0d requests per slice reached CHI within %0d cycles", count, limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_all_b(int writes [$], int limit);
+    foreach (writes[k]) begin
+      wait_b(writes[k], limit);
+    end
+  endtask
+
+  // wait until no slice has sent a request for a while
+  task automatic settle_requests(int limit);
+    int total;
+    int quiet_cycles;
+    int start;
+    start = cycle;
+    total = -1;
+    quiet_cycles = 0;
+    while (quiet_cycles < 40 && cycle - start < limit) begin
+      if (requests_at(0) + requests_at(1) + requests_at(2) + requests_at(3) == total) begin
+        quiet_cycles++;
+      end else begin
+        quiet_cycles = 0;
+        total = requests_at(0) + requests_at(1) + requests_at(2) + requests_at(3);
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // entries waiting for a request credit leave oldest first, also when
+  // younger entries sit at lower indices
+  task automatic tracker_age_order();
+    int sent_before [SLICES];
+    int sent_count [SLICES];
+    int writes [$];
+    int log_start;
+    bit sent_line [logic [33:0]];
+    bit young_line [logic [33:0]];
+    bit young_seen [SLICES];
+    logic [33:0] line;
+    case_begin("tracker_age_order");
+    wait_quiet(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    chi_hold = 1'b1;
+    chi_req_stop = 1'b1;
+    wait_cycles(4);
+    for (int s = 0; s < SLICES; s++) begin
+      sent_before[s] = requests_at(s);
+    end
+
+    // the credits a slice holds carry its first requests, the rest wait
+    log_start = request_log.size();
+    for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        writes.push_back(write_full(s % 2, 70, 2, line_in_set(s, k)));
+      end
+    end
+    wait_all_b(writes, 2000);
+    writes.delete();
+    settle_requests(1000);
+    for (int k = log_start; k < request_log.size(); k++) begin
+      sent_line[request_log[k]] = 1'b1;
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      sent_count[s] = requests_at(s) - sent_before[s];
+      if (sent_count[s] > LINK_CREDITS) begin
+        fail($sformatf("slice %0d sent %0d requests on %0d credits", s, sent_count[s], LINK_CREDITS));
+      end
+    end
+
+    // free the entries that were sent, then fill them with younger lines
+    release_everywhere();
+    wait_quiet(2000);
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 0; k < sent_count[s]; k++) begin
+        line = line_in_set(s, k);
+        young_line[line] = 1'b1;
+        writes.push_back(write_full(s % 2, 71, 2, line));
+      end
+    end
+    wait_all_b(writes, 2000);
+    writes.delete();
+    wait_cycles(40);
+
+    log_start = request_log.size();
+    for (int s = 0; s < SLICES; s++) begin
+      sent_before[s] = requests_at(s);
+    end
+    chi_hold = 1'b0;
+    chi_req_stop = 1'b0;
+    wait_requests(sent_before, TRACKER_ENTRIES, 1000);
+    wait_quiet(3000);
+    for (int s = 0; s < SLICES; s++) begin
+      young_seen[s] = 1'b0;
+    end
+    for (int k = log_start; k < request_log.size(); k++) begin
+      line = request_log[k];
+      if (young_line.exists(line)) begin
+        young_seen[slice_of(line)] = 1'b1;
+      end else if (!sent_line.exists(line) && young_seen[slice_of(line)]) begin
+        fail($sformatf("slice %0d sent line %h after a younger entry", slice_of(line), line));
+      end
+    end
+    if (request_log.size() - log_start != SLICES * TRACKER_ENTRIES) begin
+      fail($sformatf("%0d held requests reached CHI, expected %0d", request_log.size() - log_start,
+                     SLICES * TRACKER_ENTRIES));
+    end
+
+    // spend the credits, then every entry waits, allocated in index order
+    chi_hold = 1'b1;
+    chi_req_stop = 1'b1;
+    wait_cycles(4);
+    for (int s = 0; s < SLICES; s++) begin
+      sent_before[s] = requests_at(s);
+    end
+    for (int k = 0; k < LINK_CREDITS; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        writes.push_back(write_full(s % 2, 70, 2, line_in_set(s, k)));
+      end
+    end
+    wait_all_b(writes, 2000);
+    writes.delete();
+    settle_requests(1000);
+    release_everywhere();
+    wait_quiet(2000);
+    for (int s = 0; s < SLICES; s++) begin
+      sent_before[s] = requests_at(s);
+    end
+    for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+      for (int s = 0; s < SLICES; s++) begin
+        writes.push_back(write_full(s % 2, 71, 2, line_in_set(s, k)));
+      end
+    end
+    wait_all_b(writes, 2000);
+    writes.delete();
+    wait_cycles(40);
+    chi_hold = 1'b0;
+    chi_req_stop = 1'b0;
+    wait_requests(sent_before, TRACKER_ENTRIES, 1000);
+    wait_quiet(3000);
+    chi_defaults();
+    case_end("tracker_age_order");
+  endtask
+
+  // every tracker entry of every slice is retried with a nonzero credit
+  // type, twice, so each entry is sent first again after its retry
+  task automatic retry_every_entry();
+    int sent_before [SLICES];
+    int writes [$];
+    int retries_before;
+    case_begin("retry_every_entry");
+    for (int round = 0; round < 2; round++) begin
+      wait_quiet(3000);
+      chi_defaults();
+      chi_comp_delay = 40;
+      chi_hold = 1'b1;
+      chi_retry_pct = 100;
+      chi_retry_typed = 1'b1;
+      retries_before = retries_seen();
+      for (int s = 0; s < SLICES; s++) begin
+        sent_before[s] = requests_at(s);
+      end
+      writes.delete();
+      for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          writes.push_back(write_full(s % 2, 72, 3, line_in_set(s, k)));
+        end
+      end
+      wait_all_b(writes, 2000);
+      wait_requests(sent_before, TRACKER_ENTRIES, 1000);
+      chi_hold = 1'b0;
+      chi_retry_pct = 0;
+      release_everywhere();
+      wait_quiet(4000);
+      if (retries_seen() - retries_before != SLICES * TRACKER_ENTRIES) begin
+        fail($sformatf("%0d requests were retried, expected %0d", retries_seen() - retries_before,
+                       SLICES * TRACKER_ENTRIES));
+      end
+    end
+    chi_defaults();
+    case_end("retry_every_entry");
+  endtask
+
+  // with the longest hold, each line of every way stays open until its
+  // second half arrives and then reaches CHI once, as a full line
+  task automatic every_line_open();
+    logic [33:0] lines [$];
+    int requests [logic [33:0]];
+    int log_start;
+    case_begin("every_line_open");
+    wait_quiet(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    reg_write(REG_HOLD, 32'd1023);
+    for (int round = 0; round < 2; round++) begin
+      lines.delete();
+      requests.delete();
+      for (int k = 0; k < LINES; k++) begin
+        for (int s = 0; s < SLICES; s++) begin
+          lines.push_back(line_in_set(s, k));
+        end
+      end
+      log_start = request_log.size();
+      for (int half = 0; half < 2; half++) begin
+        foreach (lines[k]) begin
+          void'(write_half(k % 2, 73, 4, lines[k], half, '1));
+        end
+      end
+      wait_quiet(4000);
+      for (int k = log_start; k < request_log.size(); k++) begin
+        if (requests.exists(request_log[k])) begin
+          requests[request_log[k]]++;
+        end else begin
+          requests[request_log[k]] = 1;
+        end
+      end
+      foreach (lines[k]) begin
+        if (!requests.exists(lines[k]) || requests[lines[k]] != 1) begin
+          fail($sformatf("line %h reached CHI %0d times, expected once as a full line", lines[k],
+                         requests.exists(lines[k]) ? requests[lines[k]] : 0));
+        end
+      end
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("every_line_open");
+  endtask
+
+  // a fence closes an epoch while merges into its open lines still queue
+  // for the data banks; each line must wait for its merge, so a line that
+  // the merge fills leaves as a full line
+  task automatic merge_queue_close();
+    logic [33:0] lines [$];
+    int f;
+    case_begin("merge_queue_close");
+    wait_quiet(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    reg_write(REG_HOLD, 32'd1023);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int round = 0; round < 4; round++) begin
+        lines.delete();
+        for (int k = 0; k < 12 + 4 * round; k++) begin
+          lines.push_back(line_in_set(slice, k));
+        end
+        foreach (lines[k]) begin
+          void'(write_half(k % 2, 74, 5, lines[k], 0, '1));
+        end
+        wait_quiet(2000);
+        foreach (lines[k]) begin
+          void'(write_half(k % 2, 74, 5, lines[k], 1, '1));
+        end
+        f = fence(round % 2, 75, 5);
+        wait_b(f, 2000);
+        wait_quiet(2000);
+      end
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("merge_queue_close");
+  endtask
+
+  // every slot of a port's response queue waits at once, holding fences of
+  // both epoch parities over two rounds, and the queue takes no AW when full
+  task automatic response_queue_fill(int port);
+    int items [$];
+    int extra;
+    int fillers [$];
+    case_begin($sformatf("response_queue_fill port %0d", port));
+    wait_quiet(3000);
+    for (int round = 0; round < 2; round++) begin
+      if (port == 0) begin
+        gpu0.bready_pct = 0;
+      end else begin
+        gpu1.bready_pct = 0;
+      end
+      for (int k = 0; k < RQ_DEPTH; k++) begin
+        items.push_back(fence(port, k, k % DOMAINS));
+      end
+      extra = write_half(port, RQ_DEPTH, 0, random_line(0), 0, 32'hFF);
+      foreach (items[k]) begin
+        wait_accepted(items[k], 500);
+      end
+      wait_cycles(60);
+      if (w_state[extra] != 0) begin
+        fail($sformatf("port %0d took an AW with %0d responses waiting", port, RQ_DEPTH));
+      end
+      if (port == 0) begin
+        gpu0.bready_pct = 100;
+      end else begin
+        gpu1.bready_pct = 100;
+      end
+      wait_all_b(items, 1000);
+      wait_b(extra, 1000);
+      items.delete();
+
+      // one more fence in every domain turns the epoch parity of each slot
+      if (round == 0) begin
+        for (int d = 0; d < DOMAINS; d++) begin
+          fillers.push_back(fence(port, 100 + d, d));
+        end
+        wait_all_b(fillers, 2000);
+      end
+    end
+    wait_quiet(2000);
+    case_end($sformatf("response_queue_fill port %0d", port));
+  endtask
+
+  // each domain writes to one slice per epoch, so every slice drains
+  // every epoch of every domain alone while the other slices are empty
+  task automatic drain_per_epoch();
+    int fences [$];
+    case_begin("drain_per_epoch");
+    wait_quiet(3000);
+    chi_comp_delay = 30;
+    for (int step = 0; step < 16; step++) begin
+      for (int d = 0; d < DOMAINS; d++) begin
+        void'(write_full(d % 2, 40, d, random_line((d + step / 4) % SLICES)));
+        fences.push_back(fence(d % 2, 40, d));
+      end
+    end
+    wait_all_b(fences, 3000);
+    wait_quiet(2000);
+    chi_comp_delay = 7 * TRACKER_ENTRIES;
+    case_end("drain_per_epoch");
+  endtask
+
+  // two lines of one epoch in a slice: the first Comp tells the second entry
+  // that it holds the last line, so the fence still meets its latency
+  task automatic last_line_notice();
+    int f;
+    case_begin("last_line_notice");
+    wait_quiet(3000);
+    chi_defaults();
+    chi_comp_delay = 60;
+    fence_measure = 1'b1;
+    for (int s = 0; s < SLICES; s++) begin
+      void'(write_full(0, 50, 24 + s, random_line(s)));
+      void'(write_full(0, 50, 24 + s, random_line(s)));
+      f = fence(0, 51, 24 + s);
+      wait_b(f, 1000);
+    end
+    fence_measure = 1'b0;
+    wait_quiet(2000);
+    if (fence_latency_max > 7) begin
+      fail($sformatf("fence behind two lines of one slice took %0d cycles after the last Comp, limit 7",
+                     fence_latency_max));
+    end
+    case_end("last_line_notice");
+  endtask
+
+  // a fourth open fence of a domain stalls its port
+  task automatic fourth_fence(int stream);
+    int first_write;
+    int fourth;
+    int stalled;
+    case_begin($sformatf("fourth_fence stream %0d", stream));
+    chi_comp_delay = 300;
+    first_write = write_full(0, 1, stream, random_line(3));
+    void'(fence(0, 2, stream));
+    void'(write_full(0, 1, stream, random_line(1)));
+    void'(fence(0, 2, stream));
+    void'(write_full(0, 1, stream, random_line(2)));
+    void'(fence(0, 2, stream));
+    fourth = fence(0, 2, stream);
+    stalled = write_full(0, 5, 11, random_line(0));
+    wait_b(stalled, 2000);
+    if (w_aw_cycle[fourth] < w_comp[first_write] + 3) begin
+      fail($sformatf("fourth open fence accepted at %0d, the oldest fence could complete at %0d at the earliest",
+                     w_aw_cycle[fourth], w_comp[first_write] + 5));
+    end
+    if (w_b_cycle[stalled] < w_comp[first_write] + 5) begin
+      fail($sformatf("write behind a fourth open fence answered at %0d, the oldest fence could complete at %0d",
+                     w_b_cycle[stalled], w_comp[first_write] + 5));
+    end
+    wait_quiet(3000);
+    case_end($sformatf("fourth_fence stream %0d", stream));
+  endtask
+
+  // the third and fourth open fences of a domain arrive at both ports in
+  // one cycle, and only one of them may be taken
+  task automatic fourth_fence_split(int stream);
+    int first_write;
+    int second;
+    int third;
+    int fourth;
+    int later;
+    case_begin($sformatf("fourth_fence_split stream %0d", stream));
+    chi_comp_delay = 200;
+    first_write = write_full(0, 1, stream, random_line(3));
+    void'(fence(0, 2, stream));
+    void'(write_full(0, 1, stream, random_line(1)));
+    second = fence(0, 2, stream);
+    wait_accepted(second, 500);
+    wait_cycles(12);
+    third = fence(0, 3, stream);
+    fourth = fence(1, 3, stream);
+    wait_b(third, 2000);
+    wait_b(fourth, 2000);
+    later = w_aw_cycle[third] > w_aw_cycle[fourth] ? w_aw_cycle[third] : w_aw_cycle[fourth];
+    if (later < w_comp[first_write] + 3) begin
+      fail($sformatf("fourth open fence accepted at %0d, the oldest fence could complete at %0d at the earliest",
+                     later, w_comp[first_write] + 5));
+    end
+    wait_quiet(3000);
+    case_end($sformatf("fourth_fence_split stream %0d", stream));
+  endtask
+
   // tests
 
   task automatic sustained(string figure, int comp_delay);
@@ -1320,6 +1765,9 @@ module wsb_tb;
       close_domains(8, 2000);
       wait_quiet(3000);
     end
+    chi_defaults();
+    tracker_age_order();
+    every_line_open();
     fence_figure();
     finish_run();
   endtask
@@ -1338,6 +1786,7 @@ module wsb_tb;
       close_domains(8, 3000);
       wait_quiet(3000);
     end
+    retry_every_entry();
     fence_figure();
     finish_run();
   endtask
@@ -1345,13 +1794,9 @@ module wsb_tb;
   task automatic test_fences();
     int writes [$];
     int fences [$];
-    int first_write;
-    int first_fence;
-    int fourth;
     int f;
-    int stalled;
     logic [33:0] line;
-    start(16, 1'b1);
+    start(32, 1'b1);
 
     // write then fence to an empty slice, each slice
     chi_comp_delay = 150;
@@ -1399,25 +1844,9 @@ module wsb_tb;
     fences.delete();
 
     // a fourth open fence stalls its port
-    chi_comp_delay = 300;
-    first_write = write_full(0, 1, 10, random_line(3));
-    first_fence = fence(0, 2, 10);
-    void'(write_full(0, 1, 10, random_line(1)));
-    void'(fence(0, 2, 10));
-    void'(write_full(0, 1, 10, random_line(2)));
-    void'(fence(0, 2, 10));
-    fourth = fence(0, 2, 10);
-    stalled = write_full(0, 5, 11, random_line(0));
-    wait_b(stalled, 2000);
-    if (w_aw_cycle[fourth] < w_comp[first_write] + 3) begin
-      fail($sformatf("fourth open fence accepted at %0d, the oldest fence could complete at %0d at the earliest",
-                     w_aw_cycle[fourth], w_comp[first_write] + 5));
-    end
-    if (w_b_cycle[stalled] < w_comp[first_write] + 5) begin
-      fail($sformatf("write behind a fourth open fence answered at %0d, the oldest fence could complete at %0d",
-                     w_b_cycle[stalled], w_comp[first_write] + 5));
-    end
-    wait_quiet(3000);
+    fourth_fence(10);
+    fourth_fence_split(18);
+    fourth_fence_split(29);
 
     // data to one slice, fence, flag to another slice
     chi_comp_delay = 200;
@@ -1431,6 +1860,9 @@ module wsb_tb;
     end
     wait_quiet(3000);
     flag_after_retried_data();
+    last_line_notice();
+    response_queue_fill(0);
+    response_queue_fill(1);
     fence_figure();
     finish_run();
   endtask
@@ -1445,6 +1877,7 @@ module wsb_tb;
     merge_before_read();
     older_line_overwrite();
     set_full_order();
+    merge_queue_close();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -1502,7 +1935,7 @@ module wsb_tb;
     int slverr_before;
     logic [33:0] line;
     int f;
-    start(16, 1'b1);
+    start(32, 1'b1);
     chi_comp_delay = 50;
     reg_read(REG_ERRORS, errors_before);
     slverr_before = slverr_count;
@@ -1596,6 +2029,7 @@ module wsb_tb;
       fail($sformatf("ERRORS counted %0d, %0d SLVERR responses were seen", errors_after - errors_before,
                      slverr_count - slverr_before));
     end
+    drain_per_epoch();
     fence_figure();
     finish_run();
   endtask
@@ -1909,6 +2343,9 @@ module wsb_tb;
     end
     if (test_name == "mbist") begin
       watchdog = 24000;
+    end
+    if (test_name == "merges") begin
+      watchdog = 16000;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);

@@ -144,7 +144,7 @@ module wsb_tb_chi #(
       return;
     end
     if (allow_retry && ($urandom % 100) < chi_retry_pct) begin
-      pcrd = 4'($urandom % 4);
+      pcrd = chi_retry_typed ? 4'(1 + $urandom % 3) : 4'($urandom % 4);
       retry_delay = 4 + $urandom % 12;
       schedule(cycle + retry_delay, RSP_RETRY_ACK, txn, pcrd);
       if (chi_grant_first == 1 || (chi_grant_first == 2 && $urandom % 2 == 1)) begin
@@ -230,6 +230,8 @@ module wsb_tb_chi #(
       end
     end else if (t_retry[txn]) begin
       fail($sformatf("slice %0d resent TxnID %0d with AllowRetry 1", SLICE, txn));
+    end else if (pcrd != 4'h0) begin
+      fail($sformatf("slice %0d sent TxnID %0d first with PCrdType %0d", SLICE, txn, pcrd));
     end
     note($sformatf("slice %0d request txn %0d line %h opcode %h allow_retry %0d", SLICE, txn, line, opcode,
                    allow_retry));
@@ -485,7 +487,7 @@ module wsb_tb_chi #(
     txreq_lcrdv = 1'b0;
     txdat_lcrdv = 1'b0;
     if (tx_state == LINK_RUN && tx_ack_seen) begin
-      if (req_credits < LINK_CREDITS && ($urandom % 100) < chi_credit_pct) begin
+      if (req_credits < LINK_CREDITS && ($urandom % 100) < chi_credit_pct && !chi_req_stop) begin
         txreq_lcrdv = 1'b1;
         req_credits++;
       end
