@@ -11,3 +11,8 @@ set_case_analysis 0 [get_ports test_mode]
 
 source constraints/wsb_top/ports.sdc
 source constraints/wsb_top/crossings.sdc
+
+# The slices' chains end in lockup latches that open on the falling edge and
+# pass straight to scan_out, and outside shift no tester samples scan_out, so
+# its setup is not timed in this mode; the hold check stays.
+set_false_path -setup -to [get_ports scan_out*]
