@@ -75,8 +75,9 @@ $(FLOW_BUILD)/%.def: $(FLOW_BUILD)/%.odb
 EQ_LIBS = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_SS_nldm_2*.lib.gz)) \
   $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 EQ_WALL ?= 1800
+EQ_STAGE ?= 5_place
 
-$(FLOW_BUILD)/%/equivalence/report.json: $(FLOW_BUILD)/%/5_place.v
+$(FLOW_BUILD)/%/equivalence/report.json: $(FLOW_BUILD)/%/$(EQ_STAGE).v
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	gatesyn ref --top $* $(foreach lib,$(EQ_LIBS) $(foreach m,$($*_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(m).lib),--lib $(lib)) \
 	  $(foreach m,$($*_MACROS) $($*_BLACKBOXES),--blackbox $(m)) --remove-port scan_out \
@@ -87,8 +88,8 @@ $(FLOW_BUILD)/%/equivalence/report.json: $(FLOW_BUILD)/%/5_place.v
 	cd $(@D) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
 	  || { rm -f report.json; tail -5 eqcheck.log; exit 1; }
 
-# placed netlist, written beside the database
-$(FLOW_BUILD)/%/5_place.v: $(FLOW_BUILD)/%/5_place.odb
+# each stage's netlist, written beside its database
+$(FLOW_BUILD)/%.v: $(FLOW_BUILD)/%.odb
 	@test -f $@
 
 .PHONY: wsb_slice_equivalence wsb_top_equivalence
