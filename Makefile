@@ -53,3 +53,7 @@ $(BENCH_BUILD)/%.log: $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) tb/wsb_tb.f sim/IC
 	$(call SIM_BENCH,$(@D)/files.f,wsb_tb) +test=$* +period_ns=0.8333 > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
 	@tail -1 $@.tmp | grep -q "^BENCH PASS" || { grep -E "ERROR|FIGURE" $@.tmp | head; tail -1 $@.tmp; exit 1; }
 	@mv $@.tmp $@
+
+# the top times the slices by the views of the routed slice
+build/wsb_slice/views/wsb_slice_slow.lib build/wsb_slice/views/wsb_slice_fast.lib: build/wsb_slice/views/views.done
+	@test -f $@

@@ -55,15 +55,33 @@ judge_items() {
 }
 
 layout_checks() {
-  local level=$1 stage=$2 def=$3 macros=$4 kit=$5 extra_lef=${6:-}
+  local level=$1 stage=$2 def=$3 macros=$4 kit=$5 extra_lef=${6:-} extra_lib=${7:-}
   LEVEL=$level STAGE=$stage LAYOUT=$def MACROS="$macros" PLATFORM_DIR=$kit EXTRA_LEF="$extra_lef" \
     openroad -no_splash -exit scripts/check_floorplan.tcl > $out/${level}_floorplan_items.log 2>&1
-  LEVEL=$level STAGE=$stage LAYOUT=$def MACROS="$macros" PLATFORM_DIR=$kit EXTRA_LEF="$extra_lef" \
+  LEVEL=$level STAGE=$stage LAYOUT=$def MACROS="$macros" PLATFORM_DIR=$kit EXTRA_LEF="$extra_lef" EXTRA_LIB="$extra_lib" \
     SDC=constraints/$level/func.sdc openroad -no_splash -exit scripts/check_flow.tcl > $out/${level}_flow_items.log 2>&1
   local bad=0
   judge_items $level floorplan $out/${level}_floorplan_items.log || bad=1
   judge_items $level flow $out/${level}_flow_items.log || bad=1
   return $bad
+}
+
+# the router's own marker count, which the finishing stage writes
+router_markers() {
+  local level=$1 figures=$2
+  local count
+  count=$(sed -n 's/^router markers *\([0-9][0-9]*\).*/\1/p' $figures | tail -1)
+  if [ -z "$count" ]; then
+    echo "no router marker count in $figures"
+    return 1
+  fi
+  echo "router markers: $count"
+  [ "$count" -eq 0 ] || listed ${level}_flow_router_markers
+}
+
+# the scan shift check, once the chains are stitched in the slice
+scan_shift() {
+  make scan-shift-slice SCAN_SLICE_NETLIST=build/wsb_slice/6_final.v || listed wsb_slice_scan_shift
 }
 
 slice_macros="fakeram_32x46 fakeram_256x64 fakeram7_128x64"
@@ -75,21 +93,25 @@ step lock signoff lock
 step wsb_slice_function signoff run signoff/wsb_slice.toml --only lock,design,bench --out $out/wsb_slice_function
 step wsb_top_function signoff run signoff/wsb_top.toml --only lock,design,bench --out $out/wsb_top_function
 
-step wsb_slice_flow make wsb_slice_place
-step wsb_slice_layout_checks layout_checks wsb_slice place build/wsb_slice/5_place.def "$slice_macros" $platform
-step wsb_slice_equivalence make wsb_slice_equivalence
+step wsb_slice_flow make wsb_slice_place wsb_slice_final wsb_slice_views
+step wsb_slice_layout_checks layout_checks wsb_slice route build/wsb_slice/6_final.def "$slice_macros" $platform
+step wsb_slice_router router_markers wsb_slice build/wsb_slice/6_final_figures.txt
+step wsb_slice_equivalence make wsb_slice_equivalence EQ_STAGE=6_final
 step wsb_slice_early signoff run signoff/wsb_slice.toml --early build/wsb_slice/5_place.def --out $out/wsb_slice_early
 
-step wsb_top_flow make wsb_top_place
-step wsb_top_layout_checks layout_checks wsb_top place build/wsb_top/5_place.def "$top_macros" $top_kit $slice_lef
-step wsb_top_equivalence make wsb_top_equivalence
+# the top runs as far as it goes, on the routed slice's abstract and views
+step wsb_top_flow make wsb_top_global_route
+step wsb_top_layout_checks layout_checks wsb_top place build/wsb_top/5_3_global_route.def "$top_macros" $top_kit $slice_lef \
+  build/wsb_slice/views/wsb_slice_slow.lib
+step wsb_top_equivalence make wsb_top_equivalence EQ_STAGE=5_3_global_route
 step wsb_top_early signoff run signoff/wsb_top.toml --early build/wsb_top/5_place.def --out $out/wsb_top_early
 
 step reset_x_rtl make reset-x
 step mbist_rtl make mbist-rtl
-placed="SLICE_NETLIST=build/wsb_slice/5_place.v TOP_NETLIST=build/wsb_top/5_place.v"
-step reset_x_placed make reset-x-netlist $placed
-step mbist_placed make mbist-netlist $placed
+last="SLICE_NETLIST=build/wsb_slice/6_final.v TOP_NETLIST=build/wsb_top/5_3_global_route.v"
+step reset_x_netlist make reset-x-netlist $last
+step mbist_netlist make mbist-netlist $last
+step scan_shift_slice scan_shift
 
 step check_tests scripts/test_checks.sh build/wsb_slice/5_place.def build/wsb_top/5_place.def $top_kit $slice_lef
 
