@@ -106,9 +106,11 @@ if {$stage eq "route"} {
 }
 
 # slack at the slow corner
+# Routed wires are extracted with the kit's rules; before routing the wires
+# are estimated from the placement.
 source $platform/setRC.tcl
 if {$stage eq "route"} {
-  estimate_parasitics -global_routing
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
 }
