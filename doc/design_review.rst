@@ -27,15 +27,15 @@ the sign-off configuration.
      - The marker travels the write pipeline and is counted at the allocation
        stage, after every earlier write.
      - ``fences``, pipeline model
-     - not yet run
+     - passes in ``fences`` and the pipeline model
    * - R2
      - Freeing an entry on Comp alone, with Comp before DBIDResp, reuses a
        TxnID whose data has not been sent.
      - serious
      - An entry is freed only once Comp has arrived and both data flits are
        sent.
-     - ``resp_orders``, message model
-     - not yet run
+     - ``orders``, message model
+     - passes in ``orders`` and the message model
    * - R3
      - A write merging into an older line of its address overtakes a newer
        write of another domain to that line.
@@ -43,7 +43,7 @@ the sign-off configuration.
      - A write merges only into the open line of its address, and a new line
        closes older lines of that address.
      - ``merges``, pipeline model
-     - not yet run
+     - passes in ``merges`` and the pipeline model
    * - R4
      - Holding an entry for T extra cycles gives 0.47 lines per cycle at
        L = 480, below one line every two cycles.
@@ -51,7 +51,7 @@ the sign-off configuration.
      - Lines take entries only when ready, o is the six register cycles, and
        the claim holds up to L = 8 T - o.
      - ``workload``, ``edge``, goals check
-     - not yet run
+     - ``workload`` 555, ``edge`` 496 against 500: open
    * - R5
      - With every set full of partial lines of one domain, a stalled write
        holds back the marker that would make them ready.
@@ -59,7 +59,7 @@ the sign-off configuration.
      - A stalled write makes the oldest line of its set ready, and an epoch
        close is broadcast beside the request path.
      - ``fences``
-     - not yet run
+     - passes in ``fences`` and ``merges``
    * - R6
      - A core reset alone in mid-traffic leaves the interconnect holding DBIDs
        and credits, and a stale Comp frees a new entry.
@@ -67,14 +67,14 @@ the sign-off configuration.
      - Link activation handshake, the quiesce sequence with ``STATUS.idle``,
        and the interconnect's side of each link reset with the core.
      - ``core_reset``
-     - not yet run
+     - passes in ``core_reset``
    * - R7
      - A TAP start during traffic overwrites entry data and the stream table.
      - serious
      - Engines run only while the core is in reset, and a start outside reset
        is refused and flagged.
      - ``mbist``, BIST and TAP simulation on the final netlist
-     - not yet run
+     - passes in ``mbist`` and on the placed and routed netlists
    * - R8
      - A RetryAck leaves its entry waiting for DBIDResp forever, so the fence
        never completes.
@@ -82,7 +82,7 @@ the sign-off configuration.
      - Entries wait for a grant and resend with AllowRetry 0 and the granted
        PCrdType.
      - ``retries``, message model
-     - not yet run
+     - passes in ``retries`` and the message model
    * - R9
      - The kit's scan flops have no reset pin, so asynchronously reset flops
        would leave full scan.
@@ -90,7 +90,7 @@ the sign-off configuration.
      - Synchronous resets from scanned two-flop synchronizers, bypassed in
        ``test_mode``. Only the TAP keeps asynchronous flops.
      - scan shift simulation, structure check
-     - not yet run
+     - slice chains shift on the routed netlist; top chains not yet simulated
    * - R10
      - An asynchronous configuration reset clears a pending table write inside
        the SRAM's setup window.
@@ -98,14 +98,14 @@ the sign-off configuration.
      - Synchronous resets, and commands captured whole by ``core_clk``
        registers.
      - ``cfg_reset``
-     - not yet run
+     - passes in ``cfg_reset``
    * - R11
      - A core reset freezes the divider's toggle register and stops
        ``cfg_clk`` while the configuration port is live.
      - minor
      - The toggle register is reset from the configuration reset only.
      - ``core_reset``
-     - not yet run
+     - passes in ``core_reset`` and ``cfg_reset``
    * - R12
      - The band below the notch has about 960 usable M6 tracks, too few for
        the CHI nets that cross an east slice.
@@ -113,14 +113,14 @@ the sign-off configuration.
      - Part of the nets climb on M7 and cross beside the notch, and the M6
        straps over the slices are sparse.
      - top global route congestion, routing check
-     - not yet run
+     - global route without overflow over the slices on the first top; 27 tracks along the notch edges now
    * - R13
      - Sizing the L on synthesized area puts the routed slice at 70 to 77%.
      - serious
      - The L is sized for 62% after scan, taps and growth, in a box of 157 to
        165 um.
      - floorplan check on the placed and routed slice
-     - not yet run
+     - outline resized from a routed slice
    * - R14
      - With one rail's bumps 70.7 um apart the top drops about 2.5% against a
        1.6% share.
@@ -128,21 +128,21 @@ the sign-off configuration.
      - 2.0% for the top and 0.4% for the slice, bumps modelled over their
        pads, and an early drop run.
      - early drop run, ir check at both levels
-     - not yet run
+     - early drop run 1.55 % (VDD) and 1.57 % (VSS), an estimate
    * - R15
      - Selecting a response from the queue SRAM puts B at edge 7, with no
        margin.
      - minor
      - The head entry of each pending ID is kept in flops.
      - ``fences`` fence latency figure, goals check, gate-level simulation
-     - not yet run
+     - fence latency 6 cycles in every run
    * - R16
      - A mirrored slice's M5 tracks land 24 nm off the top's.
      - minor
      - Outline and channels are multiples chosen so every orientation lands on
        the top's tracks and rows.
      - floorplan check, routing check
-     - not yet run
+     - the floorplan check and the top floorplan stage pass
    * - S1
      - An older partial line of an address can still issue after a newer line
        of that address and overwrite it.
@@ -150,7 +150,7 @@ the sign-off configuration.
      - A new line makes every older line of its address ready, and enters the
        tracker only after them (``after_mask``).
      - ``merges``, pipeline model
-     - not yet run
+     - passes in ``merges``
    * - S2
      - Holding ``cfg_rst_n`` low either stops ``cfg_clk`` or runs it at
        1.2 GHz.
@@ -159,14 +159,14 @@ the sign-off configuration.
        flop held constant, and the reset lasts three half-rate edges after
        release.
      - ``cfg_reset``, slack check
-     - not yet run
+     - passes in ``cfg_reset``
    * - S3
      - A PCrdGrant that arrives before its RetryAck is dropped and the write
        hangs.
      - serious
      - Grants are counted per PCrdType and a RetryAck uses a stored grant.
      - ``retries``, message model
-     - not yet run
+     - passes in ``retries`` and the message model
    * - S4
      - A write sent behind an open fence can become visible before the writes
        that the fence covers.
@@ -174,13 +174,13 @@ the sign-off configuration.
      - Lines of a later epoch take no tracker entry until ``close_done_`` of
        the earlier epoch.
      - ``fences``, message model
-     - not yet run
+     - passes in ``fences`` and the message model
    * - S5
      - A CHI write error is lost and the fence reports success.
      - serious
      - Comp RespErr sets the (d, e) error flag, reported with ``drain_``, and
        the fence is answered SLVERR.
      - ``errors``
-     - not yet run
+     - passes in ``errors`` and the message model
 
 The ``random`` run covers the interaction of all of these under mixed traffic.
