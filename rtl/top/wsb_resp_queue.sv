@@ -65,6 +65,8 @@ module wsb_resp_queue (
   logic [SLOTS-1:0] pick;
   logic [SLOTS-1:0] pop;
   logic [5:0] pick_slot;
+  logic pick_valid;
+  logic [9:0] pick_id;
   logic pop_valid;
   logic next_read;
   logic pick_failed;
@@ -208,31 +210,49 @@ module wsb_resp_queue (
       end
       pick[k] = pickable[k] && !group_before[k / 8] && !slot_before[k];
     end
-    rsp_valid = |group_any;
+    pick_valid = |group_any;
   end
 
   always_comb begin
     pick_slot = '0;
-    rsp_id = '0;
+    pick_id = '0;
     pick_failed = 1'b0;
     pick_has_next = 1'b0;
     for (int k = 0; k < SLOTS; k++) begin
       pick_slot = pick_slot | (pick[k] ? 6'(k) : 6'd0);
-      rsp_id = rsp_id | (pick[k] ? id[k] : 10'd0);
+      pick_id = pick_id | (pick[k] ? id[k] : 10'd0);
       pick_failed = pick_failed | (pick[k] && failed[k]);
       pick_has_next = pick_has_next | (pick[k] && has_next[k]);
     end
   end
 
-  assign rsp_resp = pick_failed ? RESP_SLVERR : RESP_OKAY;
-
-  assign pop_valid = rsp_valid && rsp_ready;
+  // response register
+  // the port's B queue sits far from the slots, so the picked response is
+  // registered here and a slot leaves when it moves into this register.
+  assign pop_valid = pick_valid && (!rsp_valid || rsp_ready);
   assign pop = pop_valid ? pick : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_valid <= 1'b0;
+    end else if (pop_valid) begin
+      rsp_valid <= 1'b1;
+    end else if (rsp_ready) begin
+      rsp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop_valid) begin
+      rsp_id <= pick_id;
+      rsp_resp <= pick_failed ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
 
   // next pointers
   always_comb begin
     // a read of the picked slot is harmless when nothing leaves
-    ram_ce = has_tail || rsp_valid;
+    ram_ce = has_tail || pick_valid;
     ram_we = has_tail;
     ram_addr = has_tail ? tail_slot : pick_slot;
     ram_wdata = {22'd0, link_slot};
@@ -365,6 +385,6 @@ module wsb_resp_queue (
     end
   end
 
-  assign empty = (busy == '0);
+  assign empty = (busy == '0) && !rsp_valid;
 
 endmodule
