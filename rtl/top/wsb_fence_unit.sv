@@ -9,6 +9,7 @@ module wsb_fence_unit (
 
   input  logic [31:0][1:0] current_epoch,
   output logic [31:0][1:0] oldest_epoch,
+  output logic [1:0][31:0][1:0] queue_epoch,
 
   output logic [31:0] complete,
   output logic [31:0] complete_error,
@@ -24,6 +25,10 @@ module wsb_fence_unit (
   // slice, so the completion below needs no compare after the register.
   logic [31:0][3:0][3:0] report;
   logic [31:0][3:0] report_failed;
+  logic [31:0][3:0] report_oldest;
+  logic [31:0] report_oldest_failed;
+  logic [31:0][1:0] oldest_next;
+  logic [31:0][1:0] oldest_following;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -47,19 +52,25 @@ module wsb_fence_unit (
   // drained slices and error per domain and epoch
   logic [31:0][3:0][3:0] drained;
   logic [31:0][3:0] failed;
+  logic [31:0][3:0] oldest_drained;
+  logic [31:0] oldest_failed;
+  logic [31:0] pending;
   logic [31:0] announce;
   logic [31:0][1:0] announce_epoch;
-  logic [31:0][3:0] drained_now;
-  logic [31:0] failed_now;
 
   // the oldest fence of a domain completes in the cycle its last report is
-  // seen, so the response can be set without another register stage.
+  // seen, so the response can be set without another register stage. The
+  // drained slices of the oldest epoch are kept apart, so only the new
+  // reports pass a select on the way to the response queues.
   always_comb begin
     for (int d = 0; d < 32; d++) begin
-      drained_now[d] = drained[d][oldest_epoch[d]] | report[d][oldest_epoch[d]];
-      failed_now[d] = failed[d][oldest_epoch[d]] | report_failed[d][oldest_epoch[d]];
-      complete[d] = (current_epoch[d] != oldest_epoch[d]) && (drained_now[d] == 4'hF) && !announce[d];
-      complete_error[d] = failed_now[d];
+      report_oldest[d] = report[d][oldest_epoch[d]];
+      report_oldest_failed[d] = report_failed[d][oldest_epoch[d]];
+      pending[d] = (current_epoch[d] != oldest_epoch[d]) && !announce[d];
+      complete[d] = pending[d] && ((oldest_drained[d] | report_oldest[d]) == 4'hF);
+      complete_error[d] = oldest_failed[d] | report_oldest_failed[d];
+      oldest_following[d] = oldest_epoch[d] + 2'd1;
+      oldest_next[d] = complete[d] ? oldest_following[d] : oldest_epoch[d];
     end
   end
 
@@ -79,8 +90,35 @@ module wsb_fence_unit (
             failed[d][e] <= failed[d][e] | report_failed[d][e];
           end
         end
+        oldest_epoch[d] <= oldest_next[d];
+      end
+    end
+  end
+
+  // one copy of the oldest epochs per response queue, whose slots all
+  // select from them
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_epoch <= '0;
+    end else begin
+      queue_epoch[0] <= oldest_next;
+      queue_epoch[1] <= oldest_next;
+    end
+  end
+
+  // copies of drained and failed for the oldest epoch
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oldest_drained <= '0;
+      oldest_failed <= '0;
+    end else begin
+      for (int d = 0; d < 32; d++) begin
         if (complete[d]) begin
-          oldest_epoch[d] <= oldest_epoch[d] + 2'd1;
+          oldest_drained[d] <= drained[d][oldest_following[d]] | report[d][oldest_following[d]];
+          oldest_failed[d] <= failed[d][oldest_following[d]] | report_failed[d][oldest_following[d]];
+        end else begin
+          oldest_drained[d] <= oldest_drained[d] | report_oldest[d];
+          oldest_failed[d] <= oldest_failed[d] | report_oldest_failed[d];
         end
       end
     end

@@ -590,6 +590,7 @@ module wsb_top (
   logic [3:0] drain_error;
   logic [3:0] drain_idle;
   logic [31:0] fence_complete;
+  logic [1:0][31:0][1:0] queue_epoch;
   logic [31:0] fence_error;
   logic close_done_valid;
   logic [4:0] close_done_domain;
@@ -605,6 +606,7 @@ module wsb_top (
     .drain_error(drain_error),
     .current_epoch(current_epoch),
     .oldest_epoch(oldest_epoch),
+    .queue_epoch(queue_epoch),
     .complete(fence_complete),
     .complete_error(fence_error),
     .close_done_valid(close_done_valid),
@@ -666,7 +668,7 @@ module wsb_top (
     .error_slot(error_slot[0]),
     .fence_complete(fence_complete),
     .fence_error(fence_error),
-    .fence_epoch(oldest_epoch),
+    .fence_epoch(queue_epoch[0]),
     .rsp_valid(rsp_valid[0]),
     .rsp_id(rsp_id[0]),
     .rsp_resp(rsp_resp[0]),
@@ -695,7 +697,7 @@ module wsb_top (
     .error_slot(error_slot[1]),
     .fence_complete(fence_complete),
     .fence_error(fence_error),
-    .fence_epoch(oldest_epoch),
+    .fence_epoch(queue_epoch[1]),
     .rsp_valid(rsp_valid[1]),
     .rsp_id(rsp_id[1]),
     .rsp_resp(rsp_resp[1]),
