@@ -76,10 +76,10 @@ $(FLOW_BUILD)/$(1)/views/views.stamp: $(FLOW_BUILD)/$(1)/6_final.def flow/common
 $(FLOW_BUILD)/$(1)/6_final.gds: $(FLOW_BUILD)/$(1)/6_final.def flow/stream_gds.py
 	$$(call stream_gds,$(1))
 
-# The detailed router's own rule check in OpenROAD, on a routed DEF. Over
-# the whole slice it ran out of memory at 16 GB, so it covers the strips
-# along the notch edges alone.
-$(FLOW_BUILD)/$(1)/%_check_drc.txt: $(FLOW_BUILD)/$(1)/%.def flow/stage_report.tcl flow/drc_check.tcl
+# The detailed router's own rule check in OpenROAD, on a routed DEF, tile
+# by tile and without the fillers. The report ends with the check's run time
+# and peak memory.
+$(FLOW_BUILD)/$(1)/%_check_drc.txt: $(FLOW_BUILD)/$(1)/%.def flow/stage_report.tcl flow/drc_check.tcl flow/$(1)/drc_check.tcl
 	$$(call check_drc,$(1))
 
 .PHONY: $(1)_floorplan $(1)_pdn $(1)_scan $(1)_place $(1)_stitch $(1)_cts $(1)_route $(1)_final $(1)_views $(1)_eco $(1)_check_drc
@@ -114,10 +114,14 @@ endef
 
 # $(2) names the DEF when the target's stem does not
 define check_drc
-	PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$($(1)_MACROS)" LAYOUT=$(FLOW_BUILD)/$(1)/$(or $(2),$*).def \
+	LEVEL=$(1) PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$($(1)_MACROS)" LAYOUT=$(FLOW_BUILD)/$(1)/$(or $(2),$*).def \
 	  REPORT=$(FLOW_BUILD)/$(1)/$(or $(2),$*)_check_drc.txt \
+	  /usr/bin/time -f "%e %M" -o $(FLOW_BUILD)/$(1)/$(or $(2),$*)_check_drc.usage \
 	  openroad -no_splash -exit flow/drc_check.tcl > $(FLOW_BUILD)/$(1)/$(or $(2),$*)_check_drc.log 2>&1 \
 	  || { tail -5 $(FLOW_BUILD)/$(1)/$(or $(2),$*)_check_drc.log; exit 1; }
+	read seconds kilobytes < $(FLOW_BUILD)/$(1)/$(or $(2),$*)_check_drc.usage; \
+	  printf 'run              %.0f s, peak memory %.1f GB\n' $$seconds $$(echo "$$kilobytes / 1048576" | bc -l) \
+	  >> $(FLOW_BUILD)/$(1)/$(or $(2),$*)_check_drc.txt
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
