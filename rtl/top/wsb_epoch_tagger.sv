@@ -56,6 +56,11 @@ module wsb_epoch_tagger (
   logic [1:0] load;
   logic [1:0] grant;
   logic [1:0][1:0] held_epoch;
+  logic [1:0][31:0] held_select;
+  logic [1:0][31:0] spare_select;
+  logic [1:0] held_full;
+  logic [1:0] fence_grant;
+  logic [31:0] domain_full;
   logic [1:0] eligible;
   logic last_port;
   logic port;
@@ -93,25 +98,33 @@ module wsb_epoch_tagger (
     end
   end
 
+  // the domain travels along as a one-hot select as well
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (!held_valid[p] || grant[p]) begin
         held[p] <= spare_valid[p] ? spare[p] : cmd_in[p];
+        held_select[p] <= spare_valid[p] ? spare_select[p] : (32'd1 << cmd_in[p].domain);
       end
       if (!spare_valid[p]) begin
         spare[p] <= cmd_in[p];
+        spare_select[p] <= 32'd1 << cmd_in[p].domain;
       end
     end
   end
 
   // per-port checks against the target request paths
+  // a fourth open fence of the domain waits for the oldest to complete. The
+  // full flags are a cycle old, so a fence is also held back in the cycle
+  // after any fence was tagged, whose epoch they do not count yet.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      held_epoch[p] = current_epoch[held[p].domain];
+      held_epoch[p] = '0;
+      for (int d = 0; d < 32; d++) begin
+        held_epoch[p] = held_epoch[p] | (held_select[p][d] ? current_epoch[d] : 2'd0);
+      end
+      held_full[p] = (held_select[p] & domain_full) != '0;
       if (held[p].fence) begin
-        // a fourth open fence of the domain waits for the oldest to complete
-        eligible[p] = held_valid[p] && (req_space == 4'hF)
-                      && ((held_epoch[p] - oldest_epoch[held[p].domain]) != 2'd3);
+        eligible[p] = held_valid[p] && (req_space == 4'hF) && !held_full[p] && !close_valid;
       end else begin
         eligible[p] = held_valid[p] && req_space[held[p].slice] && order_space[held[p].slice];
       end
@@ -129,6 +142,8 @@ module wsb_epoch_tagger (
   assign granted = eligible != 2'b00;
   assign grant[0] = granted && !port;
   assign grant[1] = granted && port;
+  assign fence_grant[0] = grant[0] && held[0].fence;
+  assign fence_grant[1] = grant[1] && held[1].fence;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -142,8 +157,12 @@ module wsb_epoch_tagger (
   always_ff @(posedge clk) begin
     if (rst) begin
       current_epoch <= '0;
-    end else if (granted && held[port].fence) begin
-      current_epoch[held[port].domain] <= held_epoch[port] + 2'd1;
+    end else begin
+      for (int d = 0; d < 32; d++) begin
+        if ((fence_grant[0] && held_select[0][d]) || (fence_grant[1] && held_select[1][d])) begin
+          current_epoch[d] <= current_epoch[d] + 2'd1;
+        end
+      end
     end
   end
 
@@ -186,8 +205,12 @@ module wsb_epoch_tagger (
   always_ff @(posedge clk) begin
     if (rst) begin
       most_open_seen <= '0;
+      domain_full <= '0;
     end else begin
       most_open_seen <= most_open;
+      for (int d = 0; d < 32; d++) begin
+        domain_full[d] <= (open_count[d] == 2'd3);
+      end
     end
   end
 
