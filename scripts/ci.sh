@@ -79,6 +79,21 @@ router_markers() {
   [ "$count" -eq 0 ] || listed ${level}_flow_router_markers
 }
 
+# OpenROAD's rule check of the routed slice, which stands in for the router's
+# own check at the notch-edge pins
+rule_check() {
+  local level=$1
+  make ${level}_check_drc || return 1
+  local count
+  count=$(sed -n 's/^markers *\([0-9][0-9]*\).*/\1/p' build/$level/6_final_check_drc.txt | tail -1)
+  if [ -z "$count" ]; then
+    echo "no marker count in build/$level/6_final_check_drc.txt"
+    return 1
+  fi
+  echo "rule check markers: $count"
+  [ "$count" -eq 0 ] || listed ${level}_flow_rule_markers
+}
+
 # the scan shift check, once the chains are stitched in the slice
 scan_shift() {
   make scan-shift-slice SCAN_SLICE_NETLIST=build/wsb_slice/6_final.v || listed wsb_slice_scan_shift
@@ -96,6 +111,7 @@ step wsb_top_function signoff run signoff/wsb_top.toml --only lock,design,bench 
 step wsb_slice_flow make wsb_slice_place wsb_slice_final wsb_slice_views
 step wsb_slice_layout_checks layout_checks wsb_slice route build/wsb_slice/6_final.def "$slice_macros" $platform
 step wsb_slice_router router_markers wsb_slice build/wsb_slice/6_final_figures.txt
+step wsb_slice_rule_check rule_check wsb_slice
 step wsb_slice_equivalence make wsb_slice_equivalence EQ_STAGE=6_final
 step wsb_slice_early signoff run signoff/wsb_slice.toml --early build/wsb_slice/5_place.def --out $out/wsb_slice_early
 
