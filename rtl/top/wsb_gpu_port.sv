@@ -438,7 +438,7 @@ module wsb_gpu_port (
     error_slot <= route_head.slot;
   end
 
-  // b edge register
+  // b queue
   logic [11:0] b_head;
   logic b_push;
   logic b_pop;
@@ -450,7 +450,8 @@ module wsb_gpu_port (
 
   wsb_gpu_fifo #(
     .WIDTH(12),
-    .DEPTH(2)
+    .DEPTH(2),
+    .LATE_POP(1'b1)
   ) u_b_fifo (
     .clk(clk),
     .rst(rst),
