@@ -1614,7 +1614,8 @@ module wsb_tb;
   endtask
 
   // each domain writes to one slice per epoch, so every slice drains
-  // every epoch of every domain alone while the other slices are empty
+  // every epoch of every domain alone while the other slices are empty.
+  // Each domain has its own ID, so no other domain's fence holds its B back.
   task automatic drain_per_epoch();
     int fences [$];
     case_begin("drain_per_epoch");
@@ -1622,8 +1623,8 @@ module wsb_tb;
     chi_comp_delay = 30;
     for (int step = 0; step < 16; step++) begin
       for (int d = 0; d < DOMAINS; d++) begin
-        void'(write_full(d % 2, 40, d, random_line((d + step / 4) % SLICES)));
-        fences.push_back(fence(d % 2, 40, d));
+        void'(write_full(d % 2, 100 + d, d, random_line((d + step / 4) % SLICES)));
+        fences.push_back(fence(d % 2, 100 + d, d));
       end
     end
     wait_all_b(fences, 3000);
