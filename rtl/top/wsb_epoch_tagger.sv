@@ -57,7 +57,6 @@ module wsb_epoch_tagger (
   logic [1:0] grant;
   logic [1:0][1:0] held_epoch;
   logic [1:0][31:0] held_select;
-  logic [1:0][31:0] spare_select;
   logic [1:0] held_full;
   logic [1:0] fence_grant;
   logic [31:0] domain_full;
@@ -98,16 +97,13 @@ module wsb_epoch_tagger (
     end
   end
 
-  // the domain travels along as a one-hot select as well
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
       if (!held_valid[p] || grant[p]) begin
         held[p] <= spare_valid[p] ? spare[p] : cmd_in[p];
-        held_select[p] <= spare_valid[p] ? spare_select[p] : (32'd1 << cmd_in[p].domain);
       end
       if (!spare_valid[p]) begin
         spare[p] <= cmd_in[p];
-        spare_select[p] <= 32'd1 << cmd_in[p].domain;
       end
     end
   end
@@ -118,6 +114,7 @@ module wsb_epoch_tagger (
   // after any fence was tagged, whose epoch they do not count yet.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
+      held_select[p] = 32'd1 << held[p].domain;
       held_epoch[p] = '0;
       for (int d = 0; d < 32; d++) begin
         held_epoch[p] = held_epoch[p] | (held_select[p][d] ? current_epoch[d] : 2'd0);
