@@ -27,6 +27,11 @@ module wsb_fence_unit (
   logic [31:0][3:0] report_failed;
   logic [31:0][3:0] report_oldest;
   logic [31:0] report_oldest_failed;
+  logic [31:0][3:0] report_now;
+  logic [31:0] report_now_failed;
+  logic [31:0][3:0] report_after;
+  logic [31:0] report_after_failed;
+  logic [31:0] advanced;
   logic [31:0][1:0] oldest_next;
   logic [31:0][1:0] oldest_following;
 
@@ -49,6 +54,35 @@ module wsb_fence_unit (
     end
   end
 
+  // reports of the oldest epoch and the one after it, also registered apart.
+  // With the flag of a domain that has just completed they give the reports
+  // of the new oldest epoch through a two-way select.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      report_now <= '0;
+      report_now_failed <= '0;
+      report_after <= '0;
+      report_after_failed <= '0;
+      advanced <= '0;
+    end else begin
+      for (int d = 0; d < 32; d++) begin
+        report_now_failed[d] <= 1'b0;
+        report_after_failed[d] <= 1'b0;
+        for (int s = 0; s < 4; s++) begin
+          report_now[d][s] <= drain_valid[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_epoch[d]);
+          report_after[d][s] <= drain_valid[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_following[d]);
+          if (drain_valid[s] && drain_error[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_epoch[d])) begin
+            report_now_failed[d] <= 1'b1;
+          end
+          if (drain_valid[s] && drain_error[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_following[d])) begin
+            report_after_failed[d] <= 1'b1;
+          end
+        end
+      end
+      advanced <= complete;
+    end
+  end
+
   // drained slices and error per domain and epoch
   logic [31:0][3:0][3:0] drained;
   logic [31:0][3:0] failed;
@@ -60,12 +94,12 @@ module wsb_fence_unit (
 
   // the oldest fence of a domain completes in the cycle its last report is
   // seen, so the response can be set without another register stage. The
-  // drained slices of the oldest epoch are kept apart, so only the new
-  // reports pass a select on the way to the response queues.
+  // drained slices of the oldest epoch are kept apart as well, so the
+  // completion needs no select by the oldest epoch.
   always_comb begin
     for (int d = 0; d < 32; d++) begin
-      report_oldest[d] = report[d][oldest_epoch[d]];
-      report_oldest_failed[d] = report_failed[d][oldest_epoch[d]];
+      report_oldest[d] = advanced[d] ? report_after[d] : report_now[d];
+      report_oldest_failed[d] = advanced[d] ? report_after_failed[d] : report_now_failed[d];
       pending[d] = (current_epoch[d] != oldest_epoch[d]) && !announce[d];
       complete[d] = pending[d] && ((oldest_drained[d] | report_oldest[d]) == 4'hF);
       complete_error[d] = oldest_failed[d] | report_oldest_failed[d];
