@@ -47,9 +47,11 @@ BENCH_BUILD = build/bench
 .PHONY: bench-sim
 bench-sim: $(foreach test,$(BENCH_TESTS),$(BENCH_BUILD)/$(test).log)
 
-$(BENCH_BUILD)/%.log: $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) tb/wsb_tb.f sim/ICGx1_ASAP7_75t_R.sv
+$(BENCH_BUILD)/files.f: tb/wsb_tb.f sim/ICGx1_ASAP7_75t_R.sv
 	@mkdir -p $(@D)
-	@(echo sim/ICGx1_ASAP7_75t_R.sv; cat tb/wsb_tb.f) > $(@D)/files.f
+	@(echo sim/ICGx1_ASAP7_75t_R.sv; cat tb/wsb_tb.f) > $@
+
+$(BENCH_BUILD)/%.log: $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) $(BENCH_BUILD)/files.f
 	$(call SIM_BENCH,$(@D)/files.f,wsb_tb) +test=$* +period_ns=0.8333 > $@.tmp 2>&1 || { tail -5 $@.tmp; exit 1; }
 	@tail -1 $@.tmp | grep -q "^BENCH PASS" || { grep -E "ERROR|FIGURE" $@.tmp | head; tail -1 $@.tmp; exit 1; }
 	@mv $@.tmp $@

@@ -120,6 +120,21 @@ foreach row [$block getRows] {
   }
 }
 set core_area [expr {$core_area - $row_under_macros + $macro_area}]
+# The slice's core is its L inset by the core margin; an L has four more
+# convex corners than concave ones.
+if {$level eq "wsb_slice"} {
+  set polygon_area 0.0
+  set perimeter 0.0
+  set count [llength $points]
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $points $i] x0 y0
+    lassign [lindex $points [expr {($i + 1) % $count}]] x1 y1
+    set polygon_area [expr {$polygon_area + ([um $x0] * [um $y1] - [um $x1] * [um $y0]) / 2}]
+    set perimeter [expr {$perimeter + abs([um $x1] - [um $x0]) + abs([um $y1] - [um $y0])}]
+  }
+  set margin [um [[$block getCoreArea] xMin]]
+  set core_area [expr {abs($polygon_area) - $margin * $perimeter + 4 * $margin * $margin}]
+}
 set utilization [expr {100 * ($cell_area + $macro_area) / $core_area}]
 if {$level eq "wsb_top"} {
   set ok [expr {$utilization <= 80.0}]
@@ -278,25 +293,12 @@ foreach bterm [$block getBTerms] {
 }
 item pin_sides [expr {[llength $misplaced] == 0 && $counted > 0}] "$counted pins, off their side: [llength $misplaced] [lrange $misplaced 0 4]"
 
-# routing layers: no signal wire above the level's top layer
+# routing layers: no signal wire above the level's top layer, read from the
+# NETS section of the DEF (special nets carry the supplies)
 set top_layer [expr {$level eq "wsb_slice" ? 5 : 7}]
-set high_wires 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    continue
-  }
-  foreach shape [$wire getShapes] {
-    set layer [[$shape getTechLayer] getName]
-    if {[regexp {^M(\d+)$} $layer -> index] && $index > $top_layer} {
-      incr high_wires
-    }
-  }
-}
-item routing_layers [expr {$high_wires == 0}] "$high_wires signal shapes above M$top_layer"
+set high_layers [expr {$level eq "wsb_slice" ? "6-9" : "89"}]
+set high_wires [exec awk "/^NETS/ {n = 1} /^END NETS/ {n = 0} n && /(ROUTED|NEW) M\[$high_layers\] / {c++} END {print c + 0}" $env(LAYOUT)]
+item routing_layers [expr {$high_wires == 0}] "$high_wires signal wire segments above M$top_layer"
 
 # scan: every flop is a scan flop; chains are traced from scan_in to scan_out
 set plain 0
@@ -312,6 +314,38 @@ foreach inst [$block getInsts] {
 item scan_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flops, $plain plain flops"
 
 set chain_ports [expr {$level eq "wsb_slice" ? 16 : 8}]
+
+# The next element of a chain is the scan input or lockup latch reached from
+# a net, through at most 24 levels of the buffers and inverters that repair
+# put on the chain.
+proc next_in_chain {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 24 && [llength $frontier] > 0} {incr depth} {
+    set following {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        if {$pin eq "SI" || ($pin eq "D" && [string match "DLL*" $master])} {
+          return $iterm
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
+          foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+              lappend following [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $following
+  }
+  return "NULL"
+}
+
 set lengths {}
 for {set chain 0} {$chain < $chain_ports} {incr chain} {
   set bterm [$block findBTerm "scan_in\[$chain\]"]
@@ -320,23 +354,18 @@ for {set chain 0} {$chain < $chain_ports} {incr chain} {
     set net [$bterm getNet]
     set seen 0
     while {$net ne "NULL" && $seen < 100000} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set inst [$iterm getInst]
-          incr length
-          set out [$inst findITerm QN]
-          if {$out ne "NULL"} {
-            set next [$out getNet]
-          }
-          break
-        } elseif {[[$iterm getMTerm] getName] eq "D" && [string match "DLL*" [[$iterm getInst] getMaster] getName]]} {
-          set out [[$iterm getInst] findITerm Q]
-          set next [$out getNet]
-          break
-        }
+      set iterm [next_in_chain $net]
+      if {$iterm eq "NULL"} {
+        break
       }
-      set net $next
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        incr length
+        set out [$inst findITerm QN]
+      } else {
+        set out [$inst findITerm Q]
+      }
+      set net [expr {$out eq "NULL" ? "NULL" : [$out getNet]}]
       incr seen
     }
   }

@@ -129,7 +129,8 @@ step reset_x_netlist make reset-x-netlist $last
 step mbist_netlist make mbist-netlist $last
 step scan_shift_slice scan_shift
 
-step check_tests scripts/test_checks.sh build/wsb_slice/5_place.def build/wsb_top/5_place.def $top_kit $slice_lef
+step check_tests scripts/test_checks.sh build/wsb_slice/5_place.def build/wsb_top/5_place.def $top_kit $slice_lef \
+  build/wsb_slice/6_final.def
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

@@ -1,11 +1,12 @@
 #!/bin/bash
 # Each own layout check must fail on a doctored copy of a placed database.
-# usage: scripts/test_checks.sh SLICE_DEF TOP_DEF TOP_PLATFORM SLICE_LEF
+# usage: scripts/test_checks.sh SLICE_DEF TOP_DEF TOP_PLATFORM SLICE_LEF SLICE_ROUTED_DEF
 set -uo pipefail
 slice_def=$1
 top_def=$2
 top_platform=$3
 slice_lef=$4
+slice_routed_def=$5
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 work=$(mktemp -d)
 trap 'rm -rf $work' EXIT
@@ -53,6 +54,12 @@ else
   echo "MISS constraint that matches nothing: no warning while reading the constraints"
   failed=$((failed + 1))
 fi
+
+# a scan input taken off its chain in the routed slice
+sed '0,/( [^ ]* SI )/s/( [^ ]* SI )//' $slice_routed_def > $work/slice_chain.def
+LEVEL=wsb_slice STAGE=route LAYOUT=$work/slice_chain.def MACROS="fakeram_32x46 fakeram_256x64 fakeram7_128x64" \
+  PLATFORM_DIR=$platform openroad -no_splash -exit scripts/check_floorplan.tcl > $work/slice_chain.log 2>&1
+expect_fail "scan input taken off its chain" chains $work/slice_chain.log
 
 echo "check tests: $failed missed"
 [ $failed -eq 0 ]
