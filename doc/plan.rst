@@ -634,9 +634,14 @@ is at ``chiS_rxrsp``, with that write's data already sent.
    * - 5
      - fence unit completes, response status set
    * - 6
+     - response queue output register
+   * - 7
      - west ``bvalid`` register
 
-The planned latency is 6 cycles and the limit is 7. Contention adds one cycle
+The latency is 7 cycles, which is the limit. The plan counted 6, and the
+response queue's output register was added because the picked response
+otherwise crossed from the centre region to the B queue at the west edge in
+the same cycle, which missed the clock at global route. Contention adds one cycle
 for each B that the port's response selection takes ahead of the fence, one
 for each cycle in which ``bready`` is low, one for each ``drain_`` of another
 (d, e) that the slice registers first, and the wait until the domain's
