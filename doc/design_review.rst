@@ -135,7 +135,7 @@ the sign-off configuration.
      - minor
      - The head entry of each pending ID is kept in flops.
      - ``fences`` fence latency figure, goals check, gate-level simulation
-     - fence latency 6 cycles in every run
+     - fence latency 7 cycles in every run, at the limit
    * - R16
      - A mirrored slice's M5 tracks land 24 nm off the top's.
      - minor
