@@ -135,7 +135,12 @@ Hand-off views
    * - simulations
      - BIST and TAP simulations on the final netlist
 
-The Makefile builds every view from the routed databases.
+``make wsb_slice_views`` builds the slice's GDS, abstract, Liberty views at
+the slow, typical and fast corners, netlist and DEF under
+``build/wsb_slice/``. The top's views are not built yet: the top has been
+carried to global route, not to a routed database. The scan chains are read
+from the netlists, in which each chain runs from ``scan_in`` to ``scan_out``
+through its lockup latch.
 
 Estimates
 =========
