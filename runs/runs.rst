@@ -19,6 +19,7 @@ figure that includes them is an estimate.
 7   top       global route, slice views          -27.7        -108.7        +1.1       27 tracks  n/a        13,840
 8   slice     final, 170.64 um outline           +26.2        0             +17.8      0          870 / 605  12,170
 9   top       global route on the 170.64 slice   -189.9       -1,655.7      +3.4       n/a        n/a        13,534
+10  top       global route, last register stages -625.3       -153,824      -1.7       313 tracks n/a        13,541
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -30,6 +31,7 @@ Records:
 - 7: top clock tree and global route
 - 8 and 9: routed slice at 62 %, and the top on it (markers: the router's own
   check, then OpenROAD's)
+- 10: top with its last register stages
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, and the first sign-off
