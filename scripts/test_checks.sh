@@ -61,5 +61,8 @@ LEVEL=wsb_slice STAGE=route LAYOUT=$work/slice_chain.def MACROS="fakeram_32x46 f
   PLATFORM_DIR=$platform openroad -no_splash -exit scripts/check_floorplan.tcl > $work/slice_chain.log 2>&1
 expect_fail "scan input taken off its chain" chains $work/slice_chain.log
 
+# checks across the levels, with their own inputs
+make --no-print-directory cross-check-tests || failed=$((failed + 1))
+
 echo "check tests: $failed missed"
 [ $failed -eq 0 ]
