@@ -43,6 +43,13 @@ module wsb_crossbar (
 
   localparam int QUEUE_DEPTH = 4;
 
+  // the order queue's head selects between the two ports for all 289 bits
+  // of a slice's write data, so the queue keeps one copy of each entry per
+  // group of bits to keep every copy's load near its slice's pins.
+  localparam int WDAT_BITS = 256 + 32 + 1;
+  localparam int ORDER_COPIES = 8;
+  localparam int COPY_BITS = (WDAT_BITS + ORDER_COPIES - 1) / ORDER_COPIES;
+
   typedef struct packed {
     logic fence;
     logic [33:0] line;
@@ -62,6 +69,9 @@ module wsb_crossbar (
   logic [3:0] order_pop;
   logic [3:0] order_valid;
   logic [3:0] order_head;
+  logic [3:0][ORDER_COPIES-1:0] order_copy;
+  logic [3:0][WDAT_BITS-1:0] wdat_word;
+  logic [3:0][1:0][WDAT_BITS-1:0] beat_copy;
   logic [3:0][2:0] order_count;
   logic [3:0] wdat_take;
   logic [3:0] unused_space;
@@ -77,7 +87,6 @@ module wsb_crossbar (
   } beat_t;
 
   beat_t [1:0] beat_in;
-  beat_t [1:0] beat_held;
   beat_t [1:0] beat_spare;
   logic [1:0] held_valid;
   logic [1:0] spare_valid;
@@ -119,7 +128,10 @@ module wsb_crossbar (
   // the spare select and the load enable reach every bit of a wide
   // register that is spread out between the ports and the slices, so each
   // group of bits has its own copy of the select, of the valid bit and of
-  // the target slice, and works out its own load enable.
+  // the target slice, and works out its own load enable. each slice reads
+  // the held beats from a copy of its own, which the layout places at that
+  // slice's pins, so the long way from the ports has the whole cycle and
+  // only a 2:1 select stands before the pins.
   localparam int BEAT_BITS = $bits(beat_t);
   localparam int GROUPS = 8;
   localparam int GROUP_BITS = (BEAT_BITS + GROUPS - 1) / GROUPS;
@@ -165,9 +177,11 @@ module wsb_crossbar (
           group_slice[p][g] <= use_spare[p][g] ? beat_spare[p].slice : beat_in[p].slice;
         end
       end
-      for (int b = 0; b < BEAT_BITS; b++) begin
-        if (group_load[p][b / GROUP_BITS]) begin
-          beat_held[p][b] <= use_spare[p][b / GROUP_BITS] ? beat_spare[p][b] : beat_in[p][b];
+      for (int s = 0; s < 4; s++) begin
+        for (int b = 0; b < WDAT_BITS; b++) begin
+          if (group_load[p][b / GROUP_BITS]) begin
+            beat_copy[s][p][b] <= use_spare[p][b / GROUP_BITS] ? beat_spare[p][b] : beat_in[p][b];
+          end
         end
       end
       if (!spare_valid[p]) begin
@@ -218,15 +232,15 @@ module wsb_crossbar (
     assign order_pop[s] = wdat_take[s] && wdat_last[s];
 
     wsb_gpu_fifo #(
-      .WIDTH(1),
+      .WIDTH(ORDER_COPIES),
       .DEPTH(QUEUE_DEPTH)
     ) u_order_fifo (
       .clk(clk),
       .rst(rst),
       .push(order_push[s]),
-      .push_data(tag_port),
+      .push_data({ORDER_COPIES{tag_port}}),
       .pop(order_pop[s]),
-      .head(order_head[s]),
+      .head(order_copy[s]),
       .valid(order_valid[s]),
       .space(unused_order_space[s]),
       .space_next(unused_order_space_next[s]),
@@ -236,10 +250,16 @@ module wsb_crossbar (
     assign order_space[s] = (order_count[s] <= 3'(QUEUE_DEPTH - 2));
 
     // beats of the port at the head of the order
-    assign wdat_valid[s] = order_valid[s] && held_valid[order_head[s]] && (beat_held[order_head[s]].slice == 2'(s));
-    assign wdat_data[s] = beat_held[order_head[s]].data;
-    assign wdat_strb[s] = beat_held[order_head[s]].strb;
-    assign wdat_last[s] = beat_held[order_head[s]].last;
+    assign order_head[s] = order_copy[s][0];
+    assign wdat_valid[s] = order_valid[s] && held_valid[order_head[s]] && (group_slice[order_head[s]][0] == 2'(s));
+
+    for (genvar b = 0; b < WDAT_BITS; b++) begin : g_wdat_bit
+      assign wdat_word[s][b] = order_copy[s][b / COPY_BITS] ? beat_copy[s][1][b] : beat_copy[s][0][b];
+    end
+
+    assign wdat_data[s] = wdat_word[s][WDAT_BITS-1:33];
+    assign wdat_strb[s] = wdat_word[s][32:1];
+    assign wdat_last[s] = wdat_word[s][0];
     assign wdat_take[s] = wdat_valid[s] && wdat_ready[s];
 
   end
