@@ -6,6 +6,7 @@ CI_OUT = build/ci
 include flow/flow.mk
 include flow/top.mk
 include verify/verify.mk
+include scripts/checks.mk
 
 .PHONY: all model lock function early ci signoff
 
