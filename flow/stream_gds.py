@@ -26,8 +26,14 @@ layout = pya.Layout()
 layout.read(layout_def, options)
 top = layout.top_cell()
 
+# A block's own GDS holds the kit's cells again. With keep_first set, a cell
+# that an earlier file defined is kept as it is, so its shapes are not
+# doubled. Ghost cells from the DEF are filled either way.
+read_options = pya.LoadLayoutOptions()
+if globals().get("keep_first", "0") == "1":
+    read_options.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.SkipNewCell
 for path in gds_paths:
-    layout.read(path)
+    layout.read(path, read_options)
 
 # library cells that the design does not place
 for cell in list(layout.top_cells()):

@@ -69,13 +69,17 @@ $(TOP_BUILD)/5_4_route.stamp: $(TOP_BUILD)/5_3_global_route.def $(TOP_SCRIPTS) $
   flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/route.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_4_route.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+  flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/finish.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
 $(TOP_BUILD)/top_ir.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_ir.tcl FORCE
 	$(stamp)
 
 $(TOP_BUILD)/6_global_route.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_congestion.tcl flow/wsb_top/crossings.tcl FORCE
 	$(stamp)
 
-TOP_STAGES = $(foreach stage,2_floorplan 3_pdn 5_place 5_1_stitch 5_2_cts 5_3_global_route 5_4_route 6_global_route,$(TOP_BUILD)/$(stage).odb) \
+TOP_STAGES = $(foreach stage,2_floorplan 3_pdn 5_place 5_1_stitch 5_2_cts 5_3_global_route 5_4_route 6_final 6_global_route,$(TOP_BUILD)/$(stage).odb) \
   $(TOP_BUILD)/top_ir.txt
 
 $(TOP_STAGES): export SLICE_LEF := $(SLICE_LEF)
@@ -111,6 +115,21 @@ $(TOP_BUILD)/5_3_global_route.odb: $(FLOW_BUILD)/%/5_3_global_route.odb: $(FLOW_
 $(TOP_BUILD)/5_4_route.odb: $(FLOW_BUILD)/%/5_4_route.odb: $(FLOW_BUILD)/%/5_4_route.stamp
 	$(call layout_stage,flow/wsb_top/route.tcl)
 
+$(TOP_BUILD)/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/6_final.stamp
+	$(call layout_stage,flow/wsb_top/finish.tcl)
+
+# The top's GDS takes the slice from the slice's own GDS, and the kit's cells
+# that both hold from the kit's files alone.
+SLICE_GDS = $(dir $(SLICE_SOURCE))6_final.gds
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(SLICE_GDS) flow/stream_gds.py
+	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd lyt_file=$(TOP_KIT)/KLayout/asap7.lyt -rd pin_type=251 -rd may_be_empty="fakeram*" -rd keep_first=1 \
+	  -rd lef_files="$(TOP_KIT_LEF) $(filter-out $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(PLATFORM_LEFS)) \
+	    $(foreach m,$(wsb_top_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_LEF)" \
+	  -rd cell_gds="$(PLATFORM_GDS) $(wildcard $(foreach m,$(wsb_top_MACROS),$(PLATFORM_DIR)/gds/$(m).gds)) $(SLICE_GDS)" \
+	  > $(TOP_BUILD)/6_final_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/6_final_gds.log; exit 1; }
+
 # pictures
 $(TOP_BUILD)/5_place.png: $(TOP_BUILD)/5_place.def $(SLICE_LEF) flow/wsb_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(wsb_top_MACROS)" SLICE_LEF=$(SLICE_LEF) \
@@ -123,7 +142,7 @@ $(TOP_BUILD)/5_3_crossings.png: $(TOP_BUILD)/5_3_global_route.odb flow/wsb_top/c
 	python3 flow/wsb_top/congestion_map.py $(TOP_BUILD)/5_3_crossings_bins.csv $@
 
 .PHONY: wsb_slice_abstract wsb_top_floorplan wsb_top_pdn wsb_top_scan wsb_top_place wsb_top_ir wsb_top_congestion \
-  wsb_top_stitch wsb_top_cts wsb_top_global_route wsb_top_route
+  wsb_top_stitch wsb_top_cts wsb_top_global_route wsb_top_route wsb_top_final
 wsb_slice_abstract: $(SLICE_LEF)
 wsb_top_floorplan: $(TOP_BUILD)/2_floorplan.odb
 wsb_top_pdn: $(TOP_BUILD)/3_pdn.odb
@@ -135,3 +154,4 @@ wsb_top_stitch: $(TOP_BUILD)/5_1_stitch.odb
 wsb_top_cts: $(TOP_BUILD)/5_2_cts.odb
 wsb_top_global_route: $(TOP_BUILD)/5_3_global_route.odb $(TOP_BUILD)/5_3_crossings.png
 wsb_top_route: $(TOP_BUILD)/5_4_route.odb
+wsb_top_final: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds

@@ -227,10 +227,22 @@ set low $core_margin
 set high [expr {$die_height - $core_margin}]
 set_io_pin_constraint -pin_names [get_ports gpu0_*] -region left:$low-$middle
 set_io_pin_constraint -pin_names [get_ports gpu1_*] -region left:$middle-$high
-set_io_pin_constraint -pin_names [get_ports {chi0_* chi1_*}] -region right:$low-$middle
-set_io_pin_constraint -pin_names [get_ports {chi2_* chi3_*}] -region right:$middle-$high
+# Each CHI link has a quarter of the east edge beside the slices, the outer
+# links nearest the die's corners, since the two links of a half packed into
+# its corner and overflowed the route there.
+set chi_low [expr {$south_y + $core_margin}]
+set chi_high [expr {$north_y + $slice_height - $core_margin}]
+set south_quarter [expr {($chi_low + $middle) / 2}]
+set north_quarter [expr {($middle + $chi_high) / 2}]
+set_io_pin_constraint -pin_names [get_ports chi0_*] -region right:$chi_low-$south_quarter
+set_io_pin_constraint -pin_names [get_ports chi1_*] -region right:$south_quarter-$middle
+set_io_pin_constraint -pin_names [get_ports chi3_*] -region right:$middle-$north_quarter
+set_io_pin_constraint -pin_names [get_ports chi2_*] -region right:$north_quarter-$chi_high
 set_io_pin_constraint -pin_names [get_ports {s_axil_* tck tms tdi tdo trst_n scan_* test_mode}] -region bottom:*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $core_margin
+# The CHI links' pins bunched at the die's corners, beside the end strips,
+# and overflowed the edge gcells there. They keep three tracks apart and
+# stay beside the slices.
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance $end_strip -min_distance 3 -min_distance_in_tracks
 
 # rows
 # The rows of the floorplan are replaced by rows over the core less each

@@ -36,11 +36,15 @@ set global_tns [total_negative_slack -max -scene slow]
 set global_hold [worst_slack -min -scene fast]
 set first_overflow [expr {[file exists $congestion] ? [lindex [read_overflow $congestion] 0] : 0}]
 
-# Repair timing on the global routes, then route again from scratch. The
-# slices are cover cells while cells move, as at placement. Design repair is
-# left out here: on these routes it put 37,600 buffers on 19,400 nets over
-# and into the slices, which no slew or load limit asked for, and the new
-# route overflowed on 20,000 gcell edges.
+# Repair timing on the global routes, and route again only the nets that
+# the repair touched. A route from scratch after repair overflowed six
+# times as much as the first one. The slices are cover cells while cells
+# move, as at placement. Design repair is left out here: on these routes it
+# put 37,600 buffers on 19,400 nets over and into the slices, which no slew
+# or load limit asked for, and the new route overflowed on 20,000 gcell
+# edges.
+file delete $congestion
+global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 $slice_master setType COVER
@@ -48,8 +52,7 @@ detailed_placement
 check_placement
 $slice_master setType $slice_type
 check_slice_arms
-file delete $congestion
-global_route -congestion_report_file $congestion -allow_congestion -congestion_iterations 100
+global_route -end_incremental
 estimate_parasitics -global_routing
 if {[file exists $congestion]} {
   lassign [read_overflow $congestion] overflow overflow_edges

@@ -41,7 +41,7 @@ if {[llength $slice_arms] != 8} {
 
 # edge regions
 # The registers at the GPU ports stay in the west strip, each port in its own
-# half, and those of the CHI links in the east strip beside their slices.
+# half, and those of each CHI link in its quarter of the east strip.
 # The AW and W FIFOs are left free. Held in the strip beside the channel
 # mouth they packed it so that the global route overflowed there, and
 # their paths are register to register, with a whole period.
@@ -59,11 +59,25 @@ foreach arm $slice_arms {
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 set bottom [$core yMin]
 set top [$core yMax]
+
+# The CHI links' regions end level with the slices. Where they reached into
+# the end strips, the links' nets ran along the strip and turned at the
+# corner, and overflowed the gcells there.
+set slices_bottom $top
+set slices_top $bottom
+foreach arm $slice_arms {
+  set slices_bottom [expr {min($slices_bottom, [$arm yMin])}]
+  set slices_top [expr {max($slices_top, [$arm yMax])}]
+}
+set south_quarter [expr {($slices_bottom + $middle) / 2}]
+set north_quarter [expr {($middle + $slices_top) / 2}]
 set edge_groups [list \
   gpu0_edge [list $west_edge $bottom $strip_west_end $middle] {u_port0.u_b_fifo* u_port0.aw_edge* u_port0.w_edge* u_port0.awready* u_port0.wready*} \
   gpu1_edge [list $west_edge $middle $strip_west_end $top] {u_port1.u_b_fifo* u_port1.aw_edge* u_port1.w_edge* u_port1.awready* u_port1.wready*} \
-  chi_south_edge [list $strip_east_start $bottom $east_edge $middle] {u_edge0.* u_edge1.*} \
-  chi_north_edge [list $strip_east_start $middle $east_edge $top] {u_edge2.* u_edge3.*}]
+  chi0_edge [list $strip_east_start $slices_bottom $east_edge $south_quarter] {u_edge0.*} \
+  chi1_edge [list $strip_east_start $south_quarter $east_edge $middle] {u_edge1.*} \
+  chi3_edge [list $strip_east_start $middle $east_edge $north_quarter] {u_edge3.*} \
+  chi2_edge [list $strip_east_start $north_quarter $east_edge $slices_top] {u_edge2.*}]
 foreach {name box patterns} $edge_groups {
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region {*}$box
@@ -90,8 +104,49 @@ $slice_master setType COVER
 foreach arm $slice_arms {
   create_blockage -region [list [microns [$arm xMin]] [microns [$arm yMin]] [microns [$arm xMax]] [microns [$arm yMax]]]
 }
+# notch edges
+# Each notch edge carries about three slice pins a micron, all on M5, and
+# the global route overflowed along the north edges where the crossbar's
+# cells stood right up to the pins. A strip inside every notch edge is kept
+# at a low density so that the nets can leave the pins.
+set pin_strip 3.24
+set pin_strip_density 25
+lassign [list [expr {[$core xMax]}] [expr {[$core xMin]}] [expr {[$core yMax]}] [expr {[$core yMin]}]] \
+  center_x0 center_x1 center_y0 center_y1
+foreach arm $slice_arms {
+  if {[$arm xMax] < ([$die xMax] / 2)} {
+    set center_x0 [expr {min($center_x0, [$arm xMax])}]
+  } else {
+    set center_x1 [expr {max($center_x1, [$arm xMin])}]
+  }
+  if {[$arm yMax] < ([$die yMax] / 2)} {
+    set center_y0 [expr {min($center_y0, [$arm yMax])}]
+  } else {
+    set center_y1 [expr {max($center_y1, [$arm yMin])}]
+  }
+}
+set x0 [microns $center_x0]
+set x1 [microns $center_x1]
+set y0 [microns $center_y0]
+set y1 [microns $center_y1]
+puts [format "notch edges: x %.3f to %.3f, y %.3f to %.3f" $x0 $x1 $y0 $y1]
+foreach box [list \
+    [list $x0 $y0 [expr {$x0 + $pin_strip}] $y1] \
+    [list [expr {$x1 - $pin_strip}] $y0 $x1 $y1] \
+    [list $x0 $y0 $x1 [expr {$y0 + $pin_strip}]] \
+    [list $x0 [expr {$y1 - $pin_strip}] $x1 $y1]] {
+  lappend pin_strips [create_blockage -region $box -max_density $pin_strip_density]
+}
+
+# Placement looks at the global routes and makes room where they crowd.
 set place_density 0.60
-global_placement -timing_driven -virtual_cts -density $place_density
+global_placement -timing_driven -virtual_cts -routability_driven -density $place_density
+
+# The strips hold taps and endcaps, which the legalizer must not find under
+# a blockage, so they go once the cells are spread.
+foreach strip $pin_strips {
+  odb::dbBlockage_destroy $strip
+}
 estimate_parasitics -placement
 set placed_wns [worst_slack -max]
 set placed_tns [total_negative_slack -max]
