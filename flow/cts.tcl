@@ -72,6 +72,11 @@ foreach entry $macro_clocks {
 }
 puts "SRAM clock pins:\n[join $hooked \n]"
 
+# The SRAM clock pins load the leaves they joined, and a long leaf with one
+# of them passed 60 ps of clock slew at the typical corner. Long clock wires
+# get a buffer.
+repair_clock_nets
+
 # Port budgets count from the tree's mean arrival, so the constraints are
 # read again now that the tree stands.
 set ::clock_tree_built 1
@@ -83,7 +88,11 @@ set built_wns [worst_slack -max -scene slow]
 set built_hold [worst_slack -min -scene fast]
 
 # setup and hold of the mission paths
+# scan_en is freed for the design repair, which leaves a net under case
+# analysis as it is, so that its tree is buffered like any other net.
+unset_case_analysis [get_ports $scan_enable_port]
 repair_design
+set_case_analysis 0 [get_ports $scan_enable_port]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -158,6 +158,20 @@ set tag_height [expr {[[[lindex $tags 0] getMaster] getHeight] / double($dbu)}]
 set tag_span [expr {$height - $notch_y - 4 * $core_margin}]
 set tag_pitch [expr {floor(($tag_span - $tag_height) / 3 / $outline_step) * $outline_step}]
 set x [expr {floor(($notch_x - 2 * $core_margin - [macro_width [lindex $tags 0]]) / $macro_step) * $macro_step}]
+
+# With one strap pair over it, a tag SRAM dropped 0.95 % at its supply pins
+# against the slice's 0.4 %. It moves west until two pairs cross it, one at
+# each end of its M4 supply pins. The grid stage checks that they do.
+if {[info exists tag_strap_pairs]} {
+  set tag_width [macro_width [lindex $tags 0]]
+  set pair_width [expr {2 * $strap_width + $strap_spacing}]
+  set first [expr {floor(($x + $tag_width - $pair_width - $strap_origin) / $strap_pitch) - ($tag_strap_pairs - 1)}]
+  set first_x [expr {$strap_origin + $first * $strap_pitch}]
+  set x [expr {floor($first_x / $macro_step) * $macro_step}]
+  if {$x + $tag_width < $first_x + ($tag_strap_pairs - 1) * $strap_pitch + $pair_width} {
+    error "no tag SRAM place on the $macro_step um step has $tag_strap_pairs strap pairs over it"
+  }
+}
 set y [expr {$notch_y + 2 * $core_margin}]
 set tag_rows {}
 foreach tag $tags {

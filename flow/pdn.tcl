@@ -64,6 +64,35 @@ if {[llength $corner] && [llength $via_keepout]} {
     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] $cleared]
 }
 
+# strap pairs over the tag SRAMs
+if {[info exists tag_strap_pairs]} {
+  set straps {}
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDY] > [$box getDX]} {
+        lappend straps [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tag_master} {
+      continue
+    }
+    set macro [$inst getBBox]
+    set over 0
+    foreach strap $straps {
+      lassign $strap x0 x1 y0 y1
+      if {$x0 >= [$macro xMin] && $x1 <= [$macro xMax] && $y0 <= [$macro yMin] && $y1 >= [$macro yMax]} {
+        incr over
+      }
+    }
+    puts "[$inst getName]: $over VDD straps over it"
+    if {$over < $tag_strap_pairs} {
+      error "[$inst getName] has $over VDD straps over it, fewer than $tag_strap_pairs"
+    }
+  }
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -11,6 +11,14 @@ estimate_parasitics -placement
 set placed_wns [worst_slack -max]
 set placed_tns [total_negative_slack -max]
 
+# port buffers
+# Every port gets a buffer of its own, so that no port meets logic directly.
+# Buffering passes over an input under case analysis, so the scan enable is
+# freed for the while.
+unset_case_analysis [get_ports scan_en]
+buffer_ports
+set_case_analysis 0 [get_ports scan_en]
+
 # electrical repair and setup repair on the global placement, then legalize
 repair_design
 repair_timing -setup

@@ -32,6 +32,9 @@ set macro_step 0.432
 set data_bank_master fakeram_256x64
 set valid_bank_master fakeram7_128x64
 set tag_master fakeram_32x46
+
+# strap pairs over each tag SRAM, from the grid's settings
+source flow/wsb_slice/pdn.tcl
 set macro_halo 1.08
 
 # Each pair of banks shares a channel as wide as the 12 um limit allows on
