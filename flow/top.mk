@@ -119,16 +119,23 @@ $(TOP_BUILD)/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/6_final.s
 	$(call layout_stage,flow/wsb_top/finish.tcl)
 
 # The top's GDS takes the slice from the slice's own GDS, and the kit's cells
-# that both hold from the kit's files alone.
+# that both hold from the kit's files alone. With the OVERLAP layer in the
+# technology LEF, the GDS reader dropped every VIA12 and VIA23 of the DEF
+# (1.5 million, with a warning each), so the stream reads the kit's own
+# technology LEF and a copy of the slice abstract without its L.
 SLICE_GDS = $(dir $(SLICE_SOURCE))6_final.gds
+SLICE_STREAM_LEF = $(TOP_BUILD)/wsb_slice_stream.lef
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(SLICE_GDS) flow/stream_gds.py
+$(SLICE_STREAM_LEF): $(SLICE_LEF)
+	awk '/^ *LAYER OVERLAP ;/ { skip = 1; next } skip && /^ *(LAYER|END)/ { skip = 0 } !skip' $< > $@
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(SLICE_GDS) $(SLICE_STREAM_LEF) flow/stream_gds.py
 	klayout -zz -r flow/stream_gds.py -rd def_file=$< -rd gds_file=$@ \
-	  -rd lyt_file=$(TOP_KIT)/KLayout/asap7.lyt -rd pin_type=251 -rd may_be_empty="fakeram*" -rd keep_first=1 \
-	  -rd lef_files="$(TOP_KIT_LEF) $(filter-out $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,$(PLATFORM_LEFS)) \
-	    $(foreach m,$(wsb_top_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_LEF)" \
+	  -rd lyt_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd pin_type=251 -rd may_be_empty="fakeram*" -rd keep_first=1 \
+	  -rd lef_files="$(PLATFORM_LEFS) $(foreach m,$(wsb_top_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_STREAM_LEF)" \
 	  -rd cell_gds="$(PLATFORM_GDS) $(wildcard $(foreach m,$(wsb_top_MACROS),$(PLATFORM_DIR)/gds/$(m).gds)) $(SLICE_GDS)" \
 	  > $(TOP_BUILD)/6_final_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/6_final_gds.log; exit 1; }
+	@! grep -m 3 "Invalid via\|Macro not found" $(TOP_BUILD)/6_final_gds.log || { rm $@; exit 1; }
 
 # pictures
 $(TOP_BUILD)/5_place.png: $(TOP_BUILD)/5_place.def $(SLICE_LEF) flow/wsb_top/picture.tcl

@@ -108,6 +108,11 @@ foreach entry $macro_clocks {
 }
 puts "SRAM clock pins:\n[join $hooked \n]"
 
+# The SRAM clock pins load the leaves they joined, and a long leaf with one
+# of them passed 60 ps of clock slew at the typical corner. Long clock wires
+# get a buffer.
+repair_clock_nets
+
 # Every slice clock pin must hang on a buffer of the tree.
 foreach pin $slice_pins {
   set driver [[$pin getNet] getFirstOutput]
@@ -137,6 +142,7 @@ set built_clock [clock_figures]
 set setup_margin 5
 set hold_margin 5
 unset_case_analysis [get_ports scan_en]
+set_max_fanout 24 [current_design]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin

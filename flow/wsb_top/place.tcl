@@ -152,6 +152,21 @@ set placed_wns [worst_slack -max]
 set placed_tns [total_negative_slack -max]
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/5_place_paths_before.txt
 
+# fanout
+# The fence unit's reset stage reached its registers through a chain of 29
+# slew buffers (565 ps) on one run, built net by net for slew alone. With a
+# fanout bound, design repair builds the wide nets as trees. The bound is the
+# flow's, not the sign-off constraints'.
+set_max_fanout 24 [current_design]
+
+# port buffers
+# Every port gets a buffer of its own, so that no port meets logic directly.
+# Buffering passes over an input under case analysis, so the scan enable and
+# test mode are freed for the while.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 repair_design
 repair_timing -setup
 
