@@ -99,6 +99,43 @@ scan_shift() {
   make scan-shift-slice SCAN_SLICE_NETLIST=build/wsb_slice/6_final.v || listed wsb_slice_scan_shift
 }
 
+# the scan shift through every chain of both levels, on the final netlists
+scan_shift_top() {
+  make scan-shift SCAN_SLICE_NETLIST=build/wsb_slice/6_final.v SCAN_TOP_NETLIST=build/wsb_top/6_final.v \
+    || listed wsb_top_scan_shift
+}
+
+# checks across the levels: each FAIL item must be listed in signoff/pending
+# as NAME_ITEM, or NAME_GROUP for the item's group (the part before its
+# first slash)
+cross_check() {
+  local name=$1 target=$2
+  local log=$out/$name.txt
+  make $target > $log 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && ! grep -q "^FAIL " $log; then
+    echo "$name stopped with no failed item"
+    tail -5 $log
+    return 1
+  fi
+  if ! grep -q " check: [0-9]* passed, [0-9]* failed" $log; then
+    echo "$name did not finish"
+    tail -5 $log
+    return 1
+  fi
+  local bad=0
+  while read -r verdict item detail; do
+    if listed ${name}_${item} || listed ${name}_${item%%/*}; then
+      echo "listed: ${name}_${item}: $detail"
+    else
+      echo "not listed: ${name}_${item}: $detail"
+      bad=1
+    fi
+  done < <(grep "^FAIL " $log)
+  grep " check: " $log
+  return $bad
+}
+
 slice_macros="fakeram_32x46 fakeram_256x64 fakeram7_128x64"
 top_macros="fakeram7_256x32 fakeram7_64x28"
 top_kit=build/kit/asap7
@@ -107,6 +144,7 @@ slice_lef=build/wsb_slice/views/wsb_slice.lef
 step lock signoff lock
 step wsb_slice_function signoff run signoff/wsb_slice.toml --only lock,design,bench --out $out/wsb_slice_function
 step wsb_top_function signoff run signoff/wsb_top.toml --only lock,design,bench --out $out/wsb_top_function
+step coverage signoff run signoff/wsb_top.toml --only coverage --out $out/wsb_top_coverage
 
 step wsb_slice_flow make wsb_slice_place wsb_slice_final wsb_slice_views
 step wsb_slice_layout_checks layout_checks wsb_slice route build/wsb_slice/6_final.def "$slice_macros" $platform
@@ -116,18 +154,24 @@ step wsb_slice_equivalence make wsb_slice_equivalence EQ_STAGE=6_final
 step wsb_slice_early signoff run signoff/wsb_slice.toml --early build/wsb_slice/5_place.def --out $out/wsb_slice_early
 
 # the top runs as far as it goes, on the routed slice's abstract and views
-step wsb_top_flow make wsb_top_global_route
-step wsb_top_layout_checks layout_checks wsb_top place build/wsb_top/5_3_global_route.def "$top_macros" $top_kit $slice_lef \
+step wsb_top_flow make wsb_top_final
+step wsb_top_layout_checks layout_checks wsb_top route build/wsb_top/6_final.def "$top_macros" $top_kit $slice_lef \
   build/wsb_slice/views/wsb_slice_slow.lib
-step wsb_top_equivalence make wsb_top_equivalence EQ_STAGE=5_3_global_route
+step wsb_top_router router_markers wsb_top build/wsb_top/6_final_figures.txt
+step wsb_top_equivalence make wsb_top_equivalence EQ_STAGE=6_final
 step wsb_top_early signoff run signoff/wsb_top.toml --early build/wsb_top/5_place.def --out $out/wsb_top_early
 
 step reset_x_rtl make reset-x
 step mbist_rtl make mbist-rtl
-last="SLICE_NETLIST=build/wsb_slice/6_final.v TOP_NETLIST=build/wsb_top/5_3_global_route.v"
+last="SLICE_NETLIST=build/wsb_slice/6_final.v TOP_NETLIST=build/wsb_top/6_final.v"
 step reset_x_netlist make reset-x-netlist $last
 step mbist_netlist make mbist-netlist $last
 step scan_shift_slice scan_shift
+step scan_shift_top scan_shift_top
+
+step cell_mix cross_check cell_mix cell-mix
+step ir_levels cross_check ir_levels ir-levels
+step flat_timing cross_check flat_timing flat-timing
 
 step check_tests scripts/test_checks.sh build/wsb_slice/5_place.def build/wsb_top/5_place.def $top_kit $slice_lef \
   build/wsb_slice/6_final.def

@@ -61,6 +61,19 @@ LEVEL=wsb_slice STAGE=route LAYOUT=$work/slice_chain.def MACROS="fakeram_32x46 f
   PLATFORM_DIR=$platform openroad -no_splash -exit scripts/check_floorplan.tcl > $work/slice_chain.log 2>&1
 expect_fail "scan input taken off its chain" chains $work/slice_chain.log
 
+# the scan shift simulation with one scan input of the routed slice tied low
+awk '!done && /\.SI\(/ {sub(/\.SI\([^)]*\)/, ".SI(1'"'"'b0)"); done=1} {print}' ${slice_routed_def%.def}.v > $work/slice_chain.v
+if make --no-print-directory scan-shift-slice VERIFY_BUILD=$work/scan SCAN_SLICE_NETLIST=$work/slice_chain.v \
+    > $work/slice_shift.log 2>&1; then
+  echo "MISS scan input tied low: the scan shift passed"
+  failed=$((failed + 1))
+elif grep -q "^FAIL scan_out" $work/scan/scan_shift_slice.log; then
+  echo "ok   scan input tied low: $(grep -m 1 "^FAIL scan_out" $work/scan/scan_shift_slice.log)"
+else
+  echo "MISS scan input tied low: the scan shift stopped without a failed chain"
+  failed=$((failed + 1))
+fi
+
 # checks across the levels, with their own inputs
 make --no-print-directory cross-check-tests || failed=$((failed + 1))
 
