@@ -774,3 +774,13 @@ follows the slice pipeline cycle by cycle with its tables, stalls and bypasses.
      - ``random``
 
 Each counterexample that the models find becomes a case of the named run.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 249c211, after the first full pass of both levels
+through layout and the sign-off command. From then on every change to the RTL
+states in its commit the report, review finding or failing test that calls for
+it, and the bench's coverage runs in CI. The edge throughput stays open at the
+freeze: the parking change that meets it (see the throughput run record) needs
+a larger slice and a change to the bench's idle check first.

@@ -33,3 +33,26 @@ seeds and 492 on the worst. It changes the slice's merge rule as the
 architecture states it, so it was not taken in without that review, and the
 edge run stays a listed miss. The sustained-write goal of 500 holds on every
 measured seed.
+
+A second parking change, kept on the branch ``edge`` (commit 03d53f2) and
+not merged, parks up to eight writes with their beats, acknowledges a write
+only once it is placed, and lets a later write to a parked line wait in the
+decision stage. It met the edge run on every measured seed:
+
+=====================================  ==============  ==============
+run                                    four-state      two-state
+=====================================  ==============  ==============
+edge, seeds 1 to 9                     500 each        500 each
+edge, seeds 1 to 40                    500 each        not run
+workload, seeds 1 and 2                557, 556        557, 556
+=====================================  ==============  ==============
+
+The pipeline model passed with it (33,886 states), and four seeded faults
+in the model were caught. It costs 12,792 cells at synthesis (63,408 to
+76,200, 20 %), about 5,700 of them registers, which the slice's outline,
+sized for 62 % in the routed slice, has no room for. The bench's orders run
+also failed with it on its sign-off seed, because the idle check ahead of
+the directed age-order case does not see a same-line entry still waiting
+inside a slice (the present design fails the same check on seeds 29 and 43
+of 48). The change needs a larger slice and top, and that bench check,
+so the edge run stays a listed miss for this pass.
