@@ -328,7 +328,7 @@ proc rebuild_enable_tree {max_fanout leaf_buffer upper_buffer} {
     for {set start 0} {$start < [llength $keyed]} {incr start $max_fanout} {
       set group [lrange $keyed $start [expr {$start + $max_fanout - 1}]]
       set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_[incr added]]
-      set net [odb::dbNet_create $block scan_en_tree_${level}_${added}]
+      set net [odb::dbNet_create $block scan_en_net_${level}_${added}]
       set sum_x 0
       set sum_y 0
       foreach entry $group {
