@@ -48,10 +48,11 @@ the sign-off configuration.
      - Holding an entry for T extra cycles gives 0.47 lines per cycle at
        L = 480, below one line every two cycles.
      - serious
-     - Lines take entries only when ready, o is the six register cycles, and
+     - Lines take entries only when ready, o is eight register cycles, and
        the claim holds up to L = 8 T - o.
      - ``workload``, ``edge``, goals check
-     - ``workload`` 555, ``edge`` 496 against 500: open
+     - ``workload`` 555, ``edge`` 496 against 500: open; a parking change meets
+       it but adds 20 % to the slice
    * - R5
      - With every set full of partial lines of one domain, a stalled write
        holds back the marker that would make them ready.
@@ -67,14 +68,16 @@ the sign-off configuration.
      - Link activation handshake, the quiesce sequence with ``STATUS.idle``,
        and the interconnect's side of each link reset with the core.
      - ``core_reset``
-     - passes in ``core_reset``
+     - passes in ``core_reset`` on the RTL and on the final slice netlists;
+       no unknown control output after reset on the final netlists
    * - R7
      - A TAP start during traffic overwrites entry data and the stream table.
      - serious
      - Engines run only while the core is in reset, and a start outside reset
        is refused and flagged.
      - ``mbist``, BIST and TAP simulation on the final netlist
-     - passes in ``mbist`` and on the placed and routed netlists
+     - passes in ``mbist`` and on the final netlists of both levels; the
+       faulty macro fails alone
    * - R8
      - A RetryAck leaves its entry waiting for DBIDResp forever, so the fence
        never completes.
@@ -90,7 +93,8 @@ the sign-off configuration.
      - Synchronous resets from scanned two-flop synchronizers, bypassed in
        ``test_mode``. Only the TAP keeps asynchronous flops.
      - scan shift simulation, structure check
-     - slice chains shift on the routed netlist; top chains not yet simulated
+     - all 72 chains of both levels shift on the final netlists; structure
+       check passes on the slice
    * - R10
      - An asynchronous configuration reset clears a pending table write inside
        the SRAM's setup window.
@@ -113,14 +117,15 @@ the sign-off configuration.
      - Part of the nets climb on M7 and cross beside the notch, and the M6
        straps over the slices are sparse.
      - top global route congestion, routing check
-     - global route without overflow over the slices on the first top; 27 tracks along the notch edges now
+     - east slices at 43 to 48 % of M6 and 34 to 37 % of M7; the top routes
+       with no marker
    * - R13
      - Sizing the L on synthesized area puts the routed slice at 70 to 77%.
      - serious
      - The L is sized for 62% after scan, taps and growth, in a box of 157 to
        165 um.
      - floorplan check on the placed and routed slice
-     - outline resized from a routed slice
+     - routed slice at 62.4 % of its L
    * - R14
      - With one rail's bumps 70.7 um apart the top drops about 2.5% against a
        1.6% share.
@@ -128,7 +133,9 @@ the sign-off configuration.
      - 2.0% for the top and 0.4% for the slice, bumps modelled over their
        pads, and an early drop run.
      - early drop run, ir check at both levels
-     - early drop run 1.55 % (VDD) and 1.57 % (VSS), an estimate
+     - top 1.55 % and 1.57 % (early run), slice 0.64 % (ir check, over its
+       0.4 %), both levels 2.13 % and 2.26 % against 2.4 %: open for the
+       slice
    * - R15
      - Selecting a response from the queue SRAM puts B at edge 7, with no
        margin.
@@ -142,7 +149,8 @@ the sign-off configuration.
      - Outline and channels are multiples chosen so every orientation lands on
        the top's tracks and rows.
      - floorplan check, routing check
-     - the floorplan check and the top floorplan stage pass
+     - the floorplan check and the top floorplan stage pass, and the top
+       routes with no marker at the slice pins
    * - S1
      - An older partial line of an address can still issue after a newer line
        of that address and overwrite it.
