@@ -63,6 +63,31 @@ lef = "build/wsb_slice/views/wsb_slice.lef"
 gds = "build/wsb_slice/6_final.gds"
 lib = { slow = "build/wsb_slice/views/wsb_slice_slow.lib", typical = "build/wsb_slice/views/wsb_slice_typical.lib", fast = "build/wsb_slice/views/wsb_slice_fast.lib" }
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a lockup latch stands wherever a top chain passes between clock-gate branches, holding the bit half a cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["gpu0_awaddr[0]", "gpu0_awaddr[1]", "gpu0_awaddr[2]", "gpu0_awaddr[3]", "gpu0_awaddr[4]",
+         "gpu1_awaddr[0]", "gpu1_awaddr[1]", "gpu1_awaddr[2]", "gpu1_awaddr[3]", "gpu1_awaddr[4]"]
+reason = "beats are aligned to 32 bytes, so awaddr[4:0] is ignored, as the interface's AW table states"
+
+[[allow]]
+what = "unread_input"
+names = ["gpu0_wlast", "gpu1_wlast"]
+reason = "each port counts a write's beats from awlen, so the last beat is known without wlast"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]",
+         "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]",
+         "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]",
+         "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]",
+         "s_axil_wdata[30]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "no register has a writable field in bits 10 to 30, and bit 31 is written only in STREAM_DATA, which ignores the strobes"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
