@@ -20,6 +20,10 @@ figure that includes them is an estimate.
 8   slice     final, 170.64 um outline           +26.2        0             +17.8      0          870 / 605  12,170
 9   top       global route on the 170.64 slice   -189.9       -1,655.7      +3.4       n/a        n/a        13,534
 10  top       global route, last register stages -625.3       -153,824      -1.7       313 tracks n/a        13,541
+11  top       routed, finishing repair (run 4)   +0.6         0             +2.7       50 tracks  0          15,587
+12  slice     final, e6663c6                     +21.9        0             +17.5      0          870 / 622  12,200
+13  slice     sign-off run, e6663c6, four modes  +3.3         0             +15.6      n/a        n/a        12,200
+14  top       routed, 8ac9b83                    -32.9        -846          +2.0       21 tracks  0          15,297
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -32,7 +36,10 @@ Records:
 - 8 and 9: routed slice at 62 %, and the top on it (markers: the router's own
   check, then OpenROAD's)
 - 10: top with its last register stages
+- 11 and 14: the top routed (its global-route runs are in the same record)
+- 12 and 13: the slice's whole sign-off run
 
 Other records: slice sizing at first synthesis, the early static drop of the
-top grid, the top's global route over the east slices, and the first sign-off
-run of the slice.
+top grid, the top's global route over the east slices, the first sign-off
+run of the slice, throughput at the edge latency, and the review findings
+that the first full pass covers.

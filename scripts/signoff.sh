@@ -1,7 +1,7 @@
 #!/bin/bash
-# Rebuilds every level from the checkout to GDS, ECO round included, runs the
-# sign-off command whole on the slice and then the top, and the project's own
-# checks on the final netlists. Each step's verdict is printed; the script
+# Rebuilds every level from the checkout to GDS, runs the sign-off command
+# whole on the slice and then the top, with their figures recorded, and the
+# project's own checks on the final netlists. Each step's verdict is printed; the script
 # fails when any step fails.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -24,18 +24,21 @@ run() {
 }
 
 # slice to GDS and views, then its whole sign-off
-run wsb_slice_layout make wsb_slice_final wsb_slice_eco wsb_slice_views
-run wsb_slice_signoff signoff run signoff/wsb_slice.toml
+run wsb_slice_layout make wsb_slice_final wsb_slice_views
+run wsb_slice_signoff signoff run signoff/wsb_slice.toml --record
 
 # top on the slice's final abstract and views, then its whole sign-off
-run wsb_top_layout make wsb_top_route SLICE_SOURCE=build/wsb_slice/6_final.odb
-run wsb_top_signoff signoff run signoff/wsb_top.toml
+run wsb_top_layout make wsb_top_final SLICE_SOURCE=build/wsb_slice/6_final.odb
+run wsb_top_signoff signoff run signoff/wsb_top.toml --record
 
 # own checks on the final netlists
-final="SLICE_NETLIST=build/wsb_slice/6_final.v TOP_NETLIST=build/wsb_top/5_4_route.v"
+final="SLICE_NETLIST=build/wsb_slice/6_final.v TOP_NETLIST=build/wsb_top/6_final.v"
 run reset_x_final make reset-x-netlist $final
 run mbist_final make mbist-netlist $final
-run scan_shift_final make scan-shift SCAN_SLICE_NETLIST=build/wsb_slice/6_final.v SCAN_TOP_NETLIST=build/wsb_top/5_4_route.v
+run scan_shift_final make scan-shift SCAN_SLICE_NETLIST=build/wsb_slice/6_final.v SCAN_TOP_NETLIST=build/wsb_top/6_final.v
+run cell_mix make cell-mix
+run ir_levels make ir-levels
+run flat_timing make flat-timing
 
 echo "sign-off steps: $failed failed"
 [ $failed -eq 0 ]
