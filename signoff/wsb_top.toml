@@ -88,6 +88,49 @@ names = ["s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wda
          "s_axil_wdata[30]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
 reason = "no register has a writable field in bits 10 to 30, and bit 31 is written only in STREAM_DATA, which ignores the strobes"
 
+# clock-domain crossings
+# Synthesis built the test-mode bypass of the core reset as OA222, with a
+# consensus term that timing follows from the pin although test_mode = 0
+# masks it (Y = s & (p | s) = s), so the pin appears to reach the whole core.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+modes = ["func", "mbist"]
+reason = "the core reset pin enters a two-flop synchronizer on core_clk, whose output the mission modes select; the bypass mux's consensus term is masked with test_mode at 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["func", "mbist"]
+reason = "the configuration reset pin enters a two-flop synchronizer on core_clk, whose output the mission modes select"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n"]
+modes = ["capture", "shift"]
+reason = "in test mode the tester drives the reset pins straight to the registers through the bypass mux and holds them steady around each capture"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+reason = "trst_n clears the TAP's registers asynchronously, as IEEE 1149.1 asks, and is released while tck stands still"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.reset_request", "u_tap.start_request", "u_tap.tap_reset"]
+reason = "TAP requests enter core_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.mbist_all_done", "u_tap.mbist_refused", "u_tap.mbist_running"]
+gated_by = ["u_tap.tap_reset"]
+reason = "the memory test's status enters tck through two-flop synchronizers, which the TAP's own reset clears"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.mbist_fail", "u_stream_map.u_table.bist_fail", "u_resp_queue0.u_next.bist_fail", "u_resp_queue1.u_next.bist_fail"]
+reason = "the per-macro fail bits are read through the TAP only after the synchronized done bit shows that every engine has stopped, so they stand still when the TAP captures them"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
