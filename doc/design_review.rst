@@ -133,9 +133,9 @@ the sign-off configuration.
      - 2.0% for the top and 0.4% for the slice, bumps modelled over their
        pads, and an early drop run.
      - early drop run, ir check at both levels
-     - top 1.55 % and 1.57 % (early run), slice 0.64 % (ir check, over its
-       0.4 %), both levels 2.13 % and 2.26 % against 2.4 %: open for the
-       slice
+     - top 1.86 % and 1.79 % (drop run on the placed top), slice 0.64 %
+       (ir check, over its 0.4 %), both levels 2.72 % and 2.66 % against
+       2.4 %: open
    * - R15
      - Selecting a response from the queue SRAM puts B at edge 7, with no
        margin.

@@ -74,13 +74,15 @@ drop, % of the supply               VDD           VSS           share
 ==================================  ============  ============  ==========
 slice, sign-off ir check            0.64          0.65          0.4
 slice, project's own run            0.78          0.78          0.4
-top, early run on the placed top    1.55          1.57          2.0
-levels added (own check, 0.63 V)    2.13          2.26          2.4
+top, drop run on the placed top     1.86          1.79          2.0
+levels added (own check, 0.63 V)    2.72          2.66          2.4
 ==================================  ============  ============  ==========
 
 The slice stays over its share at a clock leaf buffer and the tag SRAMs,
-after two strap pairs were put over each tag SRAM (0.95 % before). The
-levels added stay within the requirement's 2.4 %.
+after two strap pairs were put over each tag SRAM (0.95 % before), and the
+levels added miss the requirement's 2.4 %. The top's run feeds the grid
+from 16 um pads at the bumps and sinks 380.8 mW in the slices and SRAMs;
+on the first placed top it gave 1.55 % and 1.57 %.
 
 R16, the mirrored slices on the top's tracks
 --------------------------------------------

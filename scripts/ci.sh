@@ -170,6 +170,7 @@ step scan_shift_slice scan_shift
 step scan_shift_top scan_shift_top
 
 step cell_mix cross_check cell_mix cell-mix
+step wsb_top_ir make wsb_top_ir
 step ir_levels cross_check ir_levels ir-levels
 step flat_timing cross_check flat_timing flat-timing
 
