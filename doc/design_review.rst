@@ -133,9 +133,9 @@ the sign-off configuration.
      - 2.0% for the top and 0.4% for the slice, bumps modelled over their
        pads, and an early drop run.
      - early drop run, ir check at both levels
-     - top 1.86 % and 1.79 % (drop run on the placed top), slice 0.64 %
-       (ir check, over its 0.4 %), both levels 2.72 % and 2.66 % against
-       2.4 %: open
+     - top 5.25 % and 5.17 % (ir check, over its 2.0 %; the own drop run
+       gave 1.86 % with lower M8 and M9 resistance), slice 0.64 % (ir check,
+       over its 0.4 %): open
    * - R15
      - Selecting a response from the queue SRAM puts B at edge 7, with no
        margin.

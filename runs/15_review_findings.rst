@@ -74,6 +74,7 @@ drop, % of the supply               VDD           VSS           share
 ==================================  ============  ============  ==========
 slice, sign-off ir check            0.64          0.65          0.4
 slice, project's own run            0.78          0.78          0.4
+top, sign-off ir check              5.25          5.17          2.0
 top, drop run on the placed top     1.86          1.79          2.0
 levels added (own check, 0.63 V)    2.72          2.66          2.4
 ==================================  ============  ============  ==========
@@ -82,7 +83,11 @@ The slice stays over its share at a clock leaf buffer and the tag SRAMs,
 after two strap pairs were put over each tag SRAM (0.95 % before), and the
 levels added miss the requirement's 2.4 %. The top's run feeds the grid
 from 16 um pads at the bumps and sinks 380.8 mW in the slices and SRAMs;
-on the first placed top it gave 1.55 % and 1.57 %.
+on the first placed top it gave 1.55 % and 1.57 %. The sign-off command
+reads M8 and M9 at 0.401 ohm a square, where the project's run set them to
+8.4 and 8.9 milliohm a micron, and finds the top at 5.25 % and 5.17 % at the
+slices' supply pins: the M8 and M9 mesh must be rebuilt, and the early run's
+figure did not size it.
 
 R16, the mirrored slices on the top's tracks
 --------------------------------------------
