@@ -24,6 +24,7 @@ figure that includes them is an estimate.
 12  slice     final, e6663c6                     +21.9        0             +17.5      0          870 / 622  12,200
 13  slice     sign-off run, e6663c6, four modes  +3.3         0             +15.6      n/a        n/a        12,200
 14  top       routed, 8ac9b83                    -32.9        -846          +2.0       21 tracks  0          15,297
+15  top       sign-off run, 8ac9b83, four modes  -34.1        -1,180        >= 0       n/a        n/a        15,297
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -38,6 +39,7 @@ Records:
 - 10: top with its last register stages
 - 11 and 14: the top routed (its global-route runs are in the same record)
 - 12 and 13: the slice's whole sign-off run
+- 15: the top's sign-off run
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
