@@ -8,7 +8,7 @@ command's own process grew to 26 and 32 GB while a CI run shared the
 machine, and the kernel ended it. This run had the machine to itself and
 ran with ``-j 2``, which took about 90 minutes to reach the checks below.
 The lines are from its log as they came in; the checks that had not ended
-when this record was written are listed at the end.
+when this record was written are listed below.
 
 ::
 
@@ -24,6 +24,10 @@ when this record was written are listed at the end.
   FAIL   slack        setup/func/SS: -0.034122 ns, u_slice1/wdat_ready to
                       u_crossbar.beat_copy[2161]$_DFFE_PP_/D; 101 of 35554 endpoints miss
   FAIL   electrical   slew/func/SS: 70 pins over; worst clockgate$_108/SE 0.6578 ns (at most 0.32)
+  ERROR  mutants      (the edge run does not pass)
+  PASS   routing      6 of 6
+  FAIL   gatesim      0 of 24: wsb_tracker.sv:622: Assertion failed in
+                      wsb_tb.dut.u_u_slice2.u_issue.u_tracker.a_pick_free
 
 Setup misses by 34.1 ps in func, capture and mbist at the slow corner, on
 the paths from the slices' ``wdat_ready`` into the held-beat copies, as the
@@ -38,6 +42,16 @@ The drop is the largest miss. The command reads M8 and M9 at 0.401 ohm a
 square and feeds each net over its 60 M9 pin shapes; the project's own drop
 run set M8 and M9 to 8.4 and 8.9 milliohm a micron and gave 1.86 % and
 1.79 %, so the M8 and M9 mesh was sized on a figure far too low.
+
+Every gate-level run of the top failed from its random starts. The slices
+run there as RTL, and the tracker's assertion ``a_pick_free`` fires on a
+slice's random state before the top's reset stages have reached the slice,
+so the assertion needs a guard until reset has been seen. That is an RTL
+change after the freeze and has not been made; the slice's own gate-level
+runs, where the slice is a netlist, passed every run but edge.
+
+Still running when this record was written: drc, clocks, sdc, constrained,
+exceptions, record and levels.
 
 The placement and macro items are the command's bounding-box judgement of
 the L-shaped slices, listed as a tool row; the flow's own L check and the
