@@ -283,8 +283,19 @@ module wsb_issue
     end
   end
 
+  // The checks below start once reset has acted: from a random start the
+  // state before the first reset means nothing. The flag has no function
+  // and synthesis drops it with the checks.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
       a_beat_entry: assert (!ddata_valid || ddata_entry < 7'(TRACKER_ENTRIES));
     end
   end

@@ -256,10 +256,21 @@ module wsb_merge_tags
   assign new_held = (s2_epoch != oldest_epoch[s2_domain])
                     && !(completed_valid && (completed_domain == s2_domain) && ((completed_epoch + 1'b1) == s2_epoch));
 
+  // The checks below start once reset has acted: from a random start the
+  // state before the first reset means nothing. The flag has no function
+  // and synthesis drops it with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // only the youngest line of an address is open, and a request in the compare stage never
   // waits behind a held one, so the bypass of the write in flight covers every tag write
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!decide || ((way_mergeable & (way_mergeable - 1'b1)) == '0));
       assert (!(phase && s1_valid && s2_valid));
     end
@@ -719,7 +730,7 @@ module wsb_merge_tags
   end
 
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       assert (!fetch_valid || !queue_valid[QUEUE_DEPTH-1] || queue_pop);
     end
   end

@@ -616,9 +616,20 @@ module wsb_tracker
     end
   end
 
+  // The checks below start once reset has acted: from a random start the
+  // state before the first reset means nothing. The flag has no function
+  // and synthesis drops it with the checks.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // entry bookkeeping checks
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (!rst && checks_armed) begin
       a_pick_free: assert (!pick_valid || !occupied[pick_entry]);
       a_grant_waits: assert (!grant_take || wait_grant[grant_entry_q]);
     end
