@@ -1,0 +1,27 @@
+# Layout tool hooks. The flow scripts keep to OpenROAD's commands and call
+# these procs for the steps that the layout tool does with commands of its
+# own, so another tool changes only this file.
+
+# wiring faults by metal alone (opens, dead ends, rings), as a count
+proc count_wiring_faults {} {
+  check_wiring
+}
+
+# Timing and limit repair on extracted wires, with routing and extraction
+# again after each round. A round that makes things worse is undone.
+proc repair_on_extracted_wires {setup_margin hold_margin rules args} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] {*}$args
+}
+
+# Limits alone (slew, capacitance) on extracted wires. Setup and hold are
+# left as they stand: the setup target lies far below any slack.
+proc repair_limits_on_extracted_wires {rules} {
+  repair_routed_timing -setup_margin -1000 -skip_hold \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# worst late paths by register or port, as a table
+proc write_failing_paths {file count} {
+  report_failing_paths -format tsv -max_count $count -file $file
+}
