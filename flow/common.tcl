@@ -1,6 +1,7 @@
 set level $env(LEVEL)
 set results $env(RESULTS)
 set platform $env(PLATFORM_DIR)
+source tools/layout_hooks.tcl
 
 # technology and cells
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -18,8 +18,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set routed_wns [worst_slack -max -scene slow]
 set routed_hold [worst_slack -min -scene fast]
 if {$routed_wns < $setup_margin || $routed_hold < $hold_margin} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules
 }
 
 # fill
@@ -29,7 +28,7 @@ check_placement
 detailed_route -check_only -output_drc $results/6_final_drc.rpt
 set markers [read_markers $results/6_final_drc.rpt]
 lassign [judge_markers $markers [notch_pin_boxes]] marker_count notch_markers marker_kinds
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set extra {}

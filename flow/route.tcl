@@ -60,7 +60,7 @@ detailed_route -output_drc $results/5_3_route_drc.rpt -bottom_routing_layer [lin
   -top_routing_layer $top_layer -verbose 1
 set markers [read_markers $results/5_3_route_drc.rpt]
 lassign [judge_markers $markers [notch_pin_boxes]] marker_count notch_markers marker_kinds
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 
 # timing on extracted wires
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules

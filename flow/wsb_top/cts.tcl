@@ -174,7 +174,7 @@ lappend extra "scan_en tree     [enable_tree]"
 lappend extra {*}[lmap line $built_clock { string cat "built " $line }]
 write_top_figures 5_2_cts $extra
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $results/5_2_cts_paths.txt
-report_failing_paths -format tsv -max_count 60 -file $results/5_2_cts_failing.tsv
+write_failing_paths $results/5_2_cts_failing.tsv 60
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $results/5_2_cts_paths.txt
 report_cts -out_file $results/5_2_cts_tree.txt
 

@@ -73,6 +73,6 @@ lappend extra "overflow         $overflow tracks on $overflow_edges gcell edges 
 write_top_figures 5_3_global_route $extra
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $results/5_3_global_route_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $results/5_3_global_route_paths.txt
-report_failing_paths -format tsv -max_count 40 -file $results/5_3_global_route_failing.tsv
+write_failing_paths $results/5_3_global_route_failing.tsv 40
 
 save_stage 5_3_global_route

@@ -345,7 +345,7 @@ puts $report [format "center row use     %.1f %% (cells and taps over the region
   [expr {100 * ($center_cell_area + $center_tap_area) / $center_row_area}]]
 close $report
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/5_place_paths.txt
-report_failing_paths -format tsv -max_count 40 -file $results/5_place_failing.tsv
+write_failing_paths $results/5_place_failing.tsv 40
 report_tns
 report_wns
 

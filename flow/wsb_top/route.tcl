@@ -49,7 +49,7 @@ foreach marker $markers {
   dict incr kinds [lindex $marker 0]
 }
 set marker_kinds [join [lmap {type count} $kinds { format "%s %d" $type $count }] ", "]
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 
 # Extraction drops the router's patches, so the database is written first.
 save_stage 5_4_route
