@@ -29,10 +29,19 @@ set routed_wns [worst_slack -max -scene slow]
 set routed_hold [worst_slack -min -scene fast]
 if {$routed_wns < $setup_margin || $routed_hold < $hold_margin} {
   $slice_master setType COVER
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+  repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules
   $slice_master setType $slice_type
 }
+
+# scan-enable tree
+# The mission constraints hold scan_en at 0, so the timer gives its tree no
+# slew and the repair above leaves it alone. Limits are repaired once more
+# with the case lifted.
+unset_case_analysis [get_ports scan_en]
+$slice_master setType COVER
+repair_limits_on_extracted_wires $platform/rcx_patterns.rules
+$slice_master setType $slice_type
+set_case_analysis 0 [get_ports scan_en]
 
 # fill
 # Plain fillers only, because decap cells laid after routing can break
@@ -52,7 +61,7 @@ foreach marker $markers {
   dict incr kinds [lindex $marker 0]
 }
 set marker_kinds [join [lmap {type count} $kinds { format "%s %d" $type $count }] ", "]
-set wiring_faults [check_wiring]
+set wiring_faults [count_wiring_faults]
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set extra {}
@@ -63,6 +72,6 @@ lappend extra "wiring faults    $wiring_faults"
 write_top_figures 6_final $extra
 report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $results/6_final_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded >> $results/6_final_paths.txt
-report_failing_paths -format tsv -max_count 40 -file $results/6_final_failing.tsv
+write_failing_paths $results/6_final_failing.tsv 40
 
 save_stage 6_final
