@@ -162,6 +162,10 @@ set lockup [$db findMaster $lockup_master]
 if {$lockup eq "NULL"} {
   error "no master $lockup_master"
 }
+set buffer_master [$db findMaster $port_buffer]
+if {$buffer_master eq "NULL"} {
+  error "no master $port_buffer"
+}
 set stitch_length 0
 for {set c 0} {$c < $chain_count} {incr c} {
   set chain [lindex $chains $c]
@@ -192,10 +196,23 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set latch [odb::dbInst_create $block $lockup scan_lockup_$c]
   [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
   [$latch findITerm D] connect $previous
-  [$latch findITerm Q] connect $output
   set box [$last getBBox]
   $latch setLocation [$box xMin] [$box yMin]
   $latch setPlacementStatus PLACED
+
+  # The latch may stand far from the port, so a buffer at the port drives
+  # the pin and the wire outside, which the latch is too weak for.
+  set latch_net [odb::dbNet_create $block scan_lockup_net_$c]
+  [$latch findITerm Q] connect $latch_net
+  set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$c]
+  [$buffer findITerm A] connect $latch_net
+  [$buffer findITerm Y] connect $output
+  set pin_box [[lindex [$output getBTerms] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 global_connect
 
@@ -225,6 +242,12 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set inst [[lindex $next 0] getInst]
     if {[[$inst getMaster] getName] eq $lockup_master} {
       set out_net [[$inst findITerm Q] getNet]
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+          set out_net [[[$iterm getInst] findITerm Y] getNet]
+          break
+        }
+      }
       set out_port [lindex [$out_net getBTerms] 0]
       if {$out_port eq "" || [$out_port getName] ne "$scan_out_port\[$c\]"} {
         lappend faults "chain $c: latch [$inst getName] does not drive $scan_out_port\[$c\]"

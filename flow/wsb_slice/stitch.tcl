@@ -11,6 +11,7 @@ set band_height 2.16
 # The latch holds the last bit through the high phase, so the next chain may
 # be clocked later by up to half a period.
 set lockup_master DLLx1_ASAP7_75t_R
+set port_buffer BUFx4_ASAP7_75t_R
 
 # first stages of the two-flop synchronizers
 set sync_first_stages {*stage1*}
