@@ -504,7 +504,8 @@ module wsb_tb;
 
   function automatic bit quiet();
     return outstanding == 0 && !gpu0.busy() && !gpu1.busy() && chi0.idle() && chi1.idle() && chi2.idle()
-           && chi3.idle();
+           && chi3.idle() && !chi0.retry_pending() && !chi1.retry_pending() && !chi2.retry_pending()
+           && !chi3.retry_pending();
   endfunction
 
   task automatic wait_quiet(int limit);
@@ -1452,11 +1453,21 @@ module wsb_tb;
   // every tracker entry of every slice is retried with a nonzero credit
   // type, twice, so each entry is sent first again after its retry
   task automatic retry_every_entry();
-    int sent_before [SLICES];
+    logic [33:0] line;
+    logic [33:0] lines [$];
     int writes [$];
+    int retried [logic [33:0]];
+    int log_start;
+    int retry_start;
     int retries_before;
+    int first_sends;
+    int start;
     case_begin("retry_every_entry");
     for (int round = 0; round < 2; round++) begin
+      // a line still held in the block from earlier traffic would take a
+      // tracker entry during the round, so wait for STATUS.idle as well
+      wait_quiet(3000);
+      reg_poll(REG_STATUS, 32'h1, 32'h1, 3000);
       wait_quiet(3000);
       chi_defaults();
       chi_comp_delay = 40;
@@ -1464,24 +1475,61 @@ module wsb_tb;
       chi_retry_pct = 100;
       chi_retry_typed = 1'b1;
       retries_before = retries_seen();
-      for (int s = 0; s < SLICES; s++) begin
-        sent_before[s] = requests_at(s);
-      end
+      log_start = request_log.size();
+      retry_start = retry_log.size();
       writes.delete();
+      lines.delete();
+      retried.delete();
       for (int k = 0; k < TRACKER_ENTRIES; k++) begin
         for (int s = 0; s < SLICES; s++) begin
-          writes.push_back(write_full(s % 2, 72, 3, line_in_set(s, k)));
+          line = line_in_set(s, k);
+          while (retried.exists(line)) begin
+            line = line_in_set(s, k);
+          end
+          retried[line] = 0;
+          lines.push_back(line);
+          writes.push_back(write_full(s % 2, 72, 3, line));
         end
       end
       wait_all_b(writes, 2000);
-      wait_requests(sent_before, TRACKER_ENTRIES, 1000);
+
+      // every line of the round sent once, all with AllowRetry 1
+      start = cycle;
+      first_sends = 0;
+      while (first_sends < SLICES * TRACKER_ENTRIES && cycle - start <= 1000) begin
+        @(posedge core_clk);
+        first_sends = 0;
+        for (int k = log_start; k < request_log.size(); k++) begin
+          if (retried.exists(request_log[k])) begin
+            first_sends++;
+          end
+        end
+      end
+      if (first_sends < SLICES * TRACKER_ENTRIES) begin
+        fail($sformatf("%0d of %0d lines reached CHI while their responses were held", first_sends,
+                       SLICES * TRACKER_ENTRIES));
+      end
+
       chi_hold = 1'b0;
       chi_retry_pct = 0;
       release_everywhere();
       wait_quiet(4000);
+
+      // one RetryAck for each line of the round
       if (retries_seen() - retries_before != SLICES * TRACKER_ENTRIES) begin
         fail($sformatf("%0d requests were retried, expected %0d", retries_seen() - retries_before,
                        SLICES * TRACKER_ENTRIES));
+      end
+      for (int k = retry_start; k < retry_log.size(); k++) begin
+        if (retried.exists(retry_log[k])) begin
+          retried[retry_log[k]]++;
+        end
+      end
+      foreach (lines[k]) begin
+        if (retried[lines[k]] != 1) begin
+          fail($sformatf("line %h of slice %0d was retried %0d times, expected once", lines[k], slice_of(lines[k]),
+                         retried[lines[k]]));
+        end
       end
     end
     chi_defaults();

@@ -113,6 +113,15 @@ module wsb_tb_chi #(
     return open_count == 0 && responses.size() == 0;
   endfunction
 
+  function automatic bit retry_pending();
+    bit pending;
+    pending = 1'b0;
+    for (int t = 0; t < 128; t++) begin
+      pending = pending | t_retry[t];
+    end
+    return pending;
+  endfunction
+
   function automatic void schedule(int due, logic [4:0] opcode, int txn, logic [3:0] pcrd);
     response_t entry;
     if (chi_hold) begin
@@ -392,6 +401,7 @@ module wsb_tb_chi #(
         t_pcrd[txn] = responses[pick].pcrd;
         open_count--;
         retries++;
+        retry_log.push_back(t_line[txn]);
       end
       RSP_PCRD_GRANT: begin
         pcrd_available[responses[pick].pcrd]++;
@@ -509,10 +519,7 @@ module wsb_tb_chi #(
         end
       end
     end
-    retry_waiting = 1'b0;
-    for (int t = 0; t < 128; t++) begin
-      retry_waiting = retry_waiting | t_retry[t];
-    end
+    retry_waiting = retry_pending();
     rxrsp_flitv = 1'b0;
     rxrsp_flit = '0;
     case (rx_state)

@@ -42,6 +42,9 @@ package wsb_tb_pkg;
   // lines in the order their first WriteUnique reached CHI
   logic [33:0] request_log [$];
 
+  // lines in the order their RetryAck was given
+  logic [33:0] retry_log [$];
+
   // stream table as the bench wrote it
   bit map_valid [STREAMS];
   int map_domain [STREAMS];
