@@ -82,7 +82,6 @@ repair_clock_nets
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
-set_false_path -setup -to [get_ports $shift_only_outputs]
 estimate_parasitics -placement
 set built_wns [worst_slack -max -scene slow]
 set built_hold [worst_slack -min -scene fast]

@@ -7,7 +7,6 @@ read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
-set_false_path -setup -to [get_ports $shift_only_outputs]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers

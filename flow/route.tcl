@@ -7,7 +7,6 @@ read_db $results/5_2_cts.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
-set_false_path -setup -to [get_ports $shift_only_outputs]
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -41,6 +40,7 @@ if {$overflow > $allowed_overflow} {
   error "global route overflows by $overflow tracks on $overflow_edges gcell edges, see $results/5_3_congestion.rpt"
 }
 if {$repaired_wns < $setup_tolerance} {
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded > $results/5_3_route_paths.txt
   error [format "setup misses by %.1f ps after global route, more than the %.0f ps that detailed routing may start with" \
     $repaired_wns [expr {-$setup_tolerance}]]
 }

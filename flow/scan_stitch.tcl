@@ -196,12 +196,14 @@ for {set c 0} {$c < $chain_count} {incr c} {
   set latch [odb::dbInst_create $block $lockup scan_lockup_$c]
   [$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
   [$latch findITerm D] connect $previous
+
   set box [$last getBBox]
   $latch setLocation [$box xMin] [$box yMin]
   $latch setPlacementStatus PLACED
 
-  # The latch may stand far from the port, so a buffer at the port drives
-  # the pin and the wire outside, which the latch is too weak for.
+  # The latch stays by the chain's last flop, since the port registers
+  # crowd the edge. A buffer at the port drives the pin and the wire
+  # outside, which the latch is too weak for.
   set latch_net [odb::dbNet_create $block scan_lockup_net_$c]
   [$latch findITerm Q] connect $latch_net
   set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$c]
@@ -209,8 +211,8 @@ for {set c 0} {$c < $chain_count} {incr c} {
   [$buffer findITerm Y] connect $output
   set pin_box [[lindex [$output getBTerms] 0] getBBox]
   set core [$block getCoreArea]
-  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
-  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
 }
