@@ -2,17 +2,24 @@ source flow/common.tcl
 read_lef $env(SLICE_LEF)
 read_db $results/5_place.odb
 read_sdc constraints/$level/func.sdc
-source $platform/setRC.tcl
 
-# The platform gives M8 and M9 no resistance, and the analysis stops without
-# one, so they take the values of the extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
+# resistance
+# Every metal and cut layer takes the sheet and cut resistance that the
+# sign-off drop check takes for the kit, in ohms per square and per cut.
+set layer_ohms {
+  M1 1.268 M2 0.832 M3 0.654 M4 0.487 M5 0.463 M6 0.38 M7 0.401 M8 0.401 M9 0.401 Pad 0.401
+  V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+}
+set tech [ord::get_db_tech]
+foreach {layer ohms} $layer_ohms {
+  [$tech findLayer $layer] setResistance $ohms
+}
 
 # loads
-# Each slice is a current sink spread over its M5 supply pins. Its power is
-# that of the placed slice at an activity of 0.1 (76.3 mW of logic, no clock
-# tree yet) and its nine SRAMs at the powers of the requirements (18.0 mW).
+# Each slice is a current sink at the middles of its M5 supply pins. Its
+# power is that of the placed slice at an activity of 0.1 (76.3 mW of logic,
+# no clock tree yet) and its nine SRAMs at the powers of the requirements
+# (18.0 mW).
 # Each top SRAM carries its own power from the requirements, and the top's
 # cells their Liberty power at the same activity.
 set slice_mw 94.3
