@@ -717,6 +717,15 @@ and M9 mesh before the first full pass. Each macro instance carries the SRAM
 power of the requirements at 1.2 GHz (256x64 3.0 mW, 128x64 2.0 mW, 32x46
 1.0 mW, 256x32 2.0 mW, 64x28 0.8 mW).
 
+The sign-off drop model draws a hardened block's current, and a macro's, at
+the middle of each of its supply pin shapes. A slice pin is a 0.12 um M5
+strap, so the top's M6 straps must cross it at its middle: a strap 5.4 um
+away puts some 30 mV on the pin alone. The top's grid therefore centres a
+band of M6 pairs on each row of pin middles (two pairs over the long pins,
+one over the short ones), puts M6 pairs over its SRAMs, and sets its M5
+offset so that a pair runs astride the response-queue SRAMs. The bands take
+37 M6 tracks under each row of slices.
+
 Test
 ====
 
@@ -784,3 +793,15 @@ states in its commit the report, review finding or failing test that calls for
 it, and the bench's coverage runs in CI. The edge throughput stays open at the
 freeze: the parking change that meets it (see the throughput run record) needs
 a larger slice and a change to the bench's idle check first.
+
+Changes to the RTL since the freeze:
+
+========= ==============================================================
+commit    change and the failing test behind it
+========= ==============================================================
+62a5e3c   The slice's internal checks wait until reset has acted once.
+          The top's gate-level runs start the slices' RTL from random
+          state, and the tracker's entry check fired at time 0 in every
+          run. The flag has no function, and the slice's synthesized
+          netlist keeps its 15,934 registers.
+========= ==============================================================

@@ -1,0 +1,61 @@
+Coverage on the frozen RTL
+==========================
+
+The sign-off command measures coverage only when every bench run passes, and
+the edge run misses its throughput goal (496 of 500 lines per 1,000 cycles).
+Coverage was therefore measured on the RTL of 62a5e3c and the bench of
+8096365, in a scratch checkout whose design description leaves the edge run
+out, with ``signoff run signoff/wsb_top.toml --only coverage -j 4``. That
+design description is not part of the project.
+
+Retries run
+-----------
+
+An earlier measurement of this kind stopped because the ``retries`` run
+failed in the line-coverage build (175 requests retried where 176 were
+expected), while it passed in the bench. The coverage build was not at
+fault. With ``--x-initial unique`` Verilator draws the random start values
+from the generator that ``$urandom`` uses, so the coverage build saw other
+traffic, and its seed met a race that other seeds met in the plain build
+too (5 of 24 seeds failed there, 3 of 24 in the line-coverage build).
+
+The case that retries every tracker entry had two faults. A round started
+once the CHI model had no open transaction, which can happen while a
+retried transaction waits to be sent again or a line is still held in the
+merge store (slice 2's transaction 3 had its RetryAck at cycle 3193, when the
+round began, and went out again at 3203). And it counted requests, resends
+included, so that leftover resend made up the 44 of slice 2, retries were
+switched off, and the round's last line went out without one.
+
+The case now waits for the CHI model to be quiet, including transactions
+waiting to be sent again, then for ``STATUS.idle`` through the register
+port, then for quiet again. It waits until every line of the round has been
+sent once with AllowRetry set, and checks the total of 176 and that each of
+its own lines had exactly one RetryAck.
+
+=================================================== ===========
+run                                                 result
+=================================================== ===========
+retries, seeds 1 to 24, plain and line builds       48 pass
+the same with the old bench                         8 fail
+CHI model doctored to drop one retry                fails (175, and the line named)
+every bench run but edge, sign-off bench check      pass
+every bench run but edge, four-state simulator      pass
+=================================================== ===========
+
+Figures
+-------
+
+=========== =============== ========
+measure     covered         share
+=========== =============== ========
+lines       2,164 of 2,178  99.36 %
+branches    927 of 936      99.04 %
+=========== =============== ========
+
+Two modules fall below 90 % of their branches by a tally of the run's data
+files: ``wsb_reset_sync`` (the test-mode bypass is never taken, 1 of 2) and
+``wsb_sram`` (the BIST mismatch branches, 10 of 12, which only a faulty
+memory reaches). The rest are at 94 % or more.
+
+Not run: the edge run itself, and mutants on this checkout.
