@@ -75,6 +75,9 @@ proc stray_markers {report} {
   return $found
 }
 
+# Only the long M3 stripes of the grid are opened, with the rail vias under
+# them. The pads of the strap via stacks stay whole, since a cut through one
+# leaves slivers below the minimum width.
 proc open_stripes {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -84,21 +87,11 @@ proc open_stripes {x0 y0 x1 y1} {
   set x1 [expr {round($x1 * $dbu) + $reach}]
   set y1 [expr {round($y1 * $dbu) + $reach}]
   foreach name {VDD VSS} {
+    set opened {}
     foreach swire [[$block findNet $name] getSWires] {
       foreach wire [$swire getWires] {
-        if {[$wire isVia]} {
-          set via [$wire getBlockVia]
-          if {$via eq "NULL"} {
-            set via [$wire getTechVia]
-          }
-          set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
-          set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
-          if {[[$via getTopLayer] getName] eq "M3" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-            odb::dbSBox_destroy $wire
-          }
-          continue
-        }
-        if {[[$wire getTechLayer] getName] ne "M3" || [$wire xMax] < $x0 || [$wire xMin] > $x1
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M3" || [$wire getWireShapeType] ne "STRIPE"
+            || [$wire getDY] < 4 * $reach || [$wire xMax] < $x0 || [$wire xMin] > $x1
             || [$wire yMax] < $y0 || [$wire yMin] > $y1} {
           continue
         }
@@ -111,8 +104,31 @@ proc open_stripes {x0 y0 x1 y1} {
         if {$sy1 > $y1} {
           odb::dbSBox_create $swire $layer $sx0 $y1 $sx1 $sy1 STRIPE
         }
+        lappend opened [list $sx0 $sx1]
         puts [format "%s stripe at x %.3f opened from y %.3f to %.3f" $name [expr {($sx0 + $sx1) / 2.0 / $dbu}] \
           [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+      }
+    }
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} {
+          continue
+        }
+        set via [$wire getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$wire getTechVia]
+        }
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        if {[[$via getTopLayer] getName] ne "M3" || $y < $y0 || $y > $y1} {
+          continue
+        }
+        foreach span $opened {
+          if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+            odb::dbSBox_destroy $wire
+            break
+          }
+        }
       }
     }
   }
