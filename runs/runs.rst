@@ -25,6 +25,11 @@ figure that includes them is an estimate.
 13  slice     sign-off run, e6663c6, four modes  +3.3         0             +15.6      n/a        n/a        12,200
 14  top       routed, 8ac9b83                    -32.9        -846          +2.0       21 tracks  0          15,297
 15  top       sign-off run, 8ac9b83, four modes  -34.1        -1,180        >= 0       n/a        n/a        15,297
+16  top       routed, M6 bands (grid branch)     -87.4        -5,662        +4.8       21 tracks  0          n/a
+17  slice     final, a54fcbb                     +26.7        0             +12.4      0          874        12,120
+18  slice     sign-off run, a54fcbb, four modes  +22.2        0             +11.8      n/a        n/a        12,120
+19  top       placed, a54fcbb slice, 3c648cd     -43.0        -1,871        n/a        n/a        n/a        13,453
+20  top       routed, 3c648cd                    -43.7        -5,702        +4.2       67 tracks  0          15,584
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -40,6 +45,10 @@ Records:
 - 11 and 14: the top routed (its global-route runs are in the same record)
 - 12 and 13: the slice's whole sign-off run
 - 15: the top's sign-off run
+- 16: the top grid against the sign-off drop model
+- 17 and 18: the slice's sign-off run of the third pass (17's markers: 870
+  at notch-edge pins and four VDD M3 slivers, see the record)
+- 19 and 20: the top on that slice, and its sign-off runs
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
