@@ -125,7 +125,7 @@ the sign-off configuration.
      - The L is sized for 62% after scan, taps and growth, in a box of 157 to
        165 um.
      - floorplan check on the placed and routed slice
-     - routed slice at 62.4 % of its L
+     - routed slice at 62.1 % of its L (a54fcbb)
    * - R14
      - With one rail's bumps 70.7 um apart the top drops about 2.5% against a
        1.6% share.
@@ -133,9 +133,11 @@ the sign-off configuration.
      - 2.0% for the top and 0.4% for the slice, bumps modelled over their
        pads, and an early drop run.
      - early drop run, ir check at both levels
-     - top 5.25 % and 5.17 % (ir check, over its 2.0 %; the own drop run
-       gave 1.86 % with lower M8 and M9 resistance), slice 0.64 % (ir check,
-       over its 0.4 %): open
+     - slice 0.23 % (ir check of the slice of a54fcbb); top 1.40 % and
+       1.16 % (ir check alone on the grid with M6 bands over the slice pin
+       middles, see the top grid record, and in the top's third-pass run);
+       the own drop runs at the planning loads still read 3.25 % for both
+       levels added: open
    * - R15
      - Selecting a response from the queue SRAM puts B at edge 7, with no
        margin.
