@@ -133,11 +133,10 @@ the sign-off configuration.
      - 2.0% for the top and 0.4% for the slice, bumps modelled over their
        pads, and an early drop run.
      - early drop run, ir check at both levels
-     - slice 0.23 % (ir check of the slice of a54fcbb); top 1.40 % and
-       1.16 % (ir check alone on the grid with M6 bands over the slice pin
-       middles, see the top grid record, and in the top's third-pass run);
-       the own drop runs at the planning loads still read 3.25 % for both
-       levels added: open
+     - slice 0.23 % (ir check of the slice of a54fcbb), top 1.40 % and
+       1.15 % (ir check of the top of 3c648cd, with M6 bands over the slice
+       pin middles, see the top grid record); the own drop runs at the
+       planning loads still read 3.25 % for both levels added: open
    * - R15
      - Selecting a response from the queue SRAM puts B at edge 7, with no
        margin.

@@ -41,7 +41,11 @@ neither the slices nor the SRAMs.
 The drop is the largest miss. The command reads M8 and M9 at 0.401 ohm a
 square and feeds each net over its 60 M9 pin shapes; the project's own drop
 run set M8 and M9 to 8.4 and 8.9 milliohm a micron and gave 1.86 % and
-1.79 %, so the M8 and M9 mesh was sized on a figure far too low.
+1.79 %, so the M8 and M9 mesh was sized on a figure far too low. (A
+later reading of the command's drop files showed another cause: the model
+draws each slice's current at the middle of each M5 supply pin, 5.4 um from
+the nearest M6 strap, and that run along the pin was some 30 mV of the
+36.7 mV. The record of the top grid gives the cause and the fix.)
 
 Every gate-level run of the top failed from its random starts. The slices
 run there as RTL, and the tracker's assertion ``a_pick_free`` fires on a

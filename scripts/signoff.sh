@@ -25,11 +25,17 @@ run() {
 
 # slice to GDS and views, then its whole sign-off
 run wsb_slice_layout make wsb_slice_final wsb_slice_views
-run wsb_slice_signoff signoff run signoff/wsb_slice.toml --record
+run wsb_slice_signoff signoff run signoff/wsb_slice.toml -j 5 --record
 
-# top on the slice's final abstract and views, then its whole sign-off
+# Top on the slice's final abstract and views, then its sign-off in two
+# runs: every check but DRC on two cores, whose peak came near the machine's
+# 47 GB, and DRC alone, which is most of the time and light on memory.
 run wsb_top_layout make wsb_top_final SLICE_SOURCE=build/wsb_slice/6_final.odb
-run wsb_top_signoff signoff run signoff/wsb_top.toml --record
+top_checks=lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros
+top_checks=$top_checks,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained
+top_checks=$top_checks,exceptions,rebuilt,levels,goals,faults,record
+run wsb_top_signoff signoff run signoff/wsb_top.toml -j 2 --record --only $top_checks --out build/signoff/wsb_top
+run wsb_top_drc signoff run signoff/wsb_top.toml -j 10 --only drc --out build/signoff/wsb_top_drc
 
 # own checks on the final netlists
 final="SLICE_NETLIST=build/wsb_slice/6_final.v TOP_NETLIST=build/wsb_top/6_final.v"
