@@ -105,6 +105,17 @@ scan_shift_top() {
     || listed wsb_top_scan_shift
 }
 
+# The top's own drop run stops when the drop passes the top's share, and
+# that miss must be listed as ir_levels_top. The result is made anew, since
+# make would take the file that a stopped run left as up to date.
+top_ir() {
+  rm -f build/wsb_top/top_ir.txt
+  make wsb_top_ir && return 0
+  grep -q "the top's drop exceeds" build/wsb_top/top_ir.log || return 1
+  grep " worst " build/wsb_top/top_ir.log
+  listed ir_levels_top
+}
+
 # checks across the levels: each FAIL item must be listed in signoff/pending
 # as NAME_ITEM, or NAME_GROUP for the item's group (the part before its
 # first slash)
@@ -170,7 +181,7 @@ step scan_shift_slice scan_shift
 step scan_shift_top scan_shift_top
 
 step cell_mix cross_check cell_mix cell-mix
-step wsb_top_ir make wsb_top_ir
+step wsb_top_ir top_ir
 step ir_levels cross_check ir_levels ir-levels
 step flat_timing cross_check flat_timing flat-timing
 

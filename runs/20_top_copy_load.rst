@@ -1,0 +1,59 @@
+Top crossbar: copies loaded by their own slice
+==============================================
+
+The top's worst routed paths run from a slice's ``wdat_ready`` pin into the
+held-beat copies of the crossbar (-43.7 ps in the routed top of 3c648cd and
+-44.5 ps in its sign-off slack check). Each group of held-beat bits had one
+load enable, the OR of all four slices' ready terms, and that enable fed the
+copies kept at every slice's pins. A slice's ready therefore crossed the
+center region to the copies of the other three slices. In the placed top of
+562f530 the worst such path is 678 um of wire for -25.1 ps, and it becomes
+the worst path once routed.
+
+The change tried gives each slice's copy a load enable of its own. While the
+held beat of a group is for another slice, or no beat is held, the copy
+takes the register's next value every cycle, since its slice does not read
+it then, and while the beat is its slice's it loads on that slice's ready
+alone. The change is on branch ``xbar`` (64e8468) and was not merged.
+
+Checks on the changed RTL:
+
+- the bench in the four-state simulator and in the sign-off bench gave the
+  same figures as before (workload 555, fence latency 7, edge 496), and the
+  same cycle counts in the workload, edge, orders and retries runs
+- coverage with the edge run left out (a scratch checkout whose design
+  description drops that run): 99.36 % of lines and 99.04 % of branches
+- mutants in the same checkout: 25 of 30 in the whole draw (85 % needed)
+  and 16 of 20 in the control draw (70 % needed), with five and four
+  survivors, none in the crossbar
+
+Placement of the top with the same slice, floorplan, grid and scripts:
+
+================================== ============== ==============
+figure                             562f530        branch xbar
+================================== ============== ==============
+synthesized cells                  68,642         66,654
+placed cells (no taps)             102,456        102,600
+cell area                          13,452.5 um2   13,669.3 um2
+setup WNS before repair            -598.2 ps      -494.4 ps
+setup WNS after repair             -43.0 ps       -297.3 ps
+setup TNS after repair             -1,871 ps      -63,571 ps
+worst path into a held-beat copy   -25.1 ps       -93.6 ps
+================================== ============== ==============
+
+The placements were repeated at six and eight threads and gave the same
+figures, so the difference is not a matter of the thread count. The worst
+paths of the changed top are not in the crossbar. They start at the center
+reset register ``center_rst[2]`` and end in the fence unit, with 45 buffers
+on 900 um of wire, and the response queue paths next to them miss by up to
+208 ps over 250 um. Repair took a different course on the changed netlist
+and did not recover the reset fanout. The copy of slice 0 that the worst
+held-beat path ends on was placed 146 um from that slice's pins, so the
+placer did not keep the copies at their slices either.
+
+The change is not merged, because the placed top is far worse and the
+reason lies in how the placer and repair treat the whole netlist, which one
+trial cannot separate from the change itself. The held-beat paths stay the
+top's worst routed paths. Not tried: placement guides that hold each copy
+at its slice's pins, and a reset tree for the center region built ahead of
+repair.
