@@ -65,6 +65,7 @@
   "top": "wsb_tb",
   "files": [
    "tb/wsb_tb_pkg.sv",
+   "tb/wsb_tb_ram.sv",
    "tb/wsb_tb_gpu.sv",
    "tb/wsb_tb_chi.sv",
    "tb/wsb_tb_axil.sv",

@@ -4,11 +4,9 @@ rtl/common/wsb_mbist.sv
 rtl/common/wsb_reset_sync.sv
 rtl/common/wsb_sram.sv
 rtl/common/wsb_sync.sv
-rtl/macros/fakeram7_128x64.sv
 rtl/macros/fakeram7_256x32.sv
 rtl/macros/fakeram7_64x28.sv
 rtl/macros/fakeram_256x64.sv
-rtl/macros/fakeram_32x46.sv
 rtl/slice/wsb_chi_port.sv
 rtl/slice/wsb_epoch_count.sv
 rtl/slice/wsb_ingress.sv
@@ -33,6 +31,7 @@ rtl/top/wsb_tap.sv
 rtl/top/wsb_tap_fsm.sv
 rtl/top/wsb_top.sv
 tb/wsb_tb_pkg.sv
+tb/wsb_tb_ram.sv
 tb/wsb_tb_gpu.sv
 tb/wsb_tb_chi.sv
 tb/wsb_tb_axil.sv

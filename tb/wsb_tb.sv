@@ -649,6 +649,7 @@ module wsb_tb;
     error_pct = 0;
     chi_reset = 1'b1;
     dut_ignore = 1'b1;
+    ram_stuck_low = 1'b0;
     gpu0.setup();
     gpu1.setup();
     axil.setup();
@@ -2260,11 +2261,27 @@ module wsb_tb;
     status = out[41:0];
   endtask
 
+  task automatic march(output logic [41:0] status);
+    logic [3:0] captured;
+    logic [63:0] out;
+    int polls;
+    tap.ir(4'h8, captured);
+    tap.dr(1, 64'h1, out);
+    polls = 0;
+    do begin
+      tap_status(status);
+      polls++;
+    end while (!status[0] && polls < 12);
+    if (!status[0]) begin
+      fail("MBIST never reported done");
+    end
+  endtask
+
   task automatic test_mbist();
     logic [3:0] captured;
     logic [63:0] out;
     logic [41:0] status;
-    int polls;
+    logic [41:0] expected;
     start(16, 1'b0);
     tap.reset();
 
@@ -2303,21 +2320,36 @@ module wsb_tb;
     // march under core reset
     tap.ir(4'hA, captured);
     tap.dr(1, 64'h1, out);
-    tap.ir(4'h8, captured);
-    tap.dr(1, 64'h1, out);
-    polls = 0;
-    do begin
-      tap_status(status);
-      polls++;
-    end while (!status[0] && polls < 12);
-    if (!status[0]) begin
-      fail("MBIST never reported done");
-    end
+    march(status);
     if (status[40:1] != '0) begin
       fail($sformatf("MBIST status %h: fail or refused bits set", status));
     end
     tap.ir(4'hA, captured);
     tap.dr(1, 64'h1, out);
+    tap_status(status);
+    if (status != '0) begin
+      fail($sformatf("MBIST status %h after MBIST_RESET, expected 0", status));
+    end
+
+    // a cell stuck at 0 in every tag way and byte-valid bank fails exactly
+    // those macros. It shows only in reads that expect 1, so a wrapper whose
+    // test data stays 0 would pass it.
+    expected = 42'h1;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int m = 0; m < 4; m++) begin
+        expected[2 + 9 * s + m] = 1'b1;
+      end
+      expected[2 + 9 * s + 8] = 1'b1;
+    end
+    ram_stuck_low = 1'b1;
+    march(status);
+    if (status != expected) begin
+      fail($sformatf("MBIST status %h with stuck cells in the tag ways and byte-valid banks, expected %h", status,
+                     expected));
+    end
+    tap.ir(4'hA, captured);
+    tap.dr(1, 64'h1, out);
+    ram_stuck_low = 1'b0;
 
     // a start outside reset is refused and traffic is untouched
     core_rst_drive = 1'b1;

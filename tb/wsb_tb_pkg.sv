@@ -33,6 +33,9 @@ package wsb_tb_pkg;
   bit chi_hold;
   int lines_done;
 
+  // one cell stuck at 0 in every tag way and byte-valid bank while set
+  bit ram_stuck_low;
+
   // WriteUniques of one watched line, in the order they reached CHI
   bit watch_on;
   logic [33:0] watch_line;
