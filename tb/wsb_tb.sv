@@ -1616,6 +1616,39 @@ module wsb_tb;
     case_end("merge_queue_close");
   endtask
 
+  // line timers run out while the merges that fill their lines still queue
+  // for the data banks, so each such line must wait for its merge and leave
+  // as a full line. A two-beat merge holds the banks for four cycles and the
+  // slice takes a request every two, so the queue stays full and these holds
+  // expire with a merge waiting in every position.
+  task automatic merge_queue_timer();
+    logic [33:0] lines [$];
+    case_begin("merge_queue_timer");
+    wait_quiet(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int hold = 56; hold <= 88; hold += 32) begin
+        reg_write(REG_HOLD, 32'(hold));
+        lines.delete();
+        for (int k = 0; k < 24; k++) begin
+          lines.push_back(line_in_set(slice, k));
+        end
+        foreach (lines[k]) begin
+          void'(write_half(k % 2, 76, 6, lines[k], 0, '1));
+        end
+        foreach (lines[k]) begin
+          void'(write_full(k % 2, 76, 6, lines[k]));
+        end
+        wait_b(fence(0, 77, 6), 2000);
+        wait_quiet(2000);
+      end
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("merge_queue_timer");
+  endtask
+
   // every slot of a port's response queue waits at once, holding fences of
   // both epoch parities over two rounds, and the queue takes no AW when full
   task automatic response_queue_fill(int port);
@@ -1928,6 +1961,7 @@ module wsb_tb;
     older_line_overwrite();
     set_full_order();
     merge_queue_close();
+    merge_queue_timer();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -2426,7 +2460,7 @@ module wsb_tb;
       watchdog = 24000;
     end
     if (test_name == "merges") begin
-      watchdog = 16000;
+      watchdog = 20000;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);
