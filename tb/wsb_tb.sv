@@ -649,6 +649,7 @@ module wsb_tb;
     error_pct = 0;
     chi_reset = 1'b1;
     dut_ignore = 1'b1;
+    ram_stuck_low = 1'b0;
     gpu0.setup();
     gpu1.setup();
     axil.setup();
@@ -1615,6 +1616,39 @@ module wsb_tb;
     case_end("merge_queue_close");
   endtask
 
+  // line timers run out while the merges that fill their lines still queue
+  // for the data banks, so each such line must wait for its merge and leave
+  // as a full line. A two-beat merge holds the banks for four cycles and the
+  // slice takes a request every two, so the queue stays full and these holds
+  // expire with a merge waiting in every position.
+  task automatic merge_queue_timer();
+    logic [33:0] lines [$];
+    case_begin("merge_queue_timer");
+    wait_quiet(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int hold = 56; hold <= 88; hold += 32) begin
+        reg_write(REG_HOLD, 32'(hold));
+        lines.delete();
+        for (int k = 0; k < 24; k++) begin
+          lines.push_back(line_in_set(slice, k));
+        end
+        foreach (lines[k]) begin
+          void'(write_half(k % 2, 76, 6, lines[k], 0, '1));
+        end
+        foreach (lines[k]) begin
+          void'(write_full(k % 2, 76, 6, lines[k]));
+        end
+        wait_b(fence(0, 77, 6), 2000);
+        wait_quiet(2000);
+      end
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("merge_queue_timer");
+  endtask
+
   // every slot of a port's response queue waits at once, holding fences of
   // both epoch parities over two rounds, and the queue takes no AW when full
   task automatic response_queue_fill(int port);
@@ -1927,6 +1961,7 @@ module wsb_tb;
     older_line_overwrite();
     set_full_order();
     merge_queue_close();
+    merge_queue_timer();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -2260,11 +2295,27 @@ module wsb_tb;
     status = out[41:0];
   endtask
 
+  task automatic march(output logic [41:0] status);
+    logic [3:0] captured;
+    logic [63:0] out;
+    int polls;
+    tap.ir(4'h8, captured);
+    tap.dr(1, 64'h1, out);
+    polls = 0;
+    do begin
+      tap_status(status);
+      polls++;
+    end while (!status[0] && polls < 12);
+    if (!status[0]) begin
+      fail("MBIST never reported done");
+    end
+  endtask
+
   task automatic test_mbist();
     logic [3:0] captured;
     logic [63:0] out;
     logic [41:0] status;
-    int polls;
+    logic [41:0] expected;
     start(16, 1'b0);
     tap.reset();
 
@@ -2303,21 +2354,36 @@ module wsb_tb;
     // march under core reset
     tap.ir(4'hA, captured);
     tap.dr(1, 64'h1, out);
-    tap.ir(4'h8, captured);
-    tap.dr(1, 64'h1, out);
-    polls = 0;
-    do begin
-      tap_status(status);
-      polls++;
-    end while (!status[0] && polls < 12);
-    if (!status[0]) begin
-      fail("MBIST never reported done");
-    end
+    march(status);
     if (status[40:1] != '0) begin
       fail($sformatf("MBIST status %h: fail or refused bits set", status));
     end
     tap.ir(4'hA, captured);
     tap.dr(1, 64'h1, out);
+    tap_status(status);
+    if (status != '0) begin
+      fail($sformatf("MBIST status %h after MBIST_RESET, expected 0", status));
+    end
+
+    // a cell stuck at 0 in every tag way and byte-valid bank fails exactly
+    // those macros. It shows only in reads that expect 1, so a wrapper whose
+    // test data stays 0 would pass it.
+    expected = 42'h1;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int m = 0; m < 4; m++) begin
+        expected[2 + 9 * s + m] = 1'b1;
+      end
+      expected[2 + 9 * s + 8] = 1'b1;
+    end
+    ram_stuck_low = 1'b1;
+    march(status);
+    if (status != expected) begin
+      fail($sformatf("MBIST status %h with stuck cells in the tag ways and byte-valid banks, expected %h", status,
+                     expected));
+    end
+    tap.ir(4'hA, captured);
+    tap.dr(1, 64'h1, out);
+    ram_stuck_low = 1'b0;
 
     // a start outside reset is refused and traffic is untouched
     core_rst_drive = 1'b1;
@@ -2394,7 +2460,7 @@ module wsb_tb;
       watchdog = 24000;
     end
     if (test_name == "merges") begin
-      watchdog = 16000;
+      watchdog = 20000;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);
