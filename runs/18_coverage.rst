@@ -59,3 +59,47 @@ files: ``wsb_reset_sync`` (the test-mode bypass is never taken, 1 of 2) and
 memory reaches). The rest are at 94 % or more.
 
 Not run: the edge run itself, and mutants on this checkout.
+
+Mutants
+-------
+
+Mutants were drawn in the same way on the crossbar trial's RTL (branch
+``xbar``, which differs from the main line only in the crossbar, see the
+crossbar record) with the bench of 562f530, by ``signoff run
+signoff/wsb_top.toml --only lock,design,bench,coverage,mutants -j 4`` in a
+scratch checkout without the edge run. Coverage there was 99.36 % of lines
+(2,171 of 2,185) and 99.04 % of branches (929 of 938). The mutant check took
+26 minutes, with two synthesis processes of 17 GB each.
+
+=========== ============= ======== ========
+draw        caught        share    needed
+=========== ============= ======== ========
+all         25 of 30      83.3 %   85 %
+control     16 of 20      80.0 %   70 %
+=========== ============= ======== ========
+
+None of the nine survivors lies in the crossbar. Each was applied by hand to
+a copy of the RTL and run in the four-state simulator against the bench of
+6fcf76d, which adds its own models of the tag and byte-valid SRAMs with one
+cell that can be held at 0, a march with those cells stuck in the mbist run,
+a status check after MBIST_RESET, and a merges case in which line timers run
+out while the merges that fill those lines still queue.
+
+======================================================== ========================================================================
+survivor                                                 result with the bench of 6fcf76d
+======================================================== ========================================================================
+wsb_merge_data.sv:395, a bit of the queue index inverted caught by merges (a full line sent partial)
+wsb_sram.sv:48, a tag wrapper's mismatch flag never set  caught by mbist (status with stuck cells)
+wsb_slice.sv:140, a byte-valid bank's BIST select at 0   caught by mbist (status with stuck cells)
+wsb_stream_map.sv:144, the mapped bit of a table write   not caught, changes only ``s_axil_rdata`` while ``s_axil_rvalid`` is low
+wsb_tap_fsm.sv:70, Capture-IR decoded in Run-Test/Idle   equivalent, Capture-IR always follows
+wsb_axil_regs.sv:325, the response register always loads equivalent, read data takes it once
+wsb_mbist.sv:35, an engine's address without reset       equivalent, cleared at every start
+wsb_merge_tags.sv:503, a line timer counting past expiry equivalent, the line is ready already
+wsb_merge_data.sv:224, a bank's read case match at 0     equivalent, the default also writes nothing
+======================================================== ========================================================================
+
+The first five are the whole draw's survivors, so that draw would reach 28
+of 30 if the three caught here are caught there too. That was not measured:
+the mutant check was not run again with the new bench, because its memory
+could not be spared beside the top's sign-off run.
