@@ -5,10 +5,12 @@ The top's worst routed paths run from a slice's ``wdat_ready`` pin into the
 held-beat copies of the crossbar (-43.7 ps in the routed top of 3c648cd and
 -44.5 ps in its sign-off slack check). Each group of held-beat bits had one
 load enable, the OR of all four slices' ready terms, and that enable fed the
-copies kept at every slice's pins. A slice's ready therefore crossed the
-center region to the copies of the other three slices. In the placed top of
-562f530 the worst such path is 678 um of wire for -25.1 ps, and it becomes
-the worst path once routed.
+copies kept at every slice's pins, so every ready path ran through logic
+shared by the four copies. In the placed top of 562f530 the worst such path
+runs from slice 0's ready into slice 2's copy over 678 um of wire
+(-25.1 ps). In the routed top the worst path (-43.7 ps) ends at slice 0's
+own copy, 134 um from the pin in a straight line but after 738 um of wire
+through the shared enable.
 
 The change tried gives each slice's copy a load enable of its own. While the
 held beat of a group is for another slice, or no beat is held, the copy

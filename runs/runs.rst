@@ -30,6 +30,9 @@ figure that includes them is an estimate.
 18  slice     sign-off run, a54fcbb, four modes  +22.2        0             +11.8      n/a        n/a        12,120
 19  top       placed, a54fcbb slice, 3c648cd     -43.0        -1,871        n/a        n/a        n/a        13,453
 20  top       routed, 3c648cd                    -43.7        -5,702        +4.2       67 tracks  0          15,584
+21  slice     sign-off run, 562f530, four modes  +22.2        0             +11.8      n/a        n/a        12,120
+22  top       placed, copy loads (xbar branch)   -297.3       -63,571       n/a        n/a        n/a        13,669
+23  top       sign-off runs, 6fcf76d, four modes -44.5        -5,552        >= 0       n/a        n/a        15,584
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -49,6 +52,8 @@ Records:
 - 17 and 18: the slice's sign-off run of the third pass (17's markers: 870
   at notch-edge pins and four VDD M3 slivers, see the record)
 - 19 and 20: the top on that slice, and its sign-off runs
+- 21 and 23: the sign-off runs of both levels rebuilt at 562f530
+- 22: the crossbar change that gives each slice's copy its own load enable
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
