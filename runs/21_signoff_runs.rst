@@ -80,6 +80,24 @@ LVS                            metal and vias traced to the cells'
 gate-level runs                22 of 24 (edge on both netlists)
 ============================== ====================================
 
+The worst setup path, from the command's report for func at the slow
+corner (times in ns)::
+
+  0.2507 ^ u_slice0/core_clk (wsb_slice)
+  0.6902 ^ u_slice0/wdat_ready (wsb_slice)
+  0.8159 ^ _086787_/Y (AND3x4_ASAP7_75t_SL)
+  0.9826 ^ _102392_/Y (OR2x6_ASAP7_75t_SL)
+  1.0499 ^ load_slew57864/Y (BUFx12f_ASAP7_75t_SL)
+  1.3026 ^ u_crossbar.beat_copy[365]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_SL)
+  1.2863 ^ u_crossbar.beat_copy[365]$_DFFE_PP_/CLK (capture, 453 ps of tree)
+  1.2582   data required time
+  -0.0445  slack (VIOLATED)
+
+The slice's view gives 439 ps from its clock pin to ``wdat_ready``, and the
+top spends 612 ps from that pin to the copy, through the shared load enable
+(the OR over the four slices at 0.98 ns and its fanout of 24) and then 250
+ps of inverter pairs on the way to the copy's mux.
+
 The open items are the ones listed before this run: the edge run and the
 checks that wait on it (bench, coverage, mutants, gate-level simulation),
 the setup miss on the held-beat copies, and the two tool rows that judge the
