@@ -16,7 +16,52 @@ The change tried gives each slice's copy a load enable of its own. While the
 held beat of a group is for another slice, or no beat is held, the copy
 takes the register's next value every cycle, since its slice does not read
 it then, and while the beat is its slice's it loads on that slice's ready
-alone. The change is on branch ``xbar`` (64e8468) and was not merged.
+alone. The change was made on a branch (``xbar``, 64e8468) and was not
+merged. Its difference to the crossbar::
+
+  @@ -140,6 +140,7 @@ module wsb_crossbar (
+     logic [1:0][GROUPS-1:0] group_valid;
+     logic [1:0][GROUPS-1:0][1:0] group_slice;
+     logic [1:0][GROUPS-1:0] group_load;
+  +  logic [3:0][1:0][GROUPS-1:0] copy_load;
+   
+     always_comb begin
+       for (int p = 0; p < 2; p++) begin
+  @@ -154,6 +155,24 @@ module wsb_crossbar (
+       end
+     end
+   
+  +  // Each slice's copy loads on that slice's ready alone. While the held
+  +  // beat of a group is for another slice, or no beat is held, the copy takes
+  +  // the register's next value every cycle, since its slice does not read it
+  +  // then; so it holds the same beat as the shared register whenever its
+  +  // slice reads it, and no slice's ready travels to another slice's copy.
+  +  always_comb begin
+  +    for (int s = 0; s < 4; s++) begin
+  +      for (int p = 0; p < 2; p++) begin
+  +        for (int g = 0; g < GROUPS; g++) begin
+  +          copy_load[s][p][g] = !group_valid[p][g] || (group_slice[p][g] != 2'(s));
+  +          if (order_valid[s] && wdat_ready[s] && (order_head[s] == 1'(p))) begin
+  +            copy_load[s][p][g] = 1'b1;
+  +          end
+  +        end
+  +      end
+  +    end
+  +  end
+  +
+     always_ff @(posedge clk) begin
+       if (rst) begin
+         use_spare <= '0;
+  @@ -179,7 +198,7 @@ module wsb_crossbar (
+         end
+         for (int s = 0; s < 4; s++) begin
+           for (int b = 0; b < WDAT_BITS; b++) begin
+  -          if (group_load[p][b / GROUP_BITS]) begin
+  +          if (copy_load[s][p][b / GROUP_BITS]) begin
+               beat_copy[s][p][b] <= use_spare[p][b / GROUP_BITS] ? beat_spare[p][b] : beat_in[p][b];
+             end
+           end
+
 
 Checks on the changed RTL:
 
