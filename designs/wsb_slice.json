@@ -48,6 +48,7 @@
    "rtl/top/wsb_tap_fsm.sv",
    "rtl/top/wsb_top.sv",
    "tb/wsb_tb_pkg.sv",
+   "tb/wsb_tb_ram.sv",
    "tb/wsb_tb_gpu.sv",
    "tb/wsb_tb_chi.sv",
    "tb/wsb_tb_axil.sv",

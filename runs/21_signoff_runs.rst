@@ -116,3 +116,16 @@ of the run, are therefore not in ``runs/signoff.csv``.
 
 Not checked here: DRC on the 1,155 windows the command did not draw, and
 devices in LVS. A whole run of every check in one invocation was not made.
+
+Bench at the slice level
+------------------------
+
+The bench of 6fcf76d brings its own models of the tag and byte-valid SRAMs,
+and the sign-off command takes them in place of the macro models only where
+the design description lists the bench file that holds them. The slice's
+description did not, so its bench check ran the stuck-cell march on the
+plain models and failed the mbist run (``MBIST status 00000000001 with stuck
+cells in the tag ways and byte-valid banks, expected 021f0f87c3d``). With
+the file listed, ``signoff run signoff/wsb_slice.toml --only
+lock,design,bench`` passes 14 of 15 runs, all but edge. The slice's
+gate-level runs were not repeated with this bench.
