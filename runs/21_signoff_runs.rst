@@ -57,7 +57,7 @@ own 11 to 16 GB), and the two runs together at 32.3 GB.
   OPEN   slack (81 of 84), bench (15 of 16), coverage, mutants, gatesim
          (22 of 24), placement (tool row), macros (tool row)
   N/A    rebuilt, frozen, antenna
-  still running when this was written, after 2 h 50 min: clocks, sdc,
+  still running when this was written, three hours in: clocks, sdc,
          constrained, exceptions, levels, goals, faults, record
 
 ============================== ====================================
@@ -109,9 +109,10 @@ stuck-cell march, on both netlists in every run but edge.
 
 The last eight checks had not ended when these records were written. They
 wait on the constraint audit, which times every pin of the flat top in each
-mode on one core: the audit of the func mode alone had run for 45 minutes
-and written 49,600 of its rows, where the slice's took 27 minutes for
-72,700. Their verdicts, and the figures that ``--record`` writes at the end
+mode on one core: the audit of the func mode alone had run for an hour
+(from 14:31) and written 50,600 rows, at about 85 rows a minute by the end,
+where the slice's took 27 minutes for 72,700. The timer warns there that
+``core_clk`` and ``tck`` have no common period (STA-1010). Their verdicts, and the figures that ``--record`` writes at the end
 of the run, are therefore not in ``runs/signoff.csv``.
 
 Not checked here: DRC on the 1,155 windows the command did not draw, and
