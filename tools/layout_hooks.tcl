@@ -21,6 +21,12 @@ proc repair_limits_on_extracted_wires {rules} {
     -extract_args [list -ext_model_file $rules]
 }
 
+# Hold alone on extracted wires, setup left as it stands.
+proc repair_hold_on_extracted_wires {hold_margin rules} {
+  repair_routed_timing -setup_margin -1000 -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
 # worst late paths by register or port, as a table
 proc write_failing_paths {file count} {
   report_failing_paths -format tsv -max_count $count -file $file
