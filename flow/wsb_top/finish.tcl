@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/stage_report.tcl
 source flow/wsb_top/corners.tcl
 source flow/wsb_top/figures.tcl
+source flow/useful_skew.tcl
 set stage_started [clock milliseconds]
 set_thread_count $env(THREADS)
 read_lef $env(SLICE_LEF)
@@ -31,6 +32,64 @@ if {$routed_wns < $setup_margin || $routed_hold < $hold_margin} {
   $slice_master setType COVER
   repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules
   $slice_master setType $slice_type
+}
+
+# useful skew
+# What the repair leaves late sits mostly on the held-beat copies, behind
+# the load enable that all four slices' wdat_ready feed, and those copies
+# launch into the slices with 200 ps or more to spare. Each late register
+# whose launched paths can give it the time takes a later clock, then setup
+# and hold are repaired again, hold also with scan_en high for the shift
+# paths. The chains are kept from later repair. On the routed top of
+# 562f530 this took setup from -43.7 to +5.6 ps, with hold at +2.1 ps.
+set skew_target 10
+set skew_margin 5
+set skew_stage 20
+set skew_buffer BUFx2_ASAP7_75t_R
+set skew_cells {}
+set repaired_wns [worst_slack -max -scene slow]
+if {$repaired_wns < 0} {
+  $slice_master setType COVER
+  set block [ord::get_db_block]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend placed $inst
+    }
+  }
+  global_route -start_incremental
+  set groups [late_register_groups $skew_target $skew_margin $skew_stage 4 0.65 30]
+  set skew_cells [delay_register_groups $groups $skew_buffer BUFx4_ASAP7_75t_R 6 15 $skew_stage $skew_margin]
+  foreach name $skew_cells {
+    set_dont_touch [get_cells $name]
+  }
+  # only the new buffers move
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  repair_on_extracted_wires $skew_margin $hold_margin $platform/rcx_patterns.rules
+  set_case_analysis 1 [get_ports scan_en]
+  repair_hold_on_extracted_wires $hold_margin $platform/rcx_patterns.rules
+  set_case_analysis 0 [get_ports scan_en]
+  $slice_master setType $slice_type
+}
+set skew_slew 0
+foreach name $skew_cells {
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    if {[get_property $pin direction] eq "output"} {
+      if {![catch {get_property $pin slew_max} slew] && $slew ne ""} {
+        set skew_slew [expr {max($skew_slew, $slew)}]
+      }
+    }
+  }
 }
 
 # scan-enable tree
@@ -67,6 +126,8 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set extra {}
 lappend extra [format "routed WNS       %.1f ps (slow, before repair on extracted wires)" $routed_wns]
 lappend extra [format "routed hold WNS  %.1f ps (fast, before repair on extracted wires)" $routed_hold]
+lappend extra [format "repaired WNS     %.1f ps (slow, before useful skew)" $repaired_wns]
+lappend extra [format "useful skew      %d buffers, output slew up to %.1f ps (slow)" [llength $skew_cells] $skew_slew]
 lappend extra "router markers   [llength $markers] ($marker_kinds)"
 lappend extra "wiring faults    $wiring_faults"
 write_top_figures 6_final $extra
