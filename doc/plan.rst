@@ -201,6 +201,14 @@ by the TAP only after its done bit has been synchronized, and the status bits
 are stable while done is high. Uncertainty is 25 ps for setup and 8 ps for
 hold on every clock.
 
+The top's tree is balanced to the mean latency of the slice's registers, so
+that the 25 ps of setup uncertainty covers the clock error on paths across
+the slice boundary. The held-beat copies of the crossbar are the exception.
+Their load enable comes from all four slices' ``wdat_ready``, and the top's
+finishing stage clocks the late copies up to about 90 ps after the top's
+mean to give that path time. Only copies whose own paths into the slices
+have that slack to give are delayed.
+
 Resets
 ======
 
