@@ -47,7 +47,8 @@ largest slew at a skew buffer, slow  n/a             52.1 ps
 router markers                       0               0
 ==================================== =============== ================
 
-The stage added 254 buffers on 138 leaf nets and took 351 s at 8 threads.
+The stage delayed 472 registers on 138 leaf nets with 254 buffers and took
+351 s at 8 threads.
 Built again from the same inputs it gave the same figures.
 
 The flat timing of the top with the four slices' netlists and parasitics
