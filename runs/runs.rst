@@ -34,6 +34,7 @@ figure that includes them is an estimate.
 22  top       placed, copy loads (xbar branch)   -297.3       -63,571       n/a        n/a        n/a        13,669
 23  top       sign-off runs, 6fcf76d, four modes -44.5        -5,552        >= 0       n/a        n/a        15,584
 24  top       routed, useful skew, 877bcbc       +5.6         0             +2.1       67 tracks  0          15,630
+25  top       sign-off runs, 877bcbc, four modes +7.2         0             +1.8       n/a        n/a        15,630
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -56,6 +57,7 @@ Records:
 - 21 and 23: the sign-off runs of both levels rebuilt at 562f530
 - 22: the crossbar change that gives each slice's copy its own load enable
 - 24: useful skew on the late held-beat copies in the top's finishing stage
+- 25: the top's sign-off runs on that layout
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
