@@ -100,6 +100,25 @@ wsb_merge_data.sv:224, a bank's read case match at 0     equivalent, the default
 ======================================================== ========================================================================
 
 The first five are the whole draw's survivors, so that draw would reach 28
-of 30 if the three caught here are caught there too. That was not measured:
-the mutant check was not run again with the new bench, because its memory
-could not be spared beside the top's sign-off run.
+of 30 if the three caught here were caught there too.
+
+The mutant check was then run on the main line's RTL of 992d68b with the
+bench of 6fcf76d, again in a scratch checkout without the edge run, by
+``signoff run signoff/wsb_top.toml --only mutants -j 1`` (67 minutes, one
+synthesis process at a time). It drew the same 50 mutants:
+
+=========== ============= ======== ========
+draw        caught        share    needed
+=========== ============= ======== ========
+all         26 of 30      86.7 %   85 %
+control     16 of 20      80.0 %   70 %
+=========== ============= ======== ========
+
+Both shares now pass. The byte-valid bank's BIST select is caught there.
+The queue-index bit of ``wsb_merge_data.sv:395`` and the tag wrapper's
+mismatch flag of ``wsb_sram.sv:48`` survive there, although the bench
+catches both when each is applied by hand in the four-state simulator. Why
+was not found in this pass; the check's own runs, their seeds and the
+SRAM models they take are the places to look, and both survivors still
+need a test that the check sees. The other six survivors are those of the
+table above.
