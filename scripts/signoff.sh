@@ -20,6 +20,7 @@ run() {
     echo "FAIL $name (log in $out/$name.log)"
     tail -5 $out/$name.log
     failed=$((failed + 1))
+    return 1
   fi
 }
 
@@ -27,15 +28,28 @@ run() {
 run wsb_slice_layout make wsb_slice_final wsb_slice_views
 run wsb_slice_signoff signoff run signoff/wsb_slice.toml -j 5 --record
 
-# Top on the slice's final abstract and views, then its sign-off in two
-# runs: every check but DRC on two cores, whose peak came near the machine's
-# 47 GB, and DRC alone, which is most of the time and light on memory.
+# Top on the slice's final abstract and views, then its sign-off in five
+# runs, since a whole run does not fit the machine's memory. The timing run
+# spends most of its time in the constraint audit, one core a mode, and DRC
+# is light on memory, so both go in the background while the layout and
+# netlist checks run, then the rtl check; the function checks, whose mutant
+# draw holds two synthesis processes, come last. Side by side, the first
+# three peaked at 43 GB.
 run wsb_top_layout make wsb_top_final SLICE_SOURCE=build/wsb_slice/6_final.odb
-top_checks=lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros
-top_checks=$top_checks,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained
-top_checks=$top_checks,exceptions,rebuilt,levels,goals,faults,record
-run wsb_top_signoff signoff run signoff/wsb_top.toml -j 2 --record --only $top_checks --out build/signoff/wsb_top
-run wsb_top_drc signoff run signoff/wsb_top.toml -j 10 --only drc --out build/signoff/wsb_top_drc
+timing_checks=slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions,levels,goals,faults,record
+layout_checks=lock,design,size,structure,grid,equiv,lvs,crossings,power,ir,routing,placement,macros,gatesim
+layout_checks=$layout_checks,antenna,rebuilt,frozen
+run wsb_top_timing signoff run signoff/wsb_top.toml -j 8 --record --only $timing_checks \
+  --out build/signoff/wsb_top_timing &
+timing=$!
+run wsb_top_drc signoff run signoff/wsb_top.toml -j 6 --only drc --out build/signoff/wsb_top_drc &
+drc=$!
+run wsb_top_signoff signoff run signoff/wsb_top.toml -j 2 --only $layout_checks --out build/signoff/wsb_top
+run wsb_top_rtl signoff run signoff/wsb_top.toml -j 2 --only rtl --out build/signoff/wsb_top_rtl
+wait $timing || failed=$((failed + 1))
+wait $drc || failed=$((failed + 1))
+run wsb_top_function signoff run signoff/wsb_top.toml -j 2 --only lock,design,bench,coverage,mutants,goals \
+  --out build/signoff/wsb_top_function
 
 # own checks on the final netlists
 final="SLICE_NETLIST=build/wsb_slice/6_final.v TOP_NETLIST=build/wsb_top/6_final.v"
