@@ -113,7 +113,9 @@ mode on one core: the audit of the func mode alone had run for an hour
 (from 14:31) and written 50,600 rows, at about 85 rows a minute by the end,
 where the slice's took 27 minutes for 72,700. The timer warns there that
 ``core_clk`` and ``tck`` have no common period (STA-1010). Their verdicts, and the figures that ``--record`` writes at the end
-of the run, are therefore not in ``runs/signoff.csv``.
+of the run, are therefore not in ``runs/signoff.csv``. They were reached on
+the next layout of the top, which differs only by useful skew, in
+``runs/23_top_signoff.rst``.
 
 Not checked here: DRC on the 1,155 windows the command did not draw, and
 devices in LVS. A whole run of every check in one invocation was not made.
