@@ -117,8 +117,11 @@ control     16 of 20      80.0 %   70 %
 Both shares now pass. The byte-valid bank's BIST select is caught there.
 The queue-index bit of ``wsb_merge_data.sv:395`` and the tag wrapper's
 mismatch flag of ``wsb_sram.sv:48`` survive there, although the bench
-catches both when each is applied by hand in the four-state simulator. Why
-was not found in this pass; the check's own runs, their seeds and the
-SRAM models they take are the places to look, and both survivors still
-need a test that the check sees. The other six survivors are those of the
+catches both when each is applied by hand in the four-state simulator. The
+likely reason, from the check's descriptions and not verified, is that the
+check changes one copy of the statement (one bit of one wrapper in slice 0,
+one bit of one queue index) where the hand-applied change took every copy:
+the stuck cell of the mbist run then shows the mutant only if it sits on
+that bit of that macro. Both survivors still need a test that the check
+sees, such as a march with a stuck cell on every bit of every tag way. The other six survivors are those of the
 table above.
