@@ -1,5 +1,5 @@
 Top setup: useful skew on the held-beat copies
-=============================================
+==============================================
 
 The routed top of 562f530 missed setup by 43.7 ps at the slow corner (TNS
 -5,702 ps), and the sign-off slack check by 44.5 ps, on the paths from a

@@ -1,5 +1,5 @@
 Top sign-off runs of the useful-skew layout
-==========================================
+===========================================
 
 The top of commit 877bcbc takes the slice of 562f530 unchanged and differs
 from the layout of ``runs/21_signoff_runs.rst`` only by the finishing
