@@ -32,20 +32,20 @@ incrementally, and setup and hold are repaired again on extracted wires,
 hold also with ``scan_en`` high for the shift paths. SRAMs are left out: a
 BUFx2 on a 64x28 macro's clock pin gave 245 ps of slew in one trial.
 
-==================================== =============== ================
+===================================== =============== ================
 figure (routed top, slice of 562f530) before          after
-==================================== =============== ================
-setup WNS, slow                      -43.7 ps        +5.6 ps
-setup TNS, slow                      -5,702 ps       0
-hold WNS, fast                       +4.2 ps         +2.1 ps
-hold WNS, slow                       +15.9 ps        +6.5 ps
-cells (no taps, fillers)             112,279         112,850
-cell area                            15,583.8 um2    15,630.4 um2
-top registers off the mean, slow     -53.9 to +54.5  -55.6 to +88.2 ps
-top registers off the mean, fast     -36.8 to +42.7  -37.7 to +46.5 ps
-largest slew at a skew buffer, slow  n/a             52.1 ps
-router markers                       0               0
-==================================== =============== ================
+===================================== =============== ================
+setup WNS, slow                       -43.7 ps        +5.6 ps
+setup TNS, slow                       -5,702 ps       0
+hold WNS, fast                        +4.2 ps         +2.1 ps
+hold WNS, slow                        +15.9 ps        +6.5 ps
+cells (no taps, fillers)              112,279         112,850
+cell area                             15,583.8 um2    15,630.4 um2
+top registers off the mean, slow      -53.9 to +54.5  -55.6 to +88.2 ps
+top registers off the mean, fast      -36.8 to +42.7  -37.7 to +46.5 ps
+largest slew at a skew buffer, slow   n/a             52.1 ps
+router markers                        0               0
+===================================== =============== ================
 
 The stage delayed 472 registers on 138 leaf nets with 254 buffers and took
 351 s at 8 threads.
