@@ -3,6 +3,7 @@ source flow/stage_report.tcl
 source flow/wsb_top/corners.tcl
 source flow/wsb_top/figures.tcl
 source flow/useful_skew.tcl
+source flow/clock_leaves.tcl
 set stage_started [clock milliseconds]
 set_thread_count $env(THREADS)
 read_lef $env(SLICE_LEF)
@@ -92,6 +93,56 @@ foreach name $skew_cells {
   }
 }
 
+# clock leaves
+# The sign-off clock check holds register clock pins to 60 ps of slew at
+# the typical corner. A leaf whose pins pass 85 ps at the slow corner gets
+# a stronger buffer, placed with every other cell locked and routed again,
+# then timing is repaired once more. On the top of 562f530 one BUFx4 leaf of
+# ten registers spread over the center region read 106 ps.
+set leaf_slew_limit 85
+global_route -start_incremental
+set leaf_cells [strengthen_slow_clock_leaves $leaf_slew_limit]
+if {[llength $leaf_cells]} {
+  $slice_master setType COVER
+  set block [ord::get_db_block]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $leaf_cells [$inst getName]] < 0} {
+      lappend placed $inst
+    }
+  }
+  foreach inst $placed {
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  foreach name $leaf_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  repair_on_extracted_wires $skew_margin $hold_margin $platform/rcx_patterns.rules
+  $slice_master setType $slice_type
+} else {
+  global_route -end_incremental
+}
+set leaf_slew 0
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne "" && $slew > $leaf_slew} {
+    set leaf_slew $slew
+  }
+}
+
 # scan-enable tree
 # The mission constraints hold scan_en at 0, so the timer gives its tree no
 # slew and the repair above leaves it alone. Limits are repaired once more
@@ -128,6 +179,7 @@ lappend extra [format "routed WNS       %.1f ps (slow, before repair on extracte
 lappend extra [format "routed hold WNS  %.1f ps (fast, before repair on extracted wires)" $routed_hold]
 lappend extra [format "repaired WNS     %.1f ps (slow, before useful skew)" $repaired_wns]
 lappend extra [format "useful skew      %d buffers, output slew up to %.1f ps (slow)" [llength $skew_cells] $skew_slew]
+lappend extra [format "clock leaves     %d buffers made stronger, register clock-pin slew up to %.1f ps (slow)" [llength $leaf_cells] $leaf_slew]
 lappend extra "router markers   [llength $markers] ($marker_kinds)"
 lappend extra "wiring faults    $wiring_faults"
 write_top_figures 6_final $extra
