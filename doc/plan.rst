@@ -209,6 +209,11 @@ finishing stage clocks the late copies up to about 90 ps after the top's
 mean to give that path time. Only copies whose own paths into the slices
 have that slack to give are delayed.
 
+Register clock pins must see at most 60 ps of slew at the typical corner,
+which is about 90 ps at the slow corner. The finishing stage therefore gives
+any leaf buffer whose register clock pins pass 85 ps at the slow corner a
+buffer of at least twice its drive.
+
 Resets
 ======
 
