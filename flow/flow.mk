@@ -21,11 +21,13 @@ include tools/tools.mk
 
 # A stamp holds the checksums of a stage's inputs, and any settings given as
 # its argument, and is rewritten only when they change, so an edit that leaves
-# a file's content alone reruns nothing.
+# a file's content alone reruns nothing. The new list goes to a file of the
+# shell's own, so that two makes that check one stamp side by side never
+# share it.
 define stamp
 	@mkdir -p $(@D)
-	@{ md5sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ md5sum $(filter-out FORCE,$^); echo "$(1)"; } > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: FORCE

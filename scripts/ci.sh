@@ -7,21 +7,22 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p $out
-passed=0
-failed=0
+results=$out/results.txt
+: > $results
 platform=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 
+# Steps run in groups side by side, so each verdict goes to the results
+# file, and the logs of failed steps are shown at the end.
 step() {
   local name=$1
   shift
-  echo "== $name"
+  local started=$SECONDS
   if "$@" > $out/$name.log 2>&1; then
-    echo "ok   $name"
-    passed=$((passed + 1))
+    echo "ok   $name ($((SECONDS - started)) s)"
+    echo "ok $name" >> $results
   else
-    echo "FAIL $name (last lines of $out/$name.log)"
-    tail -15 $out/$name.log
-    failed=$((failed + 1))
+    echo "FAIL $name ($((SECONDS - started)) s)"
+    echo "FAIL $name" >> $results
   fi
 }
 
@@ -152,41 +153,71 @@ top_macros="fakeram7_256x32 fakeram7_64x28"
 top_kit=build/kit/asap7
 slice_lef=build/wsb_slice/views/wsb_slice.lef
 
-step lock signoff lock
-step wsb_slice_function signoff run signoff/wsb_slice.toml --only lock,design,bench --out $out/wsb_slice_function
-step wsb_top_function signoff run signoff/wsb_top.toml --only lock,design,bench --out $out/wsb_top_function
-step coverage signoff run signoff/wsb_top.toml --only coverage --out $out/wsb_top_coverage
-
+# function checks, beside the slice flow
+{
+  step lock signoff lock
+  step wsb_slice_function signoff run signoff/wsb_slice.toml --only lock,design,bench --out $out/wsb_slice_function
+  step wsb_top_function signoff run signoff/wsb_top.toml --only lock,design,bench --out $out/wsb_top_function
+  step coverage signoff run signoff/wsb_top.toml --only coverage --out $out/wsb_top_coverage
+  step reset_x_rtl make reset-x
+  step mbist_rtl make mbist-rtl
+} &
+function_checks=$!
 step wsb_slice_flow make wsb_slice_place wsb_slice_final wsb_slice_views
-step wsb_slice_layout_checks layout_checks wsb_slice route build/wsb_slice/6_final.def "$slice_macros" $platform
-step wsb_slice_router router_markers wsb_slice build/wsb_slice/6_final_figures.txt
-step wsb_slice_rule_check rule_check wsb_slice
-step wsb_slice_equivalence make wsb_slice_equivalence EQ_STAGE=6_final
-step wsb_slice_early signoff run signoff/wsb_slice.toml --early build/wsb_slice/5_place.def --out $out/wsb_slice_early
 
-# the top runs as far as it goes, on the routed slice's abstract and views
+# slice checks, beside the top flow on the routed slice's abstract and views
+{
+  step wsb_slice_layout_checks layout_checks wsb_slice route build/wsb_slice/6_final.def "$slice_macros" $platform
+  step wsb_slice_router router_markers wsb_slice build/wsb_slice/6_final_figures.txt
+  step wsb_slice_equivalence make wsb_slice_equivalence EQ_STAGE=6_final
+  step scan_shift_slice scan_shift
+} &
+slice_checks=$!
+step wsb_slice_rule_check rule_check wsb_slice &
+slice_rules=$!
+step wsb_slice_early signoff run signoff/wsb_slice.toml --early build/wsb_slice/5_place.def --out $out/wsb_slice_early &
+slice_early=$!
 step wsb_top_flow make wsb_top_final
-step wsb_top_layout_checks layout_checks wsb_top route build/wsb_top/6_final.def "$top_macros" $top_kit $slice_lef \
-  build/wsb_slice/views/wsb_slice_slow.lib
-step wsb_top_router router_markers wsb_top build/wsb_top/6_final_figures.txt
-step wsb_top_equivalence make wsb_top_equivalence EQ_STAGE=6_final
-step wsb_top_early signoff run signoff/wsb_top.toml --early build/wsb_top/5_place.def --out $out/wsb_top_early
+wait $function_checks $slice_checks $slice_rules $slice_early
 
-step reset_x_rtl make reset-x
-step mbist_rtl make mbist-rtl
+# top checks and the checks across the levels; the drop and flat timing
+# share the slice's parasitics, which each run writes again, so they go in
+# one group
+{
+  step wsb_top_layout_checks layout_checks wsb_top route build/wsb_top/6_final.def "$top_macros" $top_kit $slice_lef \
+    build/wsb_slice/views/wsb_slice_slow.lib
+  step wsb_top_router router_markers wsb_top build/wsb_top/6_final_figures.txt
+  step wsb_top_equivalence make wsb_top_equivalence EQ_STAGE=6_final
+} &
+top_checks=$!
+step wsb_top_early signoff run signoff/wsb_top.toml --early build/wsb_top/5_place.def --out $out/wsb_top_early &
+top_early=$!
 last="SLICE_NETLIST=build/wsb_slice/6_final.v TOP_NETLIST=build/wsb_top/6_final.v"
-step reset_x_netlist make reset-x-netlist $last
-step mbist_netlist make mbist-netlist $last
-step scan_shift_slice scan_shift
-step scan_shift_top scan_shift_top
-
-step cell_mix cross_check cell_mix cell-mix
-step wsb_top_ir top_ir
-step ir_levels cross_check ir_levels ir-levels
-step flat_timing cross_check flat_timing flat-timing
+{
+  step reset_x_netlist make reset-x-netlist $last
+  step mbist_netlist make mbist-netlist $last
+  step scan_shift_top scan_shift_top
+  step cell_mix cross_check cell_mix cell-mix
+} &
+netlist_checks=$!
+{
+  step wsb_top_ir top_ir
+  step ir_levels cross_check ir_levels ir-levels
+  step flat_timing cross_check flat_timing flat-timing
+} &
+level_checks=$!
+wait $top_checks $top_early $netlist_checks $level_checks
 
 step check_tests scripts/test_checks.sh build/wsb_slice/5_place.def build/wsb_top/5_place.def $top_kit $slice_lef \
   build/wsb_slice/6_final.def
 
+# every step must have reported, in case a group stopped early
+steps=26
+passed=$(grep -c "^ok " $results)
+failed=$(grep -c "^FAIL " $results)
+for name in $(sed -n 's/^FAIL //p' $results); do
+  echo "== last lines of $out/$name.log"
+  tail -15 $out/$name.log
+done
 echo "$passed passed, $failed failed"
-[ $failed -eq 0 ]
+[ $failed -eq 0 ] && [ $passed -eq $steps ]
