@@ -520,6 +520,41 @@ module wsb_tb;
     end
   endtask
 
+  function automatic int first_unsent();
+    for (int w = 0; w < write_count; w++) begin
+      if (w_ok[w] && !w_fence[w] && w_done[w] == NONE) begin
+        return w;
+      end
+    end
+    return NONE;
+  endfunction
+
+  // Responses alone can pass while a line still waits in a slice (behind an
+  // older line of its address, or parked on its timer), so a directed case
+  // that counts requests also waits until every accepted write has been seen
+  // whole at the interconnect. Between the ports the bench cannot tell which
+  // of two writes to a line was tagged first, so STATUS.idle closes that gap.
+  task automatic wait_settled(int limit);
+    int start;
+    int w;
+    start = cycle;
+    while (!quiet() || unsent != 0) begin
+      if (cycle - start > limit) begin
+        w = first_unsent();
+        if (w != NONE) begin
+          fail($sformatf("write %0d (port %0d id %0d) to line %h not seen at the interconnect within %0d cycles, %0d writes unsent",
+                         w, w_port[w], w_id[w], w_addr[w][39:6], limit, unsent));
+        end else begin
+          fail($sformatf("traffic did not drain within %0d cycles (%0d responses outstanding)", limit, outstanding));
+        end
+        return;
+      end
+      @(posedge core_clk);
+    end
+    reg_poll(REG_STATUS, 32'h1, 32'h1, limit);
+    wait_quiet(limit);
+  endtask
+
   // register access
   task automatic axil_access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata,
                              output logic [1:0] resp);
@@ -1347,7 +1382,7 @@ module wsb_tb;
     bit young_seen [SLICES];
     logic [33:0] line;
     case_begin("tracker_age_order");
-    wait_quiet(3000);
+    wait_settled(3000);
     chi_defaults();
     chi_comp_delay = 40;
     chi_hold = 1'b1;
@@ -1544,7 +1579,7 @@ module wsb_tb;
     int requests [logic [33:0]];
     int log_start;
     case_begin("every_line_open");
-    wait_quiet(3000);
+    wait_settled(3000);
     chi_defaults();
     chi_comp_delay = 40;
     reg_write(REG_HOLD, 32'd1023);

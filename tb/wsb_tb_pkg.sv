@@ -108,6 +108,9 @@ package wsb_tb_pkg;
   int aw_order_next [2];
   int outstanding;
 
+  // accepted writes with bytes not yet seen at the interconnect
+  int unsent;
+
   // results
   int slverr_count;
   bit fence_measure;
@@ -180,6 +183,7 @@ package wsb_tb_pkg;
     errors = 0;
     described = 0;
     outstanding = 0;
+    unsent = 0;
     slverr_count = 0;
     lines_done = 0;
     fence_measure = 1'b0;
@@ -371,6 +375,8 @@ package wsb_tb_pkg;
       if (w_mask[w] == '0) begin
         w_done[w] = at;
         w_comp[w] = at;
+      end else begin
+        unsent++;
       end
       if (domain_last[domain] == NONE) begin
         domain_first[domain] = w;
@@ -501,6 +507,7 @@ package wsb_tb_pkg;
     if (w_pending[w] == '0 && w_done[w] == NONE) begin
       w_done[w] = at;
       w_comp[w] = comp_at;
+      unsent--;
     end
   endfunction
 
@@ -615,6 +622,12 @@ package wsb_tb_pkg;
       end
     end
     outstanding = 0;
+    unsent = 0;
+    for (int w = 0; w < write_count; w++) begin
+      if (w_ok[w] && !w_fence[w] && w_done[w] == NONE) begin
+        unsent++;
+      end
+    end
     for (int d = 0; d < DOMAINS; d++) begin
       domain_epoch[d] = 0;
     end
