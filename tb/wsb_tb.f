@@ -4,9 +4,6 @@ rtl/common/wsb_mbist.sv
 rtl/common/wsb_reset_sync.sv
 rtl/common/wsb_sram.sv
 rtl/common/wsb_sync.sv
-rtl/macros/fakeram7_256x32.sv
-rtl/macros/fakeram7_64x28.sv
-rtl/macros/fakeram_256x64.sv
 rtl/slice/wsb_chi_port.sv
 rtl/slice/wsb_epoch_count.sv
 rtl/slice/wsb_ingress.sv

@@ -684,7 +684,7 @@ module wsb_tb;
     error_pct = 0;
     chi_reset = 1'b1;
     dut_ignore = 1'b1;
-    ram_stuck_low = 1'b0;
+    ram_stuck_group = NONE;
     gpu0.setup();
     gpu1.setup();
     axil.setup();
@@ -2330,21 +2330,42 @@ module wsb_tb;
     status = out[41:0];
   endtask
 
+  // The status is read once the march must have ended, since each read
+  // takes 47 TAP cycles, over a thousand core cycles.
   task automatic march(output logic [41:0] status);
     logic [3:0] captured;
     logic [63:0] out;
     int polls;
     tap.ir(4'h8, captured);
     tap.dr(1, 64'h1, out);
+    tap.ir(4'h9, captured);
+    wait_cycles(2400);
     polls = 0;
     do begin
-      tap_status(status);
+      tap.dr(42, 64'h0, out);
+      status = out[41:0];
       polls++;
-    end while (!status[0] && polls < 12);
+    end while (!status[0] && polls < 4);
     if (!status[0]) begin
       fail("MBIST never reported done");
     end
   endtask
+
+  // status of a march with the stuck cell in one bit group of every SRAM,
+  // which fails each macro wide enough to have that group
+  function automatic logic [41:0] stuck_status(int group);
+    logic [41:0] status;
+    status = 42'h1;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int m = 0; m < 9; m++) begin
+        status[2 + 9 * s + m] = 8 * group < (m < 4 ? 46 : 64);
+      end
+    end
+    status[38] = 8 * group < 32;
+    status[39] = 8 * group < 28;
+    status[40] = 8 * group < 28;
+    return status;
+  endfunction
 
   task automatic test_mbist();
     logic [3:0] captured;
@@ -2400,25 +2421,22 @@ module wsb_tb;
       fail($sformatf("MBIST status %h after MBIST_RESET, expected 0", status));
     end
 
-    // a cell stuck at 0 in every tag way and byte-valid bank fails exactly
-    // those macros. It shows only in reads that expect 1, so a wrapper whose
-    // test data stays 0 would pass it.
-    expected = 42'h1;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int m = 0; m < 4; m++) begin
-        expected[2 + 9 * s + m] = 1'b1;
+    // One bit group of every SRAM at a time holds a cell stuck at 0, so each
+    // group's compare alone must fail its macro. The cell shows only in reads
+    // that expect 1, so a wrapper whose test data stays 0 would pass it. Test
+    // logic reset clears the engines and flags between marches.
+    for (int group = 0; group < 8; group++) begin
+      tap.reset();
+      ram_stuck_group = group;
+      march(status);
+      expected = stuck_status(group);
+      if (status != expected) begin
+        fail($sformatf("MBIST status %h with stuck cells in bit group %0d, expected %h", status, group, expected));
       end
-      expected[2 + 9 * s + 8] = 1'b1;
     end
-    ram_stuck_low = 1'b1;
-    march(status);
-    if (status != expected) begin
-      fail($sformatf("MBIST status %h with stuck cells in the tag ways and byte-valid banks, expected %h", status,
-                     expected));
-    end
+    ram_stuck_group = NONE;
     tap.ir(4'hA, captured);
     tap.dr(1, 64'h1, out);
-    ram_stuck_low = 1'b0;
 
     // a start outside reset is refused and traffic is untouched
     core_rst_drive = 1'b1;
@@ -2492,7 +2510,7 @@ module wsb_tb;
       test_name = "workload";
     end
     if (test_name == "mbist") begin
-      watchdog = 24000;
+      watchdog = 60000;
     end
     if (test_name == "merges") begin
       watchdog = 20000;

@@ -33,8 +33,8 @@ package wsb_tb_pkg;
   bit chi_hold;
   int lines_done;
 
-  // one cell stuck at 0 in every tag way and byte-valid bank while set
-  bit ram_stuck_low;
+  // bit group of every SRAM that holds a cell stuck at 0, NONE for none
+  int ram_stuck_group = NONE;
 
   // WriteUniques of one watched line, in the order they reached CHI
   bit watch_on;
@@ -116,6 +116,16 @@ package wsb_tb_pkg;
   bit fence_measure;
   int fence_latency_max;
   int fence_latency_count;
+
+  // The stuck cell is the lowest bit of its group. The wrapper ORs a group's
+  // compare bits in a chain that starts there, so a fault anywhere in that
+  // chain hides this bit.
+  function automatic logic [63:0] stuck_bits(int width);
+    if (ram_stuck_group == NONE || 8 * ram_stuck_group >= width) begin
+      return '0;
+    end
+    return 64'h1 << (8 * ram_stuck_group);
+  endfunction
 
   function automatic void fail(string message);
     errors++;
