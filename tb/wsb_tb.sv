@@ -18,6 +18,9 @@ module wsb_tb;
   // held beyond the Comp latency
   localparam int ENTRY_OVERHEAD = 8;
 
+  // data of the merge that blocks the bank queue in merge_queue_ways
+  localparam int MERGE_BLOCK_CYCLES = 16;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -1684,6 +1687,57 @@ module wsb_tb;
     case_end("merge_queue_timer");
   endtask
 
+  // Each line of slice 0 in turn is the oldest of its full set while the
+  // merge that fills it waits in the bank queue behind a merge whose data is
+  // held back, and a write to the set then stalls and makes that line ready.
+  // The line must wait for its merge and leave as a full line.
+  task automatic merge_queue_ways();
+    logic [33:0] lines [SETS][WAYS];
+    logic [33:0] oldest;
+    int blocker;
+    int sent;
+    int start;
+    case_begin("merge_queue_ways");
+    wait_quiet(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    chi_dbid_delay = 1;
+    reg_write(REG_HOLD, 32'h0);
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        lines[set][way] = line_in_set(0, set);
+        void'(write_half(0, 78, 7, lines[set][way], 0, '1));
+      end
+    end
+    wait_quiet(2000);
+
+    // ways are taken and replaced in order, so way k holds the oldest line in round k
+    for (int way = 0; way < WAYS; way++) begin
+      for (int set = 0; set < SETS; set++) begin
+        sent = requests_at(0);
+        blocker = write_half(0, 78, 7, lines[set][(way + 1) % WAYS], 0, '1);
+        w_data_delay[blocker] = MERGE_BLOCK_CYCLES;
+        oldest = lines[set][way];
+        void'(write_full(0, 78, 7, oldest));
+        lines[set][way] = line_in_set(0, set);
+        void'(write_half(0, 78, 7, lines[set][way], 0, '1));
+        start = cycle;
+        while (requests_at(0) == sent) begin
+          if (cycle - start > 500) begin
+            fail($sformatf("line %h of set %0d never reached CHI", oldest, set));
+            break;
+          end
+          @(posedge core_clk);
+        end
+      end
+    end
+    wait_b(fence(0, 79, 7), 2000);
+    wait_quiet(3000);
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("merge_queue_ways");
+  endtask
+
   // every slot of a port's response queue waits at once, holding fences of
   // both epoch parities over two rounds, and the queue takes no AW when full
   task automatic response_queue_fill(int port);
@@ -1997,6 +2051,7 @@ module wsb_tb;
     set_full_order();
     merge_queue_close();
     merge_queue_timer();
+    merge_queue_ways();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -2513,7 +2568,7 @@ module wsb_tb;
       watchdog = 60000;
     end
     if (test_name == "merges") begin
-      watchdog = 20000;
+      watchdog = 26000;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);
