@@ -18,6 +18,9 @@ module wsb_tb;
   // held beyond the Comp latency
   localparam int ENTRY_OVERHEAD = 8;
 
+  // data of the merge that blocks the bank queue in merge_queue_ways
+  localparam int MERGE_BLOCK_CYCLES = 16;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -520,6 +523,41 @@ module wsb_tb;
     end
   endtask
 
+  function automatic int first_unsent();
+    for (int w = 0; w < write_count; w++) begin
+      if (w_ok[w] && !w_fence[w] && w_done[w] == NONE) begin
+        return w;
+      end
+    end
+    return NONE;
+  endfunction
+
+  // Responses alone can pass while a line still waits in a slice (behind an
+  // older line of its address, or parked on its timer), so a directed case
+  // that counts requests also waits until every accepted write has been seen
+  // whole at the interconnect. Between the ports the bench cannot tell which
+  // of two writes to a line was tagged first, so STATUS.idle closes that gap.
+  task automatic wait_settled(int limit);
+    int start;
+    int w;
+    start = cycle;
+    while (!quiet() || unsent != 0) begin
+      if (cycle - start > limit) begin
+        w = first_unsent();
+        if (w != NONE) begin
+          fail($sformatf("write %0d (port %0d id %0d) to line %h not seen at the interconnect within %0d cycles, %0d writes unsent",
+                         w, w_port[w], w_id[w], w_addr[w][39:6], limit, unsent));
+        end else begin
+          fail($sformatf("traffic did not drain within %0d cycles (%0d responses outstanding)", limit, outstanding));
+        end
+        return;
+      end
+      @(posedge core_clk);
+    end
+    reg_poll(REG_STATUS, 32'h1, 32'h1, limit);
+    wait_quiet(limit);
+  endtask
+
   // register access
   task automatic axil_access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata,
                              output logic [1:0] resp);
@@ -649,7 +687,7 @@ module wsb_tb;
     error_pct = 0;
     chi_reset = 1'b1;
     dut_ignore = 1'b1;
-    ram_stuck_low = 1'b0;
+    ram_stuck_group = NONE;
     gpu0.setup();
     gpu1.setup();
     axil.setup();
@@ -1347,7 +1385,7 @@ module wsb_tb;
     bit young_seen [SLICES];
     logic [33:0] line;
     case_begin("tracker_age_order");
-    wait_quiet(3000);
+    wait_settled(3000);
     chi_defaults();
     chi_comp_delay = 40;
     chi_hold = 1'b1;
@@ -1544,7 +1582,7 @@ module wsb_tb;
     int requests [logic [33:0]];
     int log_start;
     case_begin("every_line_open");
-    wait_quiet(3000);
+    wait_settled(3000);
     chi_defaults();
     chi_comp_delay = 40;
     reg_write(REG_HOLD, 32'd1023);
@@ -1647,6 +1685,57 @@ module wsb_tb;
     reg_write(REG_HOLD, 32'd64);
     chi_defaults();
     case_end("merge_queue_timer");
+  endtask
+
+  // Each line of slice 0 in turn is the oldest of its full set while the
+  // merge that fills it waits in the bank queue behind a merge whose data is
+  // held back, and a write to the set then stalls and makes that line ready.
+  // The line must wait for its merge and leave as a full line.
+  task automatic merge_queue_ways();
+    logic [33:0] lines [SETS][WAYS];
+    logic [33:0] oldest;
+    int blocker;
+    int sent;
+    int start;
+    case_begin("merge_queue_ways");
+    wait_quiet(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    chi_dbid_delay = 1;
+    reg_write(REG_HOLD, 32'h0);
+    for (int set = 0; set < SETS; set++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        lines[set][way] = line_in_set(0, set);
+        void'(write_half(0, 78, 7, lines[set][way], 0, '1));
+      end
+    end
+    wait_quiet(2000);
+
+    // ways are taken and replaced in order, so way k holds the oldest line in round k
+    for (int way = 0; way < WAYS; way++) begin
+      for (int set = 0; set < SETS; set++) begin
+        sent = requests_at(0);
+        blocker = write_half(0, 78, 7, lines[set][(way + 1) % WAYS], 0, '1);
+        w_data_delay[blocker] = MERGE_BLOCK_CYCLES;
+        oldest = lines[set][way];
+        void'(write_full(0, 78, 7, oldest));
+        lines[set][way] = line_in_set(0, set);
+        void'(write_half(0, 78, 7, lines[set][way], 0, '1));
+        start = cycle;
+        while (requests_at(0) == sent) begin
+          if (cycle - start > 500) begin
+            fail($sformatf("line %h of set %0d never reached CHI", oldest, set));
+            break;
+          end
+          @(posedge core_clk);
+        end
+      end
+    end
+    wait_b(fence(0, 79, 7), 2000);
+    wait_quiet(3000);
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("merge_queue_ways");
   endtask
 
   // every slot of a port's response queue waits at once, holding fences of
@@ -1962,6 +2051,7 @@ module wsb_tb;
     set_full_order();
     merge_queue_close();
     merge_queue_timer();
+    merge_queue_ways();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -2295,21 +2385,42 @@ module wsb_tb;
     status = out[41:0];
   endtask
 
+  // The status is read once the march must have ended, since each read
+  // takes 47 TAP cycles, over a thousand core cycles.
   task automatic march(output logic [41:0] status);
     logic [3:0] captured;
     logic [63:0] out;
     int polls;
     tap.ir(4'h8, captured);
     tap.dr(1, 64'h1, out);
+    tap.ir(4'h9, captured);
+    wait_cycles(2400);
     polls = 0;
     do begin
-      tap_status(status);
+      tap.dr(42, 64'h0, out);
+      status = out[41:0];
       polls++;
-    end while (!status[0] && polls < 12);
+    end while (!status[0] && polls < 4);
     if (!status[0]) begin
       fail("MBIST never reported done");
     end
   endtask
+
+  // status of a march with the stuck cell in one bit group of every SRAM,
+  // which fails each macro wide enough to have that group
+  function automatic logic [41:0] stuck_status(int group);
+    logic [41:0] status;
+    status = 42'h1;
+    for (int s = 0; s < SLICES; s++) begin
+      for (int m = 0; m < 9; m++) begin
+        status[2 + 9 * s + m] = 8 * group < (m < 4 ? 46 : 64);
+      end
+    end
+    status[38] = 8 * group < 32;
+    status[39] = 8 * group < 28;
+    status[40] = 8 * group < 28;
+    return status;
+  endfunction
 
   task automatic test_mbist();
     logic [3:0] captured;
@@ -2365,25 +2476,22 @@ module wsb_tb;
       fail($sformatf("MBIST status %h after MBIST_RESET, expected 0", status));
     end
 
-    // a cell stuck at 0 in every tag way and byte-valid bank fails exactly
-    // those macros. It shows only in reads that expect 1, so a wrapper whose
-    // test data stays 0 would pass it.
-    expected = 42'h1;
-    for (int s = 0; s < SLICES; s++) begin
-      for (int m = 0; m < 4; m++) begin
-        expected[2 + 9 * s + m] = 1'b1;
+    // One bit group of every SRAM at a time holds a cell stuck at 0, so each
+    // group's compare alone must fail its macro. The cell shows only in reads
+    // that expect 1, so a wrapper whose test data stays 0 would pass it. Test
+    // logic reset clears the engines and flags between marches.
+    for (int group = 0; group < 8; group++) begin
+      tap.reset();
+      ram_stuck_group = group;
+      march(status);
+      expected = stuck_status(group);
+      if (status != expected) begin
+        fail($sformatf("MBIST status %h with stuck cells in bit group %0d, expected %h", status, group, expected));
       end
-      expected[2 + 9 * s + 8] = 1'b1;
     end
-    ram_stuck_low = 1'b1;
-    march(status);
-    if (status != expected) begin
-      fail($sformatf("MBIST status %h with stuck cells in the tag ways and byte-valid banks, expected %h", status,
-                     expected));
-    end
+    ram_stuck_group = NONE;
     tap.ir(4'hA, captured);
     tap.dr(1, 64'h1, out);
-    ram_stuck_low = 1'b0;
 
     // a start outside reset is refused and traffic is untouched
     core_rst_drive = 1'b1;
@@ -2457,10 +2565,10 @@ module wsb_tb;
       test_name = "workload";
     end
     if (test_name == "mbist") begin
-      watchdog = 24000;
+      watchdog = 60000;
     end
     if (test_name == "merges") begin
-      watchdog = 20000;
+      watchdog = 26000;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);

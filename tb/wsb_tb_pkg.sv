@@ -33,8 +33,8 @@ package wsb_tb_pkg;
   bit chi_hold;
   int lines_done;
 
-  // one cell stuck at 0 in every tag way and byte-valid bank while set
-  bit ram_stuck_low;
+  // bit group of every SRAM that holds a cell stuck at 0, NONE for none
+  int ram_stuck_group = NONE;
 
   // WriteUniques of one watched line, in the order they reached CHI
   bit watch_on;
@@ -108,11 +108,24 @@ package wsb_tb_pkg;
   int aw_order_next [2];
   int outstanding;
 
+  // accepted writes with bytes not yet seen at the interconnect
+  int unsent;
+
   // results
   int slverr_count;
   bit fence_measure;
   int fence_latency_max;
   int fence_latency_count;
+
+  // The stuck cell is the lowest bit of its group. The wrapper ORs a group's
+  // compare bits in a chain that starts there, so a fault anywhere in that
+  // chain hides this bit.
+  function automatic logic [63:0] stuck_bits(int width);
+    if (ram_stuck_group == NONE || 8 * ram_stuck_group >= width) begin
+      return '0;
+    end
+    return 64'h1 << (8 * ram_stuck_group);
+  endfunction
 
   function automatic void fail(string message);
     errors++;
@@ -180,6 +193,7 @@ package wsb_tb_pkg;
     errors = 0;
     described = 0;
     outstanding = 0;
+    unsent = 0;
     slverr_count = 0;
     lines_done = 0;
     fence_measure = 1'b0;
@@ -371,6 +385,8 @@ package wsb_tb_pkg;
       if (w_mask[w] == '0) begin
         w_done[w] = at;
         w_comp[w] = at;
+      end else begin
+        unsent++;
       end
       if (domain_last[domain] == NONE) begin
         domain_first[domain] = w;
@@ -501,6 +517,7 @@ package wsb_tb_pkg;
     if (w_pending[w] == '0 && w_done[w] == NONE) begin
       w_done[w] = at;
       w_comp[w] = comp_at;
+      unsent--;
     end
   endfunction
 
@@ -615,6 +632,12 @@ package wsb_tb_pkg;
       end
     end
     outstanding = 0;
+    unsent = 0;
+    for (int w = 0; w < write_count; w++) begin
+      if (w_ok[w] && !w_fence[w] && w_done[w] == NONE) begin
+        unsent++;
+      end
+    end
     for (int d = 0; d < DOMAINS; d++) begin
       domain_epoch[d] = 0;
     end
