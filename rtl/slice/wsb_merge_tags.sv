@@ -61,6 +61,12 @@ module wsb_merge_tags
 
   localparam int TAG_WORD_BITS = 46;
   localparam int TIMER_BITS = 10;
+  localparam int OVERFLOW_ENTRIES = 8;
+  localparam int SLOT_BITS = $clog2(OVERFLOW_ENTRIES);
+  localparam int GROUP = 8;
+  localparam int GROUPS = LINES / GROUP;
+  localparam int GROUP_BITS = $clog2(GROUPS);
+  localparam int MEMBER_BITS = $clog2(GROUP);
 
   function automatic logic [WAY_BITS-1:0] way_of(logic [WAYS-1:0] onehot);
     way_of = '0;
@@ -134,6 +140,16 @@ module wsb_merge_tags
   logic [EPOCH_BITS-1:0] s2_epoch;
   logic [WAYS-1:0] s2_address_match;
   logic [WAYS-1:0] s2_owner_match;
+  logic [OVERFLOW_ENTRIES-1:0] s2_overflow_wait;
+
+  // overflow lines
+  logic [OVERFLOW_ENTRIES-1:0] overflow_valid;
+  logic [LINE_BITS-1:0] overflow_line [OVERFLOW_ENTRIES];
+  logic [LINE_INDEX_BITS-1:0] overflow_index [OVERFLOW_ENTRIES];
+  logic [OVERFLOW_ENTRIES-1:0] overflow_leaving;
+  logic [SLOT_BITS-1:0] overflow_slot;
+  logic spare_valid;
+  logic [LINE_INDEX_BITS-1:0] spare_index;
 
   // pending tag write
   logic write_valid;
@@ -188,9 +204,13 @@ module wsb_merge_tags
   logic [WAYS-1:0] way_hit;
   logic [WAYS-1:0] way_mergeable;
   logic [WAYS-1:0] way_oldest;
+  logic [WAYS-1:0] way_waiting;
   logic [5:0] age;
   logic merge_any;
   logic free_any;
+  logic overflow_wait;
+  logic overflow_ok;
+  logic use_spare;
   logic [WAY_BITS-1:0] merge_way;
   logic [WAY_BITS-1:0] free_way;
   logic decide;
@@ -221,8 +241,18 @@ module wsb_merge_tags
 
   assign way_hit = s2_address_match & way_valid;
   assign way_mergeable = way_hit & ~way_ready & s2_owner_match;
+  assign way_waiting = way_hit & ~way_asked & ~leaving_set;
   assign merge_any = |way_mergeable;
   assign free_any = !(&way_valid);
+
+  // A write whose set is full of ready lines takes a free line of another set, unless an older line
+  // of its address still waits for the tracker. A set that still has an open line stalls the write
+  // and readies its oldest line as before. An overflow line is closed from the start, and its line
+  // address stays in the overflow table until the line is taken for the tracker, which holds back
+  // later writes of that address.
+  assign overflow_wait = |s2_overflow_wait;
+  assign overflow_ok = spare_valid && !(&overflow_valid) && (&way_ready) && (way_waiting == '0);
+  assign use_spare = !free_any && overflow_ok;
 
   always_comb begin
     merge_way = '0;
@@ -244,11 +274,11 @@ module wsb_merge_tags
 
   assign decide = s2_valid && !phase;
   assign do_marker = decide && s2_fence;
-  assign do_merge = decide && !s2_fence && merge_any && op_ready;
-  assign do_alloc = decide && !s2_fence && !merge_any && free_any && op_ready;
-  assign set_stall = decide && !s2_fence && !merge_any && !free_any;
+  assign do_merge = decide && !s2_fence && !overflow_wait && merge_any && op_ready;
+  assign do_alloc = decide && !s2_fence && !overflow_wait && !merge_any && (free_any || overflow_ok) && op_ready;
+  assign set_stall = decide && !s2_fence && !overflow_wait && !merge_any && !free_any && !overflow_ok;
   assign s2_done = do_marker || do_merge || do_alloc;
-  assign new_index = {free_way, s2_set};
+  assign new_index = use_spare ? spare_index : {free_way, s2_set};
 
   // a line of an epoch that is already closed, or closing in this cycle, is ready at once
   assign new_ready = (s2_epoch != open_epoch[s2_domain])
@@ -315,11 +345,12 @@ module wsb_merge_tags
 
   for (genvar w = 0; w < WAYS; w++) begin : g_compare
     logic bypass;
-    logic [35:0] word;
+    logic [40:0] word;
 
+    // the home set in bits 40:36 keeps an overflow line from matching in the set it sits in
     assign bypass = write_valid && (write_way == WAY_BITS'(w)) && (write_set == s1_line[SET_BITS-1:0]);
-    assign word = bypass ? write_word[35:0] : tag_rdata[w][35:0];
-    assign address_match[w] = (word[35:7] == s1_line[LINE_BITS-1:SET_BITS]);
+    assign word = bypass ? write_word[40:0] : tag_rdata[w][40:0];
+    assign address_match[w] = (word[40:7] == {s1_line[SET_BITS-1:0], s1_line[LINE_BITS-1:SET_BITS]});
     assign owner_match[w] = (word[6:0] == {s1_domain, s1_epoch});
   end
 
@@ -333,6 +364,26 @@ module wsb_merge_tags
       s2_epoch <= s1_epoch;
       s2_address_match <= address_match;
       s2_owner_match <= owner_match;
+    end
+  end
+
+  // overflow table compare, with the entry written in this cycle taken from the decision stage
+  logic [OVERFLOW_ENTRIES-1:0] overflow_match;
+  logic apply_overflow;
+  logic [SLOT_BITS-1:0] apply_slot;
+
+  for (genvar k = 0; k < OVERFLOW_ENTRIES; k++) begin : g_overflow_match
+    assign overflow_match[k] = (overflow_valid[k] && !overflow_leaving[k] && (overflow_line[k] == s1_line))
+                               || (apply_overflow && (apply_slot == SLOT_BITS'(k)) && (s2_line == s1_line));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s2_overflow_wait <= '0;
+    end else if (phase && s1_valid) begin
+      s2_overflow_wait <= overflow_match;
+    end else begin
+      s2_overflow_wait <= s2_overflow_wait & ~overflow_leaving;
     end
   end
 
@@ -353,9 +404,9 @@ module wsb_merge_tags
 
   always_ff @(posedge clk) begin
     if (do_alloc) begin
-      write_way <= free_way;
-      write_set <= s2_set;
-      write_word <= {10'b0, s2_line[LINE_BITS-1:SET_BITS], s2_domain, s2_epoch};
+      write_way <= new_index[LINE_INDEX_BITS-1:SET_BITS];
+      write_set <= new_index[SET_BITS-1:0];
+      write_word <= {5'b0, s2_line[SET_BITS-1:0], s2_line[LINE_BITS-1:SET_BITS], s2_domain, s2_epoch};
     end
     if (decide) begin
       op_first <= !merge_any;
@@ -390,21 +441,23 @@ module wsb_merge_tags
     if (rst) begin
       apply_alloc <= 1'b0;
       apply_stall <= 1'b0;
+      apply_overflow <= 1'b0;
     end else begin
       apply_alloc <= do_alloc;
       apply_stall <= set_stall;
+      apply_overflow <= do_alloc && use_spare;
     end
   end
 
   always_ff @(posedge clk) begin
     if (decide) begin
-      apply_set <= s2_set;
-      apply_way <= free_way;
-      apply_hit <= way_hit;
+      apply_set <= new_index[SET_BITS-1:0];
+      apply_way <= new_index[LINE_INDEX_BITS-1:SET_BITS];
+      apply_hit <= use_spare ? '0 : way_hit;
       apply_oldest <= way_oldest;
-      apply_after <= way_hit & ~way_asked & ~leaving_set;
-      apply_age <= age;
-      apply_ready <= new_ready;
+      apply_after <= way_waiting;
+      apply_ready <= new_ready || use_spare;
+      apply_slot <= overflow_slot;
       apply_held <= new_held;
       apply_domain <= s2_domain;
       apply_epoch <= s2_epoch;
@@ -417,7 +470,10 @@ module wsb_merge_tags
   assign alloc_held_now = apply_held
                           && !(completed_valid && (completed_domain == apply_domain) && ((completed_epoch + 1'b1) == apply_epoch));
 
-  // age update, the new line becomes the youngest of its set
+  // age update, the new line becomes the youngest of its set; the age is read here and not at the
+  // decision because an overflow line joins a set other than the one looked up
+  assign apply_age = set_age[apply_set];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int s = 0; s < SETS; s++) begin
@@ -522,10 +578,6 @@ module wsb_merge_tags
   // tracker lookup in two cycles, first the lowest candidate of each group of eight, then a round
   // robin over the groups; picks are never in consecutive cycles, so the group registers have
   // always seen the taken line masked off
-  localparam int GROUP = 8;
-  localparam int GROUPS = LINES / GROUP;
-  localparam int GROUP_BITS = $clog2(GROUPS);
-  localparam int MEMBER_BITS = $clog2(GROUP);
   localparam int QUEUE_DEPTH = 4;
   localparam int QUEUE_BITS = $clog2(QUEUE_DEPTH + 1);
 
@@ -615,8 +667,29 @@ module wsb_merge_tags
     end
   end
 
-  assign pick_index = urgent_candidate ? urgent_index : {pick_group, group_member[pick_group]};
-  assign pick_load = !look_valid && ((group_any != '0) || urgent_candidate)
+  // Overflow lines come next, so that their table entries are given back early. One entry is
+  // looked at each cycle, in turn.
+  logic [SLOT_BITS-1:0] probe_slot;
+  logic probe_candidate;
+  logic [LINE_INDEX_BITS-1:0] probe_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      probe_slot <= '0;
+      probe_candidate <= 1'b0;
+    end else begin
+      probe_slot <= probe_slot + 1'b1;
+      probe_candidate <= overflow_valid[probe_slot] && candidate[overflow_index[probe_slot]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    probe_index <= overflow_index[probe_slot];
+  end
+
+  assign pick_index = urgent_candidate ? urgent_index
+                      : probe_candidate ? probe_index : {pick_group, group_member[pick_group]};
+  assign pick_load = !look_valid && ((group_any != '0) || urgent_candidate || probe_candidate)
                      && (queue_used < QUEUE_BITS'(QUEUE_DEPTH));
 
   always_ff @(posedge clk) begin
@@ -643,6 +716,89 @@ module wsb_merge_tags
     end
   end
 
+  // Free line for the next overflow, found in two stages like the lookup. The second stage leaves
+  // out the group of the line that the last decision allocates, which the first has not yet seen.
+  logic [GROUPS-1:0] spare_group_any;
+  logic [MEMBER_BITS-1:0] spare_group_member [GROUPS];
+  logic [GROUPS-1:0] spare_group_open;
+  logic [GROUP_BITS-1:0] spare_group;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < GROUPS; g++) begin
+      spare_group_any[g] <= !(&line_valid[g*GROUP +: GROUP]);
+      spare_group_member[g] <= '0;
+      for (int k = 0; k < GROUP; k++) begin
+        if (!line_valid[g*GROUP + k]) begin
+          spare_group_member[g] <= MEMBER_BITS'(k);
+        end
+      end
+    end
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_spare_group
+    assign spare_group_open[g] = spare_group_any[g]
+                                 && !(apply_alloc && ({apply_way, apply_set[SET_BITS-1:MEMBER_BITS]} == GROUP_BITS'(g)));
+  end
+
+  always_comb begin
+    spare_group = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      if (spare_group_open[g]) begin
+        spare_group = GROUP_BITS'(g);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      spare_valid <= 1'b0;
+    end else begin
+      spare_valid <= |spare_group_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spare_index <= {spare_group, spare_group_member[spare_group]};
+  end
+
+  // overflow table, an entry leaves when its line is taken for the tracker
+  always_comb begin
+    overflow_slot = '0;
+    for (int k = OVERFLOW_ENTRIES - 1; k >= 0; k--) begin
+      if (!overflow_valid[k]) begin
+        overflow_slot = SLOT_BITS'(k);
+      end
+    end
+  end
+
+  for (genvar k = 0; k < OVERFLOW_ENTRIES; k++) begin : g_overflow
+    assign overflow_leaving[k] = overflow_valid[k] && look_valid && (look_index == overflow_index[k]);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        overflow_valid[k] <= 1'b0;
+      end else if (apply_overflow && (apply_slot == SLOT_BITS'(k))) begin
+        overflow_valid[k] <= 1'b1;
+      end else if (overflow_leaving[k]) begin
+        overflow_valid[k] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (apply_overflow && (apply_slot == SLOT_BITS'(k))) begin
+        overflow_line[k] <= s2_line;
+        overflow_index[k] <= {apply_way, apply_set};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && checks_armed) begin
+      assert (!apply_overflow || !line_valid[{apply_way, apply_set}]);
+      assert (!apply_overflow || !overflow_valid[apply_slot]);
+    end
+  end
+
   // tag read return, with the line's domain, epoch and fill from its flops
   logic fetch_valid;
   logic [LINE_INDEX_BITS-1:0] fetch_index;
@@ -650,6 +806,7 @@ module wsb_merge_tags
   logic [EPOCH_BITS-1:0] fetch_epoch;
   logic fetch_full;
   logic [TAG_ADDR_BITS-1:0] fetch_tag;
+  logic [SET_BITS-1:0] fetch_home;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -669,6 +826,7 @@ module wsb_merge_tags
   end
 
   assign fetch_tag = tag_rdata[fetch_index[LINE_INDEX_BITS-1:SET_BITS]][35:7];
+  assign fetch_home = tag_rdata[fetch_index[LINE_INDEX_BITS-1:SET_BITS]][40:36];
 
   // queue ahead of the tracker, so that a freed entry is taken again at once; a slot is reserved
   // at the pick, and lines leave in pick order, which keeps the order of the after masks
@@ -706,7 +864,7 @@ module wsb_merge_tags
 
     always_ff @(posedge clk) begin
       if (push_here[k]) begin
-        queue_line[k] <= {fetch_tag, fetch_index[SET_BITS-1:0]};
+        queue_line[k] <= {fetch_tag, fetch_home};
         queue_index[k] <= fetch_index;
         queue_domain[k] <= fetch_domain;
         queue_epoch[k] <= fetch_epoch;
