@@ -2,8 +2,9 @@ const
   REQUESTS: 6;
   FIFO_DEPTH: 2;
   WAYS: 2;
+  SLOTS: 3;
   ENTRIES: 2;
-  LINES: 2;
+  LINES: 3;
   DOMAINS: 2;
   EPOCHS: 2;
   BYTES: 2;
@@ -14,6 +15,7 @@ type
   fifo_t: 0..FIFO_DEPTH-1;
   fifo_count_t: 0..FIFO_DEPTH;
   way_t: 0..WAYS-1;
+  slot_t: 0..SLOTS-1;
   entry_t: 0..ENTRIES-1;
   line_t: 0..LINES-1;
   domain_t: 0..DOMAINS-1;
@@ -32,8 +34,8 @@ type
     open: boolean;
     ready: boolean;
     tracked: boolean;
-    after: array[way_t] of boolean;
-    older: array[way_t] of boolean;
+    after: array[slot_t] of boolean;
+    older: array[slot_t] of boolean;
     domain: domain_t;
     epoch: epoch_t;
     strobe: array[byte_t] of boolean;
@@ -44,7 +46,7 @@ type
   stage_t: record
     valid: boolean;
     request: request_t;
-    match: array[way_t] of boolean;
+    match: array[slot_t] of boolean;
   end;
 
   request_info_t: record
@@ -57,7 +59,7 @@ type
 
   data_write_t: record
     valid: boolean;
-    way: way_t;
+    way: slot_t;
     request: request_t;
     deferred: 0..2;
   end;
@@ -66,7 +68,7 @@ type
 
   entry_state_t: record
     phase: entry_phase_t;
-    way: way_t;
+    way: slot_t;
     line: line_t;
     domain: domain_t;
     epoch: epoch_t;
@@ -77,7 +79,7 @@ type
   end;
 
 var
-  scenario: 0..3;
+  scenario: 0..5;
   request_total: next_t;
   next_request: next_t;
   fifo: array[fifo_t] of request_t;
@@ -86,8 +88,8 @@ var
   stage0: stage_t;
   stage1: stage_t;
   stage2: stage_t;
-  tags: array[way_t] of tag_t;
-  ways: array[way_t] of way_state_t;
+  tags: array[slot_t] of tag_t;
+  ways: array[slot_t] of way_state_t;
   data_write: data_write_t;
   entries: array[entry_t] of entry_state_t;
   count: array[domain_t] of array[epoch_t] of count_t;
@@ -159,6 +161,15 @@ begin
   return WAYS;
 end;
 
+-- slots WAYS and up are lines of other sets, where a write to a full set may overflow
+function free_spare(): 0..SLOTS;
+begin
+  for s: slot_t do
+    if s >= WAYS & !ways[s].valid then return s; endif;
+  endfor;
+  return SLOTS;
+end;
+
 function free_entry(): 0..ENTRIES;
 begin
   for t: entry_t do
@@ -173,7 +184,7 @@ begin
   st.valid := false;
 end;
 
-procedure clear_way(w: way_t);
+procedure clear_way(w: slot_t);
 begin
   undefine ways[w];
   ways[w].valid := false;
@@ -185,7 +196,7 @@ begin
   entries[t].phase := E_FREE;
 end;
 
-procedure make_ready(w: way_t);
+procedure make_ready(w: slot_t);
 begin
   ways[w].ready := true;
   ways[w].open := false;
@@ -195,7 +206,7 @@ function all_done(): boolean;
 begin
   if next_request != request_total | fifo_count != 0 then return false; endif;
   if stage0.valid | stage1.valid | stage2.valid | data_write.valid then return false; endif;
-  for w: way_t do
+  for w: slot_t do
     if ways[w].valid then return false; endif;
   endfor;
   for t: entry_t do
@@ -216,7 +227,7 @@ var r: request_t;
     d: domain_t;
     e: epoch_t;
     hit: 0..WAYS;
-    w: 0..WAYS;
+    w: 0..SLOTS;
     oldest_way: 0..WAYS;
 begin
   r := stage2.request;
@@ -230,6 +241,13 @@ begin
   l := req_line(r);
   d := req_domain(r);
   e := req_epoch(r);
+
+  -- a write of the address of an overflow line waits until that line is taken for the tracker
+  for s: slot_t do
+    if s >= WAYS & stage2.match[s] & ways[s].valid & !ways[s].tracked then
+      return false;
+    endif;
+  endfor;
 
   -- the match vector may be stale, so it is qualified with the current line flops
   hit := WAYS;
@@ -251,10 +269,17 @@ begin
     endif;
   endif;
 
-  w := free_way();
-  if w = WAYS | data_write.valid then
+  -- a set full of ready lines, none of them an older line of this address still to be taken,
+  -- sends the write to a free line elsewhere
+  w := SLOTS;
+  if free_way() != WAYS then
+    w := free_way();
+  elsif forall i: way_t do ways[i].ready & !(stage2.match[i] & !ways[i].tracked) endforall then
+    w := free_spare();
+  endif;
+  if w = SLOTS | data_write.valid then
     -- set full: the oldest line of the set is made ready for the stalled write
-    if w = WAYS then
+    if w = SLOTS then
       oldest_way := WAYS;
       for i: way_t do
         if ways[i].valid & forall j: way_t do !(ways[j].valid & ways[j].older[i]) endforall then
@@ -277,8 +302,8 @@ begin
 
   alias nw: ways[w] do
     nw.valid := true;
-    nw.open := true;
-    nw.ready := false;
+    nw.open := w < WAYS;
+    nw.ready := w >= WAYS;
     nw.tracked := false;
     nw.domain := d;
     nw.epoch := e;
@@ -287,14 +312,14 @@ begin
       undefine nw.data[b];
     endfor;
     for q: request_t do nw.writes[q] := false; endfor;
-    for i: way_t do
+    for i: slot_t do
       nw.after[i] := false;
       nw.older[i] := false;
     endfor;
   endalias;
 
   for i: way_t do
-    if i != w & ways[i].valid then
+    if w < WAYS & i != w & ways[i].valid then
       ways[i].older[w] := true;
       if stage2.match[i] then
         make_ready(i);
@@ -313,7 +338,8 @@ end;
 
 -- one core clock cycle
 
-ruleset request_go: boolean; comp_entry: 0..ENTRIES; timer_way: 0..WAYS; done_domain: 0..DOMAINS do
+ruleset request_go: boolean; comp_entry: 0..ENTRIES; timer_way: 0..WAYS; done_domain: 0..DOMAINS;
+        pick_slot: 0..SLOTS do
   rule "cycle"
     !finished
     & (!request_go | (next_request < request_total & fifo_count < FIFO_DEPTH))
@@ -325,7 +351,7 @@ ruleset request_go: boolean; comp_entry: 0..ENTRIES; timer_way: 0..WAYS; done_do
       read_this_cycle: boolean;
       left: boolean;
       t: 0..ENTRIES;
-      pick: 0..WAYS;
+      pick: 0..SLOTS;
       r: request_t;
       drained: boolean;
   begin
@@ -386,7 +412,7 @@ ruleset request_go: boolean; comp_entry: 0..ENTRIES; timer_way: 0..WAYS; done_do
         endalias;
         en.data_read := true;
         clear_way(en.way);
-        for i: way_t do
+        for i: slot_t do
           if ways[i].valid then ways[i].older[en.way] := false; endif;
         endfor;
       endalias;
@@ -466,23 +492,27 @@ ruleset request_go: boolean; comp_entry: 0..ENTRIES; timer_way: 0..WAYS; done_do
     if timer_way != WAYS then
       if ways[timer_way].valid & !ways[timer_way].ready then make_ready(timer_way); endif;
     endif;
-    for w: way_t do
+    for w: slot_t do
       if ways[w].valid & !ways[w].ready & ways[w].epoch != open_epoch[ways[w].domain] then
         make_ready(w);
       endif;
     endfor;
 
-    -- tracker allocation of one ready line
-    pick := WAYS;
-    for w: way_t do
-      if pick = WAYS & ways[w].valid & ways[w].ready & !ways[w].tracked
-         & oldest[ways[w].domain] = ways[w].epoch
-         & forall i: way_t do !ways[w].after[i] endforall then
-        pick := w;
-      endif;
+    -- tracker allocation of one ready line: overflow lines go first, but the lookup may take
+    -- another eligible line ahead of them
+    pick := SLOTS;
+    for pass: 0..2 do
+      for w: slot_t do
+        if pick = SLOTS & (pass != 0 | w = pick_slot) & (pass != 1 | w >= WAYS)
+           & ways[w].valid & ways[w].ready & !ways[w].tracked
+           & oldest[ways[w].domain] = ways[w].epoch
+           & forall i: slot_t do !ways[w].after[i] endforall then
+          pick := w;
+        endif;
+      endfor;
     endfor;
     t := free_entry();
-    if pick != WAYS & t != ENTRIES then
+    if pick != SLOTS & t != ENTRIES then
       alias en: entries[t] do
         en.phase := E_WAIT;
         en.way := pick;
@@ -497,7 +527,7 @@ ruleset request_go: boolean; comp_entry: 0..ENTRIES; timer_way: 0..WAYS; done_do
         endfor;
       endalias;
       ways[pick].tracked := true;
-      for i: way_t do
+      for i: slot_t do
         if ways[i].valid then ways[i].after[pick] := false; endif;
       endfor;
     endif;
@@ -511,7 +541,7 @@ ruleset request_go: boolean; comp_entry: 0..ENTRIES; timer_way: 0..WAYS; done_do
       r := stage0.request;
       stage1.valid := true;
       stage1.request := r;
-      for w: way_t do
+      for w: slot_t do
         stage1.match[w] := stage0.match[w] & ways[w].valid;
       endfor;
       clear_stage(stage0);
@@ -520,7 +550,7 @@ ruleset request_go: boolean; comp_entry: 0..ENTRIES; timer_way: 0..WAYS; done_do
       r := fifo[0];
       stage0.valid := true;
       stage0.request := r;
-      for w: way_t do
+      for w: slot_t do
         stage0.match[w] := !isundefined(tags[w].line) & same_line(r, tags[w].line);
       endfor;
       if fifo_count > 1 then fifo[0] := fifo[1]; endif;
@@ -554,8 +584,8 @@ ruleset request_go: boolean; comp_entry: 0..ENTRIES; timer_way: 0..WAYS; done_do
 
     -- one open line per address
     for l: line_t do
-      for w: way_t do
-        for v: way_t do
+      for w: slot_t do
+        for v: slot_t do
           if w < v & ways[w].valid & ways[w].open & ways[v].valid & ways[v].open
              & tags[w].line = l & tags[v].line = l then
             error "two open lines for one address";
@@ -585,7 +615,7 @@ invariant "memory holds the last write of every byte"
       endforall
     endforall;
 
--- scenarios (line A = 0, line B = 1, both in the one set)
+-- scenarios (lines 0, 1 and 2, all in the one set)
 
 procedure set_write(r: request_t; l: line_t; d: domain_t; byte0: boolean; byte1: boolean);
 begin
@@ -602,7 +632,7 @@ begin
   requests[r].domain := d;
 end;
 
-procedure load_scenario(n: 0..3);
+procedure load_scenario(n: 0..5);
 begin
   undefine requests;
   if n = 0 then
@@ -630,7 +660,7 @@ begin
     set_write(3, 0, 1, true, false);
     set_marker(4, 0);
     request_total := 5;
-  else
+  elsif n = 3 then
     -- a full line, then further writes to the same line and the other line
     set_write(0, 0, 0, true, false);
     set_write(1, 0, 0, false, true);
@@ -639,10 +669,28 @@ begin
     set_marker(4, 0);
     set_write(5, 0, 0, false, true);
     request_total := 6;
+  elsif n = 4 then
+    -- two lines hold both entries, their next lines fill the set, and the third line overflows
+    set_write(0, 0, 0, true, true);
+    set_write(1, 1, 0, true, true);
+    set_write(2, 0, 0, true, true);
+    set_write(3, 1, 0, true, true);
+    set_write(4, 2, 0, true, false);
+    set_write(5, 2, 0, false, true);
+    request_total := 6;
+  else
+    -- as above, but the write that finds the set full has an older line still waiting in it
+    set_write(0, 0, 0, true, true);
+    set_write(1, 1, 0, true, true);
+    set_write(2, 0, 0, true, true);
+    set_write(3, 1, 0, true, true);
+    set_write(4, 0, 1, true, false);
+    set_write(5, 2, 0, false, true);
+    request_total := 6;
   endif;
 end;
 
-ruleset n: 0..3 do
+ruleset n: 0..5 do
 startstate
 begin
   scenario := n;
@@ -655,7 +703,7 @@ begin
   clear_stage(stage1);
   clear_stage(stage2);
   undefine tags;
-  for w: way_t do clear_way(w); endfor;
+  for w: slot_t do clear_way(w); endfor;
   undefine data_write;
   data_write.valid := false;
   for t: entry_t do clear_entry(t); endfor;
