@@ -61,7 +61,7 @@ module wsb_merge_tags
 
   localparam int TAG_WORD_BITS = 46;
   localparam int TIMER_BITS = 10;
-  localparam int OVERFLOW_ENTRIES = 8;
+  localparam int OVERFLOW_ENTRIES = 16;
   localparam int SLOT_BITS = $clog2(OVERFLOW_ENTRIES);
   localparam int GROUP = 8;
   localparam int GROUPS = LINES / GROUP;
