@@ -667,28 +667,34 @@ module wsb_merge_tags
     end
   end
 
-  // Overflow lines come next, so that their table entries are given back early. One entry is
-  // looked at each cycle, in turn.
+  // Overflow lines come next, so that their table entries are given back early. One entry a
+  // cycle is read out in turn and checked against the candidates in the next. An entry that has
+  // left by then still names a line that is a candidate or is passed over, so no check is needed.
   logic [SLOT_BITS-1:0] probe_slot;
-  logic probe_candidate;
+  logic probe_live;
   logic [LINE_INDEX_BITS-1:0] probe_index;
+  logic probe_candidate;
+  logic [LINE_INDEX_BITS-1:0] probe_line;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       probe_slot <= '0;
+      probe_live <= 1'b0;
       probe_candidate <= 1'b0;
     end else begin
       probe_slot <= probe_slot + 1'b1;
-      probe_candidate <= overflow_valid[probe_slot] && candidate[overflow_index[probe_slot]];
+      probe_live <= overflow_valid[probe_slot];
+      probe_candidate <= probe_live && candidate[probe_index];
     end
   end
 
   always_ff @(posedge clk) begin
     probe_index <= overflow_index[probe_slot];
+    probe_line <= probe_index;
   end
 
   assign pick_index = urgent_candidate ? urgent_index
-                      : probe_candidate ? probe_index : {pick_group, group_member[pick_group]};
+                      : probe_candidate ? probe_line : {pick_group, group_member[pick_group]};
   assign pick_load = !look_valid && ((group_any != '0) || urgent_candidate || probe_candidate)
                      && (queue_used < QUEUE_BITS'(QUEUE_DEPTH));
 
