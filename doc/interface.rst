@@ -564,6 +564,16 @@ A merge against an issue of that line
    correct and the choice is free. Both give the same final bytes and differ
    only in the number of WriteUniques.
 
+A write to a full set
+   When every line of the write's set is ready and none of them is an older
+   line of its address still waiting for the tracker, the write takes an
+   overflow line elsewhere in the merge store, which is closed at once.
+   Otherwise it waits and the oldest line of the set is made ready. Which
+   lines of different addresses reach CHI first is then free, also within one
+   epoch. A later write to the address of an overflow line waits until that
+   line has taken its tracker entry, so it never merges into it and reaches
+   CHI after it.
+
 A fence against writes in flight
    A fence covers every write of its domain tagged before it, from either
    port, including writes already answered OKAY whose lines have not yet

@@ -75,17 +75,19 @@ Data flow in a slice
    cycles, the rate at which the data banks can take the two beats of a line.
 #. Tag lookup. In cycle 0 the four tag SRAMs are read at set ``line[4:0]``. In
    cycle 1 the four ways are compared and the hit vector is registered. A tag
-   word holds ``{line[33:5], domain, epoch}`` in its low 36 bits, and the other
-   10 bits are written as 0. Tag writes that have not yet reached the SRAM are
-   bypassed to the compare.
+   word holds ``{line[4:0], line[33:5], domain, epoch}`` in its low 41 bits,
+   and the other 5 bits are written as 0. The compare takes all 34 address
+   bits, so a line placed outside its own set never hits. Tag writes that have
+   not yet reached the SRAM are bypassed to the compare.
 #. Merge or allocate. A write merges into the line of its address that is
    still open for merging when that line has its domain and epoch. Otherwise it
-   allocates a free way of the set, and stalls while the set is full. A new
-   line closes every older line of its address to merging and makes it ready.
-   Its ``after_mask`` records the ways of older lines of that address that have
-   not yet entered the tracker. The (domain, epoch) count is incremented here,
-   and a fence marker is counted at this stage too, after every earlier write
-   of the slice.
+   allocates a free way of the set. A new line closes every older line of its
+   address to merging and makes it ready. Its ``after_mask`` records the ways
+   of older lines of that address that have not yet entered the tracker. The
+   (domain, epoch) count is incremented here, and a fence marker is counted at
+   this stage too, after every earlier write of the slice. When the set is
+   full, the write takes an overflow line (below) if it can, and otherwise
+   stalls.
 #. Merge data. Four 256x64 banks hold one 256-bit beat per row, with row
    ``{way, set, half}``. The 128x64 byte-valid bank holds the 64 strobes of a
    line. A first write stores its beats directly. A merge reads the row, merges
@@ -94,10 +96,12 @@ Data flow in a slice
 #. Readiness. A line becomes ready when it is full, when a newer line of its
    address closes it, when a stalled write needs its set (the oldest line of
    the set is chosen), when its epoch is closed, or when its timer reaches
-   ``close_hold_cycles`` (0 turns the timer off). A ready line requests a
-   tracker entry only when its ``after_mask`` is zero and its epoch is the
-   domain's oldest epoch that has not completed. Taking the entry ends its
-   time open for merging.
+   ``close_hold_cycles`` (0 turns the timer off). An overflow line is ready
+   from the start. A ready line requests a tracker entry only when its
+   ``after_mask`` is zero and its epoch is the domain's oldest epoch that has
+   not completed. Taking the entry ends its time open for merging. The lookup
+   that hands lines to the tracker takes the line of a stalled write first,
+   then overflow lines, then the others in round-robin order.
 #. Tracker (``wsb_issue``). ``TRACKER_ENTRIES`` entries hold the line address,
    the merge line index, domain, epoch and whether the line is full. An age
    matrix orders them. Every allocation, issue and completion compares a line
@@ -117,6 +121,64 @@ Data flow in a slice
 
 Per-line state (valid, open for merging, ready, held, in tracker, data read,
 ``after_mask`` and timer) is kept in flops.
+
+Overflow lines
+--------------
+
+Writes reach the slices in tagging order, so a slice whose set is full stops
+the tagger and the crossbar for all four slices. The slices take their lines
+at random, so one slice can hold a backlog of lines waiting for tracker
+entries while another runs out of lines. A backlog of 20 to 40 lines already
+fills some set of 4 ways, long before the 128 lines of the merge store are in
+use. Overflow lines let a slice keep taking writes until the store itself is
+nearly full.
+
+A write that neither merges nor finds a free way takes an overflow line when
+all of the following hold:
+
+* every line of its set is ready,
+* no line of its address in the set is still waiting for the tracker,
+* the free-line finder has a line, and
+* the overflow table has a free entry.
+
+Otherwise it stalls as described above, and the oldest line of the set is
+made ready. A set that still holds an open line therefore behaves as before,
+and only a backlog of closed lines overflows.
+
+An overflow line is any free line of the store, in whichever set it lies.
+Its beats go to its own rows ``{way, set, half}`` as for any line, and its tag
+word is written at its own way and set with its home set in bits 40:36. The
+line is closed from the start, has an ``after_mask`` of zero and joins the age
+order of the set that it lies in. Its line address and line index are kept in
+the overflow table until the line is taken for the tracker. A later write
+whose address matches a live entry waits in the decision stage until that
+entry leaves, then allocates as usual and so enters the tracker after the
+overflow line. A line of one address is therefore never in the
+table twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+     - timing
+   * - free-line finder
+     - 16 groups of 8 lines
+     - a free line of each group registered, then the highest group with one
+       registered, leaving out the group of the line being allocated
+   * - overflow table
+     - 16 entries of line address, line index and valid
+     - compared with the request in the tag compare cycle, the entry being
+       written in that cycle compared with the decision stage's request
+   * - overflow lookup
+     - one table entry a cycle, in turn
+     - the entry's line index registered, then checked against the lookup's
+       candidates and registered like the stalled write's line
+
+With 16 entries, and overflow lines taken ahead of other lines, the bench's
+``edge`` run reaches 500 lines per 1,000 cycles on every measured seed (run
+record 26). Epoch counts, fence markers, the drain report, CHI data reads and
+freeing treat an overflow line like any other line.
 
 Memories
 ========
@@ -798,9 +860,9 @@ RTL freeze
 The RTL is frozen at commit 249c211, after the first full pass of both levels
 through layout and the sign-off command. From then on every change to the RTL
 states in its commit the report, review finding or failing test that calls for
-it, and the bench's coverage runs in CI. The edge throughput stays open at the
-freeze: the parking change that meets it (see the throughput run record) needs
-a larger slice and a change to the bench's idle check first.
+it, and the bench's coverage runs in CI. The edge throughput was open at the
+freeze. The parking change that met it (see the throughput run record) needed
+a larger slice, and overflow lines in the merge store took its place.
 
 Changes to the RTL since the freeze:
 
@@ -812,4 +874,9 @@ commit    change and the failing test behind it
           state, and the tracker's entry check fired at time 0 in every
           run. The flag has no function, and the slice's synthesized
           netlist keeps its 15,934 registers.
+682a868   Overflow lines in the merge store (d083c9f, 682a868). The
+          bench's edge run reported 496 lines per 1,000 cycles against
+          500, because a set full of lines waiting for tracker entries
+          stopped its slice and, through the in-order tagger, the other
+          slices' supply.
 ========= ==============================================================
