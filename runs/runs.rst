@@ -61,5 +61,5 @@ Records:
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
-run of the slice, throughput at the edge latency, and the review findings
-that the first full pass covers.
+run of the slice, throughput at the edge latency, the review findings
+that the first full pass covers, and overflow lines for the edge run (26).
