@@ -63,8 +63,8 @@ Pipeline model
 
 One rule is one core_clk cycle. The environment chooses in each cycle whether the next request of the scenario is
 offered at the ingress, which issued entry receives Comp, which line's hold timer expires and whether a pending
-close_done arrives. The set has two ways, each line has two bytes, and there are two tracker entries, two domains
-and two epochs.
+close_done arrives. The set has two ways, one more line lies in another set for overflow, each line has two bytes,
+and there are two tracker entries, two domains and two epochs.
 
 .. list-table::
    :header-rows: 1
@@ -81,21 +81,24 @@ and two epochs.
    * - Allocation
      - The match is qualified with the current valid and open flops. A write merges into the open line of its
        address with the same domain and epoch, or allocates a free way, closing and readying every older line of
-       the address and recording those not yet in the tracker in the new line's after mask. With the set full it
-       stalls and the oldest line of the set is made ready. A marker sets its (d, e) marker bit here. The stage
-       holds while the previous data write is pending.
+       the address and recording those not yet in the tracker in the new line's after mask. With the set full of
+       ready lines, none of them a line of the address still outside the tracker, it takes the overflow line if
+       that is free, ready at once. Otherwise with the set full it stalls and the oldest line of the set is made
+       ready. A write of the address of an overflow line not yet in the tracker waits here. A marker sets its
+       (d, e) marker bit here. The stage holds while the previous data write is pending.
    * - Data write
      - One first write or merge at a time. It waits while a data read takes the banks, for two reads at most.
    * - Readiness
      - Full line, closed by a newer line, stalled write, epoch closed, timer. A ready line is closed to merging.
    * - Tracker
      - One ready line a cycle enters when its after mask is zero and its epoch is the domain's oldest not yet
-       completed one. One entry a cycle issues, the oldest with no older entry of the same line. The data read of
+       completed one. The environment may pick any such line, and otherwise the overflow line goes first. One
+       entry a cycle issues, the oldest with no older entry of the same line. The data read of
        the oldest issued entry frees the line. Comp and the read free the entry and decrement the count.
    * - Epoch counters
      - One drain report a cycle for a (d, e) with its marker set and a zero count. close_done follows later.
 
-Four scenarios are started in parallel, lines A and B in the one set:
+Six scenarios are started in parallel, lines A, B and C in the one set:
 
 .. list-table::
    :header-rows: 1
@@ -111,6 +114,11 @@ Four scenarios are started in parallel, lines A and B in the one set:
      - B d0 byte 0, A d0 byte 0, A d1 byte 1 (stalls, takes B's way), A d1 byte 0 (must merge into it), marker d0
    * - 3
      - A d0 byte 0, A d0 byte 1 (line full), A d0 byte 0 (new line), B d0 byte 1, marker d0, A d0 byte 1
+   * - 4
+     - A d0 both, B d0 both (both entries taken), A d0 both, B d0 both (set full of ready lines), C d0 byte 0
+       (overflows), C d0 byte 1 (waits for the overflow line)
+   * - 5
+     - as 4, but the fifth write is A d1 byte 0, which must stall behind the waiting A line, then C d0 byte 1
 
 The model checks one open line per address in every cycle, that a data write only goes to a live line, same-line
 order and the final memory as in the message model, release order at tracker issue, drain correctness (a (d, e) is
@@ -139,9 +147,9 @@ Run times were taken on a shared machine with a load average near 40.
      - 28,719,176
      - 68 s unloaded, 294 s loaded
    * - Pipeline
-     - 1 set of 2 ways, 2 entries, 2 domains, 2 epochs, 4 scenarios of 5 to 6 requests
-     - 14,411
-     - under 1 s
+     - 1 set of 2 ways and 1 overflow line, 2 entries, 2 domains, 2 epochs, 6 scenarios of 5 to 6 requests
+     - 43,424
+     - 2 s
 
 The committed message model lets the home retry only slice 0 and send RespErr only to slice 1. The run with both
 on both slices passed, but too close to the five-minute limit under load.
@@ -259,5 +267,17 @@ repository.
    * - Pipeline
      - stalled write does not make the oldest line ready, timer off
      - deadlock (1,610 states)
+   * - Pipeline
+     - no wait behind an overflow line outside the tracker
+     - "write reached memory after a later write of its line" (13,062 states)
+   * - Pipeline
+     - that wait ends when the overflow line is ready instead of taken
+     - "write reached memory after a later write of its line" (8,991 states)
+   * - Pipeline
+     - overflow past an older line of the address still outside the tracker
+     - "write reached memory after a later write of its line" (4,778 states)
+   * - Pipeline
+     - overflow line left open
+     - deadlock (5,737 states)
 
 ``model/run.sh`` itself was seen to fail on a model with a seeded error and on a run limit cut to one second.
