@@ -66,6 +66,17 @@ workload, Verilator, 1 to 10           528 to 557       555 to 558
 workload, sign-off command             556              556
 ====================================== ================ ================
 
+The figures by seed, from seed 1 on::
+
+  edge before, four-state      478 500 493 490 495 466 499 483 455 496 489 490
+                               490 496 469 500 491 481 489 499 493 500 499 490
+  edge before, Verilator       484 488 492 500 486 500 491 500 500 471 470 466
+                               493 495 498 490 487 498 495 500 496 495 495 482
+  workload before, four-state  535 550 550 538 541 527 554 531 496 533
+  workload before, Verilator   557 549 540 556 539 548 531 528 534 537
+  workload after, four-state   557 556 556 557 556 557 556 556 556 556
+  workload after, Verilator    557 556 558 556 555 556 556 556 556 556
+
 After the change 501 came only on seed 71, whose measured entry lifetime was
 354 cycles instead of 352. The sign-off command's bench check passes all 12
 runs at the top (22 s of simulation) and all of the slice's runs::
