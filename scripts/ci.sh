@@ -153,6 +153,13 @@ top_macros="fakeram7_256x32 fakeram7_64x28"
 top_kit=build/kit/asap7
 slice_lef=build/wsb_slice/views/wsb_slice.lef
 
+# The mutant draws of both levels run beside everything else, since they
+# need only the sources.
+step wsb_top_mutants signoff run signoff/wsb_top.toml --only mutants -j 2 --out $out/wsb_top_mutants &
+top_mutants=$!
+step wsb_slice_mutants signoff run signoff/wsb_slice.toml --only mutants -j 2 --out $out/wsb_slice_mutants &
+slice_mutants=$!
+
 # function checks, beside the slice flow
 {
   step lock signoff lock
@@ -208,11 +215,13 @@ netlist_checks=$!
 level_checks=$!
 wait $top_checks $top_early $netlist_checks $level_checks
 
+wait $top_mutants $slice_mutants
+
 step check_tests scripts/test_checks.sh build/wsb_slice/5_place.def build/wsb_top/5_place.def $top_kit $slice_lef \
   build/wsb_slice/6_final.def
 
 # every step must have reported, in case a group stopped early
-steps=26
+steps=28
 passed=$(grep -c "^ok " $results)
 failed=$(grep -c "^FAIL " $results)
 for name in $(sed -n 's/^FAIL //p' $results); do

@@ -1,17 +1,17 @@
 # outline
 # The L is sized for 62% utilization of its core (cells, taps and macros over
-# the core) in the routed slice. The figures were measured on a routed slice
-# at 44 tracker entries: synthesis gives 9,665 um2 of cells (63,072 cells,
-# 16,019 registers, without the 3,343 um2 that it counts for the SRAMs),
-# and each register grows by 0.0729 um2 as a scan flop, which makes 10,833
-# um2 after scan. Placement, stitching, the clock tree and repair took that
-# to 11,957 um2 after routing, a growth of 10.4% after scan and of 23.7%
-# over synthesis. With 128 um2 of taps and 3,442.5 um2 of SRAMs the routed
-# slice holds 15,530 um2, so its core needs 25,048 um2. An L of side s with
-# a core margin m has a core of (1 - 0.30 * 0.35) s^2 - 4 m s + 4 m^2,
-# which first reaches that at s = 170.64 um on the 2.16 um step, at 61.5%.
-set synth_area 9665
-set scan_area 1168
+# the core) in the routed slice. Synthesis at 44 tracker entries, with the
+# merge store's overflow lines, gives 10,159 um2 of cells (65,889 cells,
+# 16,713 registers, without the 3,343 um2 that it counts for the SRAMs),
+# and each register grows by 0.0729 um2 as a scan flop, which makes 11,377
+# um2 after scan. On the routed slice before the overflow lines, placement,
+# stitching, the clock tree and repair added 10.4% after scan, which gives
+# 12,560 um2. With 128 um2 of taps and 3,442.5 um2 of SRAMs the routed slice
+# holds 16,131 um2, so its core needs 26,017 um2. An L of side s with a core
+# margin m has a core of (1 - 0.30 * 0.35) s^2 - 4 m s + 4 m^2, which first
+# reaches that at s = 174.96 um on the 2.16 um step, at 60.4%.
+set synth_area 10159
+set scan_area 1218
 set tap_area 128
 set routed_growth 1.104
 set target_utilization 0.62
