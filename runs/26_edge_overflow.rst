@@ -63,7 +63,7 @@ edge, Verilator, 1 to 100              not run          500 to 501
 edge, sign-off command                 496              500
 workload, four-state, 1 to 10          496 to 554       556 to 557
 workload, Verilator, 1 to 10           528 to 557       555 to 558
-workload, sign-off command             556              556
+workload, sign-off command             555              556
 ====================================== ================ ================
 
 The figures by seed, from seed 1 on::
