@@ -130,7 +130,9 @@ Not checked
 -----------
 
 * The slice and top were not laid out again. At the routed slice's growth the
-  added area would take the L from 62 % to about 64 %, estimated only.
+  added area would take the L from 62 % to about 64 %, estimated only. At
+  synthesis the slice now exceeds the planned 64,000 cells (the sign-off
+  size bar is 128,000).
 * Coverage now runs in the sign-off command, since every bench run passes,
   and passes at both levels (top 99.55 % of lines and 99.27 % of branches,
   slice 99.68 % and 99.44 %), with every new line of the merge tags covered.
