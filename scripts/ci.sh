@@ -153,12 +153,11 @@ top_macros="fakeram7_256x32 fakeram7_64x28"
 top_kit=build/kit/asap7
 slice_lef=build/wsb_slice/views/wsb_slice.lef
 
-# The mutant draws of both levels run beside everything else, since they
-# need only the sources.
-step wsb_top_mutants signoff run signoff/wsb_top.toml --only mutants -j 2 --out $out/wsb_top_mutants &
+# The top's mutant draw, which takes its mutants from every module of both
+# levels, runs beside everything else, since it needs only the sources. Its
+# equivalence proofs hold about 13 GB each, so it runs one at a time.
+step wsb_top_mutants signoff run signoff/wsb_top.toml --only mutants -j 1 --out $out/wsb_top_mutants &
 top_mutants=$!
-step wsb_slice_mutants signoff run signoff/wsb_slice.toml --only mutants -j 2 --out $out/wsb_slice_mutants &
-slice_mutants=$!
 
 # function checks, beside the slice flow
 {
@@ -215,13 +214,13 @@ netlist_checks=$!
 level_checks=$!
 wait $top_checks $top_early $netlist_checks $level_checks
 
-wait $top_mutants $slice_mutants
+wait $top_mutants
 
 step check_tests scripts/test_checks.sh build/wsb_slice/5_place.def build/wsb_top/5_place.def $top_kit $slice_lef \
   build/wsb_slice/6_final.def
 
 # every step must have reported, in case a group stopped early
-steps=28
+steps=27
 passed=$(grep -c "^ok " $results)
 failed=$(grep -c "^FAIL " $results)
 for name in $(sed -n 's/^FAIL //p' $results); do
