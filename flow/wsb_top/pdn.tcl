@@ -79,45 +79,36 @@ foreach row $rows {
   puts [format "band at y = %.3f for %d pins, %d pairs" $middle $pins $pairs]
 }
 
-# die-wide M6 offset
-# A band that meets a die-wide pair loses its straps in the generator, so
-# the pairs move in steps of a band pitch from the nominal offset until every
-# band clears them by the wide-metal spacing.
-proc band_clear {offset} {
-  global bands m6_width m6_spacing m6_pitch band_width band_spacing
+# bands that meet a die-wide pair
+# The generator drops a band strap that meets a die-wide pair. Such a pair
+# already lies at the pin row and carries both nets, so the band is left out.
+# Moving the die-wide pairs instead put them across the bus crossings at the
+# notch edges and in the south strip, where detailed routing then did not
+# close.
+proc band_clear {band pairs} {
+  global m6_width m6_spacing m6_pitch m6_offset band_width band_spacing
   set gap 0.3
-  foreach {band pairs} $bands {
-    set low [expr {$band - $band_width / 2 - $gap}]
-    set high [expr {$band + (2 * $pairs - 1) * ($band_width + $band_spacing) + $band_width / 2 + $gap}]
-    set first [expr {int(floor(($low - $offset) / $m6_pitch)) - 1}]
-    for {set k $first} {$k <= $first + 2} {incr k} {
-      set pair_low [expr {$offset + $k * $m6_pitch - $m6_width}]
-      set pair_high [expr {$offset + $k * $m6_pitch + 2 * $m6_width + $m6_spacing}]
-      if {$pair_high > $low && $pair_low < $high} {
-        return 0
-      }
+  set low [expr {$band - $band_width / 2 - $gap}]
+  set high [expr {$band + (2 * $pairs - 1) * ($band_width + $band_spacing) + $band_width / 2 + $gap}]
+  set first [expr {int(floor(($low - $m6_offset) / $m6_pitch)) - 1}]
+  for {set k $first} {$k <= $first + 2} {incr k} {
+    set pair_low [expr {$m6_offset + $k * $m6_pitch - $m6_width}]
+    set pair_high [expr {$m6_offset + $k * $m6_pitch + 2 * $m6_width + $m6_spacing}]
+    if {$pair_high > $low && $pair_low < $high} {
+      return 0
     }
   }
   return 1
 }
-set nominal_m6_offset $m6_offset
-set step [expr {$band_width + $band_spacing}]
-for {set n 0} {$n < 14} {incr n} {
-  set up [expr {$nominal_m6_offset + $n * $step}]
-  set down [expr {$nominal_m6_offset - $n * $step}]
-  if {[band_clear $up]} {
-    set m6_offset $up
-    break
-  }
-  if {$down > 0 && [band_clear $down]} {
-    set m6_offset $down
-    break
+set clear_bands {}
+foreach {band pairs} $bands {
+  if {[band_clear $band $pairs]} {
+    lappend clear_bands $band $pairs
+  } else {
+    puts [format "band at offset %.3f left out, a die-wide pair lies on it" $band]
   }
 }
-if {![band_clear $m6_offset]} {
-  error "no die-wide M6 offset clears every band"
-}
-puts [format "die-wide M6 pairs at offset %.3f" $m6_offset]
+set bands $clear_bands
 
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
