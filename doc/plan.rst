@@ -602,7 +602,9 @@ Outline derivation
 
 The L is sized for 62% utilization (cells, taps and macros over its core) in
 the routed slice. The plan's estimates were replaced by the figures of a
-routed slice at 44 tracker entries.
+routed slice at 44 tracker entries. The overflow lines of the merge store
+then added 468 um2 of cells and 779 registers at synthesis, and the outline
+was derived again from that synthesis with the growth measured before.
 
 .. list-table::
    :header-rows: 1
@@ -611,48 +613,59 @@ routed slice at 44 tracker entries.
      - planned, low
      - planned, high
      - measured
+     - with overflow lines
    * - synthesized cell area (um2)
      - 8,500
      - 8,500
      - 9,665
+     - 10,159
    * - scan flops added (um2)
      - 730
      - 730
      - 1,168
+     - 1,218
    * - taps (um2)
      - 130
      - 130
+     - 128
      - 128
    * - growth on cells and scan (buffering, clock tree, repair)
      - 8%
      - 24%
      - 10.4%
+     - 10.4%
    * - cells after growth (um2)
      - 10,110
      - 11,610
      - 11,957
+     - 12,560
    * - macros (um2)
      - 3,442
      - 3,442
+     - 3,442.5
      - 3,442.5
    * - core of the L at 62% (um2)
      - 21,860
      - 24,270
      - 25,048
+     - 26,017
    * - bounding box side, W = H (um)
      - 157
      - 165
      - 170.64
+     - 174.96
    * - top die side, two slices, channel and strips (um)
      - 350
      - 366
      - 375.5
+     - 385.1 by 383.4
 
 Each scan flop is 0.0729 um2 larger than the flop it replaces, and the
-slice has about 16,000 flops. An L of side s with a core margin m has a core
+slice has about 16,700 flops. An L of side s with a core margin m has a core
 of (1 - 0.30 x 0.35) s^2 - 4 m s + 4 m^2. With m = 1.08 um this first reaches
-25,048 um2 at s = 170.64 um on the 2.16 um step that keeps every orientation
-on the top's rows and tracks. The top die adds one 11.88 um channel and two
+26,017 um2 at s = 174.96 um on the 2.16 um step that keeps every orientation
+on the top's rows and tracks, at 60.4% (172.80 um would give 62.1% on a core
+0.1% short of the target). The top die adds one 11.88 um channel and two
 11.664 um edge strips to two slices.
 
 The macro area is four tag SRAMs (68.1 um2 each), four data banks (702.2 um2
