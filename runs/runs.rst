@@ -35,6 +35,8 @@ figure that includes them is an estimate.
 23  top       sign-off runs, 6fcf76d, four modes -44.5        -5,552        >= 0       n/a        n/a        15,584
 24  top       routed, useful skew, 877bcbc       +5.6         0             +2.1       67 tracks  0          15,630
 25  top       sign-off runs, 877bcbc, four modes +7.2         0             +1.8       n/a        n/a        15,630
+26  top       routed, clock leaf, 20b5b36        +5.5         0             +2.1       67 tracks  0          15,631
+27  top       sign-off runs, 20b5b36, four modes +7.2         0             +1.7       n/a        n/a        15,631
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -58,6 +60,8 @@ Records:
 - 22: the crossbar change that gives each slice's copy its own load enable
 - 24: useful skew on the late held-beat copies in the top's finishing stage
 - 25: the top's sign-off runs on that layout
+- 26 and 27: the stronger clock leaf in the top's finishing stage, and the
+  sign-off runs on that layout
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off

@@ -15,8 +15,8 @@ wsb_slice,timed_endpoints,136696
 wsb_slice,wire_length_um,537440
 wsb_top,excepted_endpoints,4616
 wsb_top,exceptions,19
-wsb_top,hold_slack_ns,0.001815
+wsb_top,hold_slack_ns,0.001707
 wsb_top,max_delays_ns,18.8333
 wsb_top,period_ns,0.8333
-wsb_top,setup_slack_ns,0.007181
+wsb_top,setup_slack_ns,0.007179
 wsb_top,timed_endpoints,148560
