@@ -37,6 +37,11 @@ figure that includes them is an estimate.
 25  top       sign-off runs, 877bcbc, four modes +7.2         0             +1.8       n/a        n/a        15,630
 26  top       routed, clock leaf, 20b5b36        +5.5         0             +2.1       67 tracks  0          15,631
 27  top       sign-off runs, 20b5b36, four modes +7.2         0             +1.7       n/a        n/a        15,631
+28  slice     final, overflow lines, 174.96 um   +24.9        0             +14.3      0          870 / 427  12,640
+29  top       placed, M6 pairs moved, aaae7d4    -46.1        -2,806        n/a        n/a        n/a        13,445
+30  top       final, M6 pairs moved, aaae7d4     +6.1         0             -19.4      23 tracks  387        15,613
+31  top       placed, bands left out, 645cba3    -99.1        -8,232        n/a        n/a        n/a        13,490
+32  top       final, bands left out, 645cba3     +6.1         0             +2.2       11 tracks  0          15,430
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -62,8 +67,11 @@ Records:
 - 25: the top's sign-off runs on that layout
 - 26 and 27: the stronger clock leaf in the top's finishing stage, and the
   sign-off runs on that layout
+- 28 to 32: both levels rebuilt with the merge store's overflow lines, and
+  the top grid's bands over the larger slice
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
 run of the slice, throughput at the edge latency, the review findings
-that the first full pass covers, and overflow lines for the edge run (26).
+that the first full pass covers, overflow lines for the edge run, and the
+bench's settled-traffic, merge-queue and BIST bit-group checks.
