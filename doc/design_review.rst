@@ -51,8 +51,8 @@ the sign-off configuration.
      - Lines take entries only when ready, o is eight register cycles, and
        the claim holds up to L = 8 T - o.
      - ``workload``, ``edge``, goals check
-     - ``workload`` 555, ``edge`` 496 against 500: open; a parking change meets
-       it but adds 20 % to the slice
+     - ``workload`` 556, ``edge`` 500: closed by the merge store's overflow
+       lines, which add 3.9 % to the slice's cells
    * - R5
      - With every set full of partial lines of one domain, a stalled write
        holds back the marker that would make them ready.
@@ -125,7 +125,8 @@ the sign-off configuration.
      - The L is sized for 62% after scan, taps and growth, in a box of 157 to
        165 um.
      - floorplan check on the placed and routed slice
-     - routed slice at 62.1 % of its L (a54fcbb)
+     - routed slice at 62.1 % of its L (a54fcbb), and at 60.6 % with overflow
+       lines (645cba3), on the first 2.16 um step that holds 62 %
    * - R14
      - With one rail's bumps 70.7 um apart the top drops about 2.5% against a
        1.6% share.
