@@ -1,5 +1,5 @@
 Both levels with overflow lines
-==============================
+===============================
 
 The merge store's overflow lines (``runs/26_edge_overflow.rst``) add 468 um2
 of cells and 779 registers to the synthesized slice, so the slice outline
@@ -115,12 +115,20 @@ and would not have ended before this pass ended::
 Setup is +6.2 ps at the slow corner (``u_port1.awready``) and hold +1.5 ps
 at the fast corner (a held-beat copy's scan input) in every mode. Its clock,
 sdc, constrained, exceptions, levels, goals and record checks have no
-verdict on this layout. The top's layout and netlist run was started twice
-and stopped both times by the memory guard of this pass (46 GB in use while
-the slice's run held 18.8 GB), and its DRC run had drawn 97 of its 289
-windows when this record was written. So LVS, equivalence, crossings, the
-drop, routing, DRC and the gate-level runs of the top have no verdict on
-this layout.
+verdict on this layout. The top's layout and netlist run (``-j 2``) was
+started twice beside the slice's run and stopped both times by the memory
+guard of this pass (46 GB in use while the slice's run held 18.8 GB). A
+third start, alone with the DRC run, had reached these verdicts when this
+record was written::
+
+  PASS  lock, size, structure, design, equiv (6 of 6), grid (7 of 7),
+        crossings (13 of 13), lvs (7 of 7)
+  OPEN  placement, macros: the slices' bounding boxes (tool rows)
+  N/A   frozen, rebuilt, antenna
+
+Its power, ir, routing and gate-level checks, and the DRC run, had not
+ended. So the top's drop, routing, DRC and gate-level runs have no verdict
+on this layout.
 
 The project's own checks ran on the final netlists of 645cba3:
 
@@ -161,6 +169,6 @@ later write. No whole CI run of 645cba3 was made here.
 Not checked
 -----------
 
-The slice's mutant draw; the top's constraint audit, layout and netlist
-checks and DRC on this layout (above); DRC on the windows the command does
+The slice's mutant draw; the top's constraint audit, drop, routing,
+gate-level and DRC checks on this layout (above); DRC on the windows the command does
 not draw; devices in LVS.
