@@ -31,9 +31,6 @@ set band_width 0.288
 set band_spacing 0.072
 set band_one_pair_pins 8
 set band_two_pair_pins 30
-# A band that meets a die-wide M6 pair moves off it by at most this many band
-# pitches (0.72 um each), which keeps it on the slice's M5 supply pins.
-set band_max_steps 4
 
 # M8 and M9 mesh under the bumps
 # M8 and M9 carry no signals, so the mesh takes the widest strap that the

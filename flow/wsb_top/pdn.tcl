@@ -33,30 +33,6 @@ proc pin_middles {cell} {
   return $middles
 }
 
-# Vertical spans of the VDD and VSS pin shapes of every instance of a cell,
-# as placed, in microns
-proc pin_spans {cell} {
-  global block dbu
-  set spans {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] ne $cell} {
-      continue
-    }
-    set transform [$inst getTransform]
-    foreach name {VDD VSS} {
-      foreach mpin [[$master findMTerm $name] getMPins] {
-        foreach box [$mpin getGeometry] {
-          set rect [$box getBox]
-          $transform apply $rect
-          lappend spans [list [expr {[$rect yMin] / double($dbu)}] [expr {[$rect yMax] / double($dbu)}]]
-        }
-      }
-    }
-  }
-  return $spans
-}
-
 # M5 offset
 set queue_middles [pin_middles fakeram7_64x28]
 if {[llength $queue_middles] == 0} {
@@ -87,7 +63,6 @@ foreach height $heights {
 }
 lappend rows $row
 set bands {}
-set band_rows {}
 foreach row $rows {
   set pins [llength $row]
   if {$pins >= $band_two_pair_pins} {
@@ -101,17 +76,15 @@ foreach row $rows {
   set offset [expr {$middle - $core_y - (2 * $pairs - 1) * ($band_width + $band_spacing) / 2}]
   set offset [expr {round($offset * $dbu) / double($dbu)}]
   lappend bands $offset $pairs
-  dict set band_rows $offset [list [lindex $row 0] [lindex $row end]]
   puts [format "band at y = %.3f for %d pins, %d pairs" $middle $pins $pairs]
 }
 
 # bands that meet a die-wide pair
-# The generator drops a band strap that meets a die-wide pair. Such a band is
-# moved off the pair, in steps of its own pitch, to the nearest offset where
-# it is clear, so that the row keeps the pair and the whole band. Moving the
-# die-wide pairs instead put them across the bus crossings at the notch edges
-# and in the south strip, where detailed routing then did not close, and
-# leaving the band out raised the drop at the slice pins.
+# The generator drops a band strap that meets a die-wide pair. Such a pair
+# already lies at the pin row and carries both nets, so the band is left out.
+# Moving the die-wide pairs instead put them across the bus crossings at the
+# notch edges and in the south strip, where detailed routing then did not
+# close.
 proc band_clear {band pairs} {
   global m6_width m6_spacing m6_pitch m6_offset band_width band_spacing
   set gap 0.3
@@ -127,48 +100,15 @@ proc band_clear {band pairs} {
   }
   return 1
 }
-set band_step [expr {2 * ($band_width + $band_spacing)}]
-set moved_bands {}
+set clear_bands {}
 foreach {band pairs} $bands {
-  set placed $band
-  if {![band_clear $band $pairs]} {
-    set placed {}
-    for {set step 1} {$step <= $band_max_steps && $placed eq {}} {incr step} {
-      foreach sign {-1 1} {
-        set trial [expr {round(($band + $sign * $step * $band_step) * $dbu) / double($dbu)}]
-        if {$placed eq {} && [band_clear $trial $pairs]} {
-          set placed $trial
-        }
-      }
-    }
-    if {$placed eq {}} {
-      error [format "band at offset %.3f meets a die-wide pair within %d steps" $band $band_max_steps]
-    }
-    # every supply pin of the row must still run under the whole moved band
-    set low [expr {$core_y + $placed - $band_width / 2}]
-    set high [expr {$core_y + $placed + (2 * $pairs - 1) * ($band_width + $band_spacing) + $band_width / 2}]
-    lassign [dict get $band_rows $band] row_low row_high
-    set row_pins 0
-    set covering 0
-    foreach span [pin_spans wsb_slice] {
-      lassign $span y0 y1
-      set pin_middle [expr {($y0 + $y1) / 2}]
-      if {$pin_middle >= $row_low - 0.001 && $pin_middle <= $row_high + 0.001} {
-        incr row_pins
-        if {$y0 <= $low && $y1 >= $high} {
-          incr covering
-        }
-      }
-    }
-    if {$covering != $row_pins || $row_pins == 0} {
-      error [format "band moved to %.3f covers %d of the %d supply pins of its row" $placed $covering $row_pins]
-    }
-    puts [format "band at offset %.3f moved to %.3f off a die-wide pair, on all %d pins of its row" \
-      $band $placed $row_pins]
+  if {[band_clear $band $pairs]} {
+    lappend clear_bands $band $pairs
+  } else {
+    puts [format "band at offset %.3f left out, a die-wide pair lies on it" $band]
   }
-  lappend moved_bands $placed $pairs
 }
-set bands $moved_bands
+set bands $clear_bands
 
 # supplies
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
