@@ -42,6 +42,8 @@ figure that includes them is an estimate.
 30  top       final, M6 pairs moved, aaae7d4     +6.1         0             -19.4      23 tracks  387        15,613
 31  top       placed, bands left out, 645cba3    -99.1        -8,232        n/a        n/a        n/a        13,490
 32  top       final, bands left out, 645cba3     +6.1         0             +2.2       11 tracks  0          15,430
+33  top       placed, bands moved, 9e91ba6       -44.3        -1,914        n/a        n/a        n/a        n/a
+34  top       global route, bands moved, 9e91ba6 n/a          n/a           n/a        347 tracks n/a        n/a
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -69,6 +71,8 @@ Records:
   sign-off runs on that layout
 - 28 to 32: both levels rebuilt with the merge store's overflow lines, and
   the top grid's bands over the larger slice
+- 33 and 34: the top grid's bands moved off the die-wide M6 pairs (trial,
+  reverted)
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
