@@ -23,8 +23,10 @@ set slice_type [$slice_master getType]
 # routed timing
 # Repair runs only where extraction shows less than the margins, because
 # each round routes again. The slices are cover cells while cells move, so
-# that the notch rows stay open to the legalizer.
-set setup_margin 0
+# that the notch rows stay open to the legalizer. The setup margin covers
+# the sign-off timer, which read one routed top 1.2 ps worse than this
+# stage (run record 14 and 15).
+set setup_margin 5
 set hold_margin 2
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set routed_wns [worst_slack -max -scene slow]

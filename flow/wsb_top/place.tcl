@@ -93,6 +93,216 @@ foreach {name box patterns} $edge_groups {
     {*}[lmap value $box { microns $value }]]
 }
 
+# Repair puts some of the buffers and inverters that it adds on an edge
+# register's nets into that register's group, wherever it placed them, and
+# legalization then drags them into the region, up to 214 um away. A cell
+# other than a register that lies outside its group's region leaves the group.
+proc release_strays {block} {
+  set released 0
+  foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} {
+      continue
+    }
+    set boxes [$region getBoundaries]
+    foreach inst [$group getInsts] {
+      if {[[$inst getMaster] isSequential]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set inside 0
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        $group removeInst $inst
+        incr released
+      }
+    }
+  }
+  puts "cells released from an edge group outside its region: $released"
+}
+
+# A cell that global placement left over a slice arm, where there are no
+# rows, and that connects only cells of one edge group and ports, such as
+# an inverter between a CHI register and its output buffer, is legalized
+# to the nearest row outside the exclusive regions, 78 um away on one run.
+# It joins that group, so that it is legalized into the region beside its
+# nets.
+proc join_edge_logic {block} {
+  set joined 0
+  foreach pass {1 2} {
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master isSequential]
+          || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        continue
+      }
+      set target ""
+      set alone 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer eq $inst} {
+            continue
+          }
+          set group [$peer getGroup]
+          if {$group eq "NULL" || ($target ne "" && $group ne $target)} {
+            set alone 0
+            break
+          }
+          set target $group
+        }
+        if {!$alone} {
+          break
+        }
+      }
+      if {$alone && $target ne ""} {
+        $target addInst $inst
+        incr joined
+      }
+    }
+  }
+  puts "cells joined to an edge group by their nets: $joined"
+}
+
+# Repair puts new buffers on the straight line of the net it works on, and
+# for nets that cross a slice that line runs over an arm, where there are no
+# rows. Legalization then takes the nearest row, which is often on the far
+# side of a channel, 50 to 100 um from the cell's pins. A cell over an arm
+# first moves just off the arm, to whichever of the arm's four sides gives
+# its nets the shortest half-perimeter.
+proc move_off_arms {block arms} {
+  set moved 0
+  set core [$block getCoreArea]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$inst isFixed] || [$master isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set cx [expr {$x + $width / 2}]
+    set cy [expr {$y + $height / 2}]
+    set under ""
+    foreach arm $arms {
+      if {$cx > [$arm xMin] && $cx < [$arm xMax] && $cy > [$arm yMin] && $cy < [$arm yMax]} {
+        set under $arm
+        break
+      }
+    }
+    if {$under eq ""} {
+      continue
+    }
+    # the other pins of each net
+    set boxes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      set box ""
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        lassign [$other getAvgXY] found px py
+        if {!$found} {
+          lassign [[$other getInst] getLocation] px py
+        }
+        if {$box eq ""} {
+          set box [list $px $py $px $py]
+        } else {
+          lassign $box bx0 by0 bx1 by1
+          set box [list [expr {min($bx0, $px)}] [expr {min($by0, $py)}] [expr {max($bx1, $px)}] [expr {max($by1, $py)}]]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found px py
+        if {!$found} {
+          continue
+        }
+        if {$box eq ""} {
+          set box [list $px $py $px $py]
+        } else {
+          lassign $box bx0 by0 bx1 by1
+          set box [list [expr {min($bx0, $px)}] [expr {min($by0, $py)}] [expr {max($bx1, $px)}] [expr {max($by1, $py)}]]
+        }
+      }
+      if {$box ne ""} {
+        lappend boxes $box
+      }
+    }
+    set best ""
+    foreach candidate [list \
+        [list [expr {[$under xMin] - $width}] $y] [list [$under xMax] $y] \
+        [list $x [expr {[$under yMin] - $height}]] [list $x [$under yMax]]] {
+      lassign $candidate nx ny
+      if {$nx < [$core xMin] || $nx + $width > [$core xMax] || $ny < [$core yMin] || $ny + $height > [$core yMax]} {
+        continue
+      }
+      set ncx [expr {$nx + $width / 2}]
+      set ncy [expr {$ny + $height / 2}]
+      set blocked 0
+      foreach arm $arms {
+        if {$ncx > [$arm xMin] && $ncx < [$arm xMax] && $ncy > [$arm yMin] && $ncy < [$arm yMax]} {
+          set blocked 1
+          break
+        }
+      }
+      if {$blocked} {
+        continue
+      }
+      set length 0
+      foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set length [expr {$length + max($bx1, $ncx) - min($bx0, $ncx) + max($by1, $ncy) - min($by0, $ncy)}]
+      }
+      if {$best eq "" || $length < [lindex $best 0]} {
+        set best [list $length $nx $ny]
+      }
+    }
+    if {$best ne ""} {
+      $inst setLocation [lindex $best 1] [lindex $best 2]
+      incr moved
+    }
+  }
+  puts "cells moved off a slice arm before legalization: $moved"
+}
+
+# The edge regions are exclusive in legalization, so a buffer that placement
+# or repair put among the edge registers joins that region's group. Else it
+# is pushed out past the slice arm beside the strip, often 100 um or more.
+proc join_region_cells {block} {
+  set joined 0
+  foreach group [$block getGroups] {
+    set boxes [[$group getRegion] getBoundaries]
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]
+          || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      foreach box $boxes {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+          break
+        }
+      }
+    }
+  }
+  puts "instances joined to an edge region: $joined"
+}
+
 # placement
 # The slices count as cover cells while cells are placed, repaired and
 # legalized, so that no step takes their bounding boxes, notch included, as
@@ -170,34 +380,26 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_design
 repair_timing -setup
 
-# The edge regions are exclusive in legalization, so a buffer that placement
-# or repair put among the edge registers joins that region's group. Else it
-# is pushed out past the slice arm beside the strip, often 100 um or more.
-set joined 0
-foreach group [$block getGroups] {
-  set boxes [[$group getRegion] getBoundaries]
-  foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]
-        || [[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP}} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        incr joined
-        break
-      }
-    }
-  }
-}
-puts "instances joined to an edge region: $joined"
+# Before each legalization, cells that repair left in a strip join its
+# group, strays leave theirs, and cells over an arm move off it. Without
+# these steps legalization took one top from -46.9 to -685.7 ps, with 244
+# cells moved more than 20 um, and the second repair ended at -99.1 ps; with
+# them it ends at -29.7 ps.
+join_region_cells $block
+release_strays $block
+join_edge_logic $block
+move_off_arms $block $slice_arms
+join_region_cells $block
 detailed_placement
 
 # A few cells move far in legalization, out of the strips and channels that
 # repair put them in, so setup is repaired once more on the legal placement.
 estimate_parasitics -placement
 repair_timing -setup
+release_strays $block
+join_edge_logic $block
+move_off_arms $block $slice_arms
+join_region_cells $block
 detailed_placement
 check_placement -verbose -report_file_name $results/5_place_check.json
 $slice_master setType $slice_type
