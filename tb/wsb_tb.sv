@@ -21,6 +21,15 @@ module wsb_tb;
   // data of the merge that blocks the bank queue in merge_queue_ways
   localparam int MERGE_BLOCK_CYCLES = 16;
 
+  // overflow table entries of a slice, and the most cycles a write adds to
+  // the slice's answers behind it: a request enters the tag pipeline every two
+  // cycles, and a merge holds the data banks for up to four
+  localparam int OVERFLOW_ENTRIES = 16;
+  localparam int WRITE_CYCLES = 4;
+
+  // merges that follow a run of writes to a full set in overflow_lines
+  localparam int PROBES = 8;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -1738,6 +1747,141 @@ module wsb_tb;
     case_end("merge_queue_ways");
   endtask
 
+  // wait for a B up to a given cycle, the caller reports
+  task automatic wait_answered(int w, int last_cycle);
+    while (w_state[w] != 2 && cycle <= last_cycle) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // A set full of ready lines that wait for a tracker entry, with responses
+  // held so that no entry frees, makes every write to a new address of the set
+  // take an overflow line. Probes that merge into an open line of another set
+  // follow each run of such writes. A merge needs no free line, so the probes
+  // are answered unless the slice stalls, and with a stall the slice's input
+  // FIFOs take only a few of them.
+  task automatic overflow_lines();
+    int port;
+    int target;
+    int open_set;
+    int sets [$];
+    int writes [$];
+    int probes [$];
+    logic [33:0] open_line;
+    logic [33:0] overflow [OVERFLOW_ENTRIES];
+    int first;
+    int stalled;
+    int latency;
+    int deadline;
+    int sent_before;
+    int answered;
+    case_begin("overflow_lines");
+    wait_settled(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    reg_write(REG_HOLD, 32'h0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      port = slice % 2;
+      target = 8 * slice + 3;
+      open_set = target + 1;
+      sets.delete();
+      for (int set = 0; set < SETS; set++) begin
+        if (set != target && set != open_set) begin
+          sets.push_back(set);
+        end
+      end
+
+      // open line for the probes, kept open by the timer being off
+      open_line = line_in_set(slice, open_set);
+      first = write_half(port, 87, 12, open_line, 1, 32'h0000_00FF);
+      wait_b(first, 300);
+      latency = w_b_cycle[first] - w_aw_cycle[first];
+
+      // Lines can be taken for the tracker ahead of a free entry, so the
+      // backlog has more lines than entries. Those taken are then backlog
+      // lines, and the overflow lines keep their table entries.
+      chi_hold = 1'b1;
+      sent_before = requests_at(slice);
+      writes.delete();
+      for (int k = 0; k < TRACKER_ENTRIES + 8; k++) begin
+        writes.push_back(write_full(port, 80, 12, line_in_set(slice, sets[k % sets.size()])));
+      end
+      wait_all_b(writes, 2000);
+      deadline = cycle + 500;
+      while (requests_at(slice) - sent_before < TRACKER_ENTRIES && cycle < deadline) begin
+        @(posedge core_clk);
+      end
+      if (requests_at(slice) - sent_before != TRACKER_ENTRIES) begin
+        fail($sformatf("slice %0d: %0d requests of the backlog reached CHI, expected %0d", slice,
+                       requests_at(slice) - sent_before, TRACKER_ENTRIES));
+      end
+      wait_cycles(20);
+
+      // every way of the target set ready
+      writes.delete();
+      for (int way = 0; way < WAYS; way++) begin
+        writes.push_back(write_full(port, 81, 12, line_in_set(slice, target)));
+      end
+      wait_all_b(writes, 500);
+      wait_cycles(20);
+
+      // one overflow line for each table entry, then probes
+      writes.delete();
+      probes.delete();
+      for (int k = 0; k < OVERFLOW_ENTRIES; k++) begin
+        overflow[k] = line_in_set(slice, target);
+        writes.push_back(write_full(port, 82, 12, overflow[k]));
+      end
+      for (int k = 0; k < PROBES; k++) begin
+        probes.push_back(write_half(port, 83, 12, open_line, 0, 32'h1 << k));
+      end
+
+      // the idle slice's latency, then WRITE_CYCLES for each write of the run
+      wait_accepted(writes[0], 300);
+      deadline = w_aw_cycle[writes[0]] + latency + WRITE_CYCLES * (OVERFLOW_ENTRIES + PROBES);
+      wait_answered(probes[PROBES - 1], deadline);
+      if (w_state[probes[PROBES - 1]] != 2) begin
+        answered = 0;
+        foreach (writes[k]) begin
+          answered += w_state[writes[k]] == 2;
+        end
+        fail($sformatf("slice %0d: %0d of %0d writes to full set %0d answered and the probes behind them not within %0d cycles, a stall before %0d overflow lines",
+                       slice, answered, OVERFLOW_ENTRIES, target, deadline - w_aw_cycle[writes[0]], OVERFLOW_ENTRIES));
+      end
+
+      // table full, so the next write to the set stalls and holds the probes
+      // back for twice the time they take without a stall
+      stalled = write_full(port, 84, 12, line_in_set(slice, target));
+      probes.delete();
+      for (int k = PROBES; k < 2 * PROBES; k++) begin
+        probes.push_back(write_half(port, 85, 12, open_line, 0, 32'h1 << k));
+      end
+      wait_accepted(stalled, 300);
+      wait_cycles(2 * (latency + WRITE_CYCLES * (1 + PROBES)));
+      if (w_state[probes[PROBES - 1]] == 2) begin
+        fail($sformatf("slice %0d: a write to full set %0d did not stall with %0d overflow lines in use", slice,
+                       target, OVERFLOW_ENTRIES));
+      end
+
+      // later lines of the overflow addresses, then release
+      foreach (overflow[k]) begin
+        void'(write_full(port, 86, 12, overflow[k]));
+      end
+      chi_hold = 1'b0;
+      release_everywhere();
+      wait_answered(probes[PROBES - 1], cycle + 2000);
+      if (w_state[probes[PROBES - 1]] != 2) begin
+        fail($sformatf("slice %0d: probes behind the stalled write not answered after the backlog was released",
+                       slice));
+      end
+      wait_b(fence(port, 88, 12), 3000);
+      wait_settled(3000);
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("overflow_lines");
+  endtask
+
   // every slot of a port's response queue waits at once, holding fences of
   // both epoch parities over two rounds, and the queue takes no AW when full
   task automatic response_queue_fill(int port);
@@ -2044,6 +2188,7 @@ module wsb_tb;
     int second;
     logic [33:0] line;
     start(16, 1'b1);
+    overflow_lines();
     held_lookup_bypass();
     closed_line_hit();
     merge_before_read();
@@ -2568,7 +2713,7 @@ module wsb_tb;
       watchdog = 60000;
     end
     if (test_name == "merges") begin
-      watchdog = 26000;
+      watchdog = 30000;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);
