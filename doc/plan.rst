@@ -575,6 +575,17 @@ check_placement keep every cell out of them. The sign-off command's placement
 and macro checks judge a block by its bounding box, which is recorded as a
 tool fault in the pending list, and the flow's own L check stands in.
 
+Repair puts new cells on the straight line of the net it works on, and for a
+net that crosses a slice that line runs over an arm, where there are no rows.
+The edge registers' regions are exclusive, so the legalizer also moves a cell
+that is not in a region's group out of that region. Before each legalization
+a cell over an arm therefore moves just off it, to whichever side gives its
+nets the shortest wire, a cell in an edge strip or one that connects only
+cells of one edge group joins that group, and a cell other than a register
+that repair put into a group away from its region leaves the group. With
+these steps the top's placed setup went from -99.1 to -29.7 ps (run record
+30).
+
 In the slice's own drawing the four data banks and the byte-valid bank stand in
 a row along the south edge, in R0 and MY pairs whose pin edges face a shared
 channel. The merge datapath and the CHI data flit registers sit above them,
