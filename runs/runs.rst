@@ -44,7 +44,7 @@ figure that includes them is an estimate.
 32  top       final, bands left out, 645cba3     +6.1         0             +2.2       11 tracks  0          15,430
 33  top       placed, bands moved, 9e91ba6       -44.3        -1,914        n/a        n/a        n/a        n/a
 34  top       global route, bands moved, 9e91ba6 n/a          n/a           n/a        347 tracks n/a        n/a
-35  top       placed, cells kept off arms, cdf3af5 -29.7        -1,269        n/a        n/a        n/a        13,494
+35  top       placed, off the arms, cdf3af5      -29.7        -1,269        n/a        n/a        n/a        13,494
 36  top       final, cdf3af5                     +5.8         0             +2.1       19 tracks  0          15,886
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
