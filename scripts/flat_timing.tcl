@@ -137,6 +137,22 @@ item [expr {$wns >= 0}] $check/$mode/$corner [format "WNS %.1f ps, TNS %.1f ps, 
 report_checks -path_delay $path_delay -group_path_count 20 -fields {slew cap fanout} -digits 1 \
   > $out_dir/${mode}_${corner}_paths.txt
 
+# register to register
+# The port budgets count from the mean clock arrival of every register of the
+# flat design, the slices' included, which can lie tens of ps from the top
+# registers' mean that the top's own timing uses. Paths that start and end at
+# registers, across the levels or within one, are judged on their own.
+set between [find_timing_paths -path_delay $path_delay -from [all_registers -clock_pins] \
+  -to [all_registers -data_pins] -group_path_count 1 -sort_by_slack]
+if {[llength $between] == 0} {
+  item 0 registers_$check/$mode/$corner "no path between registers found"
+} else {
+  set path [lindex $between 0]
+  set slack [get_property $path slack]
+  item [expr {$slack >= 0}] registers_$check/$mode/$corner [format "worst %.1f ps, from %s to %s" $slack \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 # clock arrival
 # Only the functional mode's clocks are compared across the levels. Each
 # register's arrival is the mean of the early and late rising arrival of

@@ -60,8 +60,8 @@ grep -v "^VSS" $slice_ir > $work/slice_ir.txt
 python3 scripts/ir_levels.py $top_ir $work/slice_ir.txt > $work/ir_slice.log 2>&1
 expect_fail "slice report without VSS" inputs/slice $work/ir_slice.log
 
-# flat timing: a slice without parasitics, and a top whose first thousand
-# nets lost theirs
+# flat timing: a slice without parasitics, a top whose first thousand nets
+# lost theirs, and a top whose wires are 50 times as resistive
 export PLATFORM_DIR=$platform MACROS="fakeram_32x46 fakeram_256x64 fakeram7_128x64 fakeram7_256x32 fakeram7_64x28"
 export OUT_DIR=$work MODE=func CORNER=slow SLICE_NETLIST=$slice_netlist TOP_NETLIST=$top_netlist
 sta_tool=${STA_TOOL:-openroad}
@@ -71,6 +71,10 @@ awk '/^\*D_NET/ {nets++} nets >= 1 && nets <= 1000 {next} {print}' $top_spef > $
 SLICE_SPEF=$slice_spef TOP_SPEF=$work/top_cut.spef $sta_tool -threads ${THREADS:-4} -no_splash -exit scripts/flat_timing.tcl \
   > $work/timing_cut.log 2>&1
 expect_fail "top nets without parasitics" parasitics/func/slow $work/timing_cut.log
+awk '/^\*RES/ {res = 1; print; next} /^\*END/ {res = 0} res && NF == 4 {$4 = $4 * 50} {print}' $top_spef > $work/top_slow.spef
+SLICE_SPEF=$slice_spef TOP_SPEF=$work/top_slow.spef $sta_tool -threads ${THREADS:-4} -no_splash -exit scripts/flat_timing.tcl \
+  > $work/timing_slow.log 2>&1
+expect_fail "top wires 50 times as resistive" registers_setup/func/slow $work/timing_slow.log
 
 echo "cross-level check tests: $failed missed"
 [ $failed -eq 0 ]
