@@ -31,3 +31,9 @@ proc repair_hold_on_extracted_wires {hold_margin rules} {
 proc write_failing_paths {file count} {
   report_failing_paths -format tsv -max_count $count -file $file
 }
+
+# Hold repair of the ends that miss the margin alone; ends that meet it get
+# no padding.
+proc repair_missed_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
+}
