@@ -2,11 +2,12 @@ source flow/common.tcl
 source flow/stage_report.tcl
 source flow/$level/eco.tcl
 set_thread_count $env(THREADS)
-load_fast_corner
+load_eco_corners
 read_db $results/6_final.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
+eco_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -47,12 +48,14 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+eco_hold_repair $hold_margin
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
+before_legalization
 detailed_placement
 check_placement
+after_legalization
 
 # nets whose pins changed or moved lose their wires and are routed again
 foreach inst [$block getInsts] {
@@ -78,9 +81,11 @@ foreach net [$block getNets] {
 }
 detailed_route -output_drc $results/6_eco_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
   -top_routing_layer $top_layer -verbose 1
+before_legalization
 filler_placement $fill_cells
 global_connect
 check_placement
+after_legalization
 set markers [read_markers $results/6_eco_drc.rpt]
 lassign [judge_markers $markers [notch_pin_boxes]] marker_count notch_markers marker_kinds
 
@@ -95,6 +100,6 @@ foreach inst [$block getInsts] {
 }
 lappend extra "changed cells    $added added, $unrouted of [llength [$block getNets]] nets routed again"
 lappend extra "router markers   $marker_count, $notch_markers of them at notch-edge pins ($marker_kinds)"
-write_figures 6_eco $extra
+eco_figures 6_eco $extra
 
 save_stage 6_final

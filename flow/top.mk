@@ -138,6 +138,17 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.def $(SLICE_GDS) $(SLICE_STREAM_L
 	  > $(TOP_BUILD)/6_final_gds.log 2>&1 || { tail -5 $(TOP_BUILD)/6_final_gds.log; exit 1; }
 	@! grep -m 3 "Invalid via\|Macro not found" $(TOP_BUILD)/6_final_gds.log || { rm $@; exit 1; }
 
+# ECO round on the routed top, with the last sign-off timing run's
+# parasitics where they are newer than the database; the GDS is written again.
+.PHONY: wsb_top_eco
+wsb_top_eco: export SLICE_LEF := $(SLICE_LEF)
+wsb_top_eco: export SLICE_LIB_SLOW := $(SLICE_LIB_SLOW)
+wsb_top_eco: export SLICE_LIB_FAST := $(SLICE_LIB_FAST)
+wsb_top_eco: private PLATFORM_DIR = $(TOP_KIT)
+wsb_top_eco: $(TOP_BUILD)/6_final.odb $(SLICE_STREAM_LEF)
+	$(call eco_round,wsb_top)
+	$(MAKE) $(TOP_BUILD)/6_final.gds
+
 # pictures
 $(TOP_BUILD)/5_place.png: $(TOP_BUILD)/5_place.def $(SLICE_LEF) flow/wsb_top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$(wsb_top_MACROS)" SLICE_LEF=$(SLICE_LEF) \

@@ -10,3 +10,16 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 
 # parasitics of the last sign-off run, by scene
 set signoff_parasitics {slow build/signoff/wsb_slice/parasitics/SS.spef fast build/signoff/wsb_slice/parasitics/FF.spef}
+
+proc load_eco_corners {} {
+  load_fast_corner
+}
+proc eco_constraints {} {}
+proc before_legalization {} {}
+proc after_legalization {} {}
+proc eco_hold_repair {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+proc eco_figures {name extra} {
+  write_figures $name $extra
+}
