@@ -16,8 +16,8 @@ wsb_slice,timed_endpoints,143360
 wsb_slice,wire_length_um,565158
 wsb_top,excepted_endpoints,4616
 wsb_top,exceptions,19
-wsb_top,hold_slack_ns,0.001707
+wsb_top,hold_slack_ns,0.001214
 wsb_top,max_delays_ns,18.8333
 wsb_top,period_ns,0.8333
-wsb_top,setup_slack_ns,0.007179
+wsb_top,setup_slack_ns,0.008061
 wsb_top,timed_endpoints,148560
