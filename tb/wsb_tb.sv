@@ -30,6 +30,9 @@ module wsb_tb;
   // merges that follow a run of writes to a full set in overflow_lines
   localparam int PROBES = 8;
 
+  // half lines wait this long with the timer off in every_line_open
+  localparam int OPEN_WAIT_CYCLES = 100;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -1584,18 +1587,21 @@ module wsb_tb;
     case_end("retry_every_entry");
   endtask
 
-  // with the longest hold, each line of every way stays open until its
-  // second half arrives and then reaches CHI once, as a full line
+  // with the longest hold, and then with the timer off, each line of every
+  // way stays open until its second half arrives and then reaches CHI once,
+  // as a full line. A round ends only when every write has been seen at the
+  // interconnect, so a second line left parked on its timer is counted too.
   task automatic every_line_open();
     logic [33:0] lines [$];
     int requests [logic [33:0]];
+    int halves [$];
     int log_start;
     case_begin("every_line_open");
     wait_settled(3000);
     chi_defaults();
     chi_comp_delay = 40;
-    reg_write(REG_HOLD, 32'd1023);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
+      reg_write(REG_HOLD, round < 2 ? 32'd1023 : 32'h0);
       lines.delete();
       requests.delete();
       for (int k = 0; k < LINES; k++) begin
@@ -1605,11 +1611,19 @@ module wsb_tb;
       end
       log_start = request_log.size();
       for (int half = 0; half < 2; half++) begin
+        halves.delete();
         foreach (lines[k]) begin
-          void'(write_half(k % 2, 73, 4, lines[k], half, '1));
+          halves.push_back(write_half(k % 2, 73, 4, lines[k], half, '1));
+        end
+        if (round == 2 && half == 0) begin
+          wait_all_b(halves, 2000);
+          wait_cycles(OPEN_WAIT_CYCLES);
+          if (request_log.size() != log_start) begin
+            fail($sformatf("%0d half lines reached CHI with the timer off", request_log.size() - log_start));
+          end
         end
       end
-      wait_quiet(4000);
+      wait_settled(4000);
       for (int k = log_start; k < request_log.size(); k++) begin
         if (requests.exists(request_log[k])) begin
           requests[request_log[k]]++;
@@ -1619,8 +1633,8 @@ module wsb_tb;
       end
       foreach (lines[k]) begin
         if (!requests.exists(lines[k]) || requests[lines[k]] != 1) begin
-          fail($sformatf("line %h reached CHI %0d times, expected once as a full line", lines[k],
-                         requests.exists(lines[k]) ? requests[lines[k]] : 0));
+          fail($sformatf("line %h reached CHI %0d times with hold %0d, expected once as a full line", lines[k],
+                         requests.exists(lines[k]) ? requests[lines[k]] : 0, round < 2 ? 1023 : 0));
         end
       end
     end
