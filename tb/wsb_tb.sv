@@ -33,6 +33,15 @@ module wsb_tb;
   // half lines wait this long with the timer off in every_line_open
   localparam int OPEN_WAIT_CYCLES = 100;
 
+  // Lines that must take tracker entries in the order written are sent this
+  // many cycles apart, so each has its entry before the next is ready.
+  localparam int ENTRY_GAP = 12;
+
+  // answers to two pairs in tracker_line_pairs are this far apart, so that no
+  // fence waits behind another's drain
+  localparam int PAIRS = TRACKER_ENTRIES / 2;
+  localparam int PAIR_GAP = 10;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -885,6 +894,15 @@ module wsb_tb;
     return chi0.retries + chi1.retries + chi2.retries + chi3.retries;
   endfunction
 
+  function automatic int txn_at(int slice, logic [33:0] line);
+    case (slice)
+      0: return chi0.txn_of(line);
+      1: return chi1.txn_of(line);
+      2: return chi2.txn_of(line);
+      default: return chi3.txn_of(line);
+    endcase
+  endfunction
+
   // answer a held line once its request has reached the interconnect
   task automatic answer_line(logic [33:0] line, int limit);
     int start;
@@ -1383,6 +1401,83 @@ module wsb_tb;
       end
       @(posedge core_clk);
     end
+  endtask
+
+  // An idle tracker hands out the entry it has already picked, then the
+  // lowest free ones. A single line leaves entry 0 picked unless it took
+  // entry 0 itself, so such a line is followed by one more.
+  task automatic start_entries_at_zero(int slice);
+    logic [33:0] line;
+    int w;
+    for (int k = 0; k < 2; k++) begin
+      line = line_in_set(slice, 31);
+      w = write_full(0, 59, 0, line);
+      wait_done(w, 500);
+      wait_quiet(500);
+      wait_cycles(8);
+      if (txn_at(slice, line) != 0) begin
+        return;
+      end
+    end
+  endtask
+
+  // Two lines of one address and epoch take each pair of tracker entries of
+  // slice 0, and a fence closes each pair's epoch. The first Comp of a pair
+  // tells the second entry that it holds the epoch's last line, so every
+  // fence meets its latency. Pairs are answered newest first, then oldest
+  // first, so neither a later link nor a later notice can hide a wrong one.
+  task automatic tracker_line_pairs();
+    logic [33:0] lines [PAIRS];
+    int fences [PAIRS];
+    int pair;
+    int latency_before;
+    case_begin("tracker_line_pairs");
+    wait_settled(3000);
+    chi_defaults();
+    chi_dbid_delay = 2;
+    chi_comp_delay = 30;
+    for (int d = 16; d < PAIRS; d++) begin
+      map_stream(d, d);
+    end
+    latency_before = fence_latency_max;
+    fence_latency_max = 0;
+    for (int round = 0; round < 2; round++) begin
+      start_entries_at_zero(0);
+      chi_hold = 1'b1;
+      for (int j = 0; j < PAIRS; j++) begin
+        lines[j] = line_in_set(0, j);
+        void'(write_full(0, 62, j, lines[j]));
+        wait_cycles(ENTRY_GAP);
+        void'(write_full(0, 62, j, lines[j]));
+        wait_cycles(ENTRY_GAP);
+      end
+      for (int j = 0; j < PAIRS; j++) begin
+        fences[j] = fence(1, 63 + j, j);
+      end
+      foreach (fences[j]) begin
+        wait_accepted(fences[j], 500);
+      end
+      wait_cycles(20);
+      chi_hold = 1'b0;
+      fence_measure = 1'b1;
+      for (int k = 0; k < PAIRS; k++) begin
+        pair = round == 0 ? PAIRS - 1 - k : k;
+        answer_line(lines[pair], 300);
+        wait_cycles(PAIR_GAP);
+      end
+      foreach (fences[j]) begin
+        wait_b(fences[j], 1000);
+      end
+      fence_measure = 1'b0;
+      wait_settled(2000);
+    end
+    if (fence_latency_max > 7) begin
+      fail($sformatf("fence behind a pair of lines at one address took %0d cycles after the last Comp, limit 7",
+                     fence_latency_max));
+    end
+    fence_latency_max = latency_before;
+    chi_defaults();
+    case_end("tracker_line_pairs");
   endtask
 
   // entries waiting for a request credit leave oldest first, also when
@@ -2098,6 +2193,7 @@ module wsb_tb;
     chi_defaults();
     tracker_age_order();
     every_line_open();
+    tracker_line_pairs();
     fence_figure();
     finish_run();
   endtask
@@ -2728,6 +2824,9 @@ module wsb_tb;
     end
     if (test_name == "merges") begin
       watchdog = 30000;
+    end
+    if (test_name == "orders") begin
+      watchdog = 16000;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);

@@ -330,6 +330,18 @@ module wsb_tb_chi #(
     return 0;
   endfunction
 
+  // TxnID of the latest request for a line, NONE if there was none
+  function automatic int txn_of(logic [33:0] line);
+    int txn;
+    txn = NONE;
+    for (int t = 0; t < 128; t++) begin
+      if (t_line[t] === line && (txn == NONE || t_request[t] > t_request[txn])) begin
+        txn = t;
+      end
+    end
+    return txn;
+  endfunction
+
   // held responses keep their spacing and go out from the release on
   function automatic int held(logic [33:0] line);
     int count;
