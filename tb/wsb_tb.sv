@@ -1596,6 +1596,57 @@ module wsb_tb;
     case_end("tracker_age_order");
   endtask
 
+  // slice 0 must reuse freed tracker entries in any group of eight while the
+  // other entries stay busy
+  task automatic tracker_free_groups();
+    logic [33:0] lines [TRACKER_ENTRIES];
+    int writes [TRACKER_ENTRIES];
+    int count;
+    int sent;
+    int start;
+    case_begin("tracker_free_groups");
+    wait_settled(3000);
+    chi_defaults();
+    chi_dbid_delay = 2;
+    chi_comp_delay = 12;
+    start_entries_at_zero(0);
+    chi_hold = 1'b1;
+    for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+      lines[k] = line_in_set(0, k);
+      writes[k] = write_full(0, 91, 1, lines[k]);
+      wait_cycles(ENTRY_GAP);
+    end
+    settle_requests(500);
+    for (int first = 0; first < TRACKER_ENTRIES; first += 8) begin
+      count = TRACKER_ENTRIES - first < 8 ? TRACKER_ENTRIES - first : 8;
+      for (int k = first; k < first + count; k++) begin
+        release_at(0, lines[k]);
+      end
+      for (int k = first; k < first + count; k++) begin
+        wait_done(writes[k], 300);
+      end
+      wait_cycles(8);
+      sent = requests_at(0);
+      for (int k = first; k < first + count; k++) begin
+        lines[k] = line_in_set(0, k);
+        writes[k] = write_full(0, 91, 1, lines[k]);
+      end
+      start = cycle;
+      while (requests_at(0) - sent < count && cycle - start < 300) begin
+        @(posedge core_clk);
+      end
+      if (requests_at(0) - sent != count) begin
+        fail($sformatf("slice 0 sent %0d of %0d new lines with tracker entries %0d to %0d free", requests_at(0) - sent,
+                       count, first, first + count - 1));
+      end
+    end
+    chi_hold = 1'b0;
+    release_everywhere();
+    wait_settled(3000);
+    chi_defaults();
+    case_end("tracker_free_groups");
+  endtask
+
   // every tracker entry of every slice is retried with a nonzero credit
   // type, twice, so each entry is sent first again after its retry
   task automatic retry_every_entry();
@@ -2213,6 +2264,7 @@ module wsb_tb;
       wait_quiet(3000);
     end
     retry_every_entry();
+    tracker_free_groups();
     fence_figure();
     finish_run();
   endtask
