@@ -905,6 +905,11 @@ module wsb_tb;
 
   // answer a held line once its request has reached the interconnect
   task automatic answer_line(logic [33:0] line, int limit);
+    wait_held(line, limit);
+    release_at(slice_of(line), line);
+  endtask
+
+  task automatic wait_held(logic [33:0] line, int limit);
     int start;
     start = cycle;
     while (held_at(slice_of(line), line) == 0) begin
@@ -914,7 +919,6 @@ module wsb_tb;
       end
       @(posedge core_clk);
     end
-    release_at(slice_of(line), line);
   endtask
 
   task automatic wait_accepted(int w, int limit);
@@ -2132,6 +2136,38 @@ module wsb_tb;
     case_end("last_line_notice");
   endtask
 
+  // every line of slice 0 is held behind a fence that waits for slice 1,
+  // and the fence's completion must release them all
+  task automatic every_line_held();
+    logic [33:0] line;
+    int writes [$];
+    int f;
+    case_begin("every_line_held");
+    wait_settled(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    chi_hold = 1'b1;
+    line = random_line(1);
+    void'(write_full(0, 40, 16, line));
+    f = fence(0, 41, 16);
+    wait_held(line, 300);
+    chi_hold = 1'b0;
+    for (int k = 0; k < LINES; k++) begin
+      writes.push_back(write_full(k % 2, 42, 16, line_in_set(0, k)));
+    end
+    wait_all_b(writes, 2000);
+    wait_cycles(20);
+    answer_line(line, 300);
+    wait_b(f, 500);
+    foreach (writes[k]) begin
+      wait_done(writes[k], 1000);
+    end
+    wait_b(fence(0, 41, 16), 2000);
+    wait_settled(3000);
+    chi_defaults();
+    case_end("every_line_held");
+  endtask
+
   // a fourth open fence of a domain stalls its port
   task automatic fourth_fence(int stream);
     int first_write;
@@ -2339,6 +2375,7 @@ module wsb_tb;
     wait_quiet(3000);
     flag_after_retried_data();
     last_line_notice();
+    every_line_held();
     response_queue_fill(0);
     response_queue_fill(1);
     fence_figure();
