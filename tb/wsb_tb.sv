@@ -42,6 +42,9 @@ module wsb_tb;
   localparam int PAIRS = TRACKER_ENTRIES / 2;
   localparam int PAIR_GAP = 10;
 
+  // writes streamed through slice 0 in completion_bypass
+  localparam int BYPASS_WRITES = 12;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -2168,6 +2171,49 @@ module wsb_tb;
     case_end("every_line_held");
   endtask
 
+  // A fence completes while later writes of its domain pass slice 0's
+  // decision stage, one every other cycle, so one of them meets the
+  // completion there. The Comp that ends the fence comes after the data, so
+  // the bench sets its cycle, and each phase of the slice's two-cycle
+  // pipeline is tried in domains 0 and 31.
+  task automatic completion_bypass();
+    logic [33:0] line;
+    int writes [$];
+    int stream;
+    int f;
+    case_begin("completion_bypass");
+    wait_settled(3000);
+    chi_defaults();
+    chi_dbid_delay = 1;
+    chi_comp_delay = 20;
+    for (int round = 0; round < 4; round++) begin
+      stream = round < 2 ? 0 : 31;
+      chi_hold = 1'b1;
+      line = random_line(1);
+      void'(write_full(0, 43, stream, line));
+      f = fence(0, 44, stream);
+      wait_held(line, 300);
+      wait_cycles(20);
+      chi_hold = 1'b0;
+      while (cycle % 2 != round % 2) begin
+        @(posedge core_clk);
+      end
+      answer_line(line, 300);
+      writes.delete();
+      for (int k = 0; k < BYPASS_WRITES; k++) begin
+        writes.push_back(write_full(k % 2, 45, stream, line_in_set(0, k)));
+      end
+      wait_b(f, 500);
+      foreach (writes[k]) begin
+        wait_done(writes[k], 300);
+      end
+      wait_b(fence(0, 44, stream), 1000);
+      wait_settled(2000);
+    end
+    chi_defaults();
+    case_end("completion_bypass");
+  endtask
+
   // a fourth open fence of a domain stalls its port
   task automatic fourth_fence(int stream);
     int first_write;
@@ -2376,6 +2422,7 @@ module wsb_tb;
     flag_after_retried_data();
     last_line_notice();
     every_line_held();
+    completion_bypass();
     response_queue_fill(0);
     response_queue_fill(1);
     fence_figure();
@@ -2914,7 +2961,7 @@ module wsb_tb;
     if (test_name == "merges") begin
       watchdog = 30000;
     end
-    if (test_name == "orders") begin
+    if (test_name == "orders" || test_name == "fences") begin
       watchdog = 16000;
     end
     case (test_name)
