@@ -2115,6 +2115,55 @@ module wsb_tb;
     case_end("drain_per_epoch");
   endtask
 
+  // Each domain's line of slice 0 completes before its fence is sent, so the
+  // drain reports the (domain, epoch) error flag alone. Groups of odd parity
+  // get an error Comp in the first four rounds and the others in the last
+  // four, so groups one bit apart never share a verdict.
+  task automatic error_flags();
+    logic [6:0] group;
+    logic [33:0] line;
+    int writes [DOMAINS];
+    int fences [$];
+    case_begin("error_flags");
+    wait_settled(3000);
+    chi_defaults();
+    chi_comp_delay = 10;
+
+    // every domain to epoch 0
+    for (int d = 0; d < DOMAINS; d++) begin
+      for (int e = domain_epoch[d] % EPOCHS; e % EPOCHS != 0; e++) begin
+        fences.push_back(fence(d % 2, 110 + d, d));
+      end
+    end
+    wait_all_b(fences, 2000);
+    fences.delete();
+
+    for (int round = 0; round < 2 * EPOCHS; round++) begin
+      for (int d = 0; d < DOMAINS; d++) begin
+        line = line_in_set(0, d);
+        group = {5'(d), 2'(round % EPOCHS)};
+        if ((^group) != (round >= EPOCHS)) begin
+          chi_err_lines[line] = 1'b1;
+        end
+        writes[d] = write_full(d % 2, 110 + d, d, line);
+      end
+      foreach (writes[d]) begin
+        wait_done(writes[d], 1000);
+      end
+      wait_cycles(10);
+      for (int d = 0; d < DOMAINS; d++) begin
+        fences.push_back(fence(d % 2, 110 + d, d));
+      end
+      wait_all_b(fences, 2000);
+      fences.delete();
+    end
+    if (chi_err_lines.num() != 0) begin
+      fail($sformatf("%0d armed error Comps were not given", chi_err_lines.num()));
+    end
+    chi_defaults();
+    case_end("error_flags");
+  endtask
+
   // two lines of one epoch in a slice: the first Comp tells the second entry
   // that it holds the last line, so the fence still meets its latency
   task automatic last_line_notice();
@@ -2595,6 +2644,7 @@ module wsb_tb;
                      slverr_count - slverr_before));
     end
     drain_per_epoch();
+    error_flags();
     fence_figure();
     finish_run();
   endtask

@@ -268,6 +268,9 @@ module wsb_tb_chi #(
     if (chi_err_armed && chi_err_line == line) begin
       chi_err_armed = 1'b0;
       t_err[txn] = 2'b10;
+    end else if (chi_err_lines.exists(line)) begin
+      chi_err_lines.delete(line);
+      t_err[txn] = 2'b10;
     end
     plan(txn, allow_retry);
   endfunction
