@@ -30,6 +30,9 @@ module wsb_tb;
   // merges that follow a run of writes to a full set in overflow_lines
   localparam int PROBES = 8;
 
+  // full set of slice 0 in overflow_address_wait
+  localparam int OVERFLOW_SET = 20;
+
   // half lines wait this long with the timer off in every_line_open
   localparam int OPEN_WAIT_CYCLES = 100;
 
@@ -2049,6 +2052,105 @@ module wsb_tb;
     case_end("overflow_lines");
   endtask
 
+  // Overflow lines fill all but one entry of slice 0's table, each in a
+  // domain whose fence waits for a line of slice 1, so none leaves. A later
+  // write to the address of one of them must wait, with probes behind it,
+  // until that fence completes and the line leaves the table. The second
+  // round inverts the address bits of the first.
+  task automatic overflow_address_wait();
+    logic [33:0] held [OVERFLOW_ENTRIES];
+    logic [33:0] overflow [OVERFLOW_ENTRIES - 1];
+    logic [33:0] first_round [OVERFLOW_ENTRIES - 1];
+    logic [33:0] line;
+    logic [33:0] open_line;
+    int fences [$];
+    int probes [$];
+    int first;
+    int later;
+    int last;
+    int latency;
+    case_begin("overflow_address_wait");
+    wait_settled(3000);
+    chi_defaults();
+    chi_comp_delay = 10;
+    reg_write(REG_HOLD, 32'h0);
+    for (int round = 0; round < 2; round++) begin
+      chi_hold = 1'b1;
+      for (int d = 0; d < OVERFLOW_ENTRIES; d++) begin
+        held[d] = random_line(1);
+        void'(write_full(d % 2, 140, d, held[d]));
+      end
+      foreach (held[d]) begin
+        wait_held(held[d], 500);
+      end
+      chi_hold = 1'b0;
+      for (int d = 0; d < OVERFLOW_ENTRIES; d++) begin
+        fences.push_back(fence(d % 2, 150 + d, d));
+      end
+      foreach (fences[k]) begin
+        wait_accepted(fences[k], 500);
+      end
+      wait_cycles(20);
+
+      // full target set and an open line for the probes, last domain
+      first = write_full(0, 141, OVERFLOW_ENTRIES - 1, line_in_set(0, OVERFLOW_SET));
+      wait_b(first, 300);
+      latency = w_b_cycle[first] - w_aw_cycle[first];
+      for (int way = 1; way < WAYS; way++) begin
+        void'(write_full(0, 141, OVERFLOW_ENTRIES - 1, line_in_set(0, OVERFLOW_SET)));
+      end
+      open_line = line_in_set(0, OVERFLOW_SET + 1);
+      void'(write_half(0, 142, OVERFLOW_ENTRIES - 1, open_line, 1, 32'h1));
+
+      for (int k = 0; k < OVERFLOW_ENTRIES - 1; k++) begin
+        if (round == 0) begin
+          first_round[k] = line_in_set(0, OVERFLOW_SET);
+          overflow[k] = first_round[k];
+        end else begin
+          line = ~first_round[k];
+          line[4:0] = 5'(OVERFLOW_SET);
+          overflow[k] = line_in_slice(line, 0);
+        end
+        last = write_full(0, 141, k, overflow[k]);
+      end
+      wait_b(last, 500);
+      wait_cycles(40);
+
+      for (int k = 0; k < OVERFLOW_ENTRIES - 1; k++) begin
+        later = write_full(0, 141, k, overflow[k]);
+        probes.delete();
+        for (int p = 0; p < PROBES; p++) begin
+          probes.push_back(write_half(0, 142, OVERFLOW_ENTRIES - 1, open_line, 0, 32'h1 << p));
+        end
+        wait_accepted(later, 300);
+        wait_cycles(2 * (latency + WRITE_CYCLES * (1 + PROBES)));
+        if (w_state[probes[PROBES - 1]] == 2) begin
+          fail($sformatf("slice 0: a write to line %h went ahead while the line held overflow table entry %0d",
+                         overflow[k], k));
+        end
+        answer_line(held[k], 300);
+        wait_answered(probes[PROBES - 1], cycle + 500);
+        if (w_state[probes[PROBES - 1]] != 2) begin
+          fail($sformatf("slice 0: probes not answered after overflow line %h left the table", overflow[k]));
+        end
+      end
+
+      // release and close every domain
+      answer_line(held[OVERFLOW_ENTRIES - 1], 300);
+      wait_all_b(fences, 1000);
+      fences.delete();
+      for (int d = 0; d < OVERFLOW_ENTRIES; d++) begin
+        fences.push_back(fence(d % 2, 150 + d, d));
+      end
+      wait_all_b(fences, 2000);
+      fences.delete();
+      wait_settled(3000);
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("overflow_address_wait");
+  endtask
+
   // every slot of a port's response queue waits at once, holding fences of
   // both epoch parities over two rounds, and the queue takes no AW when full
   task automatic response_queue_fill(int port);
@@ -2484,6 +2586,7 @@ module wsb_tb;
     logic [33:0] line;
     start(16, 1'b1);
     overflow_lines();
+    overflow_address_wait();
     held_lookup_bypass();
     closed_line_hit();
     merge_before_read();
@@ -3009,7 +3112,7 @@ module wsb_tb;
       watchdog = 60000;
     end
     if (test_name == "merges") begin
-      watchdog = 30000;
+      watchdog = 40000;
     end
     if (test_name == "orders" || test_name == "fences") begin
       watchdog = 16000;
