@@ -19,7 +19,7 @@ draw against a bar of 85 % and passed its control draw. Setup is +25.0 ps
 at the slow corner and hold +13.7 ps at the fast corner in every mode; the
 gate-level check passed 24 of 24 and DRC its 65 windows. The figures it
 wrote to ``runs/signoff.csv`` are those already there. The nine survivors
-are listed in ``signoff/pending``; bench cases for them are being written.
+were then taken up by the bench's new cases (below).
 
 Top before the ECO round
 ------------------------
@@ -131,3 +131,48 @@ drop, project's run                 top 2.69 % VDD, 3.92 % VSS; slice
                                     0.67 %; levels 3.43 % and 4.66 %
                                     (listed)
 =================================== =========================================
+
+Bench cases for the slice's survivors
+-------------------------------------
+
+Seven cases were added to the bench (18017ee to a0cb896), written from the
+specification, each seen to fail with its survivor applied by hand to the
+RTL:
+
+============== ======================== =========================================
+run            case                     behaviour checked
+============== ======================== =========================================
+orders         every_line_open, HOLD 0  no half line reaches CHI with the timer
+                                        off; each round ends only once every
+                                        write is seen at the interconnect
+orders         tracker_line_pairs       pairs of lines of one address and epoch,
+                                        answered newest first, then oldest first
+retries        tracker_free_groups      freed groups of eight tracker entries are
+                                        all taken by new lines
+fences         every_line_held          every line of slice 0 held behind a fence
+                                        is released by its completion
+fences         completion_bypass        a fence completing while later writes of
+                                        its domain pass the decision stage
+errors         error_flags              the error flag of every (domain, epoch)
+                                        read by the drain
+merges         overflow_address_wait    a write to a live overflow line's address
+                                        waits until the line leaves the table
+============== ======================== =========================================
+
+The slice's draw with this bench, run alone (``--only lock,design,mutants``),
+caught 28 of 30 of the whole draw and 20 of 20 of the control draw, and
+failed only on the pending row, which is removed. The two survivors are
+the slice's MBIST start pulse with its reset term stuck at 1, which the top's
+pins cannot reach since the TAP raises the start only while the core reset
+holds the slice in reset, and a line timer's reset-time clear moved to
+another line, which allocation clears again (argued equivalent, not proved).
+The twelve runs pass in the sign-off bench check in 22.4 s of simulation and
+in the four-state simulator.
+
+Weaknesses of the bench found on the way, not yet mended: cases that end
+once the interconnect is quiet (merge_queue_close, merge_queue_timer,
+set_full_order, drain_per_epoch) can miss a line that still waits in a
+slice on its timer; tracker_line_pairs and tracker_free_groups rely on the
+tracker taking the lowest free entry, and completion_bypass on today's
+pipeline delays, which the specification does not fix, so what they cover
+could shrink without a failure; the fence latency is measured from Comp.
