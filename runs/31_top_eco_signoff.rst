@@ -176,3 +176,19 @@ slice on its timer; tracker_line_pairs and tracker_free_groups rely on the
 tracker taking the lowest free entry, and completion_bypass on today's
 pipeline delays, which the specification does not fix, so what they cover
 could shrink without a failure; the fence latency is measured from Comp.
+
+Sign-off runs with the new bench
+--------------------------------
+
+The slice's whole run (``-j 4 --record``, 50 minutes) on the same slice with
+the bench of 373163f::
+
+  SIGNOFF PASS wsb_slice: 27 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+Its mutant draw caught 28 of 30 and 20 of 20 (survivors 8 and 16, above);
+setup +25.0 ps, hold +13.7 ps, gate-level 24 of 24, drop 0.35 %. The
+figures it wrote are those already in ``runs/signoff.csv``.
+
+The top's levels check, run on its own after it (``--only levels``), then
+passed: the slice's run says PASS on the same GDS and RTL.

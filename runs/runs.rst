@@ -49,6 +49,7 @@ figure that includes them is an estimate.
 37  slice     sign-off run, 3feed37, four modes  +25.0        0             +13.7      n/a        n/a        12,640
 38  top       ECO round, 8fd1b14                 +5.5         0             +3.5       n/a        0          15,887
 39  top       sign-off runs, 8fd1b14, four modes +8.1         0             +1.2       n/a        n/a        15,887
+40  slice     sign-off run, 373163f, PASS        +25.0        0             +13.7      n/a        n/a        12,640
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -79,7 +80,7 @@ Records:
 - 33 and 34: the top grid's bands moved off the die-wide M6 pairs (trial,
   reverted)
 - 35 and 36: the top's cells kept off the slice arms before legalization
-- 37 to 39: the slice's whole run, the top's ECO round and the top's
+- 37 to 40: the slice's whole runs, the top's ECO round and the top's
   sign-off runs on it
 
 Other records: slice sizing at first synthesis, the early static drop of the
