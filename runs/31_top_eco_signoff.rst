@@ -192,3 +192,7 @@ figures it wrote are those already in ``runs/signoff.csv``.
 
 The top's levels check, run on its own after it (``--only levels``), then
 passed: the slice's run says PASS on the same GDS and RTL.
+
+The top's function run again with that bench (``--only lock,design,bench,
+coverage,mutants,gatesim,goals``) passed lock, design, bench (16 of 16),
+coverage and the gate-level check (24 of 24, every run on both netlists).
