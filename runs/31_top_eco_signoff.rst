@@ -194,5 +194,9 @@ The top's levels check, run on its own after it (``--only levels``), then
 passed: the slice's run says PASS on the same GDS and RTL.
 
 The top's function run again with that bench (``--only lock,design,bench,
-coverage,mutants,gatesim,goals``) passed lock, design, bench (16 of 16),
-coverage and the gate-level check (24 of 24, every run on both netlists).
+coverage,mutants,gatesim,goals``, 43 minutes) passed lock, design, bench
+(16 of 16),
+coverage (99.55 % of lines, 99.27 % of branches), the gate-level check (24
+of 24, every run on both netlists), the mutant draw (28 of 30 and 16 of 20;
+survivors 11 and 20 of the whole draw, 91, 100, 106 and 107 of the control
+draw) and goals (556 lines per 1,000 cycles, fence latency 7).
