@@ -60,6 +60,7 @@ module wsb_axil_regs (
     S_ACCEPT,
     S_EXEC,
     S_WAIT,
+    S_SETTLE,
     S_RESP
   } state_t;
 
@@ -97,6 +98,7 @@ module wsb_axil_regs (
   logic [15:0] error_count;
 
   logic write_request;
+  logic ctrl_write;
   logic table_access;
   logic address_mapped;
   logic [31:0] read_word;
@@ -111,6 +113,7 @@ module wsb_axil_regs (
   assign unused_write_bits = ^{s_axil_wdata[30:10], s_axil_wstrb[3:2]};
 
   assign write_request = s_axil_awvalid && s_axil_wvalid;
+  assign ctrl_write = !is_read && (word_addr == REG_CTRL) && !misaligned;
   assign table_access = (word_addr == REG_STREAM_DATA) && !misaligned;
   assign address_mapped = (word_addr <= REG_ERRORS) && !misaligned;
 
@@ -164,7 +167,9 @@ module wsb_axil_regs (
         end
 
         S_EXEC: begin
-          if (!table_access) begin
+          if (ctrl_write) begin
+            state <= S_SETTLE;
+          end else if (!table_access) begin
             bvalid_q <= !is_read;
             rvalid_q <= is_read;
             state <= S_RESP;
@@ -181,6 +186,13 @@ module wsb_axil_regs (
             rvalid_q <= is_read;
             state <= S_RESP;
           end
+        end
+
+        // a CTRL write is answered once the core copy of gpu_enable has
+        // reached the ports, so no AW is taken after its B
+        S_SETTLE: begin
+          bvalid_q <= 1'b1;
+          state <= S_RESP;
         end
 
         S_RESP: begin

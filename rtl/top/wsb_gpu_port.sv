@@ -1,6 +1,7 @@
 module wsb_gpu_port (
   input  logic clk,
   input  logic rst,
+  input  logic halt,
   input  logic gpu_enable,
 
   input  logic awvalid,
@@ -130,6 +131,13 @@ module wsb_gpu_port (
 
   assign aw_in = '{id: awid, addr: awaddr[39:5], len: awlen, size: awsize, burst: awburst,
                    stream: awstream, fence: awfence};
+  // The port's own registers enter reset one edge after the rest of the top,
+  // so the handshake outputs are masked with the top's reset from its first edge.
+  logic awready_q;
+  logic wready_q;
+  logic bvalid_q;
+
+  assign awready = awready_q && !halt;
   assign aw_accept = awvalid && awready;
 
   always_ff @(posedge clk) begin
@@ -196,12 +204,12 @@ module wsb_gpu_port (
   always_ff @(posedge clk) begin
     if (rst) begin
       outstanding <= '0;
-      awready <= 1'b0;
+      awready_q <= 1'b0;
       idle <= 1'b1;
     end else begin
       outstanding <= outstanding_next;
-      awready <= gpu_enable && aw_room && outstanding_room
-                 && (fence_allowed || write_waiting);
+      awready_q <= gpu_enable && aw_room && outstanding_room
+                   && (fence_allowed || write_waiting);
       idle <= (outstanding_next == '0) && !aw_accept;
     end
   end
@@ -231,17 +239,34 @@ module wsb_gpu_port (
   logic w_room;
   logic unused_w;
 
+  assign wready = wready_q && !halt;
   assign w_accept = wvalid && wready;
   assign w_count_next = w_count + {2'd0, w_edge_valid} - {2'd0, w_pop};
   assign w_room = w_accept ? (w_count_next <= 3'd2) : (w_count_next <= 3'd3);
 
+  // Beats are taken only against an AW already taken, so a beat that the
+  // GPU offers ahead of its AW stays with the GPU. A beat held here without
+  // its AW would be lost by a core reset after a quiesce, which counts AWs.
+  logic [15:0] beats_owed;
+  logic beats_due;
+
+  assign beats_due = aw_accept || (beats_owed > 16'd1) || ((beats_owed == 16'd1) && !w_accept);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_owed <= '0;
+    end else begin
+      beats_owed <= beats_owed + (aw_accept ? {8'd0, awlen} + 16'd1 : 16'd0) - {15'd0, w_accept};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       w_edge_valid <= 1'b0;
-      wready <= 1'b0;
+      wready_q <= 1'b0;
     end else begin
       w_edge_valid <= w_accept;
-      wready <= w_room;
+      wready_q <= w_room && beats_due;
     end
   end
 
@@ -446,6 +471,7 @@ module wsb_gpu_port (
   logic b_space_next;
 
   assign b_push = rsp_valid && rsp_ready;
+  assign bvalid = bvalid_q && !halt;
   assign b_pop = bvalid && bready;
 
   wsb_gpu_fifo #(
@@ -457,9 +483,9 @@ module wsb_gpu_port (
     .rst(rst),
     .push(b_push),
     .push_data({rsp_id, rsp_resp}),
-    .pop(bready),
+    .pop(b_pop),
     .head(b_head),
-    .valid(bvalid),
+    .valid(bvalid_q),
     .space(rsp_ready),
     .space_next(b_space_next),
     .count(b_count)

@@ -241,7 +241,8 @@ module wsb_top (
 
   // static controls cross the die in two register stages
   // gpu_enable is left out, because a port must stop accepting writes by the
-  // time the register write that cleared it has been answered.
+  // time the register write that cleared it has been answered. The register
+  // block holds back the B of a CTRL write by one cfg_clk cycle for this.
   logic [1:0] link_enable_stage;
   logic [1:0][9:0] hold_cycles_stage;
 
@@ -338,6 +339,7 @@ module wsb_top (
   wsb_gpu_port u_port0 (
     .clk(core_clk),
     .rst(port_rst[0]),
+    .halt(core_rst),
     .gpu_enable(gpu_enable),
     .awvalid(gpu0_awvalid),
     .awready(gpu0_awready),
@@ -398,6 +400,7 @@ module wsb_top (
   wsb_gpu_port u_port1 (
     .clk(core_clk),
     .rst(port_rst[1]),
+    .halt(core_rst),
     .gpu_enable(gpu_enable),
     .awvalid(gpu1_awvalid),
     .awready(gpu1_awready),
