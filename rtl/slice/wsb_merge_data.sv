@@ -12,6 +12,8 @@ module wsb_merge_data
   input  logic op_beats,
   output logic op_ready,
   output logic [LINES-1:0] line_busy,
+  input  logic [LINE_INDEX_BITS-1:0] queue_probe_index,
+  output logic queue_probe_busy,
   output logic full_valid,
   output logic [LINE_INDEX_BITS-1:0] full_index,
   output logic free_valid,
@@ -403,6 +405,12 @@ module wsb_merge_data
       end
     end
   end
+
+  // the same test for the line at the head of the tracker queue, from the registers directly
+  assign queue_probe_busy = (queue_valid[0] && (queue_index[0] == queue_probe_index))
+                            || (queue_valid[1] && (queue_index[1] == queue_probe_index))
+                            || (exec_valid && (exec_kind != KIND_READ) && (exec_index == queue_probe_index))
+                            || (done_valid && (done_index == queue_probe_index));
 
   assign idle = (queue_valid == '0) && !exec_valid && !second_pending && !done_valid && !free_valid;
 

@@ -31,6 +31,8 @@ module wsb_merge_tags
   output logic op_beats,
   input  logic op_ready,
   input  logic [LINES-1:0] line_busy,
+  output logic [LINE_INDEX_BITS-1:0] queue_probe_index,
+  input  logic queue_probe_busy,
   input  logic full_valid,
   input  logic [LINE_INDEX_BITS-1:0] full_index,
   input  logic free_valid,
@@ -90,6 +92,7 @@ module wsb_merge_tags
 
   // per-line state
   logic [LINES-1:0] line_valid;
+  logic [LINES-1:0] line_open;
   logic [LINES-1:0] line_ready;
   logic [LINES-1:0] line_held;
   logic [LINES-1:0] line_asked;
@@ -199,6 +202,7 @@ module wsb_merge_tags
   // stage 2 decision
   logic [SET_BITS-1:0] s2_set;
   logic [WAYS-1:0] way_valid;
+  logic [WAYS-1:0] way_open;
   logic [WAYS-1:0] way_ready;
   logic [WAYS-1:0] way_asked;
   logic [WAYS-1:0] way_hit;
@@ -229,18 +233,24 @@ module wsb_merge_tags
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way_state
     assign way_valid[w] = line_valid[w*SETS + int'(s2_set)];
+    assign way_open[w] = line_open[w*SETS + int'(s2_set)];
     assign way_ready[w] = line_ready[w*SETS + int'(s2_set)];
     assign way_asked[w] = line_asked[w*SETS + int'(s2_set)];
   end
 
   logic [WAYS-1:0] leaving_set;
+  logic [WAYS-1:0] entering_set;
+  logic queue_pop;
+  logic [LINE_INDEX_BITS-1:0] queue_head_index;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way_leaving
     assign leaving_set[w] = taken[w*SETS + int'(s2_set)];
+    assign entering_set[w] = queue_pop && (queue_head_index == {WAY_BITS'(w), s2_set});
   end
 
+  // a line stays open, ready or not, until it takes its tracker entry
   assign way_hit = s2_address_match & way_valid;
-  assign way_mergeable = way_hit & ~way_ready & s2_owner_match;
+  assign way_mergeable = way_hit & way_open & ~entering_set & s2_owner_match;
   assign way_waiting = way_hit & ~way_asked & ~leaving_set;
   assign merge_any = |way_mergeable;
   assign free_any = !(&way_valid);
@@ -505,6 +515,7 @@ module wsb_merge_tags
     logic timer_expired;
     logic made_full;
     logic freed;
+    logic entered;
     logic [WAYS-1:0] leaving;
 
     assign this_set = (apply_set == SET_BITS'(SET));
@@ -517,6 +528,7 @@ module wsb_merge_tags
     assign timer_expired = (hold_cycles != '0) && (line_timer[i] >= hold_cycles);
     assign made_full = full_valid && (full_index == LINE_INDEX_BITS'(i));
     assign freed = free_valid && (free_index == LINE_INDEX_BITS'(i));
+    assign entered = queue_pop && (queue_head_index == LINE_INDEX_BITS'(i));
 
     for (genvar w = 0; w < WAYS; w++) begin : g_leaving
       assign leaving[w] = taken[w*SETS + SET];
@@ -525,6 +537,7 @@ module wsb_merge_tags
     always_ff @(posedge clk) begin
       if (rst) begin
         line_valid[i] <= 1'b0;
+        line_open[i] <= 1'b0;
         line_ready[i] <= 1'b0;
         line_held[i] <= 1'b0;
         line_asked[i] <= 1'b0;
@@ -533,6 +546,7 @@ module wsb_merge_tags
         line_timer[i] <= '0;
       end else if (allocated) begin
         line_valid[i] <= 1'b1;
+        line_open[i] <= !apply_overflow;
         line_ready[i] <= alloc_ready_now;
         line_held[i] <= alloc_held_now;
         line_asked[i] <= 1'b0;
@@ -542,6 +556,9 @@ module wsb_merge_tags
       end else begin
         if (freed) begin
           line_valid[i] <= 1'b0;
+        end
+        if (closed_by_newer || entered) begin
+          line_open[i] <= 1'b0;
         end
         if (closed_by_newer || needed || epoch_closed || timer_expired || made_full) begin
           line_ready[i] <= 1'b1;
@@ -590,7 +607,6 @@ module wsb_merge_tags
   logic [LINE_INDEX_BITS-1:0] pick_index;
   logic pick_load;
   logic [QUEUE_BITS-1:0] queue_used;
-  logic queue_pop;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -805,12 +821,11 @@ module wsb_merge_tags
     end
   end
 
-  // tag read return, with the line's domain, epoch and fill from its flops
+  // tag read return, with the line's domain and epoch from its flops
   logic fetch_valid;
   logic [LINE_INDEX_BITS-1:0] fetch_index;
   logic [DOMAIN_BITS-1:0] fetch_domain;
   logic [EPOCH_BITS-1:0] fetch_epoch;
-  logic fetch_full;
   logic [TAG_ADDR_BITS-1:0] fetch_tag;
   logic [SET_BITS-1:0] fetch_home;
 
@@ -827,7 +842,6 @@ module wsb_merge_tags
       fetch_index <= look_index;
       fetch_domain <= line_domain[look_index];
       fetch_epoch <= line_epoch[look_index];
-      fetch_full <= line_full[look_index];
     end
   end
 
@@ -841,11 +855,17 @@ module wsb_merge_tags
   logic [LINE_INDEX_BITS-1:0] queue_index [QUEUE_DEPTH];
   logic [DOMAIN_BITS-1:0] queue_domain [QUEUE_DEPTH];
   logic [EPOCH_BITS-1:0] queue_epoch [QUEUE_DEPTH];
-  logic queue_full [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0] shifted_valid;
   logic [QUEUE_DEPTH-1:0] push_here;
 
-  assign queue_pop = queue_valid[0] && alloc_ready;
+  // A line in the queue still takes merges, so it takes its entry only once the data side holds
+  // no write into it, and its full flag is read then.
+  logic head_busy;
+
+  assign queue_head_index = queue_index[0];
+  assign queue_probe_index = queue_index[0];
+  assign head_busy = queue_probe_busy || (op_valid && (op_index == queue_index[0]));
+  assign queue_pop = queue_valid[0] && !head_busy && alloc_ready;
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
     if (k == QUEUE_DEPTH - 1) begin : g_last
@@ -874,13 +894,11 @@ module wsb_merge_tags
         queue_index[k] <= fetch_index;
         queue_domain[k] <= fetch_domain;
         queue_epoch[k] <= fetch_epoch;
-        queue_full[k] <= fetch_full;
       end else if (queue_pop && (k < QUEUE_DEPTH - 1)) begin
         queue_line[k] <= queue_line[(k+1) % QUEUE_DEPTH];
         queue_index[k] <= queue_index[(k+1) % QUEUE_DEPTH];
         queue_domain[k] <= queue_domain[(k+1) % QUEUE_DEPTH];
         queue_epoch[k] <= queue_epoch[(k+1) % QUEUE_DEPTH];
-        queue_full[k] <= queue_full[(k+1) % QUEUE_DEPTH];
       end
     end
   end
@@ -900,12 +918,12 @@ module wsb_merge_tags
   end
 
   // allocation request to the tracker
-  assign alloc_valid = queue_valid[0];
+  assign alloc_valid = queue_valid[0] && !head_busy;
   assign alloc_line = queue_line[0];
   assign alloc_index = queue_index[0];
   assign alloc_domain = queue_domain[0];
   assign alloc_epoch = queue_epoch[0];
-  assign alloc_full = queue_full[0];
+  assign alloc_full = line_full[queue_index[0]];
 
   assign idle = (line_valid == '0) && !s1_valid && !s2_valid && !apply_alloc && !op_valid && !look_valid && !fetch_valid
                 && (queue_valid == '0);

@@ -220,6 +220,8 @@ module wsb_slice (
   logic op_beats;
   logic op_ready;
   logic [LINES-1:0] line_busy;
+  logic [LINE_INDEX_BITS-1:0] queue_probe_index;
+  logic queue_probe_busy;
   logic full_valid;
   logic [LINE_INDEX_BITS-1:0] full_index;
   logic free_valid;
@@ -264,6 +266,8 @@ module wsb_slice (
     .op_beats(op_beats),
     .op_ready(op_ready),
     .line_busy(line_busy),
+    .queue_probe_index(queue_probe_index),
+    .queue_probe_busy(queue_probe_busy),
     .full_valid(full_valid),
     .full_index(full_index),
     .free_valid(free_valid),
@@ -309,6 +313,8 @@ module wsb_slice (
     .op_beats(op_beats),
     .op_ready(op_ready),
     .line_busy(line_busy),
+    .queue_probe_index(queue_probe_index),
+    .queue_probe_busy(queue_probe_busy),
     .full_valid(full_valid),
     .full_index(full_index),
     .free_valid(free_valid),

@@ -228,12 +228,40 @@ module wsb_tracker
   logic notice_b_hit;
   logic notice_c_hit;
 
+  logic comp_drain;
+  logic comp_error;
+
   assign notice_a_hit = last_a_valid && rsp_group == last_a_group;
   assign notice_b_hit = last_b_valid && rsp_group == last_b_group;
   assign notice_c_hit = last_c_valid && rsp_group == last_c_group;
-  assign fast_drain = comp_now && (|(rsp_hit & last_live) || notice_a_hit || notice_b_hit || notice_c_hit);
-  assign fast_error = |(rsp_hit & last_error) || (notice_a_hit && last_a_error) || (notice_b_hit && last_b_error)
+  assign comp_drain = |(rsp_hit & last_live) || notice_a_hit || notice_b_hit || notice_c_hit;
+  assign comp_error = |(rsp_hit & last_error) || (notice_a_hit && last_a_error) || (notice_b_hit && last_b_error)
                       || (notice_c_hit && last_c_error) || rsp_error != 2'b00;
+
+  // An entry freed by its last data flit reports the drain in the same way. Its own Comp, which
+  // came earlier, marked the entry if it carried an error.
+  logic [ENTRIES-1:0] defer_hit;
+  logic defer_notice_a;
+  logic defer_notice_b;
+  logic defer_notice_c;
+  logic defer_drain;
+  logic defer_error;
+
+  always_comb begin
+    for (int i = 0; i < ENTRIES; i++) begin
+      defer_hit[i] = defer_entry == TXN_BITS'(i);
+    end
+  end
+
+  assign defer_notice_a = last_a_valid && defer_group == last_a_group;
+  assign defer_notice_b = last_b_valid && defer_group == last_b_group;
+  assign defer_notice_c = last_c_valid && defer_group == last_c_group;
+  assign defer_drain = |(defer_hit & last_live) || defer_notice_a || defer_notice_b || defer_notice_c;
+  assign defer_error = |(defer_hit & last_error) || (defer_notice_a && last_a_error) || (defer_notice_b && last_b_error)
+                       || (defer_notice_c && last_c_error);
+
+  assign fast_drain = comp_now ? comp_drain : (defer_fire && defer_drain);
+  assign fast_error = comp_now ? comp_error : defer_error;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -568,6 +596,9 @@ module wsb_tracker
         end
         if (rsp_hit[i] && is_comp) begin
           comp_seen[i] <= 1'b1;
+        end
+        if (rsp_hit[i] && is_comp && rsp_error != 2'b00) begin
+          last_error[i] <= 1'b1;
         end
         if (sent_hit[i]) begin
           data_done[i] <= 1'b1;
