@@ -12,10 +12,33 @@ if {$enable eq "NULL"} {
   error "no net $scan_enable_port"
 }
 
+# the port whose clock reaches a flop, through the buffers synthesis added
+proc clock_port_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 20 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINVDC)x} [[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+# Flops on a clock that idles during shift stay plain, because a chain
+# through them would shift only while that clock pulses.
 set swapped 0
+set unscanned 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_(.*)$} $master_name -> edge drive flavor]} {
+    continue
+  }
+  if {[clock_port_of $inst] in $unscanned_clock_ports} {
+    incr unscanned
     continue
   }
   set scan_master [$db findMaster SDF${edge}${drive}_ASAP7_75t_$flavor]
@@ -65,7 +88,7 @@ foreach inst [$block getInsts] {
     incr plain
   }
 }
-puts "scan flops swapped: $swapped, clock gates joined to $scan_enable_port: $gates, other sequential cells: $plain"
+puts "scan flops swapped: $swapped, left plain on [join $unscanned_clock_ports {, }]: $unscanned, clock gates joined to $scan_enable_port: $gates, other sequential cells: $plain"
 if {$plain > $allowed_plain_registers} {
   error "$plain registers have no scan twin"
 }

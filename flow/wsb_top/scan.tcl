@@ -1,4 +1,7 @@
 set scan_enable_port scan_en
 
-# the TAP's 16 flops keep their asynchronous reset on trst_n and have no scan twin
-set allowed_plain_registers 16
+# The TAP runs on tck, which a tester holds still during shift, so its flops
+# stay off the chains: 16 with an asynchronous reset on trst_n, the 42-bit
+# data register and the six flops of its status synchronizers.
+set unscanned_clock_ports {tck}
+set allowed_plain_registers 64

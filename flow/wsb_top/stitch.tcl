@@ -22,8 +22,9 @@ set lockup_master DLLx1_ASAP7_75t_R
 set sync_first_stages {*stage1*}
 set enable_fanout 24
 
-# The TAP's flops keep their asynchronous reset on trst_n and have no scan twin.
-set allowed_plain_registers 16
+# The TAP's flops run on tck, which idles during shift, and have no scan twin.
+set allowed_plain_registers 64
+set plain_tree tck
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -150,6 +151,9 @@ foreach inst [$block getInsts] {
   }
   if {[$master findMTerm SI] eq "NULL" || [$master findMTerm SE] eq "NULL"} {
     lappend plain [$inst getName]
+    if {[tree_of $inst] ne $plain_tree} {
+      lappend faults "register [$inst getName] has no scan input and is not on $plain_tree"
+    }
     continue
   }
   if {![on_enable [$inst findITerm SE]]} {
