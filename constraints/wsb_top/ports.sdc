@@ -43,9 +43,10 @@ set_output_delay {*}$tck_outside -max $tap_budget [get_ports tdo]
 set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 
 # scan chains
-# Only shift mode moves data through the scan ports, so they carry the scan
-# budget there and a nominal 100 ps elsewhere, which keeps their hold checks.
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+# Only shift mode moves data through the scan ports and changes scan_en, so
+# they carry the scan budget there and a nominal 100 ps elsewhere, which
+# keeps their hold checks.
+set_input_delay {*}$core_outside -max $scan_budget [get_ports {scan_in* scan_en}]
+set_input_delay {*}$core_outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]

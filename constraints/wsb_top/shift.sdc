@@ -4,8 +4,8 @@ set cfg_period 10000
 set cfg_edges {1 2 3}
 source constraints/wsb_top/clocks.sdc
 
-# scan chains shift at the tester rate
-set_case_analysis 1 [get_ports scan_en]
+# Chains shift at the tester rate. scan_en is left free, so that its own
+# paths to every scan flop and clock gate are timed with the scan budget.
 # test mode on, every clock gate held open
 set_case_analysis 1 [get_ports test_mode]
 
