@@ -20,7 +20,7 @@ proc clock_port_of {inst} {
       return [$bterm getName]
     }
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINVDC)x} [[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINVDC)x} [[[$driver getInst] getMaster] getName]]} {
       return ""
     }
     set net [[[$driver getInst] findITerm A] getNet]
