@@ -19,7 +19,8 @@ module wsb_cfg_div (
     .clk(core_clk),
     .test_mode(test_mode),
     .rst_pin_n(cfg_rst_n),
-    .rst_n_out(cfg_rst_sync_n)
+    .rst_n_out(cfg_rst_sync_n),
+    .sampled_n()
   );
 
   assign cfg_rst_sync = !cfg_rst_sync_n;

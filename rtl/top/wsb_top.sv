@@ -132,6 +132,7 @@ module wsb_top (
 
   // core reset
   logic core_rst_n_sync;
+  logic core_rst_sampled_n;
   logic core_rst;
   logic [3:0] slice_rst_n;
 
@@ -139,10 +140,24 @@ module wsb_top (
     .clk(core_clk),
     .test_mode(test_mode),
     .rst_pin_n(core_rst_n),
-    .rst_n_out(core_rst_n_sync)
+    .rst_n_out(core_rst_n_sync),
+    .sampled_n(core_rst_sampled_n)
   );
 
   assign core_rst = !core_rst_n_sync;
+
+  // The GPU ports' registers enter reset one edge after the rest of the top,
+  // so their handshakes are masked from the top's own edge. Each port has its
+  // own copy of the synchronizer's second stage, because the synchronized
+  // reset reaches the ports' outputs too late through its fanout.
+  logic [1:0] port_halt_stage;
+  logic [1:0] port_halt;
+
+  always_ff @(posedge core_clk) begin
+    port_halt_stage <= {2{!core_rst_sampled_n}};
+  end
+
+  assign port_halt = test_mode ? {2{core_rst}} : port_halt_stage;
 
   // one stage per slice, placed beside its slice, and one per datapath
   // unit, so the synchronized reset never crosses the die in one cycle.
@@ -339,7 +354,7 @@ module wsb_top (
   wsb_gpu_port u_port0 (
     .clk(core_clk),
     .rst(port_rst[0]),
-    .halt(core_rst),
+    .halt(port_halt[0]),
     .gpu_enable(gpu_enable),
     .awvalid(gpu0_awvalid),
     .awready(gpu0_awready),
@@ -400,7 +415,7 @@ module wsb_top (
   wsb_gpu_port u_port1 (
     .clk(core_clk),
     .rst(port_rst[1]),
-    .halt(core_rst),
+    .halt(port_halt[1]),
     .gpu_enable(gpu_enable),
     .awvalid(gpu1_awvalid),
     .awready(gpu1_awready),
