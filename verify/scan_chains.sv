@@ -19,7 +19,11 @@ module verify_scan_chains #(
   int known_at [CHAINS];
   int length [CHAINS];
   logic polarity [CHAINS];
+  int checked [CHAINS];
   int mismatches [CHAINS];
+  int first_bad [CHAINS];
+  logic first_expected [CHAINS];
+  logic first_seen [CHAINS];
   int passed;
   int failed;
 
@@ -102,11 +106,28 @@ module verify_scan_chains #(
       shift('0, data_out);
     end
 
-    // alternating and per-chain data, checked against each chain's length
-    total = 0;
+    // a chain whose walking one never came out is still checked bit by bit,
+    // at the longest length measured on its level, so that its failure names
+    // a bit
     foreach (length[k]) begin
-      if (length[k] > total) begin
-        total = length[k];
+      checked[k] = length[k];
+    end
+    for (int k = 0; k < CHAINS; k++) begin
+      if (length[k] == 0) begin
+        for (int j = 0; j < CHAINS; j++) begin
+          if (level_of(j) == level_of(k) && length[j] > checked[k]) begin
+            checked[k] = length[j];
+          end
+        end
+      end
+    end
+
+    // alternating and per-chain data, bit n sent in this phase read n +
+    // length - 1 shifts later
+    total = 0;
+    foreach (checked[k]) begin
+      if (checked[k] > total) begin
+        total = checked[k];
       end
     end
     total = total + 2 * GAP;
@@ -118,9 +139,16 @@ module verify_scan_chains #(
       shift(data_in, data_out);
       for (int k = 0; k < CHAINS; k++) begin
         int sent;
-        sent = offset - length[k] + 1;
-        if (length[k] > 0 && sent >= 0 && sent < total) begin
-          if (data_out[k] !== (pattern(k, sent, total) ^ polarity[k])) begin
+        logic expected;
+        sent = offset - checked[k] + 1;
+        if (checked[k] > 0 && sent >= 0 && sent < total) begin
+          expected = pattern(k, sent, total) ^ inverts(checked[k]);
+          if (data_out[k] !== expected) begin
+            if (mismatches[k] == 0) begin
+              first_bad[k] = sent;
+              first_expected[k] = expected;
+              first_seen[k] = data_out[k];
+            end
             mismatches[k]++;
           end
         end
@@ -130,13 +158,24 @@ module verify_scan_chains #(
     report(total);
   end
 
+  // every flop passes QN to the next scan input and the lockup latches do not
+  // invert, so a chain must invert its data when its length is odd and only then
+  function automatic logic inverts(int chain_length);
+    return 1'(chain_length % 2);
+  endfunction
+
+  function automatic int level_of(int chain);
+    return (chain < TOP_CHAINS) ? 0 : 1;
+  endfunction
+
   function automatic string chain_name(int chain);
     if (chain < TOP_CHAINS) begin
-      return $sformatf("top chain %0d", chain);
+      return $sformatf("top chain %0d (scan_out[%0d])", chain, chain);
     end else if (TOP_CHAINS == 0) begin
-      return $sformatf("slice chain %0d", chain);
+      return $sformatf("slice chain %0d (scan_out[%0d])", chain, chain);
     end
-    return $sformatf("slice %0d chain %0d", (chain - TOP_CHAINS) / SLICE_CHAINS, (chain - TOP_CHAINS) % SLICE_CHAINS);
+    return $sformatf("slice %0d chain %0d (scan_out[%0d])", (chain - TOP_CHAINS) / SLICE_CHAINS,
+                     (chain - TOP_CHAINS) % SLICE_CHAINS, chain);
   endfunction
 
   task automatic report(int total);
@@ -145,23 +184,44 @@ module verify_scan_chains #(
     shortest = '{0, 0};
     longest = '{0, 0};
     for (int k = 0; k < CHAINS; k++) begin
+      string name;
+      string shifted;
       int level;
-      level = (k < TOP_CHAINS) ? 0 : 1;
-      if (length[k] == 0) begin
-        $display("FAIL scan_out[%0d] %s: %s", k, chain_name(k), known_at[k] == 0 ? "never known" : "walking one never seen");
-        failed++;
-        continue;
+      name = chain_name(k);
+      level = level_of(k);
+      if (length[k] != 0) begin
+        shifted = $sformatf("%0d flops, %s", length[k], polarity[k] ? "inverted" : "true");
+      end else begin
+        shifted = known_at[k] == 0 ? "never known" : "walking one never seen";
       end
-      $display("  scan_out[%0d] %s: %0d flops, %s, %0d mismatches in %0d bits", k, chain_name(k), length[k],
-               polarity[k] ? "inverted" : "true", mismatches[k], total);
-      if (mismatches[k] != 0) begin
-        $display("FAIL scan_out[%0d] does not carry its own pattern", k);
+      $display("  %s: %s, %0d of %0d bits wrong", name, shifted, mismatches[k], total);
+
+      if (checked[k] == 0) begin
+        $display("FAIL %s: %s, and no chain of its level shifted to check it against", name, shifted);
+        failed++;
+      end else if (mismatches[k] != 0) begin
+        string note;
+        note = "";
+        if (length[k] == 0) begin
+          note = $sformatf(", checked at %0d flops (%s)", checked[k], shifted);
+        end else if (polarity[k] !== inverts(length[k])) begin
+          note = $sformatf(", %0d flops, yet %s", length[k], polarity[k] ? "inverted" : "true");
+        end
+        $display("FAIL %s bit %0d: expected %b, seen %b, %0d of %0d bits wrong%s", name, first_bad[k],
+                 first_expected[k], first_seen[k], mismatches[k], total, note);
+        failed++;
+      end else if (length[k] == 0) begin
+        $display("FAIL %s: %s", name, shifted);
         failed++;
       end else if (known_at[k] != length[k]) begin
-        $display("FAIL scan_out[%0d] known after %0d shifts, walking one after %0d", k, known_at[k], length[k]);
+        $display("FAIL %s: known after %0d shifts, walking one after %0d", name, known_at[k], length[k]);
         failed++;
       end else begin
         passed++;
+      end
+
+      if (length[k] == 0) begin
+        continue;
       end
       if (shortest[level] == 0 || length[k] < shortest[level]) begin
         shortest[level] = length[k];
@@ -170,6 +230,7 @@ module verify_scan_chains #(
         longest[level] = length[k];
       end
     end
+
     for (int level = (TOP_CHAINS == 0) ? 1 : 0; level < 2; level++) begin
       string name;
       name = (level == 0) ? "top" : "slice";
