@@ -136,7 +136,7 @@ module scan_tb;
     .scan_out(scan_out)
   );
 
-  // shift clock, 100 MHz on core_clk and tck alike
+  // shift clock, 100 MHz
   initial begin
     shift_clk = 1'b0;
     forever begin
@@ -146,7 +146,13 @@ module scan_tb;
   end
 
   assign core_clk = shift_clk;
-  assign tck = shift_clk;
+
+  // a tester leaves the TAP idle through load and unload, with tck low and
+  // trst_n holding it in reset, so no chain may rely on a tck edge
+  assign tck = 1'b0;
+  assign trst_n = 1'b0;
+  assign tms = 1'b1;
+  assign tdi = 1'b0;
 
   // shift mode, every other input idle
   initial begin
@@ -154,9 +160,6 @@ module scan_tb;
     scan_en = 1'b1;
     core_rst_n = 1'b1;
     cfg_rst_n = 1'b1;
-    trst_n = 1'b0;
-    tms = 1'b1;
-    tdi = 1'b0;
     {gpu0_awvalid, gpu0_awid, gpu0_awaddr, gpu0_awlen, gpu0_awsize, gpu0_awburst, gpu0_awstream, gpu0_awfence} = '0;
     {gpu0_wvalid, gpu0_wdata, gpu0_wstrb, gpu0_wlast, gpu0_bready} = '0;
     {gpu1_awvalid, gpu1_awid, gpu1_awaddr, gpu1_awlen, gpu1_awsize, gpu1_awburst, gpu1_awstream, gpu1_awfence} = '0;
