@@ -169,9 +169,10 @@ GPU write ports
 ===============
 
 The ports follow AXI4 write channels with the additions ``awstream`` and
-``awfence``. ``wready`` may stay low until the AW of the beat has been taken.
-A port takes no AW while ``CTRL.gpu_enable`` is 0, while its response queue
-holds 64 responses, or while it presents a fourth open fence of one domain.
+``awfence``. A port takes no W beat ahead of the AW it belongs to, so
+``wready`` stays low until that AW has been taken. A port takes no AW while
+``CTRL.gpu_enable`` is 0, while its response queue holds 64 responses, or
+while it presents a fourth open fence of one domain.
 
 .. list-table::
    :header-rows: 1
@@ -212,8 +213,9 @@ transmitter and RSP as receiver. Link credits are up to 15 per channel.
   ``txlinkactiveack``.
 * RX activation. ``rxlinkactiveack`` follows ``rxlinkactivereq``. After the
   ack rises the slice grants 15 credits, one per cycle.
-* RX flow. The slice consumes a response in the cycle it registers it and
-  returns its credit at once.
+* RX flow. The slice consumes a response in the cycle it registers it. The
+  credit goes back at once, or behind the credits still owed (the 15 of
+  activation or earlier returns), one per cycle.
 * RX deactivation. After ``rxlinkactivereq`` falls the slice takes
   RespLCrdReturn flits (RSP opcode 0x00) until all 15 credits are back, then
   lowers ``rxlinkactiveack``.
@@ -321,20 +323,28 @@ as 0. A write to a read-only register is answered OKAY and has no effect.
      - RW
      - 0x0000_0003
      - [0] ``gpu_enable``, the GPU ports accept AW. [1] ``link_enable``, the
-       CHI links are brought up
+       CHI links are brought up. The B of a write to ``CTRL`` is raised one
+       ``cfg_clk`` cycle later than for the other registers
    * - 0x008
      - ``STATUS``
      - RO
      -
      - [0] ``idle``, no write or fence is held anywhere in the block and no
-       response is pending. [4:1] CHI link of slice 0 to 3 up, with both
-       directions in RUN. [8] core in reset
+       response is pending. It reads 0 while the core is in reset, and while
+       a slice takes its TX link down and returns its credits (from about 7
+       cycles after ``txlinkactivereq`` falls until about 13 cycles after the
+       partner lowers ``txlinkactiveack``). A W beat offered ahead of its AW
+       is not taken, so it is never held. [4:1] CHI link of slice 0 to 3 up,
+       with both directions in RUN. [8] core in reset
    * - 0x00C
      - ``HOLD``
      - RW
      - 64
-     - [9:0] ``close_hold_cycles``, cycles a merging line waits before it is
-       ready, 0 for no timer
+     - [9:0] ``close_hold_cycles``, cycles from a line's allocation until it
+       is ready (a merge does not restart the timer), 0 for no timer. A new
+       value applies to every line that is not yet ready, also to lines that
+       waited while ``HOLD`` was 0, so each is ready within the new value's
+       cycles
    * - 0x010
      - ``STREAM_INDEX``
      - RW
@@ -346,12 +356,13 @@ as 0. A write to a read-only register is answered OKAY and has no effect.
      - unmapped
      - A write with ``wdata[31]`` 0 maps stream ``STREAM_INDEX`` to domain
        ``wdata[4:0]``, and one with ``wdata[31]`` 1 unmaps it. A read gives
-       [31] valid and [4:0] domain
+       [31] valid and [4:0] domain, 0 when the stream is unmapped
    * - 0x018
      - ``ERRORS``
      - RO
      - 0
-     - [15:0] SLVERR responses sent on the GPU ports, saturating
+     - [15:0] SLVERR responses sent on the GPU ports, each counted at its B
+       handshake, saturating
 
 A ``STREAM_DATA`` access while the core is in reset answers SLVERR and does
 nothing, and so does one that is still waiting for the table when the core
@@ -385,7 +396,9 @@ not listed acts as BYPASS.
    * - 0x8
      - MBIST_START
      - 1
-     - Update-DR with 1 starts all five engines
+     - Update-DR with 1 starts the five engines once. A further start does
+       not start them again until MBIST_RESET or Test-Logic-Reset, and done
+       and the fail bits keep the earlier result
    * - 0x9
      - MBIST_STATUS
      - 42
@@ -523,7 +536,8 @@ and every output comes straight from one.
    * - ``mbist_start``
      - in
      - 1
-     - level, the engine starts on its rising edge while ``rst_n`` is low
+     - level, held high by the TAP from a start until ``mbist_rst``, and the
+       engine starts on its rising edge while ``rst_n`` is low
    * - ``mbist_done``
      - out
      - 1
@@ -558,11 +572,11 @@ Two domains on one line
    for its own domain's fence.
 
 A merge against an issue of that line
-   A line accepts merges until it takes a tracker entry. A write that reaches
-   the merge stage in the cycle in which the line takes its entry either
-   merges into it or allocates a new line that issues after it. Either is
-   correct and the choice is free. Both give the same final bytes and differ
-   only in the number of WriteUniques.
+   A line accepts merges until it takes its tracker entry, whether it is
+   ready or not. A write that reaches the merge stage in the cycle in which
+   the line takes its entry either merges into it or allocates a new line
+   that issues after it. Either is correct and the choice is free. Both give
+   the same final bytes and differ only in the number of WriteUniques.
 
 A write to a full set
    When every line of the write's set is ready and none of them is an older
@@ -592,7 +606,8 @@ A table write during traffic
    after a remapping are ordered by the fences of their own domains only, so
    software fences the old domain first when order across the change matters.
    A ``HOLD`` write applies to timers from a cycle that is free. A
-   ``CTRL.gpu_enable`` write of 0 stops new AWs and lets accepted ones finish.
+   ``CTRL.gpu_enable`` write of 0 stops new AWs and lets accepted ones finish,
+   and no AW is taken after its B handshake.
 
 One AXI ID across slices
    Writes of one ID may go to different slices and be acknowledged in any
