@@ -99,9 +99,12 @@ Data flow in a slice
    ``close_hold_cycles`` (0 turns the timer off). An overflow line is ready
    from the start. A ready line requests a tracker entry only when its
    ``after_mask`` is zero and its epoch is the domain's oldest epoch that has
-   not completed. Taking the entry ends its time open for merging. The lookup
-   that hands lines to the tracker takes the line of a stalled write first,
-   then overflow lines, then the others in round-robin order.
+   not completed. Readiness does not close a line to merging. A line accepts
+   merges until it takes its tracker entry, also while it waits in the queue
+   ahead of the tracker, and a line in that queue takes its entry only after
+   the merge writes into it have finished. The lookup that hands lines to
+   the tracker takes the line of a stalled write first, then overflow lines,
+   then the others in round-robin order.
 #. Tracker (``wsb_issue``). ``TRACKER_ENTRIES`` entries hold the line address,
    the merge line index, domain, epoch and whether the line is full. An age
    matrix orders them. Every allocation, issue and completion compares a line
@@ -142,8 +145,8 @@ all of the following hold:
 * the overflow table has a free entry.
 
 Otherwise it stalls as described above, and the oldest line of the set is
-made ready. A set that still holds an open line therefore behaves as before,
-and only a backlog of closed lines overflows.
+made ready. A set that still holds a line that is not ready therefore
+behaves as before, and only a backlog of ready lines overflows.
 
 An overflow line is any free line of the store, in whichever set it lies.
 Its beats go to its own rows ``{way, set, half}`` as for any line, and its tag
@@ -306,12 +309,32 @@ it is in reset.
 Core reset
 ----------
 
-A core reset takes effect at the top two ``core_clk`` edges after the pin falls
-and in the slices one edge later, so the pin must be low for at least four
-core cycles. Taken alone in mid-traffic it does the following.
+The table gives the ``core_clk`` edge after the pin's fall from which each
+copy of the core reset is asserted. The logic behind it is cleared at the
+next edge. The pin must be low for at least four core cycles.
 
-* The GPU ports drop ``awready``, ``wready`` and ``bvalid``. Writes and fences
-  that were accepted and not yet answered are lost and get no B.
+.. list-table::
+   :header-rows: 1
+
+   * - copy
+     - mission mode
+     - ``test_mode``
+   * - top (synchronized reset)
+     - 2
+     - 0, with the pin
+   * - GPU ports' registers, slices' ``rst_n``
+     - 3
+     - 1
+   * - slice logic (its own reset register)
+     - 4
+     - 2
+
+Taken alone in mid-traffic, a core reset does the following.
+
+* The GPU ports' ``awready``, ``wready`` and ``bvalid`` are forced low from the
+  edge at which the reset takes effect at the top, so no handshake completes
+  after that edge. Writes and fences that were accepted and not yet answered
+  are lost and get no B.
 * Each slice clears its tracker, merge lines and credit counters. Its CHI links
   fall to STOP at once, without the deactivation handshake, and every
   transaction in flight on them is lost. The interconnect's side of each link
@@ -348,8 +371,8 @@ After release the toggle runs and ``cfg_clk`` returns to half rate. The reset
 of the ``cfg_clk`` logic itself comes from a three-flop shift register on
 ``cfg_clk``, cleared by the synchronized level and shifting in ones, so the
 ``cfg_clk`` logic leaves reset only after three ``cfg_clk`` edges at half rate.
-About eight core cycles pass from the pin's release to the first accepted
-transfer.
+An access offered at release is taken at the tenth ``core_clk`` edge after
+the pin rises.
 
 Taken alone in mid-traffic, a configuration reset does the following.
 
@@ -394,7 +417,7 @@ Modes
      - mission
    * - ``shift``
      - ``core_clk`` 10 ns, ``cfg_clk`` equal to it, ``tck``
-     - ``scan_en`` 1, ``test_mode`` 1
+     - ``test_mode`` 1, ``scan_en`` left free so that its paths are timed
      - scan load and unload at 100 MHz, every clock gate open
    * - ``capture``
      - ``core_clk`` 0.8333 ns, ``cfg_clk``, ``tck``
@@ -496,8 +519,10 @@ Quiesce
 
 A core reset loses nothing when it follows this sequence.
 
-#. Write ``CTRL.gpu_enable`` to 0. The ports stop accepting AW. Beats and
-   responses of accepted writes still flow.
+#. Write ``CTRL.gpu_enable`` to 0. The ports take no AW after the B of this
+   write. Beats and responses of accepted writes still flow, and a beat that
+   the GPU presents before its AW stays with the GPU through the quiesce and
+   the core reset.
 #. Wait for ``STATUS.idle``. Every accepted write and fence has been answered
    and every line has completed on CHI.
 #. Write ``CTRL.link_enable`` to 0. Each slice, once idle, lowers
@@ -744,9 +769,12 @@ the same cycle, which missed the clock at global route. Contention adds one cycl
 for each B that the port's response selection takes ahead of the fence, one
 for each cycle in which ``bready`` is low, one for each ``drain_`` of another
 (d, e) that the slice registers first, and the wait until the domain's
-previous fence has completed. When Comp comes before DBIDResp, the path starts
-when the slice sends the second data flit. ``FIGURE fence_latency_cycles``
-counts uncontended fences only.
+previous fence has completed. When the entry is freed by its second data flit
+instead (Comp before DBIDResp, or CompDBIDResp), the slice reports the drain
+at once, with the epoch's error flag, and ``bvalid`` follows 5 cycles after
+the cycle in which that flit is on ``chiS_txdat``. A fence whose domain has no
+write in flight is answered 20 or 21 cycles after its AW, without contention.
+``FIGURE fence_latency_cycles`` counts uncontended fences only.
 
 Throughput
 ----------
@@ -793,9 +821,12 @@ are spread over the slices by the hash, and each GPU port and the tagger take
 requests in order, so a burst of lines to one slice whose tracker is full
 holds back lines to the others. The measured figures are in the run records.
 A second run at L = 344 reports the figure at the edge, where the bound is
-exactly 500. The ports (one line per cycle) and each slice's tag pipeline and
-CHI data channel (one line every two cycles) are faster than the tracker at
-these latencies.
+exactly 500. A slice alone carries one line every four cycles, because each
+line's two beats are written into the data banks and read back for CHI
+through their single port. With every line sent to one slice the bench
+carried 250 lines per 1,000 cycles at L of 20, 60 and 120 cycles. The four
+slices together and the two ports together each take one line per cycle,
+which is faster than the tracker at these latencies.
 
 Power
 =====
@@ -828,9 +859,11 @@ offset so that a pair runs astride the response-queue SRAMs. The bands take
 Test
 ====
 
-Every flop outside the TAP is a scan flop. The slice has 16 chains and the top
-8, with the lengths at each level within 2% of each other, stitched in
-placement order after the first global placement. Clock gates take ``scan_en``
+Every flop is a scan flop except the TAP's flops on ``tck`` (controller,
+instruction and data registers, status synchronizer), which are on no chain.
+The slice has 16 chains and the top 8, with the lengths at each level within
+2% of each other, stitched in placement order after the first global
+placement. Clock gates take ``scan_en``
 on their test enable. A lockup latch (``DLLx1``) ends each slice chain before
 its ``scan_out``, and one stands wherever a top chain passes between clock
 gates of different branches. Scan ports are in the RTL with outputs tied low
@@ -841,11 +874,13 @@ Each slice has a March C- engine (``wsb_mbist``) for its nine SRAMs and the
 top has one for its three. An engine drives every wrapper of its level in
 parallel over addresses 0 to 255, and a wrapper acts only on addresses below
 its depth. March C- is up(w0), up(r0,w1), up(r1,w0), down(r0,w1), down(r1,w0),
-up(r0) with all-0 and all-1 data, ten operations per address, so a run takes
-2,560 core cycles and a few more to start and report. The TAP starts all five engines together and reads one done
-bit and 39 per-macro fail bits. The engines run only while ``core_rst_n`` holds
-the mission logic in reset, and they have their own reset from the TAP side, so
-BIST never meets mission traffic. A start while the core is out of reset is
+up(r0) with all-0 and all-1 data, ten operations per address. With ``tck`` at
+50 MHz a run takes 2,616 core cycles from the ``tck`` edge that enters
+Update-DR of MBIST_START until done reads 1 in MBIST_STATUS. The TAP starts
+all five engines together and reads one done bit and 39 per-macro fail
+bits. The engines run only while ``core_rst_n`` holds the mission logic in
+reset, and they have their own reset from the TAP side, so BIST never meets
+mission traffic. A start while the core is out of reset is
 refused and flagged in the status. ``core_rst_n`` must stay low until the
 status reads done, because the engines own the macros while they run.
 
@@ -896,7 +931,7 @@ a larger slice, and overflow lines in the merge store took its place.
 Changes to the RTL since the freeze:
 
 ========= ==============================================================
-commit    change and the failing test behind it
+commit    change and the fault behind it
 ========= ==============================================================
 62a5e3c   The slice's internal checks wait until reset has acted once.
           The top's gate-level runs start the slices' RTL from random
@@ -908,4 +943,16 @@ commit    change and the failing test behind it
           500, because a set full of lines waiting for tracker entries
           stopped its slice and, through the in-order tagger, the other
           slices' supply.
+e2a741c   The GPU ports take no W beat ahead of its AW and mask
+          ``awready``, ``wready`` and ``bvalid`` with the top's reset,
+          and the B of a CTRL write waits one ``cfg_clk`` cycle. A
+          quiesce could end with a beat held in a port, which the core
+          reset then lost, the ports took requests at edges 3 and 4
+          after the pin fell, and one more AW could be taken after the
+          B that cleared ``gpu_enable``.
+ff35d89   An entry freed by its second data flit reports the drain at
+          once, and a line takes merges until it takes its tracker
+          entry. Such fences completed 10 cycles after the flit, against
+          the 7 allowed, and a write to a line that its timer, its epoch
+          or a fence had made ready started a second WriteUnique.
 ========= ==============================================================
