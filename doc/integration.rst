@@ -30,8 +30,10 @@ The AXI4-Lite manager must run on ``core_clk`` and use ``s_axil_phase``. It
 changes its ``s_axil_*`` outputs only at the ``core_clk`` edge that ends a
 cycle with ``s_axil_phase`` high, and samples the block's ``s_axil_*``
 outputs at the same edges. Its paths are then timed as single-cycle paths of
-``cfg_clk``. While the configuration reset is asserted, ``s_axil_phase`` is
-high in every cycle and the port's ready and valid outputs are low.
+``cfg_clk``. From the fourth ``core_clk`` edge after ``cfg_rst_n`` falls at
+the latest, ``s_axil_phase`` is high in every cycle and the port's ready and
+valid outputs are low. After ``cfg_rst_n`` rises, ``s_axil_phase`` alternates
+again from the third edge.
 
 Resets
 ======
@@ -98,6 +100,22 @@ BIST is run through the TAP with ``core_rst_n`` held low for the whole run.
 #. Read MBIST_STATUS (IR 0x9) until bit 0 (done) is 1.
 #. Check bit 1 (refused) and the 39 fail bits, then release ``core_rst_n``.
 
+Scan test
+=========
+
+Scan runs with ``test_mode`` held at 1, so each reset synchronizer passes its
+pin straight through and the tester holds ``core_rst_n`` and ``cfg_rst_n``
+steady around the capture edges.
+
+#. Shift. Set ``scan_en`` to 1 and pulse ``core_clk`` at up to 100 MHz.
+   ``scan_en`` holds every clock gate open, so ``cfg_clk`` follows
+   ``core_clk``.
+#. Capture. Set ``scan_en`` to 0 and give the capture pulses on ``core_clk``
+   at up to 1.2 GHz.
+
+The TAP's flops run on ``tck`` and are on no chain, so ``tck`` and ``trst_n``
+may idle at a constant level through shift and capture.
+
 Pins and power
 ==============
 
@@ -137,10 +155,9 @@ Hand-off views
 
 ``make wsb_slice_views`` builds the slice's GDS, abstract, Liberty views at
 the slow, typical and fast corners, netlist and DEF under
-``build/wsb_slice/``. The top's views are not built yet: the top has been
-carried to global route, not to a routed database. The scan chains are read
-from the netlists, in which each chain runs from ``scan_in`` to ``scan_out``
-through its lockup latch.
+``build/wsb_slice/``. The top's LEF and Liberty views are not built. The scan
+chains are read from the netlists, in which each chain runs from ``scan_in``
+to ``scan_out`` through its lockup latch.
 
 Estimates
 =========
