@@ -159,6 +159,9 @@ What the models leave out
 
 - Epoch wrap. Epochs are not modular and one fence per domain is open at most, so the two-bit counter, the third
   open fence and the fourth fence's port stall are not covered.
+- Merges into a ready line. The pipeline model closes a line to merging when it becomes ready, while the RTL
+  keeps it open until it takes its tracker entry and holds it in the queue ahead of the tracker until the merge
+  writes into it have finished.
 - Link-layer credits, link activation and the register stages between the slices and the pins.
 - The two data flits of a line are one message in the message model and one read in the pipeline model.
 - B ordering per AXI ID and the response queues.
@@ -173,12 +176,13 @@ Decisions the specification must state
 
 The models needed the rules below, which the slice behaviour in the specification does not yet give in this form.
 
-#. A line is closed to merging as soon as it becomes ready, for every readiness cause, and not only when a newer
-   line of its address is allocated.
+#. A line is closed to merging when a newer line of its address is allocated and when it takes its tracker
+   entry, and an overflow line is closed from the start. The models close a line earlier, as What the models
+   leave out says.
 #. The compare registers the address match of every valid way, closed lines included, because the allocation
    needs them to close older lines and to build the after mask. The merge takes only a matching line that is
-   still open at the allocation stage, so a line closed by the timer, the epoch close, a full line or a newer line
-   is never merged into, even when it has the same domain and epoch.
+   still open at the allocation stage, so a line closed by a newer line is never merged into, even when it has
+   the same domain and epoch.
 #. Every tag write is bypassed into the requests in the read and the compare stages, including a request held in
    the compare stage behind a stalled write. A bypass of only the write in flight into the SRAM is not enough.
 #. A data read of a line waits while a first write or a merge into that line is still pending at the data banks
