@@ -519,10 +519,9 @@ Quiesce
 
 A core reset loses nothing when it follows this sequence.
 
-#. Write ``CTRL.gpu_enable`` to 0. The ports take no AW after the B of this
-   write. Beats and responses of accepted writes still flow, and a beat that
-   the GPU presents before its AW stays with the GPU through the quiesce and
-   the core reset.
+#. Write ``CTRL.gpu_enable`` to 0. The ports stop accepting AW. Beats and
+   responses of accepted writes still flow, and a beat that the GPU presents
+   before its AW stays with the GPU through the quiesce and the core reset.
 #. Wait for ``STATUS.idle``. Every accepted write and fence has been answered
    and every line has completed on CHI.
 #. Write ``CTRL.link_enable`` to 0. Each slice, once idle, lowers
