@@ -862,12 +862,11 @@ Every flop is a scan flop except the TAP's flops on ``tck`` (controller,
 instruction and data registers, status synchronizer), which are on no chain.
 The slice has 16 chains and the top 8, with the lengths at each level within
 2% of each other, stitched in placement order after the first global
-placement. Clock gates take ``scan_en``
-on their test enable. A lockup latch (``DLLx1``) ends each slice chain before
-its ``scan_out``, and one stands wherever a top chain passes between clock
-gates of different branches. Scan ports are in the RTL with outputs tied low
-until stitching. Top scan bit 8 + 16 s + c is chain c of slice s, and bits 7
-to 0 are the top's chains.
+placement. Clock gates take ``scan_en`` on their test enable. A lockup latch
+(``DLLx1``) ends each slice chain before its ``scan_out``, and one stands
+wherever a top chain passes between clock gates of different branches. Scan
+ports are in the RTL with outputs tied low until stitching. Top scan bit
+8 + 16 s + c is chain c of slice s, and bits 7 to 0 are the top's chains.
 
 Each slice has a March C- engine (``wsb_mbist``) for its nine SRAMs and the
 top has one for its three. An engine drives every wrapper of its level in
@@ -879,9 +878,9 @@ Update-DR of MBIST_START until done reads 1 in MBIST_STATUS. The TAP starts
 all five engines together and reads one done bit and 39 per-macro fail
 bits. The engines run only while ``core_rst_n`` holds the mission logic in
 reset, and they have their own reset from the TAP side, so BIST never meets
-mission traffic. A start while the core is out of reset is
-refused and flagged in the status. ``core_rst_n`` must stay low until the
-status reads done, because the engines own the macros while they run.
+mission traffic. A start while the core is out of reset is refused and
+flagged in the status. ``core_rst_n`` must stay low until the status reads
+done, because the engines own the macros while they run.
 
 Protocol models
 ===============
