@@ -953,4 +953,8 @@ ff35d89   An entry freed by its second data flit reports the drain at
           entry. Such fences completed 10 cycles after the flit, against
           the 7 allowed, and a write to a line that its timer, its epoch
           or a fence had made ready started a second WriteUnique.
+89f4669   Each GPU port masks its handshakes with a second stage of the
+          core reset synchronizer of its own. The mask through the
+          synchronized reset's fanout put the synchronizer on the ports'
+          output paths, 19 ps over the clock in synthesis' estimate.
 ========= ==============================================================
