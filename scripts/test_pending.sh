@@ -1,0 +1,103 @@
+#!/bin/bash
+# CI's judgement of a failed own check against its pending row must fail on a
+# doctored copy of the check's output, and pass on the output itself.
+# usage: scripts/test_pending.sh TOP_FLOW_LOG TOP_SETUP_REPORT SLICE_FIGURES SLICE_RULE_REPORT FLAT_TIMING_LOG
+set -uo pipefail
+top_flow_log=$1
+top_setup_report=$2
+slice_figures=$3
+slice_rule_report=$4
+flat_timing_log=$5
+source scripts/ci.sh
+work=$(mktemp -d)
+trap 'rm -rf $work' EXIT
+failed=0
+
+expect() {
+  local want=$1 label=$2
+  shift 2
+  local verdict=pass
+  "$@" > $work/judged.log 2>&1 || verdict=fail
+  if [ $verdict = $want ]; then
+    local shown
+    shown=$(grep -m1 -E '^(not |past |unreadable |no )' $work/judged.log || tail -1 $work/judged.log)
+    echo "ok   $label: $verdict, $shown"
+  else
+    echo "MISS $label: $verdict where $want was due"
+    sed 's/^/       /' $work/judged.log | tail -8
+    failed=$((failed + 1))
+  fi
+}
+
+for input in $top_flow_log $top_setup_report $slice_figures $slice_rule_report $flat_timing_log; do
+  if [ ! -f $input ]; then
+    echo "MISS input $input is not there"
+    failed=$((failed + 1))
+  fi
+done
+
+# every own row must give a figure that can be read
+own_rows() {
+  local key rows=0 bad=0
+  for key in $(awk '$1 !~ /:/ && $1 !~ /^#/ {print $1}' $pending); do
+    rows=$((rows + 1))
+    listed $key > /dev/null || { echo "unreadable row: $key: $(listed $key)"; bad=1; }
+  done
+  echo "$rows own rows read"
+  return $bad
+}
+
+with_pending() {
+  local pending=$1
+  shift
+  "$@"
+}
+
+expect pass "own rows of signoff/pending" own_rows
+sed 's/^\(wsb_slice_flow_router_markers  \){<= 870}/\1about 870 markers,/' $pending > $work/pending_bare
+expect fail "router row without its figure" with_pending $work/pending_bare own_rows
+expect fail "router markers under that row" with_pending $work/pending_bare router_markers wsb_slice $slice_figures
+sed 's/^\(wsb_slice_flow_router_markers  \){<= 870}/\1{< 870}/' $pending > $work/pending_bad
+expect fail "router row with a bound that cannot be read" with_pending $work/pending_bad router_markers wsb_slice $slice_figures
+
+# the top's check_setup report, with one unclocked register more, and with one
+# listed object gone
+expect pass "top's check_setup report" judge_items wsb_top flow $top_flow_log $top_setup_report
+cp $top_setup_report $work/setup_unclocked.txt
+printf 'Warning: There is 1 unclocked register/latch pin.\n  u_fence.unclocked_q$_DFF_P_/CLK\n' >> $work/setup_unclocked.txt
+expect fail "one unclocked register more at the top" judge_items wsb_top flow $top_flow_log $work/setup_unclocked.txt
+awk '/^  / && !done {done = 1; next} {print}' $top_setup_report > $work/setup_fewer.txt
+expect fail "one listed endpoint gone from the report" judge_items wsb_top flow $top_flow_log $work/setup_fewer.txt
+
+# the slice's router markers, with 50 shorts away from the notch, and with 50
+# notch markers more than the row
+expect pass "slice's router markers" router_markers wsb_slice $slice_figures
+awk '/^router markers / {sub(/markers +[0-9]+/, "markers   " $3 + 50)} {print}' $slice_figures > $work/figures_shorts.txt
+expect fail "50 router shorts inside the slice" router_markers wsb_slice $work/figures_shorts.txt
+awk '/^router markers / {sub(/[0-9]+, [0-9]+ of them/, ($3 + 50) ", " ($4 + 50) " of them")} {print}' \
+  $slice_figures > $work/figures_notch.txt
+expect fail "50 notch markers past the row" router_markers wsb_slice $work/figures_notch.txt
+
+# the slice's rule check, one marker past the row
+expect pass "slice's rule check" rule_markers wsb_slice $slice_rule_report
+ceiling=$(listed wsb_slice_flow_rule_markers | sed -n 's/^<= \([0-9]*\)$/\1/p')
+sed -E "s/^(markers +)[0-9]+/\1$((${ceiling:-0} + 1))/" $slice_rule_report > $work/rule_more.txt
+expect fail "rule check one marker past the row" rule_markers wsb_slice $work/rule_more.txt
+
+# the flat timing, with a port path 5 ps worse than the row, a port skew 5 ps
+# past it, and a failing path between registers
+expect pass "flat timing" judge_cross flat_timing $flat_timing_log
+floor=$(listed flat_timing_setup | sed -n 's/^>= \(-*[0-9.]*\) ps$/\1/p')
+worse=$(awk -v floor=${floor:-0} 'BEGIN {printf "%.1f", floor - 5}')
+sed -E "s#^(PASS|FAIL) setup/func/slow WNS [-0-9.]+ ps#FAIL setup/func/slow WNS $worse ps#" $flat_timing_log > $work/timing_setup.txt
+expect fail "port path 5 ps worse than the row" judge_cross flat_timing $work/timing_setup.txt
+skew=$(listed flat_timing_port_skew | sed -n 's/.*slow <= \([0-9.]*\) ps.*/\1/p')
+wider=$(awk -v skew=${skew:-0} 'BEGIN {printf "%.1f", -skew - 5}')
+sed -E "0,/^(PASS|FAIL) port_skew\/slow\//s/^(PASS|FAIL) (port_skew\/slow\/[^ ]+ .*capture less launch )[-0-9.]+ to/FAIL \2$wider to/" \
+  $flat_timing_log > $work/timing_skew.txt
+expect fail "port skew 5 ps past the row" judge_cross flat_timing $work/timing_skew.txt
+sed -E 's#^PASS (registers_setup/func/slow) worst [-0-9.]+ ps#FAIL \1 worst -1.0 ps#' $flat_timing_log > $work/timing_registers.txt
+expect fail "path between registers at -1.0 ps" judge_cross flat_timing $work/timing_registers.txt
+
+echo "pending row tests: $failed missed"
+[ $failed -eq 0 ]
