@@ -80,7 +80,7 @@ make --no-print-directory cross-check-tests || failed=$((failed + 1))
 # CI's judgement against the pending rows, on this run's outputs
 scripts/test_pending.sh build/ci/wsb_top_flow_items.log $(dirname $top_def)/check_setup_route.txt \
   $(dirname $slice_routed_def)/6_final_figures.txt $(dirname $slice_routed_def)/6_final_check_drc.txt \
-  build/checks/flat_timing.txt || failed=$((failed + 1))
+  build/checks/flat_timing.txt $(dirname $top_def)/top_ir.txt || failed=$((failed + 1))
 
 echo "check tests: $failed missed"
 [ $failed -eq 0 ]

@@ -1,13 +1,14 @@
 #!/bin/bash
 # CI's judgement of a failed own check against its pending row must fail on a
 # doctored copy of the check's output, and pass on the output itself.
-# usage: scripts/test_pending.sh TOP_FLOW_LOG TOP_SETUP_REPORT SLICE_FIGURES SLICE_RULE_REPORT FLAT_TIMING_LOG
+# usage: scripts/test_pending.sh TOP_FLOW_LOG TOP_SETUP_REPORT SLICE_FIGURES SLICE_RULE_REPORT FLAT_TIMING_LOG TOP_IR_REPORT
 set -uo pipefail
 top_flow_log=$1
 top_setup_report=$2
 slice_figures=$3
 slice_rule_report=$4
 flat_timing_log=$5
+top_ir=$6
 source scripts/ci.sh
 work=$(mktemp -d)
 trap 'rm -rf $work' EXIT
@@ -42,7 +43,7 @@ expect_fail() {
   fi
 }
 
-for input in $top_flow_log $top_setup_report $slice_figures $slice_rule_report $flat_timing_log; do
+for input in $top_flow_log $top_setup_report $slice_figures $slice_rule_report $flat_timing_log $top_ir; do
   if [ ! -f $input ]; then
     echo "MISS input $input is not there"
     failed=$((failed + 1))
@@ -111,6 +112,13 @@ sed -E "0,/^(PASS|FAIL) port_skew\/slow\//s/^(PASS|FAIL) (port_skew\/slow\/[^ ]+
 expect_fail "port skew 5 ps past the row" "(${wider#-} ps is past" judge_cross flat_timing $work/timing_skew.txt
 sed -E 's#^PASS (registers_setup/func/slow) worst [-0-9.]+ ps#FAIL \1 worst -1.0 ps#' $flat_timing_log > $work/timing_registers.txt
 expect_fail "path between registers at -1.0 ps" "not listed: flat_timing_registers_setup" judge_cross flat_timing $work/timing_registers.txt
+
+# the top's drop, with VSS 0.1 % past the row
+expect_pass "top's drop" top_drop $top_ir
+bound=$(listed ir_levels_top | sed -n 's/.*VSS <= \([0-9.]*\) %.*/\1/p')
+higher=$(awk -v bound=${bound:-0} 'BEGIN {printf "%.2f", bound + 0.1}')
+sed -E "s/^(VSS +worst [0-9.]+ mV \()[0-9.]+%/\1$higher%/" $top_ir > $work/top_ir_higher.txt
+expect_fail "top's VSS drop 0.1 % past the row" "($higher % is past" top_drop $work/top_ir_higher.txt
 
 echo "pending row tests: $failed missed"
 [ $failed -eq 0 ]
