@@ -26,8 +26,8 @@ expect_pass() {
   fi
 }
 
-# The judgement must fail, and for the doctored item: its output must hold
-# the pattern, so that a fault of the input itself does not count.
+# The judgement must fail on the doctored item itself, so its output must
+# hold the pattern. A fault that the input had already does not count.
 expect_fail() {
   local label=$1 pattern=$2
   shift 2
@@ -68,10 +68,10 @@ with_pending() {
 }
 
 expect_pass "own rows of signoff/pending" own_rows
-sed 's/^\(wsb_slice_flow_router_markers  \){<= 870}/\1about 870 markers,/' $pending > $work/pending_bare
+sed -E 's/^(wsb_slice_flow_router_markers +)\{[^}]*\}/\1about 870 markers,/' $pending > $work/pending_bare
 expect_fail "router row without its figure" "unreadable row: wsb_slice_flow_router_markers" with_pending $work/pending_bare own_rows
 expect_fail "router markers under that row" "unreadable row: wsb_slice_flow_router_markers" with_pending $work/pending_bare router_markers wsb_slice $slice_figures
-sed 's/^\(wsb_slice_flow_router_markers  \){<= 870}/\1{< 870}/' $pending > $work/pending_bad
+sed -E 's/^(wsb_slice_flow_router_markers +)\{[^}]*\}/\1{< 870}/' $pending > $work/pending_bad
 expect_fail "router row with a bound that cannot be read" "cannot be read: \"< 870\"" with_pending $work/pending_bad router_markers wsb_slice $slice_figures
 
 # the top's check_setup report, with one unclocked register more, and with one
