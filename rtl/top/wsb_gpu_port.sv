@@ -247,16 +247,23 @@ module wsb_gpu_port (
   // Beats are taken only against an AW already taken, so a beat that the
   // GPU offers ahead of its AW stays with the GPU. A beat held here without
   // its AW would be lost by a core reset after a quiesce, which counts AWs.
+  // The count takes an AW's beats from the edge register a cycle later, and
+  // the handshakes of this cycle only select among sums of registers, which
+  // keeps the bus inputs off its carry chain.
   logic [15:0] beats_owed;
+  logic [15:0] beats_known;
   logic beats_due;
 
-  assign beats_due = aw_accept || (beats_owed > 16'd1) || ((beats_owed == 16'd1) && !w_accept);
+  assign beats_known = beats_owed + (aw_edge_valid ? {8'd0, aw_edge.len} + 16'd1 : 16'd0);
+  assign beats_due = aw_accept || (beats_known > 16'd1) || ((beats_known == 16'd1) && !w_accept);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       beats_owed <= '0;
+    end else if (w_accept) begin
+      beats_owed <= beats_known - 16'd1;
     end else begin
-      beats_owed <= beats_owed + (aw_accept ? {8'd0, awlen} + 16'd1 : 16'd0) - {15'd0, w_accept};
+      beats_owed <= beats_known;
     end
   end
 
