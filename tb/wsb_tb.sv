@@ -695,6 +695,7 @@ module wsb_tb;
     chi_mode = 0;
     chi_dbid_delay = 16;
     chi_comp_delay = 7 * TRACKER_ENTRIES;
+    chi_dbid_after_comp = 0;
     chi_random_delay = 1'b0;
     chi_retry_pct = 0;
     chi_grant_first = 0;
@@ -830,25 +831,45 @@ module wsb_tb;
     end
   endtask
 
-  // uncontended fences: a write, its B, then a fence that waits only for
-  // that write's Comp.
+  // Uncontended fences: a write, its B, then a fence that waits only for
+  // that write. Each response order is measured, because with Comp first
+  // and with CompDBIDResp the write completes with its second data flit.
   task automatic fence_figure();
+    string order_names [3] = '{"DBIDResp then Comp", "Comp then DBIDResp", "CompDBIDResp"};
+    int order_max [3];
+    int order_count [3];
     int w;
     int f;
     chi_defaults();
-    chi_comp_delay = 40;
     wait_quiet(3000);
-    fence_measure = 1'b1;
-    for (int k = 0; k < 4; k++) begin
-      w = write_full(k % 2, 20, k, random_line(k));
-      wait_b(w, 200);
-      f = fence(k % 2, 21, k);
-      wait_b(f, 300);
+    for (int mode = 0; mode < 3; mode++) begin
+      chi_mode = mode;
+      chi_dbid_delay = mode == 0 ? 16 : 40;
+      chi_comp_delay = 40;
+      order_max[mode] = 0;
+      order_count[mode] = 0;
+      fence_measure = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        w = write_full(k % 2, 20, k, random_line(k));
+        wait_b(w, 200);
+        f = fence(k % 2, 21, k);
+        wait_b(f, 300);
+        if (w_fence_latency[f] != NONE) begin
+          order_count[mode]++;
+          if (w_fence_latency[f] > order_max[mode]) begin
+            order_max[mode] = w_fence_latency[f];
+          end
+        end
+      end
+      fence_measure = 1'b0;
+      wait_quiet(1000);
+      if (order_count[mode] == 0) begin
+        fail($sformatf("no uncontended fence was measured with %s", order_names[mode]));
+      end
     end
-    fence_measure = 1'b0;
-    if (fence_latency_count == 0) begin
-      fail("no uncontended fence was measured");
-    end
+    chi_defaults();
+    $display("fence latency after the write completes: %s %0d, %s %0d, %s %0d cycles", order_names[0],
+             order_max[0], order_names[1], order_max[1], order_names[2], order_max[2]);
     $display("FIGURE fence_latency_cycles %0d", fence_latency_max);
     if (fence_latency_max > 7) begin
       fail($sformatf("uncontended fence latency %0d cycles, limit 7", fence_latency_max));
@@ -2266,25 +2287,31 @@ module wsb_tb;
     case_end("error_flags");
   endtask
 
-  // two lines of one epoch in a slice: the first Comp tells the second entry
-  // that it holds the last line, so the fence still meets its latency
+  // Two lines of one epoch in a slice: the first completion tells the second
+  // entry that it holds the last line, so the fence still meets its latency.
+  // Each response order is tried.
   task automatic last_line_notice();
     int f;
     case_begin("last_line_notice");
     wait_quiet(3000);
-    chi_defaults();
-    chi_comp_delay = 60;
-    fence_measure = 1'b1;
-    for (int s = 0; s < SLICES; s++) begin
-      void'(write_full(0, 50, 24 + s, random_line(s)));
-      void'(write_full(0, 50, 24 + s, random_line(s)));
-      f = fence(0, 51, 24 + s);
-      wait_b(f, 1000);
+    for (int mode = 0; mode < 3; mode++) begin
+      chi_defaults();
+      chi_mode = mode;
+      chi_dbid_delay = mode == 0 ? 16 : 60;
+      chi_comp_delay = 60;
+      fence_measure = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        void'(write_full(0, 50, 24 + s, random_line(s)));
+        void'(write_full(0, 50, 24 + s, random_line(s)));
+        f = fence(0, 51, 24 + s);
+        wait_b(f, 1000);
+      end
+      fence_measure = 1'b0;
+      wait_quiet(2000);
     end
-    fence_measure = 1'b0;
-    wait_quiet(2000);
+    chi_defaults();
     if (fence_latency_max > 7) begin
-      fail($sformatf("fence behind two lines of one slice took %0d cycles after the last Comp, limit 7",
+      fail($sformatf("fence behind two lines of one slice took %0d cycles after the last completion, limit 7",
                      fence_latency_max));
     end
     case_end("last_line_notice");
@@ -3114,8 +3141,11 @@ module wsb_tb;
     if (test_name == "merges") begin
       watchdog = 40000;
     end
-    if (test_name == "orders" || test_name == "fences") begin
+    if (test_name == "orders") begin
       watchdog = 16000;
+    end
+    if (test_name == "fences") begin
+      watchdog = 20000;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);

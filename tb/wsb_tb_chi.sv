@@ -177,7 +177,11 @@ module wsb_tb_chi #(
       end
       1: begin
         schedule(cycle + dbid_delay, RSP_COMP, txn, 4'h0);
-        schedule(cycle + dbid_delay + 1 + $urandom % 12, RSP_DBID_RESP, txn, 4'h0);
+        if (chi_dbid_after_comp != 0) begin
+          schedule(cycle + dbid_delay + chi_dbid_after_comp, RSP_DBID_RESP, txn, 4'h0);
+        end else begin
+          schedule(cycle + dbid_delay + 1 + $urandom % 12, RSP_DBID_RESP, txn, 4'h0);
+        end
       end
       default: begin
         schedule(cycle + dbid_delay, RSP_COMP_DBID_RESP, txn, 4'h0);

@@ -18,6 +18,7 @@ package wsb_tb_pkg;
   int chi_mode;
   int chi_dbid_delay;
   int chi_comp_delay;
+  int chi_dbid_after_comp;
   bit chi_random_delay;
   int chi_retry_pct;
   bit chi_retry_typed;
@@ -85,6 +86,7 @@ package wsb_tb_pkg;
   int w_comp [MAX_WRITES];
   bit w_err [MAX_WRITES];
   int w_prior_done [MAX_WRITES];
+  int w_fence_latency [MAX_WRITES];
 
   // lines
   int slot_count;
@@ -203,6 +205,7 @@ package wsb_tb_pkg;
     chi_mode = 0;
     chi_dbid_delay = 16;
     chi_comp_delay = 7 * TRACKER_ENTRIES;
+    chi_dbid_after_comp = 0;
     chi_credit_pct = 100;
     chi_req_stop = 1'b0;
     chi_retry_typed = 1'b0;
@@ -291,6 +294,7 @@ package wsb_tb_pkg;
     w_comp[w] = NONE;
     w_err[w] = 1'b0;
     w_prior_done[w] = NONE;
+    w_fence_latency[w] = NONE;
     w_mask[w] = '0;
     w_pending[w] = '0;
     w_slot[w] = NONE;
@@ -450,12 +454,14 @@ package wsb_tb_pkg;
     return latest;
   endfunction
 
+  // A write completes when its Comp has arrived and both of its data flits
+  // have been sent, whichever is later, in every response order.
   function automatic void fence_check(int fence, int first_seen);
     int domain;
-    int latest_comp;
+    int latest_done;
     int latency;
     domain = w_domain[fence];
-    latest_comp = NONE;
+    latest_done = NONE;
     for (int w = domain_first[domain]; w != NONE; w = w_domain_next[w]) begin
       if (w_ok[w] && must_before(w, fence)) begin
         if (w_done[w] == NONE || w_done[w] >= first_seen) begin
@@ -463,16 +469,19 @@ package wsb_tb_pkg;
                          fence, w_port[fence], w_id[fence], domain, w));
           return;
         end
-        if (w_comp[w] > latest_comp) begin
-          latest_comp = w_comp[w];
+        if (w_done[w] > latest_done) begin
+          latest_done = w_done[w];
         end
       end
     end
-    if (fence_measure && latest_comp != NONE && latest_comp > w_aw_cycle[fence]) begin
-      latency = first_seen - latest_comp;
-      fence_latency_count++;
-      if (latency > fence_latency_max) begin
-        fence_latency_max = latency;
+    if (latest_done != NONE && latest_done > w_aw_cycle[fence]) begin
+      latency = first_seen - latest_done;
+      w_fence_latency[fence] = latency;
+      if (fence_measure) begin
+        fence_latency_count++;
+        if (latency > fence_latency_max) begin
+          fence_latency_max = latency;
+        end
       end
     end
   endfunction
