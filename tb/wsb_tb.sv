@@ -48,6 +48,9 @@ module wsb_tb;
   // writes streamed through slice 0 in completion_bypass
   localparam int BYPASS_WRITES = 12;
 
+  // cycles between one fence and the next write in fence_data_completion
+  localparam int FENCE_GAP = 20;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -2392,6 +2395,90 @@ module wsb_tb;
     case_end("completion_bypass");
   endtask
 
+  function automatic bit comp_at(int slice, logic [33:0] line);
+    case (slice)
+      0: return chi0.comp_given(line);
+      1: return chi1.comp_given(line);
+      2: return chi2.comp_given(line);
+      default: return chi3.comp_given(line);
+    endcase
+  endfunction
+
+  task automatic wait_comp(logic [33:0] line, int limit);
+    int start;
+    start = cycle;
+    while (!comp_at(slice_of(line), line)) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("no Comp for line %h within %0d cycles", line, limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // A fence behind one full line whose write completes with its second data
+  // flit, on every slice from both ports. In the first order the Comp comes
+  // 2 to 4 cycles after the request and DBIDResp 300 cycles after the Comp,
+  // with the fence sent in between. In the second the CompDBIDResp comes
+  // after 500 cycles. Each write has its own domain and starts FENCE_GAP
+  // cycles after the previous fence, so no fence waits behind another.
+  task automatic fence_data_completion();
+    string order_names [3] = '{"DBIDResp then Comp", "Comp then DBIDResp", "CompDBIDResp"};
+    logic [33:0] lines [2 * SLICES];
+    int writes [2 * SLICES];
+    int fences [2 * SLICES];
+    int worst;
+    int late;
+    int slice;
+    int port;
+    case_begin("fence_data_completion");
+    wait_settled(3000);
+    for (int mode = 1; mode <= 2; mode++) begin
+      chi_defaults();
+      chi_mode = mode;
+      chi_dbid_after_comp = 300;
+      fence_measure = 1'b1;
+      for (int k = 0; k < 2 * SLICES; k++) begin
+        slice = k % SLICES;
+        port = k / SLICES;
+        chi_dbid_delay = mode == 1 ? 2 + k % 3 : 500;
+        lines[k] = random_line(slice);
+        writes[k] = write_full(port, 70 + k, 4 + k, lines[k]);
+        wait_b(writes[k], 300);
+        if (mode == 1) begin
+          wait_comp(lines[k], 300);
+        end
+        fences[k] = fence(port, 80 + k, 4 + k);
+        wait_cycles(FENCE_GAP);
+      end
+      foreach (fences[k]) begin
+        wait_b(fences[k], 1000);
+      end
+      fence_measure = 1'b0;
+      worst = NONE;
+      late = 0;
+      foreach (fences[k]) begin
+        if (w_fence_latency[fences[k]] == NONE) begin
+          fail($sformatf("%s, slice %0d port %0d: fence %0d answered before its write completed", order_names[mode],
+                         k % SLICES, k / SLICES, fences[k]));
+        end else if (w_fence_latency[fences[k]] > 7) begin
+          late++;
+          if (worst == NONE || w_fence_latency[fences[k]] > w_fence_latency[fences[worst]]) begin
+            worst = k;
+          end
+        end
+      end
+      if (worst != NONE) begin
+        fail($sformatf("%s: %0d of %0d fences late, worst slice %0d port %0d, answered %0d cycles after its write completed at cycle %0d, limit 7",
+                       order_names[mode], late, 2 * SLICES, worst % SLICES, worst / SLICES,
+                       w_fence_latency[fences[worst]], w_done[writes[worst]]));
+      end
+      wait_settled(2000);
+    end
+    chi_defaults();
+    case_end("fence_data_completion");
+  endtask
+
   // a fourth open fence of a domain stalls its port
   task automatic fourth_fence(int stream);
     int first_write;
@@ -2601,6 +2688,7 @@ module wsb_tb;
     last_line_notice();
     every_line_held();
     completion_bypass();
+    fence_data_completion();
     response_queue_fill(0);
     response_queue_fill(1);
     fence_figure();

@@ -349,6 +349,13 @@ module wsb_tb_chi #(
     return txn;
   endfunction
 
+  // the latest request for a line has had its Comp
+  function automatic bit comp_given(logic [33:0] line);
+    int txn;
+    txn = txn_of(line);
+    return txn != NONE && t_comp_sent[txn];
+  endfunction
+
   // held responses keep their spacing and go out from the release on
   function automatic int held(logic [33:0] line);
     int count;
