@@ -1941,6 +1941,105 @@ module wsb_tb;
     case_end("merge_queue_ways");
   endtask
 
+  function automatic int open_at(int slice);
+    case (slice)
+      0: return chi0.open_count;
+      1: return chi1.open_count;
+      2: return chi2.open_count;
+      default: return chi3.open_count;
+    endcase
+  endfunction
+
+  function automatic void merged_line_check(string name, int slice, int writes [$], logic [63:0] enables);
+    if (watch_enables.size() != 1) begin
+      fail($sformatf("%s, slice %0d: line %h reached CHI %0d times, expected once with every write merged", name,
+                     slice, watch_line, watch_enables.size()));
+    end else if (watch_enables[0] != enables) begin
+      fail($sformatf("%s, slice %0d: line %h sent with enables %h, expected %h", name, slice, watch_line,
+                     watch_enables[0], enables));
+    end
+    foreach (writes[k]) begin
+      for (int index = 0; index < 64; index++) begin
+        if (w_mask[writes[k]][index] && !byte_from(writes[k], index)) begin
+          fail($sformatf("%s, slice %0d: byte %0d of line %h is not write %0d", name, slice, index, watch_line,
+                         writes[k]));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // A line accepts merges until it takes a tracker entry, also once it is
+  // ready. In the first part its timer makes line X ready while every
+  // tracker entry of the slice waits for a held response, and a second write
+  // of its domain and epoch comes 60 cycles later. In the second part X is
+  // held behind an open fence of its domain and takes three writes 40
+  // cycles apart. Each part must send X once, with every write's bytes.
+  task automatic ready_line_merge();
+    logic [33:0] line;
+    logic [33:0] blocker;
+    int writes [$];
+    int f;
+    int start;
+    case_begin("ready_line_merge");
+    wait_settled(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      reg_write(REG_HOLD, 32'd6);
+      chi_hold = 1'b1;
+      for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+        void'(write_full(k % 2, 90, 1, line_in_set(slice, k)));
+      end
+      start = cycle;
+      while (open_at(slice) < TRACKER_ENTRIES && cycle - start < 1000) begin
+        @(posedge core_clk);
+      end
+      if (open_at(slice) != TRACKER_ENTRIES) begin
+        fail($sformatf("slice %0d has %0d requests open, expected a full tracker of %0d", slice, open_at(slice),
+                       TRACKER_ENTRIES));
+      end
+      line = line_in_set(slice, SETS - 1);
+      watch(line);
+      writes.delete();
+      writes.push_back(write_half(0, 91, 0, line, 0, 32'h0F0F_0F0F));
+      wait_cycles(60);
+      writes.push_back(write_half(0, 91, 0, line, 0, 32'hF0F0_F0F0));
+      wait_b(writes[1], 300);
+      wait_cycles(20);
+      chi_hold = 1'b0;
+      release_everywhere();
+      wait_settled(3000);
+      watch_on = 1'b0;
+      merged_line_check("ready line, tracker full", slice, writes, 64'h0000_0000_FFFF_FFFF);
+
+      reg_write(REG_HOLD, 32'd8);
+      chi_hold = 1'b1;
+      blocker = random_line((slice + 1) % SLICES);
+      void'(write_full(1, 92, 0, blocker));
+      f = fence(1, 93, 0);
+      wait_held(blocker, 300);
+      chi_hold = 1'b0;
+      wait_accepted(f, 300);
+      line = line_in_set(slice, SETS - 2);
+      watch(line);
+      writes.delete();
+      for (int k = 0; k < 3; k++) begin
+        writes.push_back(write_half(0, 94, 0, line, 1, 32'hFF << (8 * k)));
+        wait_cycles(40);
+      end
+      wait_b(writes[2], 300);
+      release_at(slice_of(blocker), blocker);
+      wait_b(f, 500);
+      wait_settled(3000);
+      watch_on = 1'b0;
+      merged_line_check("line held behind a fence", slice, writes, 64'h00FF_FFFF_0000_0000);
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("ready_line_merge");
+  endtask
+
   // wait for a B up to a given cycle, the caller reports
   task automatic wait_answered(int w, int last_cycle);
     while (w_state[w] != 2 && cycle <= last_cycle) begin
@@ -2710,6 +2809,7 @@ module wsb_tb;
     merge_queue_close();
     merge_queue_timer();
     merge_queue_ways();
+    ready_line_merge();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -3227,7 +3327,7 @@ module wsb_tb;
       watchdog = 60000;
     end
     if (test_name == "merges") begin
-      watchdog = 40000;
+      watchdog = 44000;
     end
     if (test_name == "orders") begin
       watchdog = 16000;
