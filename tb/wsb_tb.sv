@@ -2635,6 +2635,58 @@ module wsb_tb;
     case_end($sformatf("fourth_fence_split stream %0d", stream));
   endtask
 
+  task automatic stream_halves(int port);
+    while (!traffic_stop) begin
+      if (port == 0 && gpu0.aw_queue.size() < 4) begin
+        void'(write_half(0, 32, 1, random_line(int'($urandom % SLICES)), int'($urandom % 2), '1));
+      end
+      if (port == 1 && gpu1.aw_queue.size() < 4) begin
+        void'(write_half(1, 33, 2, random_line(int'($urandom % SLICES)), int'($urandom % 2), '1));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Both ports present single-beat writes back to back while CTRL is written
+  // with 2, and no AW may be taken after the B of that write. Each attempt
+  // starts the write one core cycle later, so both cfg_clk phases are met.
+  task automatic enable_stop();
+    int first;
+    int last;
+    int late;
+    case_begin("enable_stop");
+    wait_settled(3000);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      first = write_count;
+      traffic_stop = 1'b0;
+      fork
+        stream_halves(0);
+        stream_halves(1);
+      join_none
+      wait_cycles(20 + attempt);
+      reg_write(REG_CTRL, 32'h2);
+      traffic_stop = 1'b1;
+      wait_cycles(40);
+      late = 0;
+      last = NONE;
+      for (int w = first; w < write_count; w++) begin
+        if (w_state[w] != 0 && w_aw_cycle[w] > axil.b_cycle) begin
+          late++;
+          if (last == NONE || w_aw_cycle[w] > w_aw_cycle[last]) begin
+            last = w;
+          end
+        end
+      end
+      if (last != NONE) begin
+        fail($sformatf("attempt %0d: %0d AWs taken after the B of the CTRL write at cycle %0d, the last at cycle %0d on port %0d",
+                       attempt, late, axil.b_cycle, w_aw_cycle[last], w_port[last]));
+      end
+      reg_write(REG_CTRL, 32'h3);
+      wait_settled(3000);
+    end
+    case_end("enable_stop");
+  endtask
+
   // tests
 
   task automatic sustained(string figure, int comp_delay);
@@ -3080,6 +3132,7 @@ module wsb_tb;
     end
     run_traffic(MIXED, 300);
     close_domains(8, 2000);
+    enable_stop();
     fence_figure();
     finish_run();
   endtask
@@ -3328,6 +3381,9 @@ module wsb_tb;
     end
     if (test_name == "merges") begin
       watchdog = 44000;
+    end
+    if (test_name == "core_reset") begin
+      watchdog = 20000;
     end
     if (test_name == "orders") begin
       watchdog = 16000;

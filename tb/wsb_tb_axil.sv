@@ -34,6 +34,7 @@ module wsb_tb_axil (
   bit quiet_check;
   int ready_late;
   int late_count;
+  int b_cycle;
 
   bit running;
   bit phase_seen;
@@ -99,6 +100,7 @@ module wsb_tb_axil (
       if (bready && bvalid_seen) begin
         bready = 1'b0;
         running = 1'b0;
+        b_cycle = cycle - 1;
         op_resp = bresp_seen;
         note($sformatf("register write %h data %h resp %0d", op_addr, op_wdata, bresp_seen));
         op_done = 1'b1;
