@@ -2687,6 +2687,69 @@ module wsb_tb;
     case_end("enable_stop");
   endtask
 
+  // core_rst_n falls in cycle 0, edge 1 samples it first, and from edge 2 no
+  // GPU port handshake may complete, so awready, wready and bvalid read 0
+  // from cycle 2 until the pin rises. Port 0 presents a write from cycle s
+  // and port 1 leaves a B untaken.
+  task automatic reset_handshakes();
+    logic [2:0] seen;
+    logic [2:0] high;
+    int last_high;
+    int fall;
+    int start;
+    int w;
+    case_begin("reset_handshakes");
+    for (int s = 0; s < 4; s++) begin
+      wait_settled(3000);
+      gpu1.bready_pct = 0;
+      w = write_half(1, 34, 1, random_line(1), 0, 32'hFF);
+      start = cycle;
+      while (gpu1_bvalid !== 1'b1 && cycle - start < 300) begin
+        @(posedge core_clk);
+      end
+      if (gpu1_bvalid !== 1'b1) begin
+        fail("port 1 gave no B to hold across the reset");
+      end
+      @(posedge core_clk);
+      fall = cycle + 1;
+      gpu0.aw_not_before = fall + s;
+      void'(write_half(0, 35, 2, random_line(0), 0, 32'hFF));
+      core_rst_drive = 1'b0;
+      dut_ignore = 1'b1;
+      chi_reset = 1'b1;
+      gpu1.flush = 1'b1;
+      high = 3'b000;
+      last_high = NONE;
+      for (int k = 0; k < 7; k++) begin
+        @(negedge core_clk);
+        seen = {gpu0_bvalid !== 1'b0 || gpu1_bvalid !== 1'b0, gpu0_wready !== 1'b0 || gpu1_wready !== 1'b0,
+                gpu0_awready !== 1'b0 || gpu1_awready !== 1'b0};
+        if (k >= 2 && seen != 3'b000) begin
+          high = high | seen;
+          last_high = k;
+        end
+      end
+      if (last_high != NONE) begin
+        fail($sformatf("write from cycle %0d: %s%s%shigh in cycles 2 to %0d after core_rst_n fell in cycle 0", s,
+                       high[0] ? "awready " : "", high[1] ? "wready " : "", high[2] ? "bvalid " : "", last_high));
+      end
+      @(posedge core_clk);
+      gpu0.flush = 1'b1;
+      gpu1.bready_pct = 100;
+      core_reset_model(1'b1);
+      chi_reset = 1'b0;
+      core_rst_drive = 1'b1;
+      wait_cycles(1);
+      dut_ignore = 1'b0;
+      wait_links_up(300);
+      for (int stream = 0; stream < 16; stream++) begin
+        map_stream(stream, stream);
+      end
+    end
+    wait_settled(3000);
+    case_end("reset_handshakes");
+  endtask
+
   // tests
 
   task automatic sustained(string figure, int comp_delay);
@@ -3133,6 +3196,7 @@ module wsb_tb;
     run_traffic(MIXED, 300);
     close_domains(8, 2000);
     enable_stop();
+    reset_handshakes();
     fence_figure();
     finish_run();
   endtask
