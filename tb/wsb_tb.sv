@@ -2635,6 +2635,33 @@ module wsb_tb;
     case_end($sformatf("fourth_fence_split stream %0d", stream));
   endtask
 
+  // register write started without waiting for its response
+  task automatic reg_write_begin(logic [11:0] addr, logic [31:0] data);
+    while (axil.op_busy) begin
+      @(posedge core_clk);
+    end
+    axil.op_busy = 1'b1;
+    axil.op_write = 1'b1;
+    axil.op_addr = addr;
+    axil.op_wdata = data;
+    axil.op_done = 1'b0;
+    axil.op_start = 1'b1;
+  endtask
+
+  task automatic reg_write_end();
+    int start;
+    start = cycle;
+    while (!axil.op_done && cycle - start <= 400) begin
+      @(posedge core_clk);
+    end
+    if (!axil.op_done) begin
+      fail($sformatf("AXI4-Lite write to %h not answered", axil.op_addr));
+    end else if (axil.op_resp != RESP_OKAY) begin
+      fail($sformatf("register write %h answered %0d", axil.op_addr, axil.op_resp));
+    end
+    axil.op_busy = 1'b0;
+  endtask
+
   task automatic stream_halves(int port);
     while (!traffic_stop) begin
       if (port == 0 && gpu0.aw_queue.size() < 4) begin
@@ -2748,6 +2775,75 @@ module wsb_tb;
     end
     wait_settled(3000);
     case_end("reset_handshakes");
+  endtask
+
+  // A write presented to port 0 while gpu_enable is 0 keeps its beat with
+  // the GPU, so the quiesce ends, the core reset loses nothing, and after
+  // the reset the write completes with that beat. The first round presents
+  // it 10 cycles after the B of CTRL = 2. The others present it 4 to 15
+  // cycles after that register write starts, which is about when gpu_enable
+  // falls, so some are taken before the quiesce and some are held across it.
+  task automatic quiesce_early_beat();
+    logic [33:0] line;
+    int held;
+    int w;
+    case_begin("quiesce_early_beat");
+    wait_settled(3000);
+    reg_write(REG_HOLD, 32'd40);
+    held = 0;
+    for (int round = 0; round <= 12; round++) begin
+      line = random_line(round % SLICES);
+      if (round == 0) begin
+        reg_write(REG_CTRL, 32'h2);
+        wait_cycles(10);
+        w = write_half(0, 36, 0, line, 0, '1);
+        wait_cycles(10);
+        reg_expect(REG_STATUS, 32'h1FF, 32'h1F);
+      end else begin
+        reg_write_begin(REG_CTRL, 32'h2);
+        wait_cycles(round + 3);
+        w = write_half(0, 36, 0, line, 0, '1);
+        reg_write_end();
+        wait_cycles(10);
+        reg_poll(REG_STATUS, 32'h1FF, 32'h1F, 1000);
+      end
+      if (w_state[w] == 0) begin
+        held++;
+      end
+      reg_write(REG_CTRL, 32'h0);
+      reg_poll(REG_STATUS, 32'h1FF, 32'h01, 500);
+      wait_links_down(500);
+
+      // the GPU keeps its AW and beat through the reset
+      core_rst_drive = 1'b0;
+      dut_ignore = 1'b1;
+      chi_reset = 1'b1;
+      core_reset_model(1'b0);
+      wait_cycles(6);
+      chi_reset = 1'b0;
+      core_rst_drive = 1'b1;
+      wait_cycles(1);
+      dut_ignore = 1'b0;
+      map_stream(0, 0);
+      reg_write(REG_CTRL, 32'h3);
+      wait_links_up(300);
+      wait_b(w, 500);
+      wait_done(w, 500);
+      for (int index = 0; index < 32; index++) begin
+        if (!byte_from(w, index)) begin
+          fail($sformatf("round %0d: byte %0d of line %h is not the write held across the reset", round, index,
+                         line));
+          break;
+        end
+      end
+      wait_settled(3000);
+    end
+    $display("quiesce_early_beat: the write was held across the reset in %0d of 13 rounds", held);
+    for (int stream = 1; stream < 16; stream++) begin
+      map_stream(stream, stream);
+    end
+    reg_write(REG_HOLD, 32'd64);
+    case_end("quiesce_early_beat");
   endtask
 
   // tests
@@ -3197,6 +3293,7 @@ module wsb_tb;
     close_domains(8, 2000);
     enable_stop();
     reset_handshakes();
+    quiesce_early_beat();
     fence_figure();
     finish_run();
   endtask

@@ -38,6 +38,7 @@ module wsb_tb_gpu #(
   logic [1:0] bresp_seen;
   int b_first;
   bit flush;
+  bit early_beat_seen;
 
   function automatic void clear();
     aw_queue.delete();
@@ -55,6 +56,7 @@ module wsb_tb_gpu #(
 
   function automatic void setup();
     clear();
+    early_beat_seen = 1'b0;
     aw_gap_pct = 0;
     w_gap_pct = 0;
     bready_pct = 100;
@@ -107,6 +109,11 @@ module wsb_tb_gpu #(
     end
     if (w_fired) begin
       w = w_queue[0];
+      // reported once per port, so a port that always takes beats early still lets the run go on
+      if (w_state[w] == 0 && !early_beat_seen) begin
+        early_beat_seen = 1'b1;
+        fail($sformatf("port %0d took beat %0d of write %0d ahead of its AW", PORT, w_beat, w));
+      end
       w_beat_done(w, w_beat, cycle - 1);
       w_beat++;
       if (w_beat == beats_of(w)) begin
