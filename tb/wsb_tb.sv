@@ -3524,6 +3524,7 @@ module wsb_tb;
 
   initial begin
     int seed;
+    int edge_latency;
     core_rst_drive = 1'b0;
     cfg_rst_drive = 1'b0;
     core_rst_n = 1'b0;
@@ -3536,6 +3537,12 @@ module wsb_tb;
     end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
+    end
+    // +comp_latency=L moves the edge run off L = 8 T - o, the edge of the
+    // plan's bound, for runs outside the sign-off list
+    edge_latency = 8 * TRACKER_ENTRIES - ENTRY_OVERHEAD;
+    if ($value$plusargs("comp_latency=%d", edge_latency)) begin
+      $display("edge run with Comp latency %0d cycles", edge_latency);
     end
     if (test_name == "mbist") begin
       watchdog = 60000;
@@ -3554,7 +3561,7 @@ module wsb_tb;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);
-      "edge": sustained("edge_write_lines_per_kcycle", 8 * TRACKER_ENTRIES - ENTRY_OVERHEAD);
+      "edge": sustained("edge_write_lines_per_kcycle", edge_latency);
       "orders": test_orders();
       "retries": test_retries();
       "fences": test_fences();
