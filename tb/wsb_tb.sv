@@ -48,6 +48,9 @@ module wsb_tb;
   // writes streamed through slice 0 in completion_bypass
   localparam int BYPASS_WRITES = 12;
 
+  // cycles between one fence and the next write in fence_data_completion
+  localparam int FENCE_GAP = 20;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -695,6 +698,7 @@ module wsb_tb;
     chi_mode = 0;
     chi_dbid_delay = 16;
     chi_comp_delay = 7 * TRACKER_ENTRIES;
+    chi_dbid_after_comp = 0;
     chi_random_delay = 1'b0;
     chi_retry_pct = 0;
     chi_grant_first = 0;
@@ -830,25 +834,45 @@ module wsb_tb;
     end
   endtask
 
-  // uncontended fences: a write, its B, then a fence that waits only for
-  // that write's Comp.
+  // Uncontended fences: a write, its B, then a fence that waits only for
+  // that write. Each response order is measured, because with Comp first
+  // and with CompDBIDResp the write completes with its second data flit.
   task automatic fence_figure();
+    string order_names [3] = '{"DBIDResp then Comp", "Comp then DBIDResp", "CompDBIDResp"};
+    int order_max [3];
+    int order_count [3];
     int w;
     int f;
     chi_defaults();
-    chi_comp_delay = 40;
     wait_quiet(3000);
-    fence_measure = 1'b1;
-    for (int k = 0; k < 4; k++) begin
-      w = write_full(k % 2, 20, k, random_line(k));
-      wait_b(w, 200);
-      f = fence(k % 2, 21, k);
-      wait_b(f, 300);
+    for (int mode = 0; mode < 3; mode++) begin
+      chi_mode = mode;
+      chi_dbid_delay = mode == 0 ? 16 : 40;
+      chi_comp_delay = 40;
+      order_max[mode] = 0;
+      order_count[mode] = 0;
+      fence_measure = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        w = write_full(k % 2, 20, k, random_line(k));
+        wait_b(w, 200);
+        f = fence(k % 2, 21, k);
+        wait_b(f, 300);
+        if (w_fence_latency[f] != NONE) begin
+          order_count[mode]++;
+          if (w_fence_latency[f] > order_max[mode]) begin
+            order_max[mode] = w_fence_latency[f];
+          end
+        end
+      end
+      fence_measure = 1'b0;
+      wait_quiet(1000);
+      if (order_count[mode] == 0) begin
+        fail($sformatf("no uncontended fence was measured with %s", order_names[mode]));
+      end
     end
-    fence_measure = 1'b0;
-    if (fence_latency_count == 0) begin
-      fail("no uncontended fence was measured");
-    end
+    chi_defaults();
+    $display("fence latency after the write completes: %s %0d, %s %0d, %s %0d cycles", order_names[0],
+             order_max[0], order_names[1], order_max[1], order_names[2], order_max[2]);
     $display("FIGURE fence_latency_cycles %0d", fence_latency_max);
     if (fence_latency_max > 7) begin
       fail($sformatf("uncontended fence latency %0d cycles, limit 7", fence_latency_max));
@@ -1917,6 +1941,105 @@ module wsb_tb;
     case_end("merge_queue_ways");
   endtask
 
+  function automatic int open_at(int slice);
+    case (slice)
+      0: return chi0.open_count;
+      1: return chi1.open_count;
+      2: return chi2.open_count;
+      default: return chi3.open_count;
+    endcase
+  endfunction
+
+  function automatic void merged_line_check(string name, int slice, int writes [$], logic [63:0] enables);
+    if (watch_enables.size() != 1) begin
+      fail($sformatf("%s, slice %0d: line %h reached CHI %0d times, expected once with every write merged", name,
+                     slice, watch_line, watch_enables.size()));
+    end else if (watch_enables[0] != enables) begin
+      fail($sformatf("%s, slice %0d: line %h sent with enables %h, expected %h", name, slice, watch_line,
+                     watch_enables[0], enables));
+    end
+    foreach (writes[k]) begin
+      for (int index = 0; index < 64; index++) begin
+        if (w_mask[writes[k]][index] && !byte_from(writes[k], index)) begin
+          fail($sformatf("%s, slice %0d: byte %0d of line %h is not write %0d", name, slice, index, watch_line,
+                         writes[k]));
+          break;
+        end
+      end
+    end
+  endfunction
+
+  // A line accepts merges until it takes a tracker entry, also once it is
+  // ready. In the first part its timer makes line X ready while every
+  // tracker entry of the slice waits for a held response, and a second write
+  // of its domain and epoch comes 60 cycles later. In the second part X is
+  // held behind an open fence of its domain and takes three writes 40
+  // cycles apart. Each part must send X once, with every write's bytes.
+  task automatic ready_line_merge();
+    logic [33:0] line;
+    logic [33:0] blocker;
+    int writes [$];
+    int f;
+    int start;
+    case_begin("ready_line_merge");
+    wait_settled(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      reg_write(REG_HOLD, 32'd6);
+      chi_hold = 1'b1;
+      for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+        void'(write_full(k % 2, 90, 1, line_in_set(slice, k)));
+      end
+      start = cycle;
+      while (open_at(slice) < TRACKER_ENTRIES && cycle - start < 1000) begin
+        @(posedge core_clk);
+      end
+      if (open_at(slice) != TRACKER_ENTRIES) begin
+        fail($sformatf("slice %0d has %0d requests open, expected a full tracker of %0d", slice, open_at(slice),
+                       TRACKER_ENTRIES));
+      end
+      line = line_in_set(slice, SETS - 1);
+      watch(line);
+      writes.delete();
+      writes.push_back(write_half(0, 91, 0, line, 0, 32'h0F0F_0F0F));
+      wait_cycles(60);
+      writes.push_back(write_half(0, 91, 0, line, 0, 32'hF0F0_F0F0));
+      wait_b(writes[1], 300);
+      wait_cycles(20);
+      chi_hold = 1'b0;
+      release_everywhere();
+      wait_settled(3000);
+      watch_on = 1'b0;
+      merged_line_check("ready line, tracker full", slice, writes, 64'h0000_0000_FFFF_FFFF);
+
+      reg_write(REG_HOLD, 32'd8);
+      chi_hold = 1'b1;
+      blocker = random_line((slice + 1) % SLICES);
+      void'(write_full(1, 92, 0, blocker));
+      f = fence(1, 93, 0);
+      wait_held(blocker, 300);
+      chi_hold = 1'b0;
+      wait_accepted(f, 300);
+      line = line_in_set(slice, SETS - 2);
+      watch(line);
+      writes.delete();
+      for (int k = 0; k < 3; k++) begin
+        writes.push_back(write_half(0, 94, 0, line, 1, 32'hFF << (8 * k)));
+        wait_cycles(40);
+      end
+      wait_b(writes[2], 300);
+      release_at(slice_of(blocker), blocker);
+      wait_b(f, 500);
+      wait_settled(3000);
+      watch_on = 1'b0;
+      merged_line_check("line held behind a fence", slice, writes, 64'h00FF_FFFF_0000_0000);
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("ready_line_merge");
+  endtask
+
   // wait for a B up to a given cycle, the caller reports
   task automatic wait_answered(int w, int last_cycle);
     while (w_state[w] != 2 && cycle <= last_cycle) begin
@@ -2266,25 +2389,31 @@ module wsb_tb;
     case_end("error_flags");
   endtask
 
-  // two lines of one epoch in a slice: the first Comp tells the second entry
-  // that it holds the last line, so the fence still meets its latency
+  // Two lines of one epoch in a slice: the first completion tells the second
+  // entry that it holds the last line, so the fence still meets its latency.
+  // Each response order is tried.
   task automatic last_line_notice();
     int f;
     case_begin("last_line_notice");
     wait_quiet(3000);
-    chi_defaults();
-    chi_comp_delay = 60;
-    fence_measure = 1'b1;
-    for (int s = 0; s < SLICES; s++) begin
-      void'(write_full(0, 50, 24 + s, random_line(s)));
-      void'(write_full(0, 50, 24 + s, random_line(s)));
-      f = fence(0, 51, 24 + s);
-      wait_b(f, 1000);
+    for (int mode = 0; mode < 3; mode++) begin
+      chi_defaults();
+      chi_mode = mode;
+      chi_dbid_delay = mode == 0 ? 16 : 60;
+      chi_comp_delay = 60;
+      fence_measure = 1'b1;
+      for (int s = 0; s < SLICES; s++) begin
+        void'(write_full(0, 50, 24 + s, random_line(s)));
+        void'(write_full(0, 50, 24 + s, random_line(s)));
+        f = fence(0, 51, 24 + s);
+        wait_b(f, 1000);
+      end
+      fence_measure = 1'b0;
+      wait_quiet(2000);
     end
-    fence_measure = 1'b0;
-    wait_quiet(2000);
+    chi_defaults();
     if (fence_latency_max > 7) begin
-      fail($sformatf("fence behind two lines of one slice took %0d cycles after the last Comp, limit 7",
+      fail($sformatf("fence behind two lines of one slice took %0d cycles after the last completion, limit 7",
                      fence_latency_max));
     end
     case_end("last_line_notice");
@@ -2365,6 +2494,90 @@ module wsb_tb;
     case_end("completion_bypass");
   endtask
 
+  function automatic bit comp_at(int slice, logic [33:0] line);
+    case (slice)
+      0: return chi0.comp_given(line);
+      1: return chi1.comp_given(line);
+      2: return chi2.comp_given(line);
+      default: return chi3.comp_given(line);
+    endcase
+  endfunction
+
+  task automatic wait_comp(logic [33:0] line, int limit);
+    int start;
+    start = cycle;
+    while (!comp_at(slice_of(line), line)) begin
+      if (cycle - start > limit) begin
+        fail($sformatf("no Comp for line %h within %0d cycles", line, limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // A fence behind one full line whose write completes with its second data
+  // flit, on every slice from both ports. In the first order the Comp comes
+  // 2 to 4 cycles after the request and DBIDResp 300 cycles after the Comp,
+  // with the fence sent in between. In the second the CompDBIDResp comes
+  // after 500 cycles. Each write has its own domain and starts FENCE_GAP
+  // cycles after the previous fence, so no fence waits behind another.
+  task automatic fence_data_completion();
+    string order_names [3] = '{"DBIDResp then Comp", "Comp then DBIDResp", "CompDBIDResp"};
+    logic [33:0] lines [2 * SLICES];
+    int writes [2 * SLICES];
+    int fences [2 * SLICES];
+    int worst;
+    int late;
+    int slice;
+    int port;
+    case_begin("fence_data_completion");
+    wait_settled(3000);
+    for (int mode = 1; mode <= 2; mode++) begin
+      chi_defaults();
+      chi_mode = mode;
+      chi_dbid_after_comp = 300;
+      fence_measure = 1'b1;
+      for (int k = 0; k < 2 * SLICES; k++) begin
+        slice = k % SLICES;
+        port = k / SLICES;
+        chi_dbid_delay = mode == 1 ? 2 + k % 3 : 500;
+        lines[k] = random_line(slice);
+        writes[k] = write_full(port, 70 + k, 4 + k, lines[k]);
+        wait_b(writes[k], 300);
+        if (mode == 1) begin
+          wait_comp(lines[k], 300);
+        end
+        fences[k] = fence(port, 80 + k, 4 + k);
+        wait_cycles(FENCE_GAP);
+      end
+      foreach (fences[k]) begin
+        wait_b(fences[k], 1000);
+      end
+      fence_measure = 1'b0;
+      worst = NONE;
+      late = 0;
+      foreach (fences[k]) begin
+        if (w_fence_latency[fences[k]] == NONE) begin
+          fail($sformatf("%s, slice %0d port %0d: fence %0d answered before its write completed", order_names[mode],
+                         k % SLICES, k / SLICES, fences[k]));
+        end else if (w_fence_latency[fences[k]] > 7) begin
+          late++;
+          if (worst == NONE || w_fence_latency[fences[k]] > w_fence_latency[fences[worst]]) begin
+            worst = k;
+          end
+        end
+      end
+      if (worst != NONE) begin
+        fail($sformatf("%s: %0d of %0d fences late, worst slice %0d port %0d, answered %0d cycles after its write completed at cycle %0d, limit 7",
+                       order_names[mode], late, 2 * SLICES, worst % SLICES, worst / SLICES,
+                       w_fence_latency[fences[worst]], w_done[writes[worst]]));
+      end
+      wait_settled(2000);
+    end
+    chi_defaults();
+    case_end("fence_data_completion");
+  endtask
+
   // a fourth open fence of a domain stalls its port
   task automatic fourth_fence(int stream);
     int first_write;
@@ -2420,6 +2633,217 @@ module wsb_tb;
     end
     wait_quiet(3000);
     case_end($sformatf("fourth_fence_split stream %0d", stream));
+  endtask
+
+  // register write started without waiting for its response
+  task automatic reg_write_begin(logic [11:0] addr, logic [31:0] data);
+    while (axil.op_busy) begin
+      @(posedge core_clk);
+    end
+    axil.op_busy = 1'b1;
+    axil.op_write = 1'b1;
+    axil.op_addr = addr;
+    axil.op_wdata = data;
+    axil.op_done = 1'b0;
+    axil.op_start = 1'b1;
+  endtask
+
+  task automatic reg_write_end();
+    int start;
+    start = cycle;
+    while (!axil.op_done && cycle - start <= 400) begin
+      @(posedge core_clk);
+    end
+    if (!axil.op_done) begin
+      fail($sformatf("AXI4-Lite write to %h not answered", axil.op_addr));
+    end else if (axil.op_resp != RESP_OKAY) begin
+      fail($sformatf("register write %h answered %0d", axil.op_addr, axil.op_resp));
+    end
+    axil.op_busy = 1'b0;
+  endtask
+
+  task automatic stream_halves(int port);
+    while (!traffic_stop) begin
+      if (port == 0 && gpu0.aw_queue.size() < 4) begin
+        void'(write_half(0, 32, 1, random_line(int'($urandom % SLICES)), int'($urandom % 2), '1));
+      end
+      if (port == 1 && gpu1.aw_queue.size() < 4) begin
+        void'(write_half(1, 33, 2, random_line(int'($urandom % SLICES)), int'($urandom % 2), '1));
+      end
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Both ports present single-beat writes back to back while CTRL is written
+  // with 2, and no AW may be taken after the B of that write. Each attempt
+  // starts the write one core cycle later, so both cfg_clk phases are met.
+  task automatic enable_stop();
+    int first;
+    int last;
+    int late;
+    case_begin("enable_stop");
+    wait_settled(3000);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      first = write_count;
+      traffic_stop = 1'b0;
+      fork
+        stream_halves(0);
+        stream_halves(1);
+      join_none
+      wait_cycles(20 + attempt);
+      reg_write(REG_CTRL, 32'h2);
+      traffic_stop = 1'b1;
+      wait_cycles(40);
+      late = 0;
+      last = NONE;
+      for (int w = first; w < write_count; w++) begin
+        if (w_state[w] != 0 && w_aw_cycle[w] > axil.b_cycle) begin
+          late++;
+          if (last == NONE || w_aw_cycle[w] > w_aw_cycle[last]) begin
+            last = w;
+          end
+        end
+      end
+      if (last != NONE) begin
+        fail($sformatf("attempt %0d: %0d AWs taken after the B of the CTRL write at cycle %0d, the last at cycle %0d on port %0d",
+                       attempt, late, axil.b_cycle, w_aw_cycle[last], w_port[last]));
+      end
+      reg_write(REG_CTRL, 32'h3);
+      wait_settled(3000);
+    end
+    case_end("enable_stop");
+  endtask
+
+  // core_rst_n falls in cycle 0, edge 1 samples it first, and from edge 2 no
+  // GPU port handshake may complete, so awready, wready and bvalid read 0
+  // from cycle 2 until the pin rises. Port 0 presents a write from cycle s
+  // and port 1 leaves a B untaken.
+  task automatic reset_handshakes();
+    logic [2:0] seen;
+    logic [2:0] high;
+    int last_high;
+    int fall;
+    int start;
+    int w;
+    case_begin("reset_handshakes");
+    for (int s = 0; s < 4; s++) begin
+      wait_settled(3000);
+      gpu1.bready_pct = 0;
+      w = write_half(1, 34, 1, random_line(1), 0, 32'hFF);
+      start = cycle;
+      while (gpu1_bvalid !== 1'b1 && cycle - start < 300) begin
+        @(posedge core_clk);
+      end
+      if (gpu1_bvalid !== 1'b1) begin
+        fail("port 1 gave no B to hold across the reset");
+      end
+      @(posedge core_clk);
+      fall = cycle + 1;
+      gpu0.aw_not_before = fall + s;
+      void'(write_half(0, 35, 2, random_line(0), 0, 32'hFF));
+      core_rst_drive = 1'b0;
+      dut_ignore = 1'b1;
+      chi_reset = 1'b1;
+      gpu1.flush = 1'b1;
+      high = 3'b000;
+      last_high = NONE;
+      for (int k = 0; k < 7; k++) begin
+        @(negedge core_clk);
+        seen = {gpu0_bvalid !== 1'b0 || gpu1_bvalid !== 1'b0, gpu0_wready !== 1'b0 || gpu1_wready !== 1'b0,
+                gpu0_awready !== 1'b0 || gpu1_awready !== 1'b0};
+        if (k >= 2 && seen != 3'b000) begin
+          high = high | seen;
+          last_high = k;
+        end
+      end
+      if (last_high != NONE) begin
+        fail($sformatf("write from cycle %0d: %s%s%shigh in cycles 2 to %0d after core_rst_n fell in cycle 0", s,
+                       high[0] ? "awready " : "", high[1] ? "wready " : "", high[2] ? "bvalid " : "", last_high));
+      end
+      @(posedge core_clk);
+      gpu0.flush = 1'b1;
+      gpu1.bready_pct = 100;
+      core_reset_model(1'b1);
+      chi_reset = 1'b0;
+      core_rst_drive = 1'b1;
+      wait_cycles(1);
+      dut_ignore = 1'b0;
+      wait_links_up(300);
+      for (int stream = 0; stream < 16; stream++) begin
+        map_stream(stream, stream);
+      end
+    end
+    wait_settled(3000);
+    case_end("reset_handshakes");
+  endtask
+
+  // A write presented to port 0 while gpu_enable is 0 keeps its beat with
+  // the GPU, so the quiesce ends, the core reset loses nothing, and after
+  // the reset the write completes with that beat. The first round presents
+  // it 10 cycles after the B of CTRL = 2. The others present it 4 to 15
+  // cycles after that register write starts, which is about when gpu_enable
+  // falls, so some are taken before the quiesce and some are held across it.
+  task automatic quiesce_early_beat();
+    logic [33:0] line;
+    int held;
+    int w;
+    case_begin("quiesce_early_beat");
+    wait_settled(3000);
+    reg_write(REG_HOLD, 32'd40);
+    held = 0;
+    for (int round = 0; round <= 12; round++) begin
+      line = random_line(round % SLICES);
+      if (round == 0) begin
+        reg_write(REG_CTRL, 32'h2);
+        wait_cycles(10);
+        w = write_half(0, 36, 0, line, 0, '1);
+        wait_cycles(10);
+        reg_expect(REG_STATUS, 32'h1FF, 32'h1F);
+      end else begin
+        reg_write_begin(REG_CTRL, 32'h2);
+        wait_cycles(round + 3);
+        w = write_half(0, 36, 0, line, 0, '1);
+        reg_write_end();
+        wait_cycles(10);
+        reg_poll(REG_STATUS, 32'h1FF, 32'h1F, 1000);
+      end
+      if (w_state[w] == 0) begin
+        held++;
+      end
+      reg_write(REG_CTRL, 32'h0);
+      reg_poll(REG_STATUS, 32'h1FF, 32'h01, 500);
+      wait_links_down(500);
+
+      // the GPU keeps its AW and beat through the reset
+      core_rst_drive = 1'b0;
+      dut_ignore = 1'b1;
+      chi_reset = 1'b1;
+      core_reset_model(1'b0);
+      wait_cycles(6);
+      chi_reset = 1'b0;
+      core_rst_drive = 1'b1;
+      wait_cycles(1);
+      dut_ignore = 1'b0;
+      map_stream(0, 0);
+      reg_write(REG_CTRL, 32'h3);
+      wait_links_up(300);
+      wait_b(w, 500);
+      wait_done(w, 500);
+      for (int index = 0; index < 32; index++) begin
+        if (!byte_from(w, index)) begin
+          fail($sformatf("round %0d: byte %0d of line %h is not the write held across the reset", round, index,
+                         line));
+          break;
+        end
+      end
+      wait_settled(3000);
+    end
+    $display("quiesce_early_beat: the write was held across the reset in %0d of 13 rounds", held);
+    for (int stream = 1; stream < 16; stream++) begin
+      map_stream(stream, stream);
+    end
+    reg_write(REG_HOLD, 32'd64);
+    case_end("quiesce_early_beat");
   endtask
 
   // tests
@@ -2574,6 +2998,7 @@ module wsb_tb;
     last_line_notice();
     every_line_held();
     completion_bypass();
+    fence_data_completion();
     response_queue_fill(0);
     response_queue_fill(1);
     fence_figure();
@@ -2595,6 +3020,7 @@ module wsb_tb;
     merge_queue_close();
     merge_queue_timer();
     merge_queue_ways();
+    ready_line_merge();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -2865,6 +3291,9 @@ module wsb_tb;
     end
     run_traffic(MIXED, 300);
     close_domains(8, 2000);
+    enable_stop();
+    reset_handshakes();
+    quiesce_early_beat();
     fence_figure();
     finish_run();
   endtask
@@ -3095,6 +3524,7 @@ module wsb_tb;
 
   initial begin
     int seed;
+    int edge_latency;
     core_rst_drive = 1'b0;
     cfg_rst_drive = 1'b0;
     core_rst_n = 1'b0;
@@ -3108,18 +3538,30 @@ module wsb_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    // +comp_latency=L moves the edge run off L = 8 T - o, the edge of the
+    // plan's bound, for runs outside the sign-off list
+    edge_latency = 8 * TRACKER_ENTRIES - ENTRY_OVERHEAD;
+    if ($value$plusargs("comp_latency=%d", edge_latency)) begin
+      $display("edge run with Comp latency %0d cycles", edge_latency);
+    end
     if (test_name == "mbist") begin
       watchdog = 60000;
     end
     if (test_name == "merges") begin
-      watchdog = 40000;
+      watchdog = 44000;
     end
-    if (test_name == "orders" || test_name == "fences") begin
+    if (test_name == "core_reset") begin
+      watchdog = 20000;
+    end
+    if (test_name == "orders") begin
       watchdog = 16000;
+    end
+    if (test_name == "fences") begin
+      watchdog = 20000;
     end
     case (test_name)
       "workload": sustained("write_lines_per_kcycle", 7 * TRACKER_ENTRIES);
-      "edge": sustained("edge_write_lines_per_kcycle", 8 * TRACKER_ENTRIES - ENTRY_OVERHEAD);
+      "edge": sustained("edge_write_lines_per_kcycle", edge_latency);
       "orders": test_orders();
       "retries": test_retries();
       "fences": test_fences();

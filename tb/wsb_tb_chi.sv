@@ -177,7 +177,11 @@ module wsb_tb_chi #(
       end
       1: begin
         schedule(cycle + dbid_delay, RSP_COMP, txn, 4'h0);
-        schedule(cycle + dbid_delay + 1 + $urandom % 12, RSP_DBID_RESP, txn, 4'h0);
+        if (chi_dbid_after_comp != 0) begin
+          schedule(cycle + dbid_delay + chi_dbid_after_comp, RSP_DBID_RESP, txn, 4'h0);
+        end else begin
+          schedule(cycle + dbid_delay + 1 + $urandom % 12, RSP_DBID_RESP, txn, 4'h0);
+        end
       end
       default: begin
         schedule(cycle + dbid_delay, RSP_COMP_DBID_RESP, txn, 4'h0);
@@ -343,6 +347,13 @@ module wsb_tb_chi #(
       end
     end
     return txn;
+  endfunction
+
+  // the latest request for a line has had its Comp
+  function automatic bit comp_given(logic [33:0] line);
+    int txn;
+    txn = txn_of(line);
+    return txn != NONE && t_comp_sent[txn];
   endfunction
 
   // held responses keep their spacing and go out from the release on
