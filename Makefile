@@ -57,6 +57,15 @@ $(BENCH_BUILD)/%.log: $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv) $(BENCH_BUILD)/fil
 	@tail -1 $@.tmp | grep -q "^BENCH PASS" || { grep -E "ERROR|FIGURE" $@.tmp | head; tail -1 $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
+# The edge run at L = 8 T - 1 (T = 44), the top of the requirement's latency
+# band, outside the sign-off list: it passes only at 500 lines per 1,000 cycles.
+EDGE_BAND_LATENCY = 351
+.PHONY: edge-band
+edge-band: $(BENCH_BUILD)/files.f
+	$(call SIM_BENCH,$(BENCH_BUILD)/files.f,wsb_tb) +test=edge +comp_latency=$(EDGE_BAND_LATENCY) +period_ns=0.8333 \
+	  > $(BENCH_BUILD)/edge_band.log 2>&1; grep "^FIGURE" $(BENCH_BUILD)/edge_band.log; \
+	  tail -1 $(BENCH_BUILD)/edge_band.log | grep -q "^BENCH PASS"
+
 # the top times the slices by the views of the routed slice
 build/wsb_slice/views/wsb_slice_slow.lib build/wsb_slice/views/wsb_slice_fast.lib: build/wsb_slice/views/views.done
 	@test -f $@

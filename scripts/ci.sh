@@ -343,6 +343,23 @@ top_drop() {
 # The top's own drop run stops when the drop passes the top's share, and
 # that miss must be listed as ir_levels_top. The result is made anew, since
 # make would take the file that a stopped run left as up to date.
+# The edge run at L = 8 T - 1 misses the requirement's 500 lines per 1,000
+# cycles, so its figure must keep to the row edge_band.
+edge_band() {
+  local log=build/bench/edge_band.log
+  make edge-band && return 0
+  local value figure
+  value=$(sed -n 's/^FIGURE edge_write_lines_per_kcycle \([0-9][0-9]*\)$/\1/p' $log | tail -1)
+  if [ -z "$value" ]; then
+    echo "no edge figure in $log"
+    tail -5 $log
+    return 1
+  fi
+  figure=$(listed edge_band) || { echo "not listed: edge_band: $value lines per 1,000 cycles $figure"; return 1; }
+  within "$figure" edge_band '>=' "$value" count || return 1
+  echo "listed: edge_band: $value lines per 1,000 cycles"
+}
+
 top_ir() {
   rm -f build/wsb_top/top_ir.txt
   make wsb_top_ir && return 0
@@ -413,6 +430,7 @@ top_mutants=$!
   step coverage signoff run signoff/wsb_top.toml --only coverage --out $out/wsb_top_coverage
   step reset_x_rtl make reset-x
   step mbist_rtl make mbist-rtl
+  step edge_band edge_band
 } &
 function_checks=$!
 step wsb_slice_flow make wsb_slice_place wsb_slice_final wsb_slice_views
@@ -466,7 +484,7 @@ step check_tests scripts/test_checks.sh build/wsb_slice/5_place.def build/wsb_to
   build/wsb_slice/6_final.def
 
 # every step must have reported, in case a group stopped early
-steps=27
+steps=28
 passed=$(grep -c "^ok " $results)
 failed=$(grep -c "^FAIL " $results)
 for name in $(sed -n 's/^FAIL //p' $results); do
