@@ -35,19 +35,17 @@ module wsb_fence_unit (
   logic [31:0][1:0] oldest_next;
   logic [31:0][1:0] oldest_following;
 
+  // The report registers load every cycle and take no reset, which keeps 960
+  // loads off the unit's reset net. The slices hold drain_valid low through
+  // the last cycles of a core reset, so they read zero when it ends.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      report <= '0;
-      report_failed <= '0;
-    end else begin
-      for (int d = 0; d < 32; d++) begin
-        for (int e = 0; e < 4; e++) begin
-          report_failed[d][e] <= 1'b0;
-          for (int s = 0; s < 4; s++) begin
-            report[d][e][s] <= drain_valid[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == 2'(e));
-            if (drain_valid[s] && drain_error[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == 2'(e))) begin
-              report_failed[d][e] <= 1'b1;
-            end
+    for (int d = 0; d < 32; d++) begin
+      for (int e = 0; e < 4; e++) begin
+        report_failed[d][e] <= 1'b0;
+        for (int s = 0; s < 4; s++) begin
+          report[d][e][s] <= drain_valid[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == 2'(e));
+          if (drain_valid[s] && drain_error[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == 2'(e))) begin
+            report_failed[d][e] <= 1'b1;
           end
         end
       end
@@ -58,27 +56,26 @@ module wsb_fence_unit (
   // With the flag of a domain that has just completed they give the reports
   // of the new oldest epoch through a two-way select.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      report_now <= '0;
-      report_now_failed <= '0;
-      report_after <= '0;
-      report_after_failed <= '0;
-      advanced <= '0;
-    end else begin
-      for (int d = 0; d < 32; d++) begin
-        report_now_failed[d] <= 1'b0;
-        report_after_failed[d] <= 1'b0;
-        for (int s = 0; s < 4; s++) begin
-          report_now[d][s] <= drain_valid[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_epoch[d]);
-          report_after[d][s] <= drain_valid[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_following[d]);
-          if (drain_valid[s] && drain_error[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_epoch[d])) begin
-            report_now_failed[d] <= 1'b1;
-          end
-          if (drain_valid[s] && drain_error[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_following[d])) begin
-            report_after_failed[d] <= 1'b1;
-          end
+    for (int d = 0; d < 32; d++) begin
+      report_now_failed[d] <= 1'b0;
+      report_after_failed[d] <= 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        report_now[d][s] <= drain_valid[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_epoch[d]);
+        report_after[d][s] <= drain_valid[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_following[d]);
+        if (drain_valid[s] && drain_error[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_epoch[d])) begin
+          report_now_failed[d] <= 1'b1;
+        end
+        if (drain_valid[s] && drain_error[s] && (drain_domain[s] == 5'(d)) && (drain_epoch[s] == oldest_following[d])) begin
+          report_after_failed[d] <= 1'b1;
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      advanced <= '0;
+    end else begin
       advanced <= complete;
     end
   end
