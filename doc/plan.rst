@@ -957,4 +957,10 @@ ff35d89   An entry freed by its second data flit reports the drain at
           core reset synchronizer of its own. The mask through the
           synchronized reset's fanout put the synchronizer on the ports'
           output paths, 19 ps over the clock in synthesis' estimate.
+0c4581b   The ports' owed-beat count takes an AW's beats from the edge
+          register. With the bus handshakes on its carry chain the top
+          placed at -139.4 ps on gpu1_wvalid to the count.
+02e29d0   The fence unit's drain report registers take no reset. Their
+          2,000-load reset net was buffered as a chain 50 buffers deep,
+          and the top placed at -376.7 ps on it.
 ========= ==============================================================
