@@ -1,6 +1,6 @@
 module wsb_fence_unit (
   input  logic clk,
-  input  logic rst,
+  input  logic [3:0] rst,
 
   input  logic [3:0] drain_valid,
   input  logic [3:0][4:0] drain_domain,
@@ -72,11 +72,11 @@ module wsb_fence_unit (
     end
   end
 
+  // Each group of eight domains has a reset copy of its own, because one net
+  // to the unit's 1,000 reset loads was buffered as a chain 250 ps deep.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      advanced <= '0;
-    end else begin
-      advanced <= complete;
+    for (int d = 0; d < 32; d++) begin
+      advanced[d] <= !rst[d / 8] && complete[d];
     end
   end
 
@@ -106,12 +106,12 @@ module wsb_fence_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      drained <= '0;
-      failed <= '0;
-      oldest_epoch <= '0;
-    end else begin
-      for (int d = 0; d < 32; d++) begin
+    for (int d = 0; d < 32; d++) begin
+      if (rst[d / 8]) begin
+        drained[d] <= '0;
+        failed[d] <= '0;
+        oldest_epoch[d] <= '0;
+      end else begin
         for (int e = 0; e < 4; e++) begin
           if (complete[d] && (oldest_epoch[d] == 2'(e))) begin
             drained[d][e] <= '0;
@@ -129,21 +129,24 @@ module wsb_fence_unit (
   // one copy of the oldest epochs per response queue, whose slots all
   // select from them
   always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_epoch <= '0;
-    end else begin
-      queue_epoch[0] <= oldest_next;
-      queue_epoch[1] <= oldest_next;
+    for (int d = 0; d < 32; d++) begin
+      if (rst[d / 8]) begin
+        queue_epoch[0][d] <= '0;
+        queue_epoch[1][d] <= '0;
+      end else begin
+        queue_epoch[0][d] <= oldest_next[d];
+        queue_epoch[1][d] <= oldest_next[d];
+      end
     end
   end
 
   // copies of drained and failed for the oldest epoch
   always_ff @(posedge clk) begin
-    if (rst) begin
-      oldest_drained <= '0;
-      oldest_failed <= '0;
-    end else begin
-      for (int d = 0; d < 32; d++) begin
+    for (int d = 0; d < 32; d++) begin
+      if (rst[d / 8]) begin
+        oldest_drained[d] <= '0;
+        oldest_failed[d] <= 1'b0;
+      end else begin
         if (complete[d]) begin
           oldest_drained[d] <= drained[d][oldest_following[d]] | report[d][oldest_following[d]];
           oldest_failed[d] <= failed[d][oldest_following[d]] | report_failed[d][oldest_following[d]];
@@ -180,13 +183,10 @@ module wsb_fence_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      announce <= '0;
-      close_done_valid <= 1'b0;
-    end else begin
-      announce <= (announce & ~send) | complete;
-      close_done_valid <= (announce != '0);
+    for (int d = 0; d < 32; d++) begin
+      announce[d] <= !rst[d / 8] && ((announce[d] && !send[d]) || complete[d]);
     end
+    close_done_valid <= !rst[0] && (announce != '0);
   end
 
   always_ff @(posedge clk) begin
@@ -200,7 +200,7 @@ module wsb_fence_unit (
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst[0]) begin
       idle <= 1'b1;
     end else begin
       idle <= (current_epoch == oldest_epoch) && (announce == '0);

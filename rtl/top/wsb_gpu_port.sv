@@ -281,9 +281,12 @@ module wsb_gpu_port (
     w_edge <= '{data: wdata, strb: wstrb};
   end
 
+  // The beat buffer pops on the crossbar's ready, which arrives late, so its
+  // entries stay in place and only the head copy follows the pop.
   wsb_gpu_fifo #(
     .WIDTH($bits(beat_t)),
-    .DEPTH(4)
+    .DEPTH(4),
+    .LATE_POP(1'b1)
   ) u_w_fifo (
     .clk(clk),
     .rst(rst),

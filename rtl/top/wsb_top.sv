@@ -162,19 +162,22 @@ module wsb_top (
   // one stage per slice, placed beside its slice, and one per datapath
   // unit, so the synchronized reset never crosses the die in one cycle.
   // The tagger, the crossbar and the fence unit each take a copy of their
-  // own, because one shared copy reached them through 530 ps of buffers.
+  // own, because one shared copy reached them through 530 ps of buffers, and
+  // the fence unit takes one for each group of eight domains.
   // The stream table keeps the synchronized reset, because the register
   // block may send it a command in the first cycle after reset.
   logic [1:0] port_rst;
   logic [1:0] queue_rst;
-  logic [3:0] center_rst;
+  logic [2:0] center_rst;
+  logic [3:0] fence_rst;
   logic [3:0] edge_rst;
 
   always_ff @(posedge core_clk) begin
     slice_rst_n <= {4{core_rst_n_sync}};
     port_rst <= {2{!core_rst_n_sync}};
     queue_rst <= {2{!core_rst_n_sync}};
-    center_rst <= {4{!core_rst_n_sync}};
+    center_rst <= {3{!core_rst_n_sync}};
+    fence_rst <= {4{!core_rst_n_sync}};
     edge_rst <= {4{!core_rst_n_sync}};
   end
 
@@ -619,7 +622,7 @@ module wsb_top (
 
   wsb_fence_unit u_fence_unit (
     .clk(core_clk),
-    .rst(center_rst[2]),
+    .rst(fence_rst),
     .drain_valid(drain_valid),
     .drain_domain(drain_domain),
     .drain_epoch(drain_epoch),
@@ -644,7 +647,7 @@ module wsb_top (
   logic [3:0][5:0] ack_slot;
 
   always_ff @(posedge core_clk) begin
-    if (center_rst[3]) begin
+    if (center_rst[2]) begin
       ack_seen <= '0;
     end else begin
       ack_seen <= ack_valid;
