@@ -37,3 +37,10 @@ proc write_failing_paths {file count} {
 proc repair_missed_hold {margin} {
   repair_timing -hold -hold_margin $margin -hold_missed_only
 }
+
+# Setup repair that finds its worst end out of reach goes on with the ends
+# within reach, instead of stopping and leaving all of them. The setting is
+# kept in the design, so later stages repair the same way.
+proc repair_reachable_ends {} {
+  set_opt_config -close_reachable 1
+}
