@@ -377,6 +377,10 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
+# A first layout of the repaired RTL stopped both setup repairs early on one
+# end out of reach (a 50-buffer reset chain), and left long wires with x2
+# slew buffers on paths that sizing alone would have met.
+repair_reachable_ends
 repair_design
 repair_timing -setup
 
