@@ -20,6 +20,22 @@ if {$routed_wns < $setup_margin || $routed_hold < $hold_margin} {
   repair_on_extracted_wires $setup_margin $hold_margin $platform/rcx_patterns.rules
 }
 
+# shift hold
+# Only shift leaves scan_en free, and its shortest paths, from the input
+# buffer to the scan enables nearest it, missed hold there by up to 14.4 ps
+# in the slice's sign-off run. They are repaired under the shift constraints,
+# and the functional ones are read again for the figures.
+unset_case_analysis [get_ports scan_en]
+read_sdc constraints/$level/shift.sdc
+set_propagated_clock [all_clocks]
+set shift_hold [worst_slack -min]
+if {$shift_hold < $shift_hold_margin} {
+  repair_hold_on_extracted_wires $shift_hold_margin $platform/rcx_patterns.rules
+}
+set shift_hold_repaired [worst_slack -min]
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+
 # fill
 filler_placement $fill_cells
 global_connect
@@ -33,6 +49,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set extra {}
 lappend extra [format "routed WNS       %.1f ps (slow, before repair on extracted wires)" $routed_wns]
 lappend extra [format "routed hold WNS  %.1f ps (fast, before repair on extracted wires)" $routed_hold]
+lappend extra [format "shift hold WNS   %.1f ps before its repair, %.1f ps after" $shift_hold $shift_hold_repaired]
 lappend extra "router markers   $marker_count, $notch_markers of them at notch-edge pins ($marker_kinds)"
 lappend extra "wiring faults    $wiring_faults"
 write_figures 6_final $extra

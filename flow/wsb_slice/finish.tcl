@@ -7,6 +7,7 @@ set setup_margin 5
 # so the slice keeps 10 ps. Repair aims 2 ps higher, which fill and the last
 # extraction may take back.
 set hold_margin 12
+set shift_hold_margin 5
 set shift_only_outputs scan_out*
 
 # Plain fillers only, because decap cells laid after routing can break
