@@ -35,7 +35,18 @@ proc eco_constraints {} {
 # repaired, one round added 632 hold buffers for 10 missing ends, and the
 # hold buffers are already near their 7 % share of the cell area.
 proc eco_hold_repair {margin} {
+  global level
   repair_missed_hold $margin
+
+  # only shift leaves scan_en free, so its paths are repaired under those
+  # constraints, and the functional ones are read again
+  unset_case_analysis [get_ports scan_en]
+  read_sdc constraints/$level/shift.sdc
+  set_propagated_clock [all_clocks]
+  repair_missed_hold $margin
+  read_sdc constraints/$level/func.sdc
+  set_propagated_clock [all_clocks]
+  eco_constraints
 }
 
 # The slices are cover cells while cells move, so that the notch rows stay

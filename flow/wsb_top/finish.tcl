@@ -37,6 +37,26 @@ if {$routed_wns < $setup_margin || $routed_hold < $hold_margin} {
   $slice_master setType $slice_type
 }
 
+# shift hold
+# Only shift leaves scan_en free, and its shortest paths, from the input
+# buffer to the scan enables nearest it, can miss hold there, as the slice's
+# did by 14.4 ps. They are repaired under the shift constraints, and the
+# functional ones are read again.
+set shift_hold_margin 3
+unset_case_analysis [get_ports scan_en]
+read_sdc constraints/$level/shift.sdc
+set_propagated_clock [all_clocks]
+set shift_hold [worst_slack -min]
+if {$shift_hold < $shift_hold_margin} {
+  $slice_master setType COVER
+  repair_hold_on_extracted_wires $shift_hold_margin $platform/rcx_patterns.rules
+  $slice_master setType $slice_type
+}
+set shift_hold_repaired [worst_slack -min]
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+set_false_path -setup -to [get_ports scan_out*]
+
 # useful skew
 # What the repair leaves late sits mostly on the held-beat copies, behind
 # the load enable that all four slices' wdat_ready feed, and those copies
@@ -179,6 +199,7 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set extra {}
 lappend extra [format "routed WNS       %.1f ps (slow, before repair on extracted wires)" $routed_wns]
 lappend extra [format "routed hold WNS  %.1f ps (fast, before repair on extracted wires)" $routed_hold]
+lappend extra [format "shift hold WNS   %.1f ps before its repair, %.1f ps after" $shift_hold $shift_hold_repaired]
 lappend extra [format "repaired WNS     %.1f ps (slow, before useful skew)" $repaired_wns]
 lappend extra [format "useful skew      %d buffers, output slew up to %.1f ps (slow)" [llength $skew_cells] $skew_slew]
 lappend extra [format "clock leaves     %d buffers made stronger, register clock-pin slew up to %.1f ps (slow)" [llength $leaf_cells] $leaf_slew]

@@ -348,6 +348,12 @@ foreach box [list \
   lappend pin_strips [create_blockage -region $box -max_density $pin_strip_density]
 }
 
+# The response queues' slot logic stood packed in slice 1's notch beside its
+# west edge pins, and detailed routing stopped converging there at about
+# 1,500 violations (x 201 to 213 um, y 135 to 157 um). Its cells take a site
+# of padding on each side.
+set_placement_padding -instances [get_cells u_resp_queue*] -left 1 -right 1
+
 # Placement looks at the global routes and makes room where they crowd.
 set place_density 0.60
 global_placement -timing_driven -virtual_cts -routability_driven -density $place_density
