@@ -35,11 +35,16 @@ proc eco_constraints {} {
 # repaired, one round added 632 hold buffers for 10 missing ends, and the
 # hold buffers are already near their 7 % share of the cell area.
 proc eco_hold_repair {margin} {
-  global level
+  global level setup_margin
   repair_missed_hold $margin
 
-  # only shift leaves scan_en free, so its paths are repaired under those
-  # constraints, and the functional ones are read again
+  # Capture times the core reset pin through the GPU ports' test-mode mask,
+  # which one layout missed by 26.9 ps at gpu1_awready, and only shift leaves
+  # scan_en free. Each is repaired under its own constraints, and the
+  # functional ones are read again.
+  read_sdc constraints/$level/capture.sdc
+  set_propagated_clock [all_clocks]
+  repair_timing -setup -setup_margin $setup_margin
   unset_case_analysis [get_ports scan_en]
   read_sdc constraints/$level/shift.sdc
   set_propagated_clock [all_clocks]
