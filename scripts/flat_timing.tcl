@@ -153,6 +153,31 @@ if {[llength $between] == 0} {
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
+# scan_en settling
+# With scan_en timed from the core_clk edge at the pin, its worst setup slack
+# in shift gives how long before the next edge it must be steady, which the
+# scan budget bounds, and its worst hold slack how long after an edge it must
+# stay, for the tester.
+if {$mode eq "shift"} {
+  set_input_delay 0 -clock core_clk [get_ports scan_en]
+  set scan_paths [find_timing_paths -from [get_ports scan_en] -path_delay $path_delay -group_path_count 1 -sort_by_slack]
+  if {[llength $scan_paths] == 0} {
+    item 0 scan_enable/$corner "no path from scan_en"
+  } else {
+    set path [lindex $scan_paths 0]
+    set slack [get_property $path slack]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    if {$check eq "setup"} {
+      set lead [expr {$core_period - $slack}]
+      item [expr {$lead <= $core_period - $scan_budget}] scan_enable/$corner [format \
+        "steady %.1f ps before the next core_clk edge at the pin, at %s, within %.0f ps" $lead $endpoint \
+        [expr {$core_period - $scan_budget}]]
+    } else {
+      puts [format "scan_en steady %.1f ps after a core_clk edge at the pin, at %s" [expr {-$slack}] $endpoint]
+    }
+  }
+}
+
 # clock arrival
 # Only the functional mode's clocks are compared across the levels. Each
 # register's arrival is the mean of the early and late rising arrival of

@@ -76,5 +76,14 @@ SLICE_SPEF=$slice_spef TOP_SPEF=$work/top_slow.spef $sta_tool -threads ${THREADS
   > $work/timing_slow.log 2>&1
 expect_fail "top wires 50 times as resistive" registers_setup/func/slow $work/timing_slow.log
 
+# scan_en's settling in shift: a top whose scan enable tree is 100,000 times
+# as resistive
+awk '/^\*NAME_MAP/ {map = 1} /^\*(PORTS|D_NET)/ {map = 0} map && $2 ~ /^scan_en/ {tree[$1] = 1}
+  /^\*D_NET/ {net = $2} /^\*RES/ {res = 1; print; next} /^\*END/ {res = 0}
+  res && NF == 4 && (net in tree) {$4 = $4 * 100000} {print}' $top_spef > $work/top_scan.spef
+MODE=shift SLICE_SPEF=$slice_spef TOP_SPEF=$work/top_scan.spef $sta_tool -threads ${THREADS:-4} -no_splash -exit \
+  scripts/flat_timing.tcl > $work/timing_scan.log 2>&1
+expect_fail "scan enable tree 100,000 times as resistive" scan_enable/slow $work/timing_scan.log
+
 echo "cross-level check tests: $failed missed"
 [ $failed -eq 0 ]
