@@ -963,4 +963,9 @@ ff35d89   An entry freed by its second data flit reports the drain at
 02e29d0   The fence unit's drain report registers take no reset. Their
           2,000-load reset net was buffered as a chain 50 buffers deep,
           and the top placed at -376.7 ps on it.
+2e21e73   The ports' beat buffers keep their entries in place and only
+          a head copy follows the pop, and the fence unit takes a reset
+          copy for each eight domains. The top placed at -328.6 ps on
+          the beat buffer's shift on the crossbar's late ready, and at
+          -255.7 ps on the fence unit's reset net built as a chain.
 ========= ==============================================================
