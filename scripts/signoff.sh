@@ -36,13 +36,9 @@ run wsb_slice_signoff signoff run signoff/wsb_slice.toml -j 5 --record
 # draw holds two synthesis processes, come last. Side by side, the first
 # three peaked at 43 GB.
 run wsb_top_layout make wsb_top_final SLICE_SOURCE=build/wsb_slice/6_final.odb
-# The sign-off timer's parasitics and port references differ a little from
-# the flow's, so its slack run feeds the ECO round on the routed top first.
-# A miss in this run is what the ECO round is for, so it fails nothing here.
-echo "== wsb_top_slack"
-signoff run signoff/wsb_top.toml -j 8 --only parasitics,slack --out build/signoff/wsb_top_timing \
-  > $out/wsb_top_slack.log 2>&1 || grep -A3 "^FAIL" $out/wsb_top_slack.log
-run wsb_top_eco make wsb_top_eco
+# The routed top meets hold by the sign-off timer's parasitics, so the ECO
+# round (make wsb_top_eco) is not part of this run; its script stays for a
+# layout that needs it.
 timing_checks=slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions,levels,goals,faults,record
 layout_checks=lock,design,size,structure,grid,equiv,lvs,crossings,power,ir,routing,placement,macros,gatesim
 layout_checks=$layout_checks,antenna,rebuilt,frozen
