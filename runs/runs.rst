@@ -50,6 +50,19 @@ figure that includes them is an estimate.
 38  top       ECO round, 8fd1b14                 +5.5         0             +3.5       n/a        0          15,887
 39  top       sign-off runs, 8fd1b14, four modes +8.1         0             +1.2       n/a        n/a        15,887
 40  slice     sign-off run, 373163f, PASS        +25.0        0             +13.7      n/a        n/a        12,640
+41  top       placed, repaired RTL, ff35d89      -139.4       -20,509       n/a        n/a        n/a        n/a
+42  top       placed, 0c4581b                    -376.7       -138,271      n/a        n/a        n/a        n/a
+43  top       placed, 02e29d0                    -328.6       -163,335      n/a        n/a        n/a        n/a
+44  top       placed, late-pop beat buffer       -255.7       -67,290       n/a        n/a        n/a        n/a
+45  top       placed, 2e21e73                    -245.9       -56,350       n/a        n/a        n/a        n/a
+46  top       placed, reachable ends, c4e61a5    -51.3        -51.3         n/a        n/a        n/a        n/a
+47  top       detailed route stopped, c4e61a5    -149.1 (GR)  -5,698 (GR)   +4.6 (GR)  29 tracks  1,440      15,820
+48  top       placed, wready trial (reverted)    -81.1        -899          n/a        n/a        n/a        n/a
+49  slice     final, shift hold, 1a07f20         +21.5        0             +15.5      0          870 / 538  12,763
+50  top       placed, queues padded, 1104345     -100.1       -8,685        n/a        n/a        n/a        n/a
+51  top       final, 1104345                     +5.9         0             +2.4       20 tracks  0          15,765
+52  top       ECO trial, capture setup (dropped) -15.2        -15.2         +2.7       n/a        0          15,791
+53  top       sign-off timing run, 1104345       -26.9        -75.4         +1.7       n/a        n/a        15,765
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -79,6 +92,8 @@ Records:
   the top grid's bands over the larger slice
 - 33 and 34: the top grid's bands moved off the die-wide M6 pairs (trial,
   reverted)
+- 41 to 53: both levels laid out for the repaired RTL, the top's placements
+  on the way, and the sign-off runs (run record 32)
 - 35 and 36: the top's cells kept off the slice arms before legalization
 - 37 to 40: the slice's whole runs, the top's ECO round and the top's
   sign-off runs on it
