@@ -152,3 +152,22 @@ passed exceptions 3 of 3, constrained 33 of 33, sdc 39 of 39, electrical
 mode. Its goals item has no bench figures in a run without the bench, as
 before. DRC passed on 305 of 1,521 windows, and the levels check passed on
 the slice's whole run.
+
+The top's layout run (``-j 2``) passed lock, size, design, structure,
+equivalence (6 of 6), crossings (15 of 15) and grid, and left placement
+open on the slices' bounding boxes (tool row), before the machine's memory
+ended it beside the function run. Its remaining checks (lvs, power, ir,
+routing, macros, gatesim and the three that judge nothing here) were run
+again on their own: LVS passed (7 of 7), and power, ir, routing, macros and
+gatesim had not ended when this record was written, so they are not judged
+on this layout here. The function run passed the bench (16 of 16) and
+coverage on the bench of 1482016.
+
+The top's function run on the bench of 1482016 passed bench 16 of 16,
+coverage (99.56 % of lines, 99.18 % of branches), goals (556 lines per 1,000
+cycles, fence latency 7) and mutants, 26 of 30 and 16 of 20. The survivors
+of the whole draw are 7 (``!announce[d]`` stuck at 1 in the fence unit), 8
+(a bit of ``queue_index[1]`` inverted in the data side's ``line_busy``), 11
+(the stream table's unmap flag) and 19 (the TAP controller's Capture-IR
+decode), and of the control draw 91, 100, 106 and 107. They are bench
+weaknesses that no case takes up yet.
