@@ -67,8 +67,8 @@ if make --no-print-directory scan-shift-slice VERIFY_BUILD=$work/scan SCAN_SLICE
     > $work/slice_shift.log 2>&1; then
   echo "MISS scan input tied low: the scan shift passed"
   failed=$((failed + 1))
-elif grep -q "^FAIL scan_out" $work/scan/scan_shift_slice.log; then
-  echo "ok   scan input tied low: $(grep -m 1 "^FAIL scan_out" $work/scan/scan_shift_slice.log)"
+elif grep -q "^FAIL .*(scan_out\[" $work/scan/scan_shift_slice.log; then
+  echo "ok   scan input tied low: $(grep -m 1 "^FAIL .*(scan_out\[" $work/scan/scan_shift_slice.log)"
 else
   echo "MISS scan input tied low: the scan shift stopped without a failed chain"
   failed=$((failed + 1))
