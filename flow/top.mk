@@ -70,7 +70,7 @@ $(TOP_BUILD)/5_4_route.stamp: $(TOP_BUILD)/5_3_global_route.def $(TOP_SCRIPTS) $
 	$(stamp)
 
 $(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_4_route.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
-  flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/finish.tcl flow/useful_skew.tcl flow/clock_leaves.tcl \
+  flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/finish.tcl flow/useful_skew.tcl flow/clock_leaves.tcl flow/path_drive.tcl \
   $(TOP_SDC) FORCE
 	$(stamp)
 

@@ -43,8 +43,52 @@ proc worst_capture_hold {cell} {
   return $worst
 }
 
-# Returns a dict from leaf clock net to {delay {register ...}}.
-proc late_register_groups {target margin stage_delay max_stages hold_share hold_floor} {
+# Registers on port paths: those that capture from an input port or launch
+# to an output port, through logic alone. Port budgets count from the mean
+# clock arrival of the registers, so these stay on the tree's own arrival.
+# The ports in skip (scan, test and reset pins, which reach nearly every
+# register through enables and bypasses) are left out of the search.
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc port_registers {skip} {
+  set registers [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {[matches_any $name $skip]} {
+      continue
+    }
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} {
+        dict set registers [get_full_name $cell] 1
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    if {[matches_any $name $skip]} {
+      continue
+    }
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} {
+        dict set registers [get_full_name $cell] 1
+      }
+    }
+  }
+  return $registers
+}
+
+# Returns a dict from leaf clock net to {delay {register ...}}. Registers
+# named in the dict keep apart are not taken.
+proc late_register_groups {target margin stage_delay max_stages hold_share hold_floor {keep_apart {}}} {
   set groups [dict create]
   set ends [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
     -slack_max $target -sort_by_slack]
@@ -57,6 +101,9 @@ proc late_register_groups {target margin stage_delay max_stages hold_share hold_
     }
     set clock_pin [register_clock_pin $cell]
     if {$clock_pin eq "" || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+      continue
+    }
+    if {[dict exists $keep_apart [get_full_name $cell]]} {
       continue
     }
     set need [expr {$target - [get_property $path_end slack]}]

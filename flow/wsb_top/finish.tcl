@@ -4,6 +4,7 @@ source flow/wsb_top/corners.tcl
 source flow/wsb_top/figures.tcl
 source flow/useful_skew.tcl
 source flow/clock_leaves.tcl
+source flow/path_drive.tcl
 set stage_started [clock milliseconds]
 set_thread_count $env(THREADS)
 read_lef $env(SLICE_LEF)
@@ -53,9 +54,49 @@ if {$shift_hold < $shift_hold_margin} {
   $slice_master setType $slice_type
 }
 set shift_hold_repaired [worst_slack -min]
+
+# capture-mode reset path
+# In capture the tester drives the core reset straight through the
+# synchronizer's bypass, and the GPU ports mask their handshakes with it, so
+# core_rst_n reaches gpu*_awready, wready and bvalid through a few gates
+# that the mission repair never sees, since test_mode holds them constant
+# there. On the top of 1104345 two of them slewed 131 and 252 ps and the
+# path missed its bound by 26.9 ps at sign-off. Cells that slew past the
+# limit on the reset pins' paths that miss the margin take a stronger drive,
+# in place, and their nets are routed again. A repair under the capture constraints
+# instead put 225 buffers on the reset's fanout and cost the mission
+# paths 21 ps (run record 32).
+set capture_margin 10
+set capture_slew_limit 50
+read_sdc constraints/$level/capture.sdc
+set_propagated_clock [all_clocks]
+set capture_wns [worst_slack -max -scene slow]
+set drive_cells {}
+if {$capture_wns < $capture_margin} {
+  $slice_master setType COVER
+  global_route -start_incremental
+  set drive_cells [strengthen_failing_paths {core_rst_n cfg_rst_n} $capture_margin $capture_slew_limit 4 \
+    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}]
+  if {[llength $drive_cells]} {
+    legalize_and_unroute $drive_cells
+  }
+  global_route -end_incremental
+  if {[llength $drive_cells]} {
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+  }
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  $slice_master setType $slice_type
+}
+set capture_wns_repaired [worst_slack -max -scene slow]
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
 set_false_path -setup -to [get_ports scan_out*]
+# a stronger cell is a faster one on the mission paths that share it
+if {[llength $drive_cells] && [worst_slack -min -scene fast] < $hold_margin} {
+  $slice_master setType COVER
+  repair_hold_on_extracted_wires $hold_margin $platform/rcx_patterns.rules
+  $slice_master setType $slice_type
+}
 
 # useful skew
 # What the repair leaves late sits mostly on the held-beat copies, behind
@@ -65,11 +106,15 @@ set_false_path -setup -to [get_ports scan_out*]
 # and hold are repaired again, hold also with scan_en high for the shift
 # paths. The chains are kept from later repair. On the routed top of
 # 562f530 this took setup from -43.7 to +5.6 ps, with hold at +2.1 ps.
+# Registers on port paths keep the tree's arrival, because the port budgets
+# count from the registers' mean arrival: on the top of 1104345 the chains
+# put 184 of them, on the CHI and GPU inputs, up to 69 ps past that mean.
 set skew_target 10
 set skew_margin 5
 set skew_stage 20
 set skew_buffer BUFx2_ASAP7_75t_R
 set skew_cells {}
+set keep_apart {}
 set repaired_wns [worst_slack -max -scene slow]
 if {$repaired_wns < 0} {
   $slice_master setType COVER
@@ -81,7 +126,8 @@ if {$repaired_wns < 0} {
     }
   }
   global_route -start_incremental
-  set groups [late_register_groups $skew_target $skew_margin $skew_stage 4 0.65 30]
+  set keep_apart [port_registers {scan_* test_mode *_rst_n trst_n}]
+  set groups [late_register_groups $skew_target $skew_margin $skew_stage 4 0.65 30 $keep_apart]
   set skew_cells [delay_register_groups $groups $skew_buffer BUFx4_ASAP7_75t_R 6 15 $skew_stage $skew_margin]
   foreach name $skew_cells {
     set_dont_touch [get_cells $name]
@@ -200,7 +246,10 @@ set extra {}
 lappend extra [format "routed WNS       %.1f ps (slow, before repair on extracted wires)" $routed_wns]
 lappend extra [format "routed hold WNS  %.1f ps (fast, before repair on extracted wires)" $routed_hold]
 lappend extra [format "shift hold WNS   %.1f ps before its repair, %.1f ps after" $shift_hold $shift_hold_repaired]
+lappend extra [format "capture WNS      %.1f ps before its drive repair, %.1f ps after (slow, %d cells)" \
+  $capture_wns $capture_wns_repaired [llength $drive_cells]]
 lappend extra [format "repaired WNS     %.1f ps (slow, before useful skew)" $repaired_wns]
+lappend extra [format "port registers   %d kept from useful skew" [dict size $keep_apart]]
 lappend extra [format "useful skew      %d buffers, output slew up to %.1f ps (slow)" [llength $skew_cells] $skew_slew]
 lappend extra [format "clock leaves     %d buffers made stronger, register clock-pin slew up to %.1f ps (slow)" [llength $leaf_cells] $leaf_slew]
 lappend extra "router markers   [llength $markers] ($marker_kinds)"
