@@ -67,5 +67,5 @@ edge-band: $(BENCH_BUILD)/files.f
 	  tail -1 $(BENCH_BUILD)/edge_band.log | grep -q "^BENCH PASS"
 
 # the top times the slices by the views of the routed slice
-build/wsb_slice/views/wsb_slice_slow.lib build/wsb_slice/views/wsb_slice_fast.lib: build/wsb_slice/views/views.done
+build/wsb_slice/views/wsb_slice_slow.lib build/wsb_slice/views/wsb_slice_typical.lib build/wsb_slice/views/wsb_slice_fast.lib: build/wsb_slice/views/views.done
 	@test -f $@

@@ -80,6 +80,19 @@ $(TOP_BUILD)/top_ir.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_ir.t
 $(TOP_BUILD)/6_global_route.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_congestion.tcl flow/wsb_top/crossings.tcl FORCE
 	$(stamp)
 
+# hand-off views of the top: its abstract, and a Liberty view and constraints
+# for each corner, each written in a session of its own
+$(TOP_BUILD)/views/views.stamp: $(TOP_BUILD)/6_final.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_VIEWS)/wsb_slice_typical.lib \
+  $(SLICE_LIB_FAST) flow/views.tcl flow/wsb_top/views.tcl flow/wsb_top/abstract.tcl $(TOP_SDC) FORCE
+	$(stamp)
+
+$(TOP_BUILD)/views/views.done: export SLICE_LEF := $(SLICE_LEF)
+$(TOP_BUILD)/views/views.done: export SLICE_VIEWS := $(SLICE_VIEWS)
+$(TOP_BUILD)/views/views.done: private PLATFORM_DIR = $(TOP_KIT)
+
+.PHONY: wsb_top_views
+wsb_top_views: $(TOP_BUILD)/views/views.done
+
 TOP_STAGES = $(foreach stage,2_floorplan 3_pdn 5_place 5_1_stitch 5_2_cts 5_3_global_route 5_4_route 6_final 6_global_route,$(TOP_BUILD)/$(stage).odb) \
   $(TOP_BUILD)/top_ir.txt
 

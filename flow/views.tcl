@@ -14,6 +14,11 @@ foreach vt {R L SL} {
 foreach name $env(MACROS) {
   read_lef $platform/lef/$name.lef
 }
+if {[info exists block_lefs]} {
+  foreach file $block_lefs {
+    read_lef $file
+  }
+}
 set code [dict get $corner_codes $corner]
 foreach flavor {RVT LVT SLVT} {
   foreach file [list AO_${flavor}_${code}_nldm_211120.lib.gz INVBUF_${flavor}_${code}_nldm_220122.lib.gz \
@@ -23,6 +28,11 @@ foreach flavor {RVT LVT SLVT} {
 }
 foreach name $env(MACROS) {
   read_liberty $platform/lib/NLDM/$name.lib
+}
+if {[info exists block_lefs]} {
+  foreach file [block_libraries $corner] {
+    read_liberty $file
+  }
 }
 read_db $results/6_final.odb
 
