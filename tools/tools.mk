@@ -49,7 +49,8 @@ $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/6_final.stamp
 # one Liberty view per corner with that corner alone loaded.
 $(FLOW_BUILD)/%/views/views.done: $(FLOW_BUILD)/%/views/views.stamp
 	LEVEL=$* RESULTS=$(FLOW_BUILD)/$*/views SOURCE_DB=$(FLOW_BUILD)/$*/6_final.odb PLATFORM_DIR=$(PLATFORM_DIR) \
-	  MACROS="$($*_MACROS)" $(LAYOUT_TOOL) -exit flow/abstract.tcl > $(@D)/abstract.log 2>&1 \
+	  MACROS="$($*_MACROS)" $(LAYOUT_TOOL) -exit $(or $(wildcard flow/$*/abstract.tcl),flow/abstract.tcl) \
+	  > $(@D)/abstract.log 2>&1 \
 	  || { tail -20 $(@D)/abstract.log; exit 1; }
 	for corner in slow typical fast; do \
 	  LEVEL=$* RESULTS=$(FLOW_BUILD)/$* CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) MACROS="$($*_MACROS)" \
