@@ -51,6 +51,11 @@ module wsb_tb;
   // cycles between one fence and the next write in fence_data_completion
   localparam int FENCE_GAP = 20;
 
+  // domains whose close_done broadcasts go ahead of domain 31's in
+  // close_done_backlog, and how long its write of epoch 4 is watched
+  localparam int BACKLOG_DOMAINS = 30;
+  localparam int BACKLOG_WAIT_CYCLES = 100;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -2999,10 +3004,79 @@ module wsb_tb;
     every_line_held();
     completion_bypass();
     fence_data_completion();
+    close_done_backlog();
     response_queue_fill(0);
     response_queue_fill(1);
     fence_figure();
     finish_run();
+  endtask
+
+  // Thirty domains complete their fences in one burst while the oldest fence
+  // of domain 31 completes, so its close_done waits behind theirs. The write
+  // tagged four epochs later carries the same two-bit epoch as the slices'
+  // stale oldest epoch, and must still wait for the write of epoch 1.
+  task automatic close_done_backlog();
+    logic [33:0] lower [$];
+    int lower_fences [$];
+    logic [33:0] line_first;
+    logic [33:0] line_open;
+    logic [33:0] line_late;
+    int first;
+    int open_write;
+    int fourth;
+    int late;
+    case_begin("close_done_backlog");
+
+    // every response waits at the interconnect until released
+    chi_mode = 0;
+    chi_dbid_delay = 2;
+    chi_comp_delay = 40;
+    chi_hold = 1'b1;
+
+    // one write and one fence in each lower domain, kept out of slice 0
+    for (int d = 0; d < BACKLOG_DOMAINS; d++) begin
+      lower.push_back(random_line(1 + d % 3));
+      void'(write_full(d % 2, d, d, lower[d]));
+      lower_fences.push_back(fence(d % 2, d, d));
+    end
+    foreach (lower_fences[k]) begin
+      wait_accepted(lower_fences[k], 2000);
+    end
+    foreach (lower[k]) begin
+      wait_held(lower[k], 2000);
+    end
+
+    // domain 31: epoch 0 in slice 0, epoch 1 held in its slice, an empty
+    // epoch 2, then a fourth fence and the write of epoch 4
+    line_first = random_line(0);
+    line_open = random_line(3);
+    line_late = random_line(2);
+    first = write_full(1, 40, 31, line_first);
+    void'(fence(1, 41, 31));
+    open_write = write_full(1, 42, 31, line_open);
+    void'(fence(1, 43, 31));
+    void'(fence(1, 44, 31));
+    fourth = fence(1, 45, 31);
+    late = write_full(1, 46, 31, line_late);
+    wait_held(line_first, 2000);
+    wait_cycles(60);
+
+    // all Comps at once, three slices each freeing one entry a cycle
+    release_everywhere();
+    wait_accepted(fourth, 400);
+    wait_held(line_open, 400);
+    wait_cycles(BACKLOG_WAIT_CYCLES);
+    if (held_at(slice_of(line_late), line_late) != 0) begin
+      fail($sformatf("write %0d of epoch 4 reached CHI while write %0d of epoch 1 was still open (fourth fence taken at %0d)",
+                     late, open_write, w_aw_cycle[fourth]));
+    end
+
+    chi_hold = 1'b0;
+    release_everywhere();
+    wait_b(late, 2000);
+    wait_settled(3000);
+    chi_defaults();
+    case_end("close_done_backlog");
   endtask
 
   task automatic test_merges();
