@@ -9,6 +9,7 @@ module wsb_fence_unit (
 
   input  logic [31:0][1:0] current_epoch,
   output logic [31:0][1:0] oldest_epoch,
+  output logic [31:0] closing,
   output logic [1:0][31:0][1:0] queue_epoch,
 
   output logic [31:0] complete,
@@ -188,6 +189,8 @@ module wsb_fence_unit (
     end
     close_done_valid <= !rst[0] && (announce != '0);
   end
+
+  assign closing = announce;
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 32; d++) begin
