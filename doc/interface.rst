@@ -597,7 +597,8 @@ A fence against writes in flight
 
 Two fences in one domain
    Fences of one domain complete in tagging order. Up to three can be open,
-   and a fourth holds its port's ``awready`` low until the oldest completes.
+   and a fourth holds its port's ``awready`` low until the oldest has
+   completed and its ``close_done_`` has reached the slices.
    Fences of different domains complete independently.
 
 A table write during traffic

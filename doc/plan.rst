@@ -47,7 +47,8 @@ Data flow at the top
    shared by both GPU ports and by configuration commands.
 #. The epoch tagger is the one ordering point of the block. It keeps, for each
    domain, the open epoch (two bits) and the number of open fences (at most
-   three). A write takes the open epoch. A fence closes it, opens the next one
+   three). A fence counts as open until its ``close_done_`` has been sent.
+   A write takes the open epoch. A fence closes it, opens the next one
    and broadcasts ``close_`` to all four slices. Between the two ports the
    tagger takes requests in round-robin order.
 #. The slice hash folds the 34-bit line address into two bits by XOR of its
@@ -504,7 +505,8 @@ Errors
      - the epoch stays open
    * - fourth open fence of a domain
      - none yet
-     - its port holds ``awready`` low until the domain's oldest fence completes
+     - its port holds ``awready`` low until the domain's oldest fence has
+       completed and its ``close_done_`` has been sent
    * - Comp or CompDBIDResp with RespErr not 0
      - the write itself was already answered OKAY
      - the (d, e) error flag is set, and the fence that closes (d, e) is
@@ -968,4 +970,10 @@ ff35d89   An entry freed by its second data flit reports the drain at
           copy for each eight domains. The top placed at -328.6 ps on
           the beat buffer's shift on the crossbar's late ready, and at
           -255.7 ps on the fence unit's reset net built as a chain.
+395673d   A completed fence counts as open at the tagger until its
+          ``close_done`` has gone to the slices. With ``close_done`` of
+          many domains waiting to be sent, the tagger could tag a write
+          with the epoch that the slices still held as its domain's
+          oldest, and the write reached CHI ahead of older open writes
+          (the fences run's close_done_backlog case).
 ========= ==============================================================

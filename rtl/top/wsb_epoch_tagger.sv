@@ -15,7 +15,6 @@ module wsb_epoch_tagger (
   input  logic [3:0] req_space,
   input  logic [3:0] order_space,
   input  logic [31:0][1:0] oldest_epoch,
-  input  logic [31:0] closing,
   output logic [31:0][1:0] current_epoch,
 
   input  logic [1:0] fence_accept,
@@ -110,9 +109,9 @@ module wsb_epoch_tagger (
   end
 
   // per-port checks against the target request paths
-  // a fourth open fence of the domain waits for the oldest to complete and
-  // its close to reach the slices. The full flags are a cycle old, so a fence is also held back in the cycle
-  // after any fence was tagged, whose epoch they do not count yet.
+  // a fourth open fence of the domain waits until the slices have closed the
+  // oldest. The full flags are a cycle old, so a fence is also held back in
+  // the cycle after any fence was tagged, whose epoch they do not count yet.
   always_comb begin
     for (int p = 0; p < 2; p++) begin
       held_select[p] = 32'd1 << held[p].domain;
@@ -184,10 +183,7 @@ module wsb_epoch_tagger (
     any_two_open = 1'b0;
     any_three_open = 1'b0;
     for (int d = 0; d < 32; d++) begin
-      // A completed fence counts as open until its close_done has been
-      // sent, because the slices hold writes by the oldest epoch they were
-      // told of, and a fourth fence would reuse that epoch's number.
-      open_count[d] = current_epoch[d] - oldest_epoch[d] + 2'(closing[d]);
+      open_count[d] = current_epoch[d] - oldest_epoch[d];
       any_open = any_open || (open_count[d] != 2'd0);
       any_two_open = any_two_open || open_count[d][1];
       any_three_open = any_three_open || (open_count[d] == 2'd3);

@@ -8,8 +8,7 @@ module wsb_fence_unit (
   input  logic [3:0] drain_error,
 
   input  logic [31:0][1:0] current_epoch,
-  output logic [31:0][1:0] oldest_epoch,
-  output logic [31:0] closing,
+  output logic [31:0][1:0] slices_oldest,
   output logic [1:0][31:0][1:0] queue_epoch,
 
   output logic [31:0] complete,
@@ -21,6 +20,8 @@ module wsb_fence_unit (
 
   output logic idle
 );
+
+  logic [31:0][1:0] oldest_epoch;
 
   // drain reports, registered at the top as one bit per domain, epoch and
   // slice, so the completion below needs no compare after the register.
@@ -190,7 +191,15 @@ module wsb_fence_unit (
     close_done_valid <= !rst[0] && (announce != '0);
   end
 
-  assign closing = announce;
+  // The tagger counts open fences from the oldest epoch that the slices hold,
+  // which stays one behind until the close_done has been sent. A fourth fence
+  // would otherwise take the number of an epoch that the slices still hold
+  // open, and its writes would not wait.
+  always_comb begin
+    for (int d = 0; d < 32; d++) begin
+      slices_oldest[d] = oldest_epoch[d] - 2'(announce[d]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     for (int d = 0; d < 32; d++) begin

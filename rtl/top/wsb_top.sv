@@ -502,7 +502,6 @@ module wsb_top (
   logic [3:0] req_space;
   logic [3:0] order_space;
   logic [31:0][1:0] oldest_epoch;
-  logic [31:0] fence_closing;
   logic [31:0][1:0] current_epoch;
   logic tag_valid;
   logic tag_fence;
@@ -533,7 +532,6 @@ module wsb_top (
     .req_space(req_space),
     .order_space(order_space),
     .oldest_epoch(oldest_epoch),
-    .closing(fence_closing),
     .current_epoch(current_epoch),
     .fence_accept(fence_accept),
     .fence_in_flight(fence_in_flight),
@@ -630,8 +628,7 @@ module wsb_top (
     .drain_epoch(drain_epoch),
     .drain_error(drain_error),
     .current_epoch(current_epoch),
-    .oldest_epoch(oldest_epoch),
-    .closing(fence_closing),
+    .slices_oldest(oldest_epoch),
     .queue_epoch(queue_epoch),
     .complete(fence_complete),
     .complete_error(fence_error),
