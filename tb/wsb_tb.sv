@@ -3005,6 +3005,8 @@ module wsb_tb;
     completion_bypass();
     fence_data_completion();
     close_done_backlog();
+    fence_slot_parity(0);
+    fence_slot_parity(1);
     response_queue_fill(0);
     response_queue_fill(1);
     fence_figure();
@@ -3076,6 +3078,82 @@ module wsb_tb;
     wait_settled(3000);
     chi_defaults();
     case_end("close_done_backlog");
+  endtask
+
+  // Every domain starts at an even epoch and puts two fences into the queue
+  // of PORT, the first behind a held write of its own epoch and the second
+  // behind a held write of the next. Nothing completes while the queue
+  // fills, so the 64 fences take 64 slots, and each slot holds an even epoch
+  // or an odd one whose older epoch completes while the slot still waits.
+  task automatic fence_slot_parity(int port);
+    int other;
+    int aligners [$];
+    int older [$];
+    int later [$];
+    int first [$];
+    int second [$];
+    logic [33:0] older_lines [$];
+    logic [33:0] later_lines [$];
+    case_begin($sformatf("fence_slot_parity port %0d", port));
+    other = 1 - port;
+    wait_quiet(3000);
+    chi_dbid_delay = 2;
+    chi_comp_delay = 40;
+
+    // even epoch in every domain
+    for (int d = 0; d < DOMAINS; d++) begin
+      if (domain_epoch[d] % 2 != 0) begin
+        aligners.push_back(fence(other, 400 + d, d));
+      end
+    end
+    wait_all_b(aligners, 2000);
+
+    // first fences, each behind a write held at the interconnect
+    chi_hold = 1'b1;
+    for (int d = 0; d < DOMAINS; d++) begin
+      older_lines.push_back(random_line(d % SLICES));
+      older.push_back(write_full(other, 300 + d, d, older_lines[d]));
+    end
+    wait_all_b(older, 2000);
+    for (int d = 0; d < DOMAINS; d++) begin
+      first.push_back(fence(port, 300 + d, d));
+    end
+    foreach (first[k]) begin
+      wait_accepted(first[k], 1000);
+    end
+    wait_cycles(20);
+
+    // The writes of the odd epochs go through the other port, so that only
+    // fences take slots of this queue. Each is answered before its fence's
+    // AW, which orders it ahead of that fence.
+    for (int d = 0; d < DOMAINS; d++) begin
+      later_lines.push_back(random_line((d + 1) % SLICES));
+      later.push_back(write_full(other, 340 + d, d, later_lines[d]));
+    end
+    wait_all_b(later, 2000);
+    for (int d = 0; d < DOMAINS; d++) begin
+      second.push_back(fence(port, 340 + d, d));
+    end
+    foreach (second[k]) begin
+      wait_accepted(second[k], 1000);
+    end
+
+    // even epochs complete, the odd ones must wait for their writes
+    foreach (older_lines[d]) begin
+      wait_held(older_lines[d], 1000);
+      release_at(slice_of(older_lines[d]), older_lines[d]);
+    end
+    wait_all_b(first, 1000);
+    foreach (later_lines[d]) begin
+      wait_held(later_lines[d], 1000);
+    end
+
+    chi_hold = 1'b0;
+    release_everywhere();
+    wait_all_b(second, 1000);
+    wait_settled(3000);
+    chi_defaults();
+    case_end($sformatf("fence_slot_parity port %0d", port));
   endtask
 
   task automatic test_merges();
