@@ -44,3 +44,10 @@ proc repair_missed_hold {margin} {
 proc repair_reachable_ends {} {
   set_opt_config -close_reachable 1
 }
+
+# A netlist change on a placed design: registers, blocks and ports take the
+# signals of the new netlist, cells that still serve stay, and new cells
+# stand near their pins, not yet legal.
+proc take_netlist_change {file} {
+  update_netlist $file
+}
