@@ -10,9 +10,10 @@ SYNTH_EFFORT ?= high
 FLOW_LEVELS = wsb_slice wsb_top
 LAYOUT_LEVELS = wsb_slice
 
-COMMON_RTL = rtl/wsb_pkg.sv $(sort $(wildcard rtl/common/*.sv))
-wsb_slice_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/slice/*.sv))
-wsb_top_RTL ?= $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) rtl/slice/wsb_slice.sv
+RTL_ROOT ?= rtl
+COMMON_RTL = $(RTL_ROOT)/wsb_pkg.sv $(sort $(wildcard $(RTL_ROOT)/common/*.sv))
+wsb_slice_RTL ?= $(COMMON_RTL) $(sort $(wildcard $(RTL_ROOT)/slice/*.sv))
+wsb_top_RTL ?= $(COMMON_RTL) $(sort $(wildcard $(RTL_ROOT)/top/*.sv)) $(RTL_ROOT)/slice/wsb_slice.sv
 wsb_slice_MACROS = fakeram_32x46 fakeram_256x64 fakeram7_128x64
 wsb_top_MACROS = fakeram7_256x32 fakeram7_64x28
 wsb_top_BLACKBOXES = wsb_slice

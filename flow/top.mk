@@ -48,9 +48,57 @@ $(TOP_BUILD)/3_pdn.stamp: $(TOP_BUILD)/2_floorplan.def $(TOP_SCRIPTS) flow/wsb_t
 $(TOP_BUILD)/4_scan.stamp: $(TOP_BUILD)/3_pdn.def $(TOP_KIT_LEF) flow/common.tcl flow/scan_swap.tcl flow/wsb_top/scan.tcl FORCE
 	$(stamp)
 
-$(TOP_BUILD)/5_place.stamp: $(TOP_BUILD)/4_scan.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) flow/wsb_top/corners.tcl flow/wsb_top/place.tcl \
-  $(TOP_SDC) FORCE
+# placement base
+# The top is placed from the placement of the RTL of commit TOP_PLACE_BASE,
+# and the present netlist comes in as a change. The base RTL is the present
+# RTL with flow/wsb_top/place_base.patch applied, checked file by file against
+# flow/wsb_top/place_base.md5. With TOP_PLACE_BASE empty, the top is placed
+# anew.
+TOP_PLACE_BASE ?= 3937bf5
+TOP_BASE_BUILD = $(FLOW_BUILD)/place_base
+TOP_PLACE_PATCH = flow/wsb_top/place_base.patch
+TOP_PLACE_SUMS = flow/wsb_top/place_base.md5
+TOP_PLACE_COMMON = $(TOP_BUILD)/4_scan.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) flow/wsb_top/corners.tcl \
+  flow/wsb_top/place_arms.tcl flow/wsb_top/place_report.tcl $(TOP_SDC)
+
+ifeq ($(TOP_PLACE_BASE),)
+TOP_PLACE_SCRIPT = flow/wsb_top/place.tcl
+$(TOP_BUILD)/5_place.stamp: $(TOP_PLACE_COMMON) flow/wsb_top/place.tcl FORCE
 	$(stamp)
+else
+TOP_PLACE_SCRIPT = flow/wsb_top/place_eco.tcl
+$(TOP_BUILD)/5_place.stamp: $(TOP_PLACE_COMMON) flow/wsb_top/place_eco.tcl tools/layout_hooks.tcl \
+  $(TOP_BUILD)/4_scan.v $(TOP_BASE_BUILD)/wsb_top/5_place.odb FORCE
+	$(call stamp,base $(TOP_PLACE_BASE))
+
+$(TOP_BASE_BUILD)/src.stamp: $(sort $(wildcard rtl/*.sv rtl/*/*.sv)) $(TOP_PLACE_PATCH) $(TOP_PLACE_SUMS) FORCE
+	$(stamp)
+
+$(TOP_BASE_BUILD)/src/done: $(TOP_BASE_BUILD)/src.stamp
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r rtl $(@D)/
+	patch -s -p1 -d $(@D) < $(TOP_PLACE_PATCH)
+	cd $(@D) && md5sum --quiet -c $(CURDIR)/$(TOP_PLACE_SUMS)
+	touch $@
+
+# The base is placed by the same stages, in a build folder of its own, on
+# the same slice views and kit.
+$(TOP_BASE_BUILD)/wsb_top/5_place.odb: $(TOP_BASE_BUILD)/src/done $(SLICE_LEF) $(SLICE_LIB_SLOW) FORCE
+	$(MAKE) --no-print-directory FLOW_BUILD=$(TOP_BASE_BUILD) RTL_ROOT=$(TOP_BASE_BUILD)/src/rtl TOP_PLACE_BASE= \
+	  SLICE_VIEWS=$(SLICE_VIEWS) SLICE_SOURCE=$(SLICE_SOURCE) TOP_KIT=$(TOP_KIT) $@
+
+$(TOP_BUILD)/5_place.odb: export PLACE_BASE = $(TOP_BASE_BUILD)/wsb_top/5_place.odb
+endif
+
+# The patch and checksums are made from the base commit by this target.
+.PHONY: top-place-base
+top-place-base:
+	{ echo "Made by make top-place-base: turns the present RTL into that of $(TOP_PLACE_BASE)."; echo; \
+	  git diff -R $(TOP_PLACE_BASE) -- rtl; } > $(TOP_PLACE_PATCH)
+	rm -rf $(TOP_BASE_BUILD)/sums && mkdir -p $(TOP_BASE_BUILD)/sums
+	git archive $(TOP_PLACE_BASE) rtl | tar -x -C $(TOP_BASE_BUILD)/sums
+	cd $(TOP_BASE_BUILD)/sums && find rtl -type f | sort | xargs md5sum > $(CURDIR)/$(TOP_PLACE_SUMS)
 
 $(TOP_BUILD)/5_1_stitch.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) flow/wsb_top/corners.tcl \
   flow/wsb_top/figures.tcl flow/wsb_top/stitch.tcl $(TOP_SDC) FORCE
@@ -109,7 +157,7 @@ $(TOP_BUILD)/3_pdn.odb: $(FLOW_BUILD)/%/3_pdn.odb: $(FLOW_BUILD)/%/3_pdn.stamp
 	$(call layout_stage,flow/wsb_top/pdn.tcl)
 
 $(TOP_BUILD)/5_place.odb: $(FLOW_BUILD)/%/5_place.odb: $(FLOW_BUILD)/%/5_place.stamp
-	$(call layout_stage,flow/wsb_top/place.tcl)
+	$(call layout_stage,$(TOP_PLACE_SCRIPT))
 
 $(TOP_BUILD)/top_ir.txt: $(FLOW_BUILD)/%/top_ir.txt: $(FLOW_BUILD)/%/top_ir.stamp
 	$(call layout_stage,flow/top_ir.tcl)
