@@ -163,11 +163,13 @@ foreach name $skew_cells {
 
 # clock leaves
 # The sign-off clock check holds register clock pins to 60 ps of slew at
-# the typical corner. A leaf whose pins pass 85 ps at the slow corner gets
+# the typical corner. A leaf whose pins pass 70 ps at the slow corner gets
 # a stronger buffer, placed with every other cell locked and routed again,
 # then timing is repaired once more. On the top of 562f530 one BUFx4 leaf of
-# ten registers spread over the center region read 106 ps.
-set leaf_slew_limit 85
+# ten registers spread over the center region read 106 ps. On the top of
+# a2a1ea9 the GPU ports' reset stages read 80.6 ps at the slow corner and
+# 61.7 ps at the typical one, so the slow bound leaves room for that ratio.
+set leaf_slew_limit 70
 global_route -start_incremental
 set leaf_cells [strengthen_slow_clock_leaves $leaf_slew_limit]
 if {[llength $leaf_cells]} {
