@@ -51,8 +51,8 @@ module wsb_tb;
   // cycles between one fence and the next write in fence_data_completion
   localparam int FENCE_GAP = 20;
 
-  // domains whose close_done broadcasts go ahead of domain 31's in
-  // close_done_backlog, and how long its write of epoch 4 is watched
+  // domains whose close_done broadcasts go ahead of domain 31's in the
+  // close_done_backlog cases, and how long its write of epoch 4 is watched
   localparam int BACKLOG_DOMAINS = 30;
   localparam int BACKLOG_WAIT_CYCLES = 100;
 
@@ -3005,6 +3005,7 @@ module wsb_tb;
     completion_bypass();
     fence_data_completion();
     close_done_backlog();
+    close_done_backlog_empty();
     fence_slot_parity(0);
     fence_slot_parity(1);
     response_queue_fill(0);
@@ -3018,8 +3019,6 @@ module wsb_tb;
   // tagged four epochs later carries the same two-bit epoch as the slices'
   // stale oldest epoch, and must still wait for the write of epoch 1.
   task automatic close_done_backlog();
-    logic [33:0] lower [$];
-    int lower_fences [$];
     logic [33:0] line_first;
     logic [33:0] line_open;
     logic [33:0] line_late;
@@ -3034,18 +3033,7 @@ module wsb_tb;
     chi_comp_delay = 40;
     chi_hold = 1'b1;
 
-    // one write and one fence in each lower domain, kept out of slice 0
-    for (int d = 0; d < BACKLOG_DOMAINS; d++) begin
-      lower.push_back(random_line(1 + d % 3));
-      void'(write_full(d % 2, d, d, lower[d]));
-      lower_fences.push_back(fence(d % 2, d, d));
-    end
-    foreach (lower_fences[k]) begin
-      wait_accepted(lower_fences[k], 2000);
-    end
-    foreach (lower[k]) begin
-      wait_held(lower[k], 2000);
-    end
+    backlog_lower_domains();
 
     // domain 31: epoch 0 in slice 0, epoch 1 held in its slice, an empty
     // epoch 2, then a fourth fence and the write of epoch 4
@@ -3078,6 +3066,75 @@ module wsb_tb;
     wait_settled(3000);
     chi_defaults();
     case_end("close_done_backlog");
+  endtask
+
+  // one write and one fence in each lower domain, kept out of slice 0
+  task automatic backlog_lower_domains();
+    logic [33:0] lower [$];
+    int lower_fences [$];
+    for (int d = 0; d < BACKLOG_DOMAINS; d++) begin
+      lower.push_back(random_line(1 + d % 3));
+      void'(write_full(d % 2, d, d, lower[d]));
+      lower_fences.push_back(fence(d % 2, d, d));
+    end
+    foreach (lower_fences[k]) begin
+      wait_accepted(lower_fences[k], 2000);
+    end
+    foreach (lower[k]) begin
+      wait_held(lower[k], 2000);
+    end
+  endtask
+
+  // As close_done_backlog, but the epoch after domain 31's oldest is empty,
+  // so it has drained in every slice by the time the oldest completes. It
+  // must still wait for the oldest's close_done, or the fourth fence is taken
+  // while the slices hold the oldest epoch open, and the write after it
+  // carries that epoch and passes the held write of epoch 2.
+  task automatic close_done_backlog_empty();
+    logic [33:0] line_first;
+    logic [33:0] line_open;
+    logic [33:0] line_late;
+    int open_write;
+    int fourth;
+    int late;
+    case_begin("close_done_backlog_empty");
+
+    chi_mode = 0;
+    chi_dbid_delay = 2;
+    chi_comp_delay = 40;
+    chi_hold = 1'b1;
+    backlog_lower_domains();
+
+    // domain 31: epoch 0 in slice 0, an empty epoch 1, epoch 2 held in its
+    // slice, then a fourth fence and the write of epoch 4
+    line_first = random_line(0);
+    line_open = random_line(3);
+    line_late = random_line(2);
+    void'(write_full(1, 50, 31, line_first));
+    void'(fence(1, 51, 31));
+    void'(fence(1, 52, 31));
+    open_write = write_full(1, 53, 31, line_open);
+    void'(fence(1, 54, 31));
+    fourth = fence(1, 55, 31);
+    late = write_full(1, 56, 31, line_late);
+    wait_held(line_first, 2000);
+    wait_cycles(60);
+
+    release_everywhere();
+    wait_accepted(fourth, 400);
+    wait_held(line_open, 400);
+    wait_cycles(BACKLOG_WAIT_CYCLES);
+    if (held_at(slice_of(line_late), line_late) != 0) begin
+      fail($sformatf("write %0d of epoch 4 reached CHI while write %0d of epoch 2 was still open (fourth fence taken at %0d)",
+                     late, open_write, w_aw_cycle[fourth]));
+    end
+
+    chi_hold = 1'b0;
+    release_everywhere();
+    wait_b(late, 2000);
+    wait_settled(3000);
+    chi_defaults();
+    case_end("close_done_backlog_empty");
   endtask
 
   // Every domain starts at an even epoch and puts two fences into the queue
