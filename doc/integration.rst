@@ -145,8 +145,8 @@ Hand-off views
      - abstracts of ``wsb_top`` and ``wsb_slice``, the slice as an L-shaped
        outline
    * - Liberty
-     - timing models of ``wsb_top`` and ``wsb_slice`` at the slow and fast
-       corners
+     - timing models of ``wsb_top`` and ``wsb_slice`` at the slow, typical
+       and fast corners
    * - netlist
      - final Verilog netlists of both levels, with scan stitched
    * - SPEF
@@ -161,9 +161,13 @@ Hand-off views
 
 ``make wsb_slice_views`` builds the slice's GDS, abstract, Liberty views at
 the slow, typical and fast corners, netlist and DEF under
-``build/wsb_slice/``. The top's LEF and Liberty views are not built. The scan
-chains are read from the netlists, in which each chain runs from ``scan_in``
-to ``scan_out`` through its lockup latch.
+``build/wsb_slice/``. ``make wsb_top_views`` builds the top's abstract and its
+Liberty views and view constraints at the same three corners under
+``build/wsb_top/views/``, each view timed with the slices' views of its own
+corner. The top's abstract closes every metal layer, M1 to M9, over the whole
+die, and leaves only the pins open. The scan chains are read from the
+netlists, in which each chain runs from ``scan_in`` to ``scan_out`` through
+its lockup latch.
 
 Estimates
 =========
