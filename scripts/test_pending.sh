@@ -101,10 +101,15 @@ expect_fail "rule check one marker past the row" "($((${ceiling:-0} + 1)) is pas
 # the flat timing, with a port path 5 ps worse than the row, a port skew 5 ps
 # past it, and a failing path between registers
 expect_pass "flat timing" judge_cross flat_timing $flat_timing_log
+# With no row for the shift paths, a port path at -5 ps must fail unlisted.
 floor=$(listed flat_timing_setup | sed -n 's/\(^\|.*, \)shift >= \(-*[0-9.]*\) ps.*/\2/p')
 worse=$(awk -v floor=${floor:-0} 'BEGIN {printf "%.1f", floor - 5}')
 sed -E "s#^(PASS|FAIL) setup/shift/slow WNS [-0-9.]+ ps#FAIL setup/shift/slow WNS $worse ps#" $flat_timing_log > $work/timing_setup.txt
-expect_fail "port path 5 ps worse than the row" "($worse ps is past" judge_cross flat_timing $work/timing_setup.txt
+if [ -n "$floor" ]; then
+  expect_fail "port path 5 ps worse than the row" "($worse ps is past" judge_cross flat_timing $work/timing_setup.txt
+else
+  expect_fail "port path at $worse ps with no row" "not listed: flat_timing_setup" judge_cross flat_timing $work/timing_setup.txt
+fi
 skew=$(listed flat_timing_port_skew | sed -n 's/.*slow <= \([0-9.]*\) ps.*/\1/p')
 wider=$(awk -v skew=${skew:-0} 'BEGIN {printf "%.1f", -skew - 5}')
 sed -E "0,/^(PASS|FAIL) port_skew\/slow\//s/^(PASS|FAIL) (port_skew\/slow\/[^ ]+ .*capture less launch )[-0-9.]+ to/FAIL \2$wider to/" \
