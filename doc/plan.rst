@@ -976,4 +976,8 @@ ff35d89   An entry freed by its second data flit reports the drain at
           with the epoch that the slices still held as its domain's
           oldest, and the write reached CHI ahead of older open writes
           (the fences run's close_done_backlog case).
+b147661   The fence unit gives the tagger the oldest epoch that the
+          slices hold in place of the flag of 395673d, with the same
+          count. The flag's 32 nets into the tagger moved the top's
+          placement, and its global route overflowed by 378 tracks.
 ========= ==============================================================

@@ -63,6 +63,16 @@ figure that includes them is an estimate.
 51  top       final, 1104345                     +5.9         0             +2.4       20 tracks  0          15,765
 52  top       ECO trial, capture setup (dropped) -15.2        -15.2         +2.7       n/a        0          15,791
 53  top       sign-off timing run, 1104345       -26.9        -75.4         +1.7       n/a        n/a        15,765
+54  slice     sign-off run, 395673d, PASS        +23.4        0             +15.0      n/a        n/a        12,763
+55  top       global route, 395673d (stopped)    -132.4 (GR)  -49,607 (GR)  -0.8 (GR)  378 tracks n/a        17,118
+56  top       placed, effort high (trial)        -337.8       -113,648      n/a        n/a        n/a        n/a
+57  top       placed, no register spreading      -155.1       -34,442       n/a        n/a        n/a        13,954
+58  top       clock tree, b147661 (stopped)      -91.4        -15,510       +1.9       411 tracks n/a        14,938
+59  top       placed by change on 3937bf5        -4.1         -4.1          n/a        n/a        n/a        13,871
+60  top       final, a2a1ea9                     +1.9         0             +3.7       30 tracks  0          16,262
+61  top       sign-off timing run, a2a1ea9       +6.4         0             +2.9       n/a        n/a        16,262
+62  top       final, stronger leaves, e5cf3c1    +5.3         0             +3.7       30 tracks  0          16,262
+63  top       sign-off runs, e5cf3c1             +7.2         0             +1.9       n/a        n/a        16,262
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -97,6 +107,8 @@ Records:
 - 35 and 36: the top's cells kept off the slice arms before legalization
 - 37 to 40: the slice's whole runs, the top's ECO round and the top's
   sign-off runs on it
+- 54 to 63: the fence close ordering fix, the top placed from the placement
+  of the RTL before it, and the sign-off runs of both levels (run record 33)
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
