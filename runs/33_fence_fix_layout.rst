@@ -95,6 +95,8 @@ folder. The slice's whole run (``-j 4 --record``, 52 minutes) on the RTL of
 It reads setup +23.4 ps and hold +15.0 ps in all four modes, drop 0.32 %,
 power 72.1 mW, coverage 99.68 % of lines and 99.45 % of branches, and
 mutants 28 of 30 and 20 of 20.
+A second whole run (``-j 4 --record``, 50 minutes) on the RTL and bench of
+f9901de said SIGNOFF PASS with the same figures.
 
 The top of a2a1ea9 passed slack (+6.4 ps setup, +2.9 ps hold), DRC and the
 layout checks, and failed clocks on the typical corner's clock slew::
@@ -152,6 +154,5 @@ fault for domain 31 (a write of epoch 4 reaching CHI while a write of epoch
 waits behind three domains at most, so it still survives. The survivors 8,
 11, 19, 91, 100, 106 and 107 are unchanged from run record 32.
 
-Not run here: the slice's whole run on the present RTL and bench (the
-slice's own RTL and layout are those of its run), and the top's hand-off
-views' timing against the flat timing.
+Not run here: a comparison of the top's hand-off views' timing with the
+flat timing, and CI on the final commit.
