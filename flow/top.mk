@@ -11,6 +11,7 @@ SLICE_VIEWS ?= $(FLOW_BUILD)/wsb_slice/views
 SLICE_LEF = $(SLICE_VIEWS)/wsb_slice.lef
 SLICE_LIB_SLOW = $(SLICE_VIEWS)/wsb_slice_slow.lib
 SLICE_LIB_FAST = $(SLICE_VIEWS)/wsb_slice_fast.lib
+SLICE_LIB_TYPICAL = $(SLICE_VIEWS)/wsb_slice_typical.lib
 
 # kit
 # The top reads a copy of the platform whose technology LEF enables the
@@ -117,7 +118,7 @@ $(TOP_BUILD)/5_4_route.stamp: $(TOP_BUILD)/5_3_global_route.def $(TOP_SCRIPTS) $
   flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/route.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_4_route.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_4_route.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_LIB_TYPICAL) \
   flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/finish.tcl flow/useful_skew.tcl flow/clock_leaves.tcl flow/path_drive.tcl \
   $(TOP_SDC) FORCE
 	$(stamp)
@@ -147,6 +148,7 @@ TOP_STAGES = $(foreach stage,2_floorplan 3_pdn 5_place 5_1_stitch 5_2_cts 5_3_gl
 $(TOP_STAGES): export SLICE_LEF := $(SLICE_LEF)
 $(TOP_STAGES): export SLICE_LIB_SLOW := $(SLICE_LIB_SLOW)
 $(TOP_STAGES): export SLICE_LIB_FAST := $(SLICE_LIB_FAST)
+$(TOP_STAGES): export SLICE_LIB_TYPICAL := $(SLICE_LIB_TYPICAL)
 
 $(TOP_STAGES) $(TOP_BUILD)/4_scan.odb $(TOP_BUILD)/5_place.png: private PLATFORM_DIR = $(TOP_KIT)
 

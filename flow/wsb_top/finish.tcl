@@ -8,7 +8,7 @@ source flow/path_drive.tcl
 set stage_started [clock milliseconds]
 set_thread_count $env(THREADS)
 read_lef $env(SLICE_LEF)
-load_top_corners
+load_top_corners 1
 read_db $results/5_4_route.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
@@ -163,21 +163,46 @@ foreach name $skew_cells {
 
 # clock leaves
 # The sign-off clock check holds register clock pins to 60 ps of slew at
-# the typical corner. A leaf whose pins pass 70 ps at the slow corner gets
-# a stronger buffer, placed with every other cell locked and routed again,
-# then timing is repaired once more. On the top of 562f530 one BUFx4 leaf of
-# ten registers spread over the center region read 106 ps. On the top of
-# a2a1ea9 the GPU ports' reset stages read 80.6 ps at the slow corner and
-# 61.7 ps at the typical one, so the slow bound leaves room for that ratio.
-set leaf_slew_limit 70
-global_route -start_incremental
-set leaf_cells [strengthen_slow_clock_leaves $leaf_slew_limit]
-if {[llength $leaf_cells]} {
+# the typical corner, which this stage times as a scene of its own. A leaf
+# whose pins pass the limit there gets a stronger buffer, or, if it is the
+# strongest already, a copy that takes the sinks lying apart from the rest.
+# The new cells are placed with every other cell locked, their nets are
+# routed again, then timing is repaired once more. Slew is read again on
+# the new wires, and a round follows while a leaf passes a limit: on the top
+# of e5cf3c1 one leaf read below the limit once made stronger, and above it
+# once routed again. The
+# limit leaves room for the sign-off extraction, which read one pin of the
+# top of e5cf3c1 at 61.3 ps. A bound at the slow corner does not stand in
+# for it: on that top the clock wires' RC kept the typical slew of the long
+# leaves within 10 % of the slow one, so 18 pins passed 60 ps at the typical
+# corner while none passed 66.2 ps at the slow one.
+# The bound of 70 ps at the slow corner stays as well, because on the top of
+# 562f530 one BUFx4 leaf of ten registers spread over the center region read
+# 106 ps there.
+set leaf_slew_limit 57
+set leaf_slew_limit_slow 70
+set leaf_rounds 3
+set leaf_slew_before [clock_pin_slew_max typical 45]
+set leaf_cells {}
+set split_cells {}
+set block [ord::get_db_block]
+for {set round 0} {$round < $leaf_rounds} {incr round} {
+  global_route -start_incremental
+  set round_cells [strengthen_clock_leaves $leaf_slew_limit_slow slow]
+  lappend round_cells {*}[strengthen_clock_leaves $leaf_slew_limit typical]
+  set round_splits [split_clock_leaves $leaf_slew_limit typical]
+  lappend round_cells {*}$round_splits
+  if {[llength $round_cells] == 0} {
+    global_route -end_incremental
+    break
+  }
+  lappend leaf_cells {*}$round_cells
+  lappend split_cells {*}$round_splits
+  global_connect
   $slice_master setType COVER
-  set block [ord::get_db_block]
   set placed {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $leaf_cells [$inst getName]] < 0} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $round_cells [$inst getName]] < 0} {
       lappend placed $inst
     }
   }
@@ -189,7 +214,11 @@ if {[llength $leaf_cells]} {
     $inst setPlacementStatus PLACED
   }
   check_placement
-  foreach name $leaf_cells {
+  set rewired $round_cells
+  foreach name $round_splits {
+    lappend rewired $::split_leaf_source($name)
+  }
+  foreach name $rewired {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -202,14 +231,15 @@ if {[llength $leaf_cells]} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   repair_on_extracted_wires $skew_margin $hold_margin $platform/rcx_patterns.rules
   $slice_master setType $slice_type
-} else {
-  global_route -end_incremental
+  puts [format "clock leaves round %d: %d cells, register clock-pin slew up to %.1f ps (typical)" \
+    [expr {$round + 1}] [llength $round_cells] [clock_pin_slew_max typical 45]]
 }
-set leaf_slew 0
+set leaf_slew [clock_pin_slew_max typical 45]
+set leaf_slew_slow 0
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
-  if {$slew ne "" && $slew > $leaf_slew} {
-    set leaf_slew $slew
+  if {$slew ne "" && $slew > $leaf_slew_slow} {
+    set leaf_slew_slow $slew
   }
 }
 
@@ -253,7 +283,8 @@ lappend extra [format "capture WNS      %.1f ps before its drive repair, %.1f ps
 lappend extra [format "repaired WNS     %.1f ps (slow, before useful skew)" $repaired_wns]
 lappend extra [format "port registers   %d kept from useful skew" [dict size $keep_apart]]
 lappend extra [format "useful skew      %d buffers, output slew up to %.1f ps (slow)" [llength $skew_cells] $skew_slew]
-lappend extra [format "clock leaves     %d buffers made stronger, register clock-pin slew up to %.1f ps (slow)" [llength $leaf_cells] $leaf_slew]
+lappend extra [format "clock leaves     %d buffers made stronger or split, register clock-pin slew up to %.1f ps (typical; %.1f before), %.1f ps (any corner)" \
+  [llength $leaf_cells] $leaf_slew $leaf_slew_before $leaf_slew_slow]
 lappend extra "router markers   [llength $markers] ($marker_kinds)"
 lappend extra "wiring faults    $wiring_faults"
 write_top_figures 6_final $extra
