@@ -3604,6 +3604,7 @@ module wsb_tb;
   endfunction
 
   task automatic test_mbist();
+    logic [3:0] instructions [3] = '{4'h8, 4'hA, 4'h6};
     logic [3:0] captured;
     logic [63:0] out;
     logic [41:0] status;
@@ -3624,6 +3625,20 @@ module wsb_tb;
     tap.dr(9, 64'h0B5, out);
     if (out[8:0] != 9'h16A) begin
       fail($sformatf("BYPASS returned %h for %h", out[8:0], 9'h0B5));
+    end
+
+    // capture after instructions that do not end in 01
+    foreach (instructions[k]) begin
+      tap.ir(instructions[k], captured);
+      tap.shift(1'b1, 8, {56'h0, 4'hF, ~instructions[k]}, out);
+      if (out[1:0] != 2'b01) begin
+        fail($sformatf("instruction register captured %b after instruction %h, expected 01 in bits 1:0",
+                       out[3:0], instructions[k]));
+      end
+      if (out[7:4] != ~instructions[k]) begin
+        fail($sformatf("eight-bit instruction scan returned %h after the capture, expected %h", out[7:4],
+                       ~instructions[k]));
+      end
     end
 
     // scans through the pause states, and captures with no shift
