@@ -3443,13 +3443,18 @@ module wsb_tb;
     if (resp != RESP_SLVERR) begin
       fail("stream table read during core reset not answered SLVERR");
     end
+    if (data != 32'h0) begin
+      fail($sformatf("stream table read during core reset returned %h, a failed read returns 0", data));
+    end
     wait_cycles(10);
     core_rst_drive = 1'b1;
     wait_cycles(1);
     dut_ignore = 1'b0;
+
+    // refused or unmapped, the read returns 0 either way
     axil_access(1'b0, REG_STREAM_DATA, 32'h0, data, resp);
-    if (resp == RESP_OKAY && data[31]) begin
-      fail("stream reads mapped right after a core reset");
+    if (data != 32'h0) begin
+      fail($sformatf("stream table read right after a core reset returned %h with response %0d", data, resp));
     end
     reg_write(REG_CTRL, 32'h2);
     wait_links_up(300);
