@@ -3279,6 +3279,37 @@ module wsb_tb;
     finish_run();
   endtask
 
+  // Streams 40 and 41 share domain 9. The unmap of stream 40 carries a
+  // nonzero domain field, which must be ignored, and its B is followed at
+  // once by a write and a fence of each stream.
+  task automatic unmap_one_stream();
+    int refused [$];
+    int kept [$];
+    case_begin("unmap_one_stream");
+    map_stream(40, 9);
+    map_stream(41, 9);
+    reg_write(REG_STREAM_INDEX, 32'd40);
+    reg_expect(REG_STREAM_DATA, 32'hFFFF_FFFF, 32'h8000_0009);
+
+    reg_write(REG_STREAM_DATA, 32'h8000_0015);
+    map_valid[40] = 1'b0;
+    refused.push_back(write_full(0, 11, 40, random_line(2)));
+    refused.push_back(fence(1, 11, 40));
+    kept.push_back(write_full(0, 12, 41, random_line(3)));
+    kept.push_back(fence(1, 12, 41));
+    foreach (refused[k]) begin
+      wait_b(refused[k], 500);
+    end
+    foreach (kept[k]) begin
+      wait_b(kept[k], 1000);
+    end
+    reg_expect(REG_STREAM_DATA, 32'hFFFF_FFFF, 32'h0);
+    reg_write(REG_STREAM_INDEX, 32'd41);
+    reg_expect(REG_STREAM_DATA, 32'hFFFF_FFFF, 32'h8000_0009);
+    wait_quiet(2000);
+    case_end("unmap_one_stream");
+  endtask
+
   task automatic test_errors();
     logic [31:0] errors_before;
     logic [31:0] errors_after;
@@ -3373,6 +3404,7 @@ module wsb_tb;
     wait_b(f, 500);
     wait_quiet(2000);
     case_end("unmapped");
+    unmap_one_stream();
 
     wait_cycles(20);
     reg_read(REG_ERRORS, errors_after);
