@@ -73,6 +73,12 @@ figure that includes them is an estimate.
 61  top       sign-off timing run, a2a1ea9       +6.4         0             +2.9       n/a        n/a        16,262
 62  top       final, stronger leaves, e5cf3c1    +5.3         0             +3.7       30 tracks  0          16,262
 63  top       sign-off runs, e5cf3c1             +7.2         0             +1.9       n/a        n/a        16,262
+64  slice     rebuilt from the checkout, 4b3b3cc +21.5        0             +15.5      0          870        12,763
+65  top       rebuilt from the checkout, 4b3b3cc +5.3         0             +3.7       30 tracks  0          16,262
+66  top       final, typical-corner leaves,      +5.5         0             +3.5       30 tracks  0          16,263
+              dd19167
+67  top       sign-off runs, dd19167             +6.3         0             +1.9       n/a        n/a        16,263
+68  slice     sign-off run, 0342963, PASS        +23.4        0             +15.0      n/a        n/a        12,763
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -109,6 +115,8 @@ Records:
   sign-off runs on it
 - 54 to 63: the fence close ordering fix, the top placed from the placement
   of the RTL before it, and the sign-off runs of both levels (run record 33)
+- 64 to 68: both levels rebuilt, the top's clock leaves judged at the
+  typical corner, and the sign-off runs of both levels (run record 34)
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
