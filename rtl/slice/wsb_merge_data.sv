@@ -11,7 +11,6 @@ module wsb_merge_data
   input  logic op_half,
   input  logic op_beats,
   output logic op_ready,
-  output logic [LINES-1:0] line_busy,
   input  logic [LINE_INDEX_BITS-1:0] queue_probe_index,
   output logic queue_probe_busy,
   output logic full_valid,
@@ -387,26 +386,7 @@ module wsb_merge_data
   assign full_valid = done_full;
   assign full_index = done_index;
 
-  // lines with a write queued or in progress
-  always_comb begin
-    line_busy = '0;
-    for (int i = 0; i < LINES; i++) begin
-      if (queue_valid[0] && (queue_index[0] == LINE_INDEX_BITS'(i))) begin
-        line_busy[i] = 1'b1;
-      end
-      if (queue_valid[1] && (queue_index[1] == LINE_INDEX_BITS'(i))) begin
-        line_busy[i] = 1'b1;
-      end
-      if (exec_valid && (exec_kind != KIND_READ) && (exec_index == LINE_INDEX_BITS'(i))) begin
-        line_busy[i] = 1'b1;
-      end
-      if (done_valid && (done_index == LINE_INDEX_BITS'(i))) begin
-        line_busy[i] = 1'b1;
-      end
-    end
-  end
-
-  // the same test for the line at the head of the tracker queue, from the registers directly
+  // a write queued or in progress into the line at the head of the tracker queue
   assign queue_probe_busy = (queue_valid[0] && (queue_index[0] == queue_probe_index))
                             || (queue_valid[1] && (queue_index[1] == queue_probe_index))
                             || (exec_valid && (exec_kind != KIND_READ) && (exec_index == queue_probe_index))

@@ -30,7 +30,6 @@ module wsb_merge_tags
   output logic op_half,
   output logic op_beats,
   input  logic op_ready,
-  input  logic [LINES-1:0] line_busy,
   output logic [LINE_INDEX_BITS-1:0] queue_probe_index,
   input  logic queue_probe_busy,
   input  logic full_valid,
@@ -239,18 +238,18 @@ module wsb_merge_tags
   end
 
   logic [WAYS-1:0] leaving_set;
-  logic [WAYS-1:0] entering_set;
-  logic queue_pop;
+  logic [WAYS-1:0] closing_set;
+  logic head_closing;
   logic [LINE_INDEX_BITS-1:0] queue_head_index;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way_leaving
     assign leaving_set[w] = taken[w*SETS + int'(s2_set)];
-    assign entering_set[w] = queue_pop && (queue_head_index == {WAY_BITS'(w), s2_set});
+    assign closing_set[w] = head_closing && (queue_head_index == {WAY_BITS'(w), s2_set});
   end
 
-  // a line stays open, ready or not, until it takes its tracker entry
+  // a line stays open, ready or not, until it is at the head of the tracker queue with an entry free
   assign way_hit = s2_address_match & way_valid;
-  assign way_mergeable = way_hit & way_open & ~entering_set & s2_owner_match;
+  assign way_mergeable = way_hit & way_open & ~closing_set & s2_owner_match;
   assign way_waiting = way_hit & ~way_asked & ~leaving_set;
   assign merge_any = |way_mergeable;
   assign free_any = !(&way_valid);
@@ -435,6 +434,7 @@ module wsb_merge_tags
   logic apply_alloc;
   logic apply_stall;
   logic [SET_BITS-1:0] apply_set;
+  logic [SET_BITS-1:0] apply_home;
   logic [WAY_BITS-1:0] apply_way;
   logic [WAYS-1:0] apply_hit;
   logic [WAYS-1:0] apply_oldest;
@@ -463,7 +463,8 @@ module wsb_merge_tags
     if (decide) begin
       apply_set <= new_index[SET_BITS-1:0];
       apply_way <= new_index[LINE_INDEX_BITS-1:SET_BITS];
-      apply_hit <= use_spare ? '0 : way_hit;
+      apply_home <= s2_set;
+      apply_hit <= way_hit;
       apply_oldest <= way_oldest;
       apply_after <= way_waiting;
       apply_ready <= new_ready || use_spare;
@@ -515,12 +516,14 @@ module wsb_merge_tags
     logic timer_expired;
     logic made_full;
     logic freed;
-    logic entered;
+    logic closing;
     logic [WAYS-1:0] leaving;
 
+    // An overflow line sits outside its home set, so the older lines of its address are found in
+    // the home set that the decision looked up.
     assign this_set = (apply_set == SET_BITS'(SET));
     assign allocated = apply_alloc && this_set && (apply_way == WAY_BITS'(WAY));
-    assign closed_by_newer = apply_alloc && this_set && apply_hit[WAY];
+    assign closed_by_newer = apply_alloc && (apply_home == SET_BITS'(SET)) && apply_hit[WAY];
     assign needed = apply_stall && this_set && apply_oldest[WAY];
     assign epoch_closed = closed_valid && (closed_domain == line_domain[i]) && (closed_epoch == line_epoch[i]);
     assign epoch_released = completed_valid && (completed_domain == line_domain[i])
@@ -528,7 +531,7 @@ module wsb_merge_tags
     assign timer_expired = (hold_cycles != '0) && (line_timer[i] >= hold_cycles);
     assign made_full = full_valid && (full_index == LINE_INDEX_BITS'(i));
     assign freed = free_valid && (free_index == LINE_INDEX_BITS'(i));
-    assign entered = queue_pop && (queue_head_index == LINE_INDEX_BITS'(i));
+    assign closing = head_closing && (queue_head_index == LINE_INDEX_BITS'(i));
 
     for (genvar w = 0; w < WAYS; w++) begin : g_leaving
       assign leaving[w] = taken[w*SETS + SET];
@@ -557,7 +560,7 @@ module wsb_merge_tags
         if (freed) begin
           line_valid[i] <= 1'b0;
         end
-        if (closed_by_newer || entered) begin
+        if (closed_by_newer || closing) begin
           line_open[i] <= 1'b0;
         end
         if (closed_by_newer || needed || epoch_closed || timer_expired || made_full) begin
@@ -588,8 +591,7 @@ module wsb_merge_tags
 
     assign taken[i] = look_valid && (look_index == LINE_INDEX_BITS'(i));
     assign eligible_next[i] = line_valid[i] && line_ready[i] && !line_held[i] && !line_asked[i] && !taken[i]
-                              && (line_after[i] == '0) && !line_busy[i]
-                              && !(op_valid && (op_index == LINE_INDEX_BITS'(i)));
+                              && (line_after[i] == '0);
   end
 
   // tracker lookup in two cycles, first the lowest candidate of each group of eight, then a round
@@ -858,14 +860,16 @@ module wsb_merge_tags
   logic [QUEUE_DEPTH-1:0] shifted_valid;
   logic [QUEUE_DEPTH-1:0] push_here;
 
-  // A line in the queue still takes merges, so it takes its entry only once the data side holds
-  // no write into it, and its full flag is read then.
+  // A line in the queue takes merges until it is at the head with an entry free. It then takes
+  // the entry once the data side holds no write into it, and its full flag is read at that point.
   logic head_busy;
+  logic queue_pop;
 
   assign queue_head_index = queue_index[0];
   assign queue_probe_index = queue_index[0];
+  assign head_closing = queue_valid[0] && alloc_ready;
   assign head_busy = queue_probe_busy || (op_valid && (op_index == queue_index[0]));
-  assign queue_pop = queue_valid[0] && !head_busy && alloc_ready;
+  assign queue_pop = head_closing && !head_busy;
 
   for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
     if (k == QUEUE_DEPTH - 1) begin : g_last

@@ -219,7 +219,6 @@ module wsb_slice (
   logic op_half;
   logic op_beats;
   logic op_ready;
-  logic [LINES-1:0] line_busy;
   logic [LINE_INDEX_BITS-1:0] queue_probe_index;
   logic queue_probe_busy;
   logic full_valid;
@@ -265,7 +264,6 @@ module wsb_slice (
     .op_half(op_half),
     .op_beats(op_beats),
     .op_ready(op_ready),
-    .line_busy(line_busy),
     .queue_probe_index(queue_probe_index),
     .queue_probe_busy(queue_probe_busy),
     .full_valid(full_valid),
@@ -312,7 +310,6 @@ module wsb_slice (
     .op_half(op_half),
     .op_beats(op_beats),
     .op_ready(op_ready),
-    .line_busy(line_busy),
     .queue_probe_index(queue_probe_index),
     .queue_probe_busy(queue_probe_busy),
     .full_valid(full_valid),
