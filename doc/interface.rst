@@ -572,11 +572,13 @@ Two domains on one line
    for its own domain's fence.
 
 A merge against an issue of that line
-   A line accepts merges until it takes its tracker entry, whether it is
-   ready or not. A write that reaches the merge stage in the cycle in which
-   the line takes its entry either merges into it or allocates a new line
-   that issues after it. Either is correct and the choice is free. Both give
-   the same final bytes and differ only in the number of WriteUniques.
+   A line accepts merges, whether it is ready or not, until it stands at the
+   head of the queue ahead of the tracker while the tracker has a free entry.
+   It takes that entry once the merges already accepted have been written. A
+   write that reaches the merge stage in the cycle in which the line closes
+   either merges into it or allocates a new line that issues after it. Either
+   is correct and the choice is free. Both give the same final bytes and
+   differ only in the number of WriteUniques.
 
 A write to a full set
    When every line of the write's set is ready and none of them is an older

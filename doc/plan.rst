@@ -101,11 +101,11 @@ Data flow in a slice
    from the start. A ready line requests a tracker entry only when its
    ``after_mask`` is zero and its epoch is the domain's oldest epoch that has
    not completed. Readiness does not close a line to merging. A line accepts
-   merges until it takes its tracker entry, also while it waits in the queue
-   ahead of the tracker, and a line in that queue takes its entry only after
-   the merge writes into it have finished. The lookup that hands lines to
-   the tracker takes the line of a stalled write first, then overflow lines,
-   then the others in round-robin order.
+   merges, whether it is ready or not, until it stands at the head of the
+   queue ahead of the tracker while the tracker has a free entry. It takes
+   that entry once the merges already accepted have been written. The lookup
+   that hands lines to the tracker takes the line of a stalled write first,
+   then overflow lines, then the others in round-robin order.
 #. Tracker (``wsb_issue``). ``TRACKER_ENTRIES`` entries hold the line address,
    the merge line index, domain, epoch and whether the line is full. An age
    matrix orders them. Every allocation, issue and completion compares a line

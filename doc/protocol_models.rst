@@ -160,8 +160,8 @@ What the models leave out
 - Epoch wrap. Epochs are not modular and one fence per domain is open at most, so the two-bit counter, the third
   open fence and the fourth fence's port stall are not covered.
 - Merges into a ready line. The pipeline model closes a line to merging when it becomes ready, while the RTL
-  keeps it open until it takes its tracker entry and holds it in the queue ahead of the tracker until the merge
-  writes into it have finished.
+  keeps it open until it stands at the head of the queue ahead of the tracker with an entry free, and then holds
+  it there until the merge writes into it have finished.
 - Link-layer credits, link activation and the register stages between the slices and the pins.
 - The two data flits of a line are one message in the message model and one read in the pipeline model.
 - B ordering per AXI ID and the response queues.
@@ -176,8 +176,9 @@ Decisions the specification must state
 
 The models needed the rules below, which the slice behaviour in the specification does not yet give in this form.
 
-#. A line is closed to merging when a newer line of its address is allocated and when it takes its tracker
-   entry, and an overflow line is closed from the start. The models close a line earlier, as What the models
+#. A line is closed to merging when a newer line of its address is allocated, in an overflow line too, and when
+   it stands at the head of the queue ahead of the tracker with an entry free. An overflow line is closed from the
+   start. The models close a line earlier, as What the models
    leave out says.
 #. The compare registers the address match of every valid way, closed lines included, because the allocation
    needs them to close older lines and to build the after mask. The merge takes only a matching line that is
