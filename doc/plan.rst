@@ -372,7 +372,7 @@ After release the toggle runs and ``cfg_clk`` returns to half rate. The reset
 of the ``cfg_clk`` logic itself comes from a three-flop shift register on
 ``cfg_clk``, cleared by the synchronized level and shifting in ones, so the
 ``cfg_clk`` logic leaves reset only after three ``cfg_clk`` edges at half rate.
-An access offered at release is taken at the tenth ``core_clk`` edge after
+An access offered at release is taken at the eleventh ``core_clk`` edge after
 the pin rises.
 
 Taken alone in mid-traffic, a configuration reset does the following.
