@@ -980,4 +980,10 @@ b147661   The fence unit gives the tagger the oldest epoch that the
           slices hold in place of the flag of 395673d, with the same
           count. The flag's 32 nets into the tagger moved the top's
           placement, and its global route overflowed by 378 tracks.
+74f2c4c   An allocation into an overflow line closes the older lines of
+          its address in the home set, and a line closes to merges at
+          the head of the tracker queue once an entry is free. An open
+          ready line of the other domain took a later write's bytes
+          ahead of the overflow line, and a line written every second
+          cycle never took its entry and held back its slice.
 ========= ==============================================================
