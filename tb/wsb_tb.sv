@@ -1215,8 +1215,11 @@ module wsb_tb;
   task automatic set_full_order();
     logic [33:0] lines [8];
     logic [33:0] line;
+    int writes [8];
     int f;
     int position [8];
+    int done;
+    int start;
     case_begin("set_full_order");
     reg_write(REG_HOLD, 32'h0);
     chi_comp_delay = 40;
@@ -1229,13 +1232,29 @@ module wsb_tb;
           lines[k] = line_in_slice(line, slice);
         end
         for (int k = 0; k < 4; k++) begin
-          void'(write_half(round, 1, 8 + slice, lines[k], k % 2, 32'h1 << k));
+          writes[k] = write_half(round, 1, 8 + slice, lines[k], k % 2, 32'h1 << k);
         end
         wait_cycles(20);
         for (int k = 4; k < 8; k++) begin
-          void'(write_half(round, 1, 8 + slice, lines[k], k % 2, 32'h1 << k));
+          writes[k] = write_half(round, 1, 8 + slice, lines[k], k % 2, 32'h1 << k);
         end
-        wait_cycles(30);
+
+        // The fence waits until four lines of the set have completed, so that writes 4 to 7
+        // hold the four ways. A close that meets a stalled write readies the whole set, and the
+        // write then takes an overflow line, whose order against the set is free.
+        start = cycle;
+        done = 0;
+        while (done < 4) begin
+          if (cycle - start > 2000) begin
+            fail($sformatf("slice %0d: %0d lines of a full set completed within 2000 cycles", slice, done));
+            break;
+          end
+          @(posedge core_clk);
+          done = 0;
+          foreach (writes[k]) begin
+            done += w_done[writes[k]] != NONE;
+          end
+        end
         f = fence(round, 2, 8 + slice);
         wait_b(f, 2000);
         wait_quiet(2000);
