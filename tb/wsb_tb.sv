@@ -45,6 +45,10 @@ module wsb_tb;
   localparam int PAIRS = TRACKER_ENTRIES / 2;
   localparam int PAIR_GAP = 10;
 
+  // Above 64 tracker entries there are more pairs than domains. Pair
+  // j + DOMAINS then shares the domain and epoch of pair j.
+  localparam int PAIR_DOMAINS = PAIRS < DOMAINS ? PAIRS : DOMAINS;
+
   // writes streamed through slice 0 in completion_bypass
   localparam int BYPASS_WRITES = 12;
 
@@ -1484,9 +1488,10 @@ module wsb_tb;
   // tells the second entry that it holds the epoch's last line, so every
   // fence meets its latency. Pairs are answered newest first, then oldest
   // first, so neither a later link nor a later notice can hide a wrong one.
+  // Where two pairs share an epoch, only the pair answered last gets the notice.
   task automatic tracker_line_pairs();
     logic [33:0] lines [PAIRS];
-    int fences [PAIRS];
+    int fences [PAIR_DOMAINS];
     int pair;
     int latency_before;
     case_begin("tracker_line_pairs");
@@ -1494,7 +1499,7 @@ module wsb_tb;
     chi_defaults();
     chi_dbid_delay = 2;
     chi_comp_delay = 30;
-    for (int d = 16; d < PAIRS; d++) begin
+    for (int d = 16; d < PAIR_DOMAINS; d++) begin
       map_stream(d, d);
     end
     latency_before = fence_latency_max;
@@ -1504,12 +1509,12 @@ module wsb_tb;
       chi_hold = 1'b1;
       for (int j = 0; j < PAIRS; j++) begin
         lines[j] = line_in_set(0, j);
-        void'(write_full(0, 62, j, lines[j]));
+        void'(write_full(0, 62, j % DOMAINS, lines[j]));
         wait_cycles(ENTRY_GAP);
-        void'(write_full(0, 62, j, lines[j]));
+        void'(write_full(0, 62, j % DOMAINS, lines[j]));
         wait_cycles(ENTRY_GAP);
       end
-      for (int j = 0; j < PAIRS; j++) begin
+      for (int j = 0; j < PAIR_DOMAINS; j++) begin
         fences[j] = fence(1, 63 + j, j);
       end
       foreach (fences[j]) begin
