@@ -45,6 +45,10 @@ module wsb_tb;
   localparam int PAIRS = TRACKER_ENTRIES / 2;
   localparam int PAIR_GAP = 10;
 
+  // Above 64 tracker entries there are more pairs than domains. Pair
+  // j + DOMAINS then shares the domain and epoch of pair j.
+  localparam int PAIR_DOMAINS = PAIRS < DOMAINS ? PAIRS : DOMAINS;
+
   // writes streamed through slice 0 in completion_bypass
   localparam int BYPASS_WRITES = 12;
 
@@ -1215,8 +1219,11 @@ module wsb_tb;
   task automatic set_full_order();
     logic [33:0] lines [8];
     logic [33:0] line;
+    int writes [8];
     int f;
     int position [8];
+    int done;
+    int start;
     case_begin("set_full_order");
     reg_write(REG_HOLD, 32'h0);
     chi_comp_delay = 40;
@@ -1229,13 +1236,29 @@ module wsb_tb;
           lines[k] = line_in_slice(line, slice);
         end
         for (int k = 0; k < 4; k++) begin
-          void'(write_half(round, 1, 8 + slice, lines[k], k % 2, 32'h1 << k));
+          writes[k] = write_half(round, 1, 8 + slice, lines[k], k % 2, 32'h1 << k);
         end
         wait_cycles(20);
         for (int k = 4; k < 8; k++) begin
-          void'(write_half(round, 1, 8 + slice, lines[k], k % 2, 32'h1 << k));
+          writes[k] = write_half(round, 1, 8 + slice, lines[k], k % 2, 32'h1 << k);
         end
-        wait_cycles(30);
+
+        // The fence waits until four lines of the set have completed, so that writes 4 to 7
+        // hold the four ways. A close that meets a stalled write readies the whole set, and the
+        // write then takes an overflow line, whose order against the set is free.
+        start = cycle;
+        done = 0;
+        while (done < 4) begin
+          if (cycle - start > 2000) begin
+            fail($sformatf("slice %0d: %0d lines of a full set completed within 2000 cycles", slice, done));
+            break;
+          end
+          @(posedge core_clk);
+          done = 0;
+          foreach (writes[k]) begin
+            done += w_done[writes[k]] != NONE;
+          end
+        end
         f = fence(round, 2, 8 + slice);
         wait_b(f, 2000);
         wait_quiet(2000);
@@ -1465,9 +1488,10 @@ module wsb_tb;
   // tells the second entry that it holds the epoch's last line, so every
   // fence meets its latency. Pairs are answered newest first, then oldest
   // first, so neither a later link nor a later notice can hide a wrong one.
+  // Where two pairs share an epoch, only the pair answered last gets the notice.
   task automatic tracker_line_pairs();
     logic [33:0] lines [PAIRS];
-    int fences [PAIRS];
+    int fences [PAIR_DOMAINS];
     int pair;
     int latency_before;
     case_begin("tracker_line_pairs");
@@ -1475,7 +1499,7 @@ module wsb_tb;
     chi_defaults();
     chi_dbid_delay = 2;
     chi_comp_delay = 30;
-    for (int d = 16; d < PAIRS; d++) begin
+    for (int d = 16; d < PAIR_DOMAINS; d++) begin
       map_stream(d, d);
     end
     latency_before = fence_latency_max;
@@ -1485,12 +1509,12 @@ module wsb_tb;
       chi_hold = 1'b1;
       for (int j = 0; j < PAIRS; j++) begin
         lines[j] = line_in_set(0, j);
-        void'(write_full(0, 62, j, lines[j]));
+        void'(write_full(0, 62, j % DOMAINS, lines[j]));
         wait_cycles(ENTRY_GAP);
-        void'(write_full(0, 62, j, lines[j]));
+        void'(write_full(0, 62, j % DOMAINS, lines[j]));
         wait_cycles(ENTRY_GAP);
       end
-      for (int j = 0; j < PAIRS; j++) begin
+      for (int j = 0; j < PAIR_DOMAINS; j++) begin
         fences[j] = fence(1, 63 + j, j);
       end
       foreach (fences[j]) begin
