@@ -711,6 +711,7 @@ module wsb_tb;
     chi_err_armed = 1'b0;
     chi_retry_armed = 1'b0;
     chi_hold = 1'b0;
+    chi_hold_comp = 1'b0;
     chi_req_stop = 1'b0;
     chi_retry_typed = 1'b0;
   endfunction
@@ -2045,6 +2046,102 @@ module wsb_tb;
     case_end("ready_line_merge");
   endtask
 
+  // Every tracker entry of the slice is taken by a full line outside the
+  // set, and their Comps are held. The first of those lines is returned.
+  task automatic fill_tracker(int slice, int set, output logic [33:0] first);
+    logic [33:0] line;
+    int deadline;
+    chi_hold_comp = 1'b1;
+    for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+      line = line_in_set(slice, set + 1 + k % (SETS - 1));
+      if (k == 0) begin
+        first = line;
+      end
+      void'(write_full(k % 2, 96, 2, line));
+    end
+    deadline = cycle + 1000;
+    while (open_at(slice) < TRACKER_ENTRIES && cycle < deadline) begin
+      @(posedge core_clk);
+    end
+    if (open_at(slice) != TRACKER_ENTRIES) begin
+      fail($sformatf("slice %0d has %0d requests open, expected a full tracker of %0d", slice, open_at(slice),
+                     TRACKER_ENTRIES));
+    end
+  endtask
+
+  // Slice 1, set 9. The four ways hold lines of X of domains 0, 1, 0 and 1,
+  // every one ready and waiting behind a tracker whose Comps are held, so
+  // write a of domain 0 takes an overflow line of X. One Comp then lets the
+  // oldest line of X and the overflow line move on, and write b of domain 1
+  // follows. The domain 1 line was closed by a, so b needs a line of its
+  // own, sent after a's, and X must end with b's bytes.
+  task automatic overflow_domain_switch();
+    logic [33:0] filler;
+    logic [33:0] line;
+    logic [63:0] expected [$];
+    int slice;
+    int set;
+    int first;
+    int second;
+    int matched;
+    string sent;
+    case_begin("overflow_domain_switch");
+    wait_settled(3000);
+    chi_defaults();
+    chi_dbid_delay = 1;
+    chi_comp_delay = 20;
+    reg_write(REG_HOLD, 32'd8);
+    slice = 1;
+    set = 9;
+    matched = 0;
+
+    fill_tracker(slice, set, filler);
+
+    // one line of X in each way
+    line = line_in_set(slice, set);
+    watch(line);
+    for (int k = 0; k < WAYS; k++) begin
+      expected.push_back(64'hFF << (8 * k));
+      wait_b(write_half(0, 97, k % 2, line, 0, 32'hFF << (8 * k)), 300);
+    end
+    wait_cycles(40);
+
+    // write a, one Comp, write b
+    first = write_half(0, 97, 0, line, 0, '1);
+    wait_b(first, 300);
+    wait_cycles(20);
+    release_at(slice, filler);
+    wait_cycles(60);
+    second = write_half(0, 97, 1, line, 0, '1);
+    wait_b(second, 300);
+    chi_hold_comp = 1'b0;
+    release_everywhere();
+    wait_settled(3000);
+    watch_on = 1'b0;
+
+    expected.push_back(64'hFFFF_FFFF);
+    expected.push_back(64'hFFFF_FFFF);
+    sent = "";
+    foreach (watch_enables[k]) begin
+      sent = {sent, $sformatf(" %0h", watch_enables[k])};
+      matched += k < expected.size() && watch_enables[k] == expected[k];
+    end
+    if (watch_enables.size() != expected.size() || matched != expected.size()) begin
+      fail($sformatf("line %h reached CHI %0d times, enables%s, expected six lines, the last two of writes %0d and %0d",
+                     line, watch_enables.size(), sent, first, second));
+    end
+    for (int index = 0; index < 32; index++) begin
+      if (!byte_from(second, index)) begin
+        fail($sformatf("byte %0d of line %h is not write %0d of domain 1%s", index, line, second,
+                       byte_from(first, index) ? $sformatf(" but the earlier write %0d of domain 0", first) : ""));
+        break;
+      end
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("overflow_domain_switch");
+  endtask
+
   // wait for a B up to a given cycle, the caller reports
   task automatic wait_answered(int w, int last_cycle);
     while (w_state[w] != 2 && cycle <= last_cycle) begin
@@ -3229,6 +3326,7 @@ module wsb_tb;
     merge_queue_timer();
     merge_queue_ways();
     ready_line_merge();
+    overflow_domain_switch();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line

@@ -124,7 +124,7 @@ module wsb_tb_chi #(
 
   function automatic void schedule(int due, logic [4:0] opcode, int txn, logic [3:0] pcrd);
     response_t entry;
-    if (chi_hold) begin
+    if (chi_hold || (chi_hold_comp && opcode == RSP_COMP)) begin
       due = HELD + due - cycle;
     end
     entry.due = 32'(due);

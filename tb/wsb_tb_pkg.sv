@@ -33,6 +33,8 @@ package wsb_tb_pkg;
   logic [33:0] chi_retry_line;
   bit chi_retry_grant_first;
   bit chi_hold;
+  // Comp alone is held, DBIDResp goes out on time
+  bit chi_hold_comp;
   int lines_done;
 
   // bit group of every SRAM that holds a cell stuck at 0, NONE for none
@@ -211,6 +213,7 @@ package wsb_tb_pkg;
     chi_retry_typed = 1'b0;
     chi_retry_armed = 1'b0;
     chi_hold = 1'b0;
+    chi_hold_comp = 1'b0;
     chi_err_lines.delete();
     watch_on = 1'b0;
     watch_enables.delete();
