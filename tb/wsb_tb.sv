@@ -56,6 +56,24 @@ module wsb_tb;
   localparam int BACKLOG_DOMAINS = 30;
   localparam int BACKLOG_WAIT_CYCLES = 100;
 
+  // Writes streamed to one line in merged_line_stream. The bench names a
+  // write by its sequence number on the line in every data byte, so a line
+  // takes at most 255 writes. A round ends after STREAM_CYCLES at most, and
+  // port 1 joins after STREAM_OTHER_START.
+  localparam int STREAM_WRITES = 250;
+  localparam int STREAM_CYCLES = 1000;
+  localparam int STREAM_OTHER_START = 200;
+
+  // Bounds of merged_line_stream. A line of the stream is ready 8 cycles
+  // after allocation, and the next line of its address issues only once the
+  // one before has had its Comp, 20 cycles after its request, so the line
+  // reaches CHI every few tens of cycles. STREAM_SEND_LIMIT allows 150 for
+  // the first request and between two. Port 1's fence is answered about 110
+  // cycles after its AW when no line holds the slice back, and
+  // STREAM_FENCE_LIMIT adds room for the requests that the stream takes.
+  localparam int STREAM_SEND_LIMIT = 150;
+  localparam int STREAM_FENCE_LIMIT = 200;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -2142,6 +2160,142 @@ module wsb_tb;
     case_end("overflow_domain_switch");
   endtask
 
+  // Port 0 streams single-beat writes of domain 0 to both halves of line X
+  // of slice 2, set 17, with an AW offered in every cycle. From
+  // STREAM_OTHER_START on, port 1 writes twelve full lines of other sets of
+  // the slice in domain 1 and fences them. X must leave by its timer while it
+  // takes merges, later writes then open new lines of X, and the fence of
+  // domain 1 must not wait for the stream to end. In the second round X
+  // already waits at the head of the tracker queue behind a full tracker,
+  // whose held Comps are sent as the stream starts.
+  task automatic merged_line_stream();
+    logic [33:0] line;
+    logic [33:0] filler;
+    int stream [$];
+    int last [2];
+    int slice;
+    int set;
+    int stream_start;
+    int offered;
+    int stream_cycles;
+    int f;
+    int first_aw;
+    int last_aw;
+    int previous;
+    int gap;
+    int gap_end;
+    int latency;
+    case_begin("merged_line_stream");
+    wait_settled(3000);
+    chi_defaults();
+    chi_dbid_delay = 1;
+    chi_comp_delay = 20;
+    reg_write(REG_HOLD, 32'd8);
+    slice = 2;
+    set = 17;
+    for (int round = 0; round < 2; round++) begin
+      line = line_in_set(slice, set);
+      watch(line);
+      stream.delete();
+
+      // X at the head of the queue, tracker full
+      if (round == 1) begin
+        fill_tracker(slice, set, filler);
+        stream.push_back(write_half(0, 98, 0, line, 0, '1));
+        wait_b(stream[0], 300);
+        wait_cycles(40);
+        chi_hold_comp = 1'b0;
+        release_everywhere();
+      end
+
+      // The port offers the next AW in the cycle after a handshake, so the
+      // queue is kept two deep.
+      stream_start = cycle;
+      offered = 0;
+      while (stream.size() < STREAM_WRITES && cycle - stream_start < STREAM_CYCLES) begin
+        if (gpu0.aw_queue.size() < 2) begin
+          stream.push_back(write_half(0, 98, 0, line, stream.size() % 2, '1));
+        end
+        if (cycle - stream_start == STREAM_OTHER_START) begin
+          for (int k = 0; k < 12; k++) begin
+            void'(write_full(1, 99, 1, line_in_set(slice, set + 1 + k)));
+          end
+          f = fence(1, 100, 1);
+        end
+        @(posedge core_clk);
+        offered += gpu0_awvalid === 1'b1;
+      end
+      stream_cycles = cycle - stream_start;
+      wait_b(stream[stream.size() - 1], 2000);
+      wait_b(f, 2000);
+      wait_settled(3000);
+      watch_on = 1'b0;
+
+      // stream rate
+      first_aw = w_aw_cycle[stream[round]];
+      last_aw = w_aw_cycle[stream[stream.size() - 1]];
+      $display("merged_line_stream round %0d: AW offered in %0d of %0d cycles, %0d writes to line %h taken, one every %0.2f cycles",
+               round, offered, stream_cycles, stream.size() - round, line,
+               real'(last_aw - first_aw) / real'(stream.size() - round - 1));
+
+      // WriteUniques of X while the stream runs
+      previous = stream_start;
+      gap = 0;
+      gap_end = NONE;
+      foreach (watch_request[k]) begin
+        if (watch_request[k] > last_aw) begin
+          break;
+        end
+        if (watch_request[k] - previous > gap) begin
+          gap = watch_request[k] - previous;
+          gap_end = watch_request[k];
+        end
+        previous = watch_request[k];
+      end
+      if (last_aw - previous > gap) begin
+        gap = last_aw - previous;
+        gap_end = NONE;
+      end
+      if (watch_request.size() == 0) begin
+        fail($sformatf("round %0d: line %h never reached CHI", round, line));
+      end else if (watch_request[0] - stream_start > STREAM_SEND_LIMIT) begin
+        fail($sformatf("round %0d: line %h first reached CHI %0d cycles after its stream of writes started, limit %0d",
+                       round, line, watch_request[0] - stream_start, STREAM_SEND_LIMIT));
+      end else if (gap > STREAM_SEND_LIMIT) begin
+        fail($sformatf("round %0d: line %h did not reach CHI for %0d cycles %s while writes to it streamed, limit %0d",
+                       round, line, gap, gap_end == NONE ? "up to the last write" : $sformatf("up to cycle %0d", gap_end),
+                       STREAM_SEND_LIMIT));
+      end
+      $display("merged_line_stream round %0d: line %h reached CHI %0d times, first %0d cycles after the start, then at most %0d cycles apart",
+               round, line, watch_request.size(), watch_request.size() == 0 ? NONE : watch_request[0] - stream_start, gap);
+
+      // fence of the other port
+      if (w_state[f] == 2) begin
+        latency = w_b_cycle[f] - w_aw_cycle[f];
+        $display("merged_line_stream round %0d: fence of domain 1 answered %0d cycles after its AW", round, latency);
+        if (latency > STREAM_FENCE_LIMIT) begin
+          fail($sformatf("round %0d: fence of domain 1 in slice %0d answered %0d cycles after its AW while line %h took writes, limit %0d",
+                         round, slice, latency, line, STREAM_FENCE_LIMIT));
+        end
+      end
+
+      // each half ends with its last write
+      foreach (stream[k]) begin
+        last[w_addr[stream[k]][5]] = stream[k];
+      end
+      for (int index = 0; index < 64; index++) begin
+        if (!byte_from(last[index / 32], index)) begin
+          fail($sformatf("round %0d: byte %0d of line %h is not the last write to it, write %0d", round, index, line,
+                         last[index / 32]));
+          break;
+        end
+      end
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("merged_line_stream");
+  endtask
+
   // wait for a B up to a given cycle, the caller reports
   task automatic wait_answered(int w, int last_cycle);
     while (w_state[w] != 2 && cycle <= last_cycle) begin
@@ -3327,6 +3481,7 @@ module wsb_tb;
     merge_queue_ways();
     ready_line_merge();
     overflow_domain_switch();
+    merged_line_stream();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -3906,7 +4061,7 @@ module wsb_tb;
       watchdog = 60000;
     end
     if (test_name == "merges") begin
-      watchdog = 44000;
+      watchdog = 50000;
     end
     if (test_name == "core_reset") begin
       watchdog = 20000;
