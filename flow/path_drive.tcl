@@ -127,3 +127,46 @@ proc legalize_and_unroute {names} {
     }
   }
 }
+
+# Swaps the cells on the paths from the ports in sources that still end
+# within margin (ps) to the fastest flavour of the same function and drive;
+# returns the names of the swapped cells. The flavours share their layout,
+# so the swapped cells keep their place and wires. Hold buffers keep their
+# flavour, because the mission paths through them need their delay.
+proc speed_failing_paths {sources margin dont_use} {
+  set db [ord::get_db]
+  set swapped {}
+  set ends [find_timing_paths -from [get_ports $sources] -path_delay max -slack_max $margin \
+    -group_path_count 200 -endpoint_path_count 1 -sort_by_slack]
+  foreach path_end $ends {
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [get_property $pin is_clock]
+          || [string match hold* [$inst getName]]} {
+        continue
+      }
+      if {![regexp {^(.+_ASAP7_75t_)(R|L)$} [$master getName] -> stem flavor]} {
+        continue
+      }
+      set faster [$db findMaster ${stem}SL]
+      set skip [expr {$faster eq "NULL"}]
+      foreach pattern $dont_use {
+        if {[string match $pattern ${stem}SL]} {
+          set skip 1
+        }
+      }
+      if {$skip} {
+        continue
+      }
+      puts [format "flavour %s %s to %s" [$inst getName] [$master getName] ${stem}SL]
+      $inst swapMaster $faster
+      lappend swapped [$inst getName]
+    }
+  }
+  return $swapped
+}

@@ -87,6 +87,17 @@ if {$capture_wns < $capture_margin} {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   $slice_master setType $slice_type
 }
+
+# On the top of 74f2c4c the drive repair left gpu1_awready 7.9 ps short with
+# no cell slewing past the limit, behind three hold buffers that the mission
+# output needs. The cells of paths that still miss take the SLVT flavour,
+# which keeps their place and wires.
+set flavour_cells {}
+if {[worst_slack -max -scene slow] < 0} {
+  set flavour_cells [speed_failing_paths {core_rst_n cfg_rst_n} 0 \
+    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}]
+  lappend drive_cells {*}$flavour_cells
+}
 set capture_wns_repaired [worst_slack -max -scene slow]
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]
@@ -278,8 +289,8 @@ set extra {}
 lappend extra [format "routed WNS       %.1f ps (slow, before repair on extracted wires)" $routed_wns]
 lappend extra [format "routed hold WNS  %.1f ps (fast, before repair on extracted wires)" $routed_hold]
 lappend extra [format "shift hold WNS   %.1f ps before its repair, %.1f ps after" $shift_hold $shift_hold_repaired]
-lappend extra [format "capture WNS      %.1f ps before its drive repair, %.1f ps after (slow, %d cells)" \
-  $capture_wns $capture_wns_repaired [llength $drive_cells]]
+lappend extra [format "capture WNS      %.1f ps before its drive repair, %.1f ps after (slow, %d cells, %d of them to SLVT)" \
+  $capture_wns $capture_wns_repaired [llength $drive_cells] [llength $flavour_cells]]
 lappend extra [format "repaired WNS     %.1f ps (slow, before useful skew)" $repaired_wns]
 lappend extra [format "port registers   %d kept from useful skew" [dict size $keep_apart]]
 lappend extra [format "useful skew      %d buffers, output slew up to %.1f ps (slow)" [llength $skew_cells] $skew_slew]
