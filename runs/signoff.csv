@@ -2,22 +2,22 @@ name,figure,value
 wsb_slice,bench_edge_write_lines_per_kcycle,500
 wsb_slice,bench_fence_latency_cycles,7
 wsb_slice,bench_write_lines_per_kcycle,556
-wsb_slice,cell_area_um2,12762.7
+wsb_slice,cell_area_um2,12714.6
 wsb_slice,core_area_um2,29859.8
 wsb_slice,die_area_um2,30611
 wsb_slice,excepted_endpoints,0
 wsb_slice,exceptions,3
-wsb_slice,hold_slack_ns,0.014981
+wsb_slice,hold_slack_ns,0.014731
 wsb_slice,period_ns,0.8333
-wsb_slice,power_mw,72.0822
-wsb_slice,setup_slack_ns,0.023352
-wsb_slice,synth_cells,65862
-wsb_slice,timed_endpoints,162525
-wsb_slice,wire_length_um,577714
+wsb_slice,power_mw,71.644
+wsb_slice,setup_slack_ns,0.028884
+wsb_slice,synth_cells,65537
+wsb_slice,timed_endpoints,162615
+wsb_slice,wire_length_um,560329
 wsb_top,excepted_endpoints,4988
 wsb_top,exceptions,18
-wsb_top,hold_slack_ns,0.001876
+wsb_top,hold_slack_ns,0.000197
 wsb_top,max_delays_ns,18.8333
 wsb_top,period_ns,0.8333
-wsb_top,setup_slack_ns,0.006265
+wsb_top,setup_slack_ns,0.008862
 wsb_top,timed_endpoints,171204
