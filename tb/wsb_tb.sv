@@ -2184,6 +2184,109 @@ module wsb_tb;
     case_end("overflow_domain_switch");
   endtask
 
+  // Slice s places line X of every set in way s. HOLD is 0, so partial lines
+  // stay open, and s lines of domain 2 take the lower ways first. Once a fence
+  // of domain 2 has sent them, a write of domain 1 to X must close the first
+  // line of X, and a later write of domain 0 must open a third line instead of
+  // merging into the first. Each X must reach CHI three times, in tagging
+  // order, and end with the bytes of the last write to cover each.
+  task automatic domain_switch_ways();
+    logic [63:0] expected [3] = '{64'h0000_00FF, 64'h0000_FFFF, 64'h00FF_FF00};
+    logic [33:0] lines [SLICES * SETS];
+    int other [SLICES * SETS];
+    int last [SLICES * SETS];
+    logic [63:0] enables [$];
+    int writes [$];
+    int fences [2];
+    int slice;
+    int set;
+    int matched;
+    int w;
+    string sent;
+    case_begin("domain_switch_ways");
+    wait_settled(3000);
+    chi_defaults();
+    chi_comp_delay = 40;
+    reg_write(REG_HOLD, 32'h0);
+    sent_log_line.delete();
+    sent_log_enables.delete();
+    sent_log_on = 1'b1;
+
+    // Each loop runs over every set of every slice in one index, because the
+    // simulator would unroll a loop per slice and per set into 128 copies.
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      lines[k] = line_in_set(k / SETS, k % SETS);
+    end
+
+    // lower ways
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      for (int way = 0; way < k / SETS; way++) begin
+        writes.push_back(write_half((k + way) % 2, 98, 2, line_in_set(k / SETS, k % SETS), 0, 32'h1));
+      end
+    end
+    wait_all_b(writes, 2000);
+
+    // first line of X, then the lower ways leave
+    writes.delete();
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      writes.push_back(write_half(k % 2, 99, 0, lines[k], 0, 32'h0000_00FF));
+    end
+    wait_all_b(writes, 2000);
+    wait_b(fence(0, 100, 2), 2000);
+
+    // domain 1, then domain 0 again
+    writes.delete();
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      other[k] = write_half(k % 2, 99, 1, lines[k], 0, 32'h0000_FFFF);
+      writes.push_back(other[k]);
+    end
+    wait_all_b(writes, 2000);
+    writes.delete();
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      last[k] = write_half(k % 2, 99, 0, lines[k], 0, 32'h00FF_FF00);
+      writes.push_back(last[k]);
+    end
+    wait_all_b(writes, 2000);
+    fences[0] = fence(0, 100, 0);
+    fences[1] = fence(1, 100, 1);
+    wait_b(fences[0], 2000);
+    wait_b(fences[1], 2000);
+    wait_settled(3000);
+    sent_log_on = 1'b0;
+
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      slice = k / SETS;
+      set = k % SETS;
+      enables.delete();
+      foreach (sent_log_line[n]) begin
+        if (sent_log_line[n] == lines[k]) begin
+          enables.push_back(sent_log_enables[n]);
+        end
+      end
+      matched = 0;
+      sent = "";
+      foreach (enables[n]) begin
+        sent = {sent, $sformatf(" %0h", enables[n])};
+        matched += n < 3 && enables[n] == expected[n];
+      end
+      if (enables.size() != 3 || matched != 3) begin
+        fail($sformatf("slice %0d set %0d: line %h reached CHI %0d times, enables%s, expected ff, ffff and ffff00",
+                       slice, set, lines[k], enables.size(), sent));
+      end
+      for (int index = 0; index < 24; index++) begin
+        w = index < 8 ? other[k] : last[k];
+        if (!byte_from(w, index)) begin
+          fail($sformatf("slice %0d set %0d: byte %0d of line %h is not write %0d of domain %0d", slice, set, index,
+                         lines[k], w, w_domain[w]));
+          break;
+        end
+      end
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("domain_switch_ways");
+  endtask
+
   // Port 0 streams single-beat writes of domain 0 to both halves of line X
   // of slice 2, set 17, with an AW offered in every cycle. From
   // STREAM_OTHER_START on, port 1 writes twelve full lines of other sets of
@@ -3505,6 +3608,7 @@ module wsb_tb;
     merge_queue_ways();
     ready_line_merge();
     overflow_domain_switch();
+    domain_switch_ways();
     merged_line_stream();
     chi_comp_delay = 60;
 

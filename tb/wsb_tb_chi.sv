@@ -287,6 +287,10 @@ module wsb_tb_chi #(
         watch_enables.push_back(t_enables[txn]);
         watch_request.push_back(t_request[txn]);
       end
+      if (sent_log_on) begin
+        sent_log_line.push_back(t_line[txn]);
+        sent_log_enables.push_back(t_enables[txn]);
+      end
       dbid_txn[t_dbid[txn]] = NONE;
       t_open[txn] = 1'b0;
       t_freed[txn] = cycle;

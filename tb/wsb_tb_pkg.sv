@@ -46,6 +46,11 @@ package wsb_tb_pkg;
   logic [63:0] watch_enables [$];
   int watch_request [$];
 
+  // lines and byte enables of the WriteUniques completed while sent_log_on is set
+  bit sent_log_on;
+  logic [33:0] sent_log_line [$];
+  logic [63:0] sent_log_enables [$];
+
   // lines in the order their first WriteUnique reached CHI
   logic [33:0] request_log [$];
 
@@ -218,6 +223,9 @@ package wsb_tb_pkg;
     watch_on = 1'b0;
     watch_enables.delete();
     watch_request.delete();
+    sent_log_on = 1'b0;
+    sent_log_line.delete();
+    sent_log_enables.delete();
     for (int port = 0; port < 2; port++) begin
       aw_order_next[port] = 0;
       for (int id = 0; id < 1024; id++) begin
