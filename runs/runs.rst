@@ -79,6 +79,12 @@ figure that includes them is an estimate.
               dd19167
 67  top       sign-off runs, dd19167             +6.3         0             +1.9       n/a        n/a        16,263
 68  slice     sign-off run, 0342963, PASS        +23.4        0             +15.0      n/a        n/a        12,763
+69  slice     final, merge line repair, 74f2c4c  +26.9        0             +16.0      0          870 / 513  12,715
+70  top       placed by change on 3937bf5        -67.6        -1,172        n/a        n/a        n/a        13,757
+71  top       final, 74f2c4c (capture -7.9 flat) +9.8         0             +2.4       22 tracks  0          16,083
+72  top       final, capture cells SLVT, aa7cb6a +9.8         0             +2.4       22 tracks  0          16,083
+73  slice     sign-off run, aa7cb6a, PASS        +28.9        0             +14.7      n/a        n/a        12,715
+74  top       sign-off runs, aa7cb6a             +8.9         0             +0.2       n/a        n/a        16,083
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -117,6 +123,9 @@ Records:
   of the RTL before it, and the sign-off runs of both levels (run record 33)
 - 64 to 68: both levels rebuilt, the top's clock leaves judged at the
   typical corner, and the sign-off runs of both levels (run record 34)
+- 69 to 74: both levels laid out for the merge line repair, the top's
+  capture-mode reset path, and the sign-off runs of both levels (run
+  record 35)
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
