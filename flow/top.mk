@@ -102,7 +102,7 @@ top-place-base:
 	cd $(TOP_BASE_BUILD)/sums && find rtl -type f | sort | xargs md5sum > $(CURDIR)/$(TOP_PLACE_SUMS)
 
 $(TOP_BUILD)/5_1_stitch.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) flow/wsb_top/corners.tcl \
-  flow/wsb_top/figures.tcl flow/wsb_top/stitch.tcl $(TOP_SDC) FORCE
+  flow/wsb_top/figures.tcl flow/wsb_top/stitch.tcl flow/wsb_top/side_bands.tcl flow/wsb_top/grid.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
 $(TOP_BUILD)/5_2_cts.stamp: $(TOP_BUILD)/5_1_stitch.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) \
@@ -123,7 +123,7 @@ $(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_4_route.def $(TOP_SCRIPTS) $(SLICE_LI
   $(TOP_SDC) FORCE
 	$(stamp)
 
-$(TOP_BUILD)/top_ir.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_ir.tcl FORCE
+$(TOP_BUILD)/top_ir.stamp: $(TOP_BUILD)/5_1_stitch.def $(TOP_SCRIPTS) flow/top_ir.tcl FORCE
 	$(stamp)
 
 $(TOP_BUILD)/6_global_route.stamp: $(TOP_BUILD)/5_place.def $(TOP_SCRIPTS) flow/top_congestion.tcl flow/wsb_top/crossings.tcl FORCE

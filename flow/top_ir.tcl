@@ -1,6 +1,6 @@
 source flow/common.tcl
 read_lef $env(SLICE_LEF)
-read_db $results/5_place.odb
+read_db $results/5_1_stitch.odb
 read_sdc constraints/$level/func.sdc
 
 # resistance

@@ -4,6 +4,10 @@ source flow/wsb_top/figures.tcl
 read_lef $env(SLICE_LEF)
 read_slice_view slow
 read_db $results/5_place.odb
+
+# The grid's M6 straps beside the die-wide pairs come first, after placement.
+source flow/wsb_top/side_bands.tcl
+
 read_sdc constraints/$level/func.sdc
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* DHL* DLL*}
