@@ -134,11 +134,11 @@ the sign-off configuration.
      - 2.0% for the top and 0.4% for the slice, bumps modelled over their
        pads, and an early drop run.
      - early drop run, ir check at both levels
-     - slice 0.35 % (ir check of the slice with overflow lines), top 2.11 %
-       and 2.15 % (ir check of the top of 8fd1b14, with two of the twelve M6
-       band straps left out where they meet die-wide M6 pairs; 1.40 % and
-       1.15 % on 3c648cd with every band); the own drop runs at the planning
-       loads read 3.43 % and 4.66 % for both levels added: open
+     - slice 0.27 % (ir check of the slice of aa7cb6a), top 1.62 % and
+       1.71 % (ir check of the top of fe7ba0d, where the die-wide M6 pair on
+       the upper long-pin row has the band's second pair beside it); the own
+       drop runs at the planning loads read 3.22 % and 3.90 % for both levels
+       added: open
    * - R15
      - Selecting a response from the queue SRAM puts B at edge 7, with no
        margin.

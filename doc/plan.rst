@@ -857,6 +857,14 @@ one over the short ones), puts M6 pairs over its SRAMs, and sets its M5
 offset so that a pair runs astride the response-queue SRAMs. The bands take
 37 M6 tracks under each row of slices.
 
+Where a band meets a die-wide M6 pair, the grid stage leaves it out and the
+die-wide pair stands in for one of its pairs. On the upper slices' long-pin
+row that pair alone put each pin's current through one 1x2 V5 via, and the
+drop reached 2.13 %. The missing pair is therefore drawn beside the die-wide
+pair, on the side of the row's middle. This is done after placement, so that
+the placement, whose router model reads the grid as blockage, is left as it
+was. The pair takes 13 more M6 tracks across the upper row.
+
 Test
 ====
 

@@ -85,6 +85,8 @@ figure that includes them is an estimate.
 72  top       final, capture cells SLVT, aa7cb6a +9.8         0             +2.4       22 tracks  0          16,083
 73  slice     sign-off run, aa7cb6a, PASS        +28.9        0             +14.7      n/a        n/a        12,715
 74  top       sign-off runs, aa7cb6a             +8.9         0             +0.2       n/a        n/a        16,083
+75  top       final, side straps, fe7ba0d        +2.0         0             +3.9       18 tracks  0          16,008
+76  top       sign-off runs, fe7ba0d             +2.2         0             +3.6       n/a        n/a        16,008
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -126,6 +128,8 @@ Records:
 - 69 to 74: both levels laid out for the merge line repair, the top's
   capture-mode reset path, and the sign-off runs of both levels (run
   record 35)
+- 75 and 76: the top grid's left-out band drawn beside its die-wide pair
+  after placement, and the top's sign-off runs (run record 36)
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
