@@ -72,8 +72,8 @@ Sign-off runs
 
 The runs were made with the command's version 1.6d on the top of fe7ba0d,
 each in its own output folder, with the slice's whole run of record 35 in
-place. The bench, coverage, goals, mutant and rtl runs of record 35 were not
-repeated, since the RTL and the bench are unchanged.
+place. The RTL and the bench are those of record 35, and their runs were
+made again on 8214f64 and e1977ce, which change only documents.
 
 ============================ ==================================================
 run                          result
@@ -93,6 +93,12 @@ top power and ir (``-j 2``,  power 352.65 mW, ir 2 of 2 (1.62 % VDD, 1.71 %
 row was removed
 top DRC (``-j 4``, 54        PASS, 305 of 1,521 windows
 minutes)
+top rtl (``-j 2``)           6 of 6
+top function without         bench 16 of 16, coverage 99.56 % of lines and
+mutants (``-j 2``, 8         99.17 % of branches, goals (556 lines per 1,000
+minutes)                     cycles, fence latency 7)
+top mutants (``-j 1``, 69    27 of 30 and 16 of 20; survivors 7, 10, 19, 91,
+minutes)                     100, 106 and 107, as in record 35
 ============================ ==================================================
 
 Excerpts::
@@ -112,5 +118,10 @@ test 51 of 51 with its faulty-macro run, scan shift 74 of 74. The project's
 own drop run at the planning loads reads 2.69 % (VDD, unchanged) and 3.38 %
 (VSS, from 3.92 %) at the slice pins, and both levels added 3.22 % and
 3.90 % (listed).
+
+Surviving faults 7, 91, 100, 106 and 107 were each emulated on a copy of
+the RTL. All passed the twelve bench runs, and none could be given a bench
+case that sees it at the pins. The README gives the reason for each, worked
+out by hand and not proven.
 
 Not run: CI on this layout.
