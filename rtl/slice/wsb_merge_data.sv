@@ -11,8 +11,7 @@ module wsb_merge_data
   input  logic op_half,
   input  logic op_beats,
   output logic op_ready,
-  input  logic [LINE_INDEX_BITS-1:0] queue_probe_index,
-  output logic queue_probe_busy,
+  output logic [LINES-1:0] line_busy,
   output logic full_valid,
   output logic [LINE_INDEX_BITS-1:0] full_index,
   output logic free_valid,
@@ -386,11 +385,27 @@ module wsb_merge_data
   assign full_valid = done_full;
   assign full_index = done_index;
 
-  // a write queued or in progress into the line at the head of the tracker queue
-  assign queue_probe_busy = (queue_valid[0] && (queue_index[0] == queue_probe_index))
-                            || (queue_valid[1] && (queue_index[1] == queue_probe_index))
-                            || (exec_valid && (exec_kind != KIND_READ) && (exec_index == queue_probe_index))
-                            || (done_valid && (done_index == queue_probe_index));
+  // lines with a write taken, queued or in progress
+  always_comb begin
+    line_busy = '0;
+    for (int i = 0; i < LINES; i++) begin
+      if (op_valid && (op_index == LINE_INDEX_BITS'(i))) begin
+        line_busy[i] = 1'b1;
+      end
+      if (queue_valid[0] && (queue_index[0] == LINE_INDEX_BITS'(i))) begin
+        line_busy[i] = 1'b1;
+      end
+      if (queue_valid[1] && (queue_index[1] == LINE_INDEX_BITS'(i))) begin
+        line_busy[i] = 1'b1;
+      end
+      if (exec_valid && (exec_kind != KIND_READ) && (exec_index == LINE_INDEX_BITS'(i))) begin
+        line_busy[i] = 1'b1;
+      end
+      if (done_valid && (done_index == LINE_INDEX_BITS'(i))) begin
+        line_busy[i] = 1'b1;
+      end
+    end
+  end
 
   assign idle = (queue_valid == '0) && !exec_valid && !second_pending && !done_valid && !free_valid;
 

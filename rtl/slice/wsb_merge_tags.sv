@@ -30,8 +30,7 @@ module wsb_merge_tags
   output logic op_half,
   output logic op_beats,
   input  logic op_ready,
-  output logic [LINE_INDEX_BITS-1:0] queue_probe_index,
-  input  logic queue_probe_busy,
+  input  logic [LINES-1:0] line_busy,
   input  logic full_valid,
   input  logic [LINE_INDEX_BITS-1:0] full_index,
   input  logic free_valid,
@@ -238,18 +237,30 @@ module wsb_merge_tags
   end
 
   logic [WAYS-1:0] leaving_set;
-  logic [WAYS-1:0] closing_set;
+  logic [WAYS-1:0] guarded_set;
   logic head_closing;
   logic [LINE_INDEX_BITS-1:0] queue_head_index;
+  logic [LINES-1:0] eligible;
+  logic queue_open;
+  logic fetch_valid;
+  logic [LINE_INDEX_BITS-1:0] fetch_index;
 
+  // A line on its way into the queue ahead of the tracker takes no merge, because the queue holds
+  // only lines with no write in flight. That covers a line the lookup may pick in this or the
+  // next cycle, one being looked up or fetched, and the queue head once the tracker has an entry
+  // for it. A merge into any other line of the queue takes that line out of the queue again.
   for (genvar w = 0; w < WAYS; w++) begin : g_way_leaving
+    localparam logic [WAY_BITS-1:0] WAY = WAY_BITS'(w);
+
     assign leaving_set[w] = taken[w*SETS + int'(s2_set)];
-    assign closing_set[w] = head_closing && (queue_head_index == {WAY_BITS'(w), s2_set});
+    assign guarded_set[w] = leaving_set[w]
+                            || (eligible[w*SETS + int'(s2_set)] && queue_open)
+                            || (fetch_valid && (fetch_index == {WAY, s2_set}))
+                            || (head_closing && (queue_head_index == {WAY, s2_set}));
   end
 
-  // a line stays open, ready or not, until it is at the head of the tracker queue with an entry free
   assign way_hit = s2_address_match & way_valid;
-  assign way_mergeable = way_hit & way_open & ~closing_set & s2_owner_match;
+  assign way_mergeable = way_hit & way_open & ~guarded_set & s2_owner_match;
   assign way_waiting = way_hit & ~way_asked & ~leaving_set;
   assign merge_any = |way_mergeable;
   assign free_any = !(&way_valid);
@@ -501,8 +512,9 @@ module wsb_merge_tags
   end
 
   // per-line state
-  logic [LINES-1:0] eligible;
   logic [LINES-1:0] eligible_next;
+  logic queue_return;
+  logic queue_pop;
 
   for (genvar i = 0; i < LINES; i++) begin : g_line
     localparam int WAY = i / SETS;
@@ -517,6 +529,8 @@ module wsb_merge_tags
     logic made_full;
     logic freed;
     logic closing;
+    logic draining;
+    logic returned;
     logic [WAYS-1:0] leaving;
 
     // An overflow line sits outside its home set, so the older lines of its address are found in
@@ -531,7 +545,13 @@ module wsb_merge_tags
     assign timer_expired = (hold_cycles != '0) && (line_timer[i] >= hold_cycles);
     assign made_full = full_valid && (full_index == LINE_INDEX_BITS'(i));
     assign freed = free_valid && (free_index == LINE_INDEX_BITS'(i));
-    assign closing = head_closing && (queue_head_index == LINE_INDEX_BITS'(i));
+    assign closing = queue_pop && (queue_head_index == LINE_INDEX_BITS'(i));
+    assign returned = queue_return && (op_index == LINE_INDEX_BITS'(i));
+
+    // A ready line with a write in flight is not looked up, so it closes once the tracker has a
+    // free entry and its writes drain. While the tracker is full it keeps taking merges.
+    assign draining = alloc_ready && line_valid[i] && line_ready[i] && !line_held[i] && !line_asked[i]
+                      && (line_after[i] == '0) && line_busy[i];
 
     for (genvar w = 0; w < WAYS; w++) begin : g_leaving
       assign leaving[w] = taken[w*SETS + SET];
@@ -560,7 +580,7 @@ module wsb_merge_tags
         if (freed) begin
           line_valid[i] <= 1'b0;
         end
-        if (closed_by_newer || closing) begin
+        if (closed_by_newer || closing || draining) begin
           line_open[i] <= 1'b0;
         end
         if (closed_by_newer || needed || epoch_closed || timer_expired || made_full) begin
@@ -571,6 +591,9 @@ module wsb_merge_tags
         end
         if (taken[i]) begin
           line_asked[i] <= 1'b1;
+        end
+        if (returned) begin
+          line_asked[i] <= 1'b0;
         end
         if (made_full) begin
           line_full[i] <= 1'b1;
@@ -591,7 +614,7 @@ module wsb_merge_tags
 
     assign taken[i] = look_valid && (look_index == LINE_INDEX_BITS'(i));
     assign eligible_next[i] = line_valid[i] && line_ready[i] && !line_held[i] && !line_asked[i] && !taken[i]
-                              && (line_after[i] == '0);
+                              && (line_after[i] == '0) && !line_busy[i];
   end
 
   // tracker lookup in two cycles, first the lowest candidate of each group of eight, then a round
@@ -618,7 +641,7 @@ module wsb_merge_tags
     end
   end
 
-  assign candidate = eligible & ~taken;
+  assign candidate = eligible & ~taken & ~line_busy;
 
   // lowest candidate per group
   always_ff @(posedge clk) begin
@@ -713,8 +736,20 @@ module wsb_merge_tags
 
   assign pick_index = urgent_candidate ? urgent_index
                       : probe_candidate ? probe_line : {pick_group, group_member[pick_group]};
+  // a pick also needs a free slot in the cycle before, which the merge guard has seen
+  logic queue_open_before;
+
+  assign queue_open = (queue_used < QUEUE_BITS'(QUEUE_DEPTH));
   assign pick_load = !look_valid && ((group_any != '0) || urgent_candidate || probe_candidate)
-                     && (queue_used < QUEUE_BITS'(QUEUE_DEPTH));
+                     && queue_open && queue_open_before;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_open_before <= 1'b0;
+    end else begin
+      queue_open_before <= queue_open;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -824,8 +859,6 @@ module wsb_merge_tags
   end
 
   // tag read return, with the line's domain and epoch from its flops
-  logic fetch_valid;
-  logic [LINE_INDEX_BITS-1:0] fetch_index;
   logic [DOMAIN_BITS-1:0] fetch_domain;
   logic [EPOCH_BITS-1:0] fetch_epoch;
   logic [TAG_ADDR_BITS-1:0] fetch_tag;
@@ -851,78 +884,98 @@ module wsb_merge_tags
   assign fetch_home = tag_rdata[fetch_index[LINE_INDEX_BITS-1:SET_BITS]][40:36];
 
   // queue ahead of the tracker, so that a freed entry is taken again at once; a slot is reserved
-  // at the pick, and lines leave in pick order, which keeps the order of the after masks
+  // at the pick, and lines leave in pick order, which keeps the order of the after masks. A line
+  // taken out by a merge is open, so no later line of its address waits behind it.
   logic [QUEUE_DEPTH-1:0] queue_valid;
   logic [LINE_BITS-1:0] queue_line [QUEUE_DEPTH];
   logic [LINE_INDEX_BITS-1:0] queue_index [QUEUE_DEPTH];
   logic [DOMAIN_BITS-1:0] queue_domain [QUEUE_DEPTH];
   logic [EPOCH_BITS-1:0] queue_epoch [QUEUE_DEPTH];
-  logic [QUEUE_DEPTH-1:0] shifted_valid;
-  logic [QUEUE_DEPTH-1:0] push_here;
+  logic [QUEUE_DEPTH-1:0] removed;
+  logic [QUEUE_DEPTH-1:0] kept;
+  logic [QUEUE_DEPTH-1:0] next_valid;
+  logic [LINE_BITS-1:0] next_line [QUEUE_DEPTH];
+  logic [LINE_INDEX_BITS-1:0] next_index [QUEUE_DEPTH];
+  logic [DOMAIN_BITS-1:0] next_domain [QUEUE_DEPTH];
+  logic [EPOCH_BITS-1:0] next_epoch [QUEUE_DEPTH];
 
-  // A line in the queue takes merges until it is at the head with an entry free. It then takes
-  // the entry once the data side holds no write into it, and its full flag is read at that point.
-  logic head_busy;
-  logic queue_pop;
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue_merge
+    assign removed[k] = queue_valid[k] && op_valid && !op_first && (queue_index[k] == op_index);
+  end
 
   assign queue_head_index = queue_index[0];
-  assign queue_probe_index = queue_index[0];
   assign head_closing = queue_valid[0] && alloc_ready;
-  assign head_busy = queue_probe_busy || (op_valid && (op_index == queue_index[0]));
-  assign queue_pop = head_closing && !head_busy;
+  assign queue_pop = head_closing && !removed[0];
+  assign queue_return = |removed;
+  assign kept = queue_valid & ~removed & ~QUEUE_DEPTH'(queue_pop);
 
-  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_queue
-    if (k == QUEUE_DEPTH - 1) begin : g_last
-      assign shifted_valid[k] = !queue_pop && queue_valid[k];
-    end else begin : g_inner
-      assign shifted_valid[k] = queue_pop ? queue_valid[k+1] : queue_valid[k];
+  // compaction, then the fetched line at the tail
+  always_comb begin
+    int slot;
+    slot = 0;
+    next_valid = '0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      next_line[k] = queue_line[k];
+      next_index[k] = queue_index[k];
+      next_domain[k] = queue_domain[k];
+      next_epoch[k] = queue_epoch[k];
     end
-
-    if (k == 0) begin : g_head
-      assign push_here[k] = fetch_valid && !shifted_valid[k];
-    end else begin : g_tail
-      assign push_here[k] = fetch_valid && !shifted_valid[k] && shifted_valid[k-1];
-    end
-
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        queue_valid[k] <= 1'b0;
-      end else begin
-        queue_valid[k] <= shifted_valid[k] || push_here[k];
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (kept[k]) begin
+        next_valid[slot] = 1'b1;
+        next_line[slot] = queue_line[k];
+        next_index[slot] = queue_index[k];
+        next_domain[slot] = queue_domain[k];
+        next_epoch[slot] = queue_epoch[k];
+        slot = slot + 1;
       end
     end
-
-    always_ff @(posedge clk) begin
-      if (push_here[k]) begin
-        queue_line[k] <= {fetch_tag, fetch_home};
-        queue_index[k] <= fetch_index;
-        queue_domain[k] <= fetch_domain;
-        queue_epoch[k] <= fetch_epoch;
-      end else if (queue_pop && (k < QUEUE_DEPTH - 1)) begin
-        queue_line[k] <= queue_line[(k+1) % QUEUE_DEPTH];
-        queue_index[k] <= queue_index[(k+1) % QUEUE_DEPTH];
-        queue_domain[k] <= queue_domain[(k+1) % QUEUE_DEPTH];
-        queue_epoch[k] <= queue_epoch[(k+1) % QUEUE_DEPTH];
-      end
+    if (fetch_valid && (slot < QUEUE_DEPTH)) begin
+      next_valid[slot] = 1'b1;
+      next_line[slot] = {fetch_tag, fetch_home};
+      next_index[slot] = fetch_index;
+      next_domain[slot] = fetch_domain;
+      next_epoch[slot] = fetch_epoch;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_valid <= '0;
+    end else begin
+      queue_valid <= next_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_line <= next_line;
+    queue_index <= next_index;
+    queue_domain <= next_domain;
+    queue_epoch <= next_epoch;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_used <= '0;
     end else begin
-      queue_used <= queue_used + QUEUE_BITS'(pick_load) - QUEUE_BITS'(queue_pop);
+      queue_used <= queue_used + QUEUE_BITS'(pick_load) - QUEUE_BITS'(queue_pop) - QUEUE_BITS'(queue_return);
     end
   end
 
+  // every line in the queue or on its way in has no write in flight
   always_ff @(posedge clk) begin
     if (!rst && checks_armed) begin
-      assert (!fetch_valid || !queue_valid[QUEUE_DEPTH-1] || queue_pop);
+      assert (!fetch_valid || !(&kept));
+      assert (!fetch_valid || !line_busy[fetch_index]);
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        assert (!queue_valid[k] || removed[k] || !line_busy[queue_index[k]]);
+      end
+      assert (!do_merge || !leaving_set[merge_way]);
     end
   end
 
   // allocation request to the tracker
-  assign alloc_valid = queue_valid[0] && !head_busy;
+  assign alloc_valid = queue_valid[0] && !removed[0];
   assign alloc_line = queue_line[0];
   assign alloc_index = queue_index[0];
   assign alloc_domain = queue_domain[0];

@@ -219,8 +219,7 @@ module wsb_slice (
   logic op_half;
   logic op_beats;
   logic op_ready;
-  logic [LINE_INDEX_BITS-1:0] queue_probe_index;
-  logic queue_probe_busy;
+  logic [LINES-1:0] line_busy;
   logic full_valid;
   logic [LINE_INDEX_BITS-1:0] full_index;
   logic free_valid;
@@ -264,8 +263,7 @@ module wsb_slice (
     .op_half(op_half),
     .op_beats(op_beats),
     .op_ready(op_ready),
-    .queue_probe_index(queue_probe_index),
-    .queue_probe_busy(queue_probe_busy),
+    .line_busy(line_busy),
     .full_valid(full_valid),
     .full_index(full_index),
     .free_valid(free_valid),
@@ -310,8 +308,7 @@ module wsb_slice (
     .op_half(op_half),
     .op_beats(op_beats),
     .op_ready(op_ready),
-    .queue_probe_index(queue_probe_index),
-    .queue_probe_busy(queue_probe_busy),
+    .line_busy(line_busy),
     .full_valid(full_valid),
     .full_index(full_index),
     .free_valid(free_valid),
