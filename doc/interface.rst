@@ -572,13 +572,18 @@ Two domains on one line
    for its own domain's fence.
 
 A merge against an issue of that line
-   A line accepts merges, whether it is ready or not, until it stands at the
-   head of the queue ahead of the tracker while the tracker has a free entry.
-   It takes that entry once the merges already accepted have been written. A
-   write that reaches the merge stage in the cycle in which the line closes
-   either merges into it or allocates a new line that issues after it. Either
-   is correct and the choice is free. Both give the same final bytes and
-   differ only in the number of WriteUniques.
+   A line accepts merges, whether it is ready or not, while it waits for a
+   tracker entry, in the queue ahead of the tracker or outside it. A merge
+   into a line in that queue takes the line out of the queue until the merge
+   has been written, so the queue holds only lines with no write in flight. A
+   line closes to merges when it stands at the head of the queue with an
+   entry free, and a ready line with a write in flight closes once the
+   tracker has a free entry, so that its writes drain and it can enter the
+   queue. A write that reaches the merge stage while a line enters the queue,
+   or in the cycle in which the line closes, either merges into it or
+   allocates a new line that issues after it. Either is correct and the
+   choice is free. Both give the same final bytes and differ only in the
+   number of WriteUniques.
 
 A write to a full set
    When every line of the write's set is ready and none of them is an older

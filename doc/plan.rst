@@ -101,11 +101,18 @@ Data flow in a slice
    from the start. A ready line requests a tracker entry only when its
    ``after_mask`` is zero and its epoch is the domain's oldest epoch that has
    not completed. Readiness does not close a line to merging. A line accepts
-   merges, whether it is ready or not, until it stands at the head of the
-   queue ahead of the tracker while the tracker has a free entry. It takes
-   that entry once the merges already accepted have been written. The lookup
-   that hands lines to the tracker takes the line of a stalled write first,
-   then overflow lines, then the others in round-robin order.
+   merges, whether it is ready or not, while it waits for a tracker entry, in
+   the queue ahead of the tracker or outside it. A merge into a line in that
+   queue takes the line out of the queue until the merge has been written, so
+   the queue holds only lines with no write in flight. A line closes to merges
+   when it stands at the head of the queue with an entry free, and a ready
+   line with a write in flight closes once the tracker has a free entry, so
+   that its writes drain and it can enter the queue. A write that reaches the
+   merge stage while a line enters the queue, or in the cycle in which the
+   line closes, either merges into it or allocates a new line that issues
+   after it. The lookup that fills the queue takes only lines with no write in
+   flight: the line of a stalled write first, then overflow lines, then the
+   others in round-robin order.
 #. Tracker (``wsb_issue``). ``TRACKER_ENTRIES`` entries hold the line address,
    the merge line index, domain, epoch and whether the line is full. An age
    matrix orders them. Every allocation, issue and completion compares a line
@@ -483,7 +490,11 @@ no tracker entry. Entries of one domain and epoch issue in any order.
 The chain of waits has no cycle. A held line waits only for a fence that was
 tagged before any of its writes, and that fence's markers precede the line's
 writes on every request path. The oldest open fence therefore never waits for a
-held line.
+held line. A line in the queue ahead of the tracker waits only for a tracker
+entry and never for a W beat, because the queue holds only lines with no write
+in flight. A beat can wait on its port behind beats of writes to another slice
+that wait for a fence, and that fence can wait for a line behind the queue's
+head.
 
 Errors
 ======
@@ -994,4 +1005,10 @@ b147661   The fence unit gives the tagger the oldest epoch that the
           ready line of the other domain took a later write's bytes
           ahead of the overflow line, and a line written every second
           cycle never took its entry and held back its slice.
+0152780   The queue ahead of the tracker holds only lines with no write
+          in flight. A merge into a line in the queue takes it out again,
+          and a ready line with a write in flight closes once the tracker
+          has a free entry. The queue head could wait for a merge's W
+          beat behind beats of writes to another slice that waited for a
+          fence over a line behind the head, and the block stopped.
 ========= ==============================================================

@@ -159,9 +159,12 @@ What the models leave out
 
 - Epoch wrap. Epochs are not modular and one fence per domain is open at most, so the two-bit counter, the third
   open fence and the fourth fence's port stall are not covered.
-- Merges into a ready line. The pipeline model closes a line to merging when it becomes ready, while the RTL
-  keeps it open until it stands at the head of the queue ahead of the tracker with an entry free, and then holds
-  it there until the merge writes into it have finished.
+- Merges into a ready line. The pipeline model closes a line to merging when it becomes ready. In the RTL a line
+  accepts merges, whether it is ready or not, while it waits for a tracker entry, in the queue ahead of the
+  tracker or outside it. A merge into a line in that queue takes the line out of the queue until the merge has
+  been written, so the queue holds only lines with no write in flight. A line closes to merges when it stands at
+  the head of the queue with an entry free, and a ready line with a write in flight closes once the tracker has a
+  free entry, so that its writes drain and it can enter the queue.
 - Link-layer credits, link activation and the register stages between the slices and the pins.
 - The two data flits of a line are one message in the message model and one read in the pipeline model.
 - B ordering per AXI ID and the response queues.
@@ -176,10 +179,11 @@ Decisions the specification must state
 
 The models needed the rules below, which the slice behaviour in the specification does not yet give in this form.
 
-#. A line is closed to merging when a newer line of its address is allocated, in an overflow line too, and when
-   it stands at the head of the queue ahead of the tracker with an entry free. An overflow line is closed from the
-   start. The models close a line earlier, as What the models
-   leave out says.
+#. A line is closed to merging when a newer line of its address is allocated, in an overflow line too, when it
+   stands at the head of the queue with an entry free, and, if it is ready with a write in flight, once the
+   tracker has a free entry. A merge into a line in the queue ahead of the tracker takes the line out of the queue
+   until the merge has been written, so the queue holds only lines with no write in flight. An overflow line is
+   closed from the start. The models close a line earlier, as What the models leave out says.
 #. The compare registers the address match of every valid way, closed lines included, because the allocation
    needs them to close older lines and to build the after mask. The merge takes only a matching line that is
    still open at the allocation stage, so a line closed by a newer line is never merged into, even when it has
