@@ -78,6 +78,14 @@ module wsb_tb;
   localparam int STREAM_SEND_LIMIT = 150;
   localparam int STREAM_FENCE_LIMIT = 200;
 
+  // Slices, set and waits of queued_merge_late_beats. Without the stop the
+  // fence is answered some 100 cycles after the held Comps go out.
+  localparam int LATE_QUEUE_SLICE = 1;
+  localparam int LATE_FENCE_SLICE = 3;
+  localparam int LATE_FENCE_SET = 12;
+  localparam int LATE_RELEASE_WAIT = 200;
+  localparam int LATE_FENCE_LIMIT = 2000;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -2423,6 +2431,131 @@ module wsb_tb;
     case_end("merged_line_stream");
   endtask
 
+  // Slice A has every tracker entry waiting for a held Comp and four ready
+  // lines Q1 to Q4 in the queue ahead of the tracker. Line La of domain 0
+  // waits for room in that queue, and fence F of domain 0 waits for La. Port
+  // 0 then writes to slice B behind F: a full set, an overflow line of Z, a
+  // second write to Z that waits for that line, and four more lines, so
+  // their beats fill slice B and the port. Last come one-beat writes into
+  // Q1 to Q4, whose beats stand behind the others. Once the Comps go out, La
+  // must take an entry, F must complete after La, and every line must end
+  // with its last write, whether the beats join Q1 to Q4 or open lines of
+  // their own.
+  task automatic queued_merge_late_beats();
+    logic [33:0] queued [4];
+    logic [33:0] overflow;
+    int writes [$];
+    int merges [4];
+    int queue_waiter;
+    int waiting;
+    int taken;
+    int wrong;
+    int first_wrong;
+    int first_index;
+    int f;
+    bit covered;
+    case_begin("queued_merge_late_beats");
+    wait_settled(3000);
+    chi_defaults();
+    chi_dbid_delay = 1;
+    chi_comp_delay = 20;
+    reg_write(REG_HOLD, 32'd8);
+
+    // full tracker in slice A, at most three lines a set in sets 0 to 26
+    chi_hold_comp = 1'b1;
+    for (int k = 0; k < TRACKER_ENTRIES; k++) begin
+      writes.push_back(write_full(1, 101, 1, line_in_set(LATE_QUEUE_SLICE, k % 27)));
+    end
+    wait_all_b(writes, 1000);
+    waiting = cycle + 1000;
+    while (open_at(LATE_QUEUE_SLICE) < TRACKER_ENTRIES && cycle < waiting) begin
+      @(posedge core_clk);
+    end
+    if (open_at(LATE_QUEUE_SLICE) != TRACKER_ENTRIES) begin
+      fail($sformatf("slice %0d has %0d requests open, expected a full tracker of %0d", LATE_QUEUE_SLICE,
+                     open_at(LATE_QUEUE_SLICE), TRACKER_ENTRIES));
+    end
+
+    // Q1 to Q4 in sets 28 to 31, then La and F
+    for (int k = 0; k < 4; k++) begin
+      queued[k] = line_in_set(LATE_QUEUE_SLICE, 28 + k);
+      writes.push_back(write_full(1, 101, 1, queued[k]));
+    end
+    wait_cycles(60);
+    queue_waiter = write_full(0, 102, 0, line_in_set(LATE_QUEUE_SLICE, 27));
+    writes.push_back(queue_waiter);
+    f = fence(0, 103, 0);
+    wait_cycles(40);
+
+    // slice B behind F
+    for (int k = 0; k < 4; k++) begin
+      writes.push_back(write_full(0, 104, 0, line_in_set(LATE_FENCE_SLICE, LATE_FENCE_SET)));
+    end
+    overflow = line_in_set(LATE_FENCE_SLICE, LATE_FENCE_SET);
+    writes.push_back(write_full(0, 104, 0, overflow));
+    writes.push_back(write_full(0, 105, 1, overflow));
+    for (int k = 0; k < 4; k++) begin
+      writes.push_back(write_full(0, 105, 1, line_in_set(LATE_FENCE_SLICE, LATE_FENCE_SET + 1 + k)));
+    end
+
+    // one beat into each queued line
+    for (int k = 0; k < 4; k++) begin
+      merges[k] = write_half(0, 106, 1, queued[k], 0, 32'h0000_00FF);
+      writes.push_back(merges[k]);
+    end
+    foreach (merges[k]) begin
+      wait_accepted(merges[k], 500);
+    end
+    wait_cycles(LATE_RELEASE_WAIT);
+    chi_hold_comp = 1'b0;
+    release_everywhere();
+
+    // The stop leaves no way out short of a core reset, so the run ends
+    // here rather than let every later case time out behind it.
+    wait_answered(f, cycle + LATE_FENCE_LIMIT);
+    if (w_state[f] != 2) begin
+      taken = 0;
+      foreach (merges[k]) begin
+        taken += w_beats_done[merges[k]];
+      end
+      fail($sformatf("block stopped: fence %0d of domain 0 not answered within %0d cycles after slice %0d's Comps went out, line %h of domain 0 %s, port 0 took %0d of the 4 beats of its merges into the queued lines (wready %b), %0d transactions open at the interconnect",
+                     f, LATE_FENCE_LIMIT, LATE_QUEUE_SLICE, w_addr[queue_waiter][39:6],
+                     w_done[queue_waiter] == NONE ? "never sent" : "sent", taken, gpu0_wready,
+                     open_at(0) + open_at(1) + open_at(2) + open_at(3)));
+      case_end("queued_merge_late_beats");
+      $display("BENCH FAIL (%0d errors)", errors);
+      $finish;
+    end
+
+    wait_all_b(writes, LATE_FENCE_LIMIT);
+    wait_settled(3000);
+
+    // each byte holds the last write that covered it
+    wrong = 0;
+    foreach (writes[k]) begin
+      for (int index = 0; index < 64; index++) begin
+        covered = 1'b0;
+        for (int later = k + 1; later < writes.size(); later++) begin
+          covered |= w_slot[writes[later]] == w_slot[writes[k]] && w_mask[writes[later]][index];
+        end
+        if (w_mask[writes[k]][index] && !covered && !byte_from(writes[k], index)) begin
+          if (wrong == 0) begin
+            first_wrong = writes[k];
+            first_index = index;
+          end
+          wrong++;
+        end
+      end
+    end
+    if (wrong != 0) begin
+      fail($sformatf("%0d bytes do not hold the last write to cover them, first byte %0d of line %h, write %0d",
+                     wrong, first_index, w_addr[first_wrong][39:6], first_wrong));
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("queued_merge_late_beats");
+  endtask
+
   // wait for a B up to a given cycle, the caller reports
   task automatic wait_answered(int w, int last_cycle);
     while (w_state[w] != 2 && cycle <= last_cycle) begin
@@ -3610,6 +3743,7 @@ module wsb_tb;
     overflow_domain_switch();
     domain_switch_ways();
     merged_line_stream();
+    queued_merge_late_beats();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
