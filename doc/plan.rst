@@ -833,12 +833,17 @@ are spread over the slices by the hash, and each GPU port and the tagger take
 requests in order, so a burst of lines to one slice whose tracker is full
 holds back lines to the others. The measured figures are in the run records.
 A second run at L = 344 reports the figure at the edge, where the bound is
-exactly 500. A slice alone carries one line every four cycles, because each
-line's two beats are written into the data banks and read back for CHI
-through their single port. With every line sent to one slice the bench
-carried 250 lines per 1,000 cycles at L of 20, 60 and 120 cycles. The four
-slices together and the two ports together each take one line per cycle,
-which is faster than the tracker at these latencies.
+exactly 500. A slice alone carries at most one line every four cycles,
+because each line's two beats are written into the data banks and read back
+for CHI through their single port. It can settle below that rate when the
+data path to CHI sets the pace. A line's read for CHI is requested only with
+room for both data flits, and a line whose Comp came before its last data
+flit holds DAT for a cycle after that flit, so the banks take more writes than
+reads. With full lines from both ports sent to one slice at L = 20, the slice
+carried 240 to 250 lines per 1,000 cycles at 44 tracker entries and 246 to
+250 at 80 (run record 37). The four slices together and the two ports
+together each take one line per cycle, which is faster than the tracker at
+these latencies.
 
 Power
 =====
