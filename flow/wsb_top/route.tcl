@@ -24,11 +24,12 @@ set_routing_layers -signal $signal_layers -clock M4-M7
 # reset tree), and the repair on extracted wires took one such top from
 # -100.5 ps to +0.6 ps.
 set setup_tolerance -150
-# A few dozen gcell edges one track over, scattered over the die, are left
-# to the detailed router, and its own check shows what it could not clear.
-# With the M6 bands over the slices they lie in the channels along the die's
-# edges, 67 on one run, each one track over.
-set overflow_tolerance 80
+# Gcell edges one track over are left to the detailed router, and its own
+# check shows what it could not clear. With the M6 bands over the slices they
+# lie in the channels along the die's edges and along the centre region's
+# lower edge, from 18 to 122 edges as the base placement varies, each one
+# track over, and the router cleared them all.
+set overflow_tolerance 130
 set congestion $results/5_3_global_route.rpt
 if {[file exists $congestion]} {
   lassign [read_overflow $congestion] overflow overflow_edges
