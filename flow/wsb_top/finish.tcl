@@ -21,6 +21,61 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set slice_master [[ord::get_db] findMaster wsb_slice]
 set slice_type [$slice_master getType]
 
+# port buffers
+# Setup repair can rebuild the logic behind an input and take its port
+# buffer away, as it did for gpu0_awfence in one base placement, and
+# sign-off wants a buffer between every port and its logic. Such an input
+# gets a buffer beside its pin for all its loads, which is placed with
+# every other cell locked, and its nets are routed again.
+set port_buffer BUFx3_ASAP7_75t_SL
+set port_buffer_cells {}
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net isSpecial]
+      || [lsearch -exact $clock_ports [$bterm getName]] >= 0} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    lappend bare_ports $bterm
+  }
+}
+if {[llength $bare_ports]} {
+  $slice_master setType COVER
+  global_route -start_incremental
+  foreach bterm $bare_ports {
+    set loads [get_pins -of_objects [get_nets -of_objects [get_ports [$bterm getName]]] -filter "direction == input"]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+    set buffer [insert_buffer -buffer_cell $port_buffer -load_pins $loads -location $location \
+      -buffer_name port_buffer -net_name port_buffer]
+    if {[catch {$buffer getName} name]} {
+      set name [get_full_name $buffer]
+    }
+    lappend port_buffer_cells $name
+    puts "port buffer $name for [$bterm getName], [llength $loads] loads"
+  }
+  legalize_and_unroute $port_buffer_cells
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+  $slice_master setType $slice_type
+}
+
 # routed timing
 # Repair runs only where extraction shows less than the margins, because
 # each round routes again. The slices are cover cells while cells move, so
@@ -286,6 +341,7 @@ set wiring_faults [count_wiring_faults]
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set extra {}
+lappend extra "port buffers     [llength $port_buffer_cells] restored ([join $port_buffer_cells { }])"
 lappend extra [format "routed WNS       %.1f ps (slow, before repair on extracted wires)" $routed_wns]
 lappend extra [format "routed hold WNS  %.1f ps (fast, before repair on extracted wires)" $routed_hold]
 lappend extra [format "shift hold WNS   %.1f ps before its repair, %.1f ps after" $shift_hold $shift_hold_repaired]
