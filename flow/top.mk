@@ -36,6 +36,19 @@ $(SLICE_LEF): private PLATFORM_DIR = $(TOP_KIT)
 $(SLICE_LEF): $(SLICE_VIEWS)/%.lef: $(SLICE_VIEWS)/%.stamp
 	$(call layout_stage,flow/abstract.tcl)
 
+# mean clock latency of the slice's registers, for the top's finishing stage
+SLICE_CLOCK_MEAN = $(SLICE_VIEWS)/clock_mean.txt
+
+$(SLICE_VIEWS)/clock_mean.stamp: flow/common.tcl flow/stage_report.tcl flow/wsb_slice/clock_mean.tcl \
+  $(wildcard constraints/wsb_slice/*.sdc) FORCE
+	@test -f $(SLICE_SOURCE) || { echo "no slice database $(SLICE_SOURCE)"; exit 1; }
+	$(call stamp,$(shell md5sum $(SLICE_SOURCE)))
+
+$(SLICE_CLOCK_MEAN): $(SLICE_VIEWS)/clock_mean.stamp
+	SOURCE_DB=$(SLICE_SOURCE) CLOCK_MEAN=$@ LEVEL=wsb_slice RESULTS=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  MACROS="$(wsb_slice_MACROS)" $(LAYOUT_TOOL) -exit flow/wsb_slice/clock_mean.tcl > $(@D)/clock_mean.log 2>&1 \
+	  || { tail -20 $(@D)/clock_mean.log; exit 1; }
+
 # stages
 TOP_SCRIPTS = flow/common.tcl $(TOP_KIT_LEF) $(SLICE_LEF)
 TOP_SDC = $(wildcard constraints/wsb_top/*.sdc)
@@ -118,7 +131,7 @@ $(TOP_BUILD)/5_4_route.stamp: $(TOP_BUILD)/5_3_global_route.def $(TOP_SCRIPTS) $
   flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/route.tcl $(TOP_SDC) FORCE
 	$(stamp)
 
-$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_4_route.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_LIB_TYPICAL) \
+$(TOP_BUILD)/6_final.stamp: $(TOP_BUILD)/5_4_route.def $(TOP_SCRIPTS) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST) $(SLICE_LIB_TYPICAL) $(SLICE_CLOCK_MEAN) \
   flow/stage_report.tcl flow/wsb_top/corners.tcl flow/wsb_top/figures.tcl flow/wsb_top/finish.tcl flow/useful_skew.tcl flow/clock_leaves.tcl flow/path_drive.tcl \
   $(TOP_SDC) FORCE
 	$(stamp)
@@ -179,6 +192,7 @@ $(TOP_BUILD)/5_3_global_route.odb: $(FLOW_BUILD)/%/5_3_global_route.odb: $(FLOW_
 $(TOP_BUILD)/5_4_route.odb: $(FLOW_BUILD)/%/5_4_route.odb: $(FLOW_BUILD)/%/5_4_route.stamp
 	$(call layout_stage,flow/wsb_top/route.tcl)
 
+$(TOP_BUILD)/6_final.odb: export SLICE_CLOCK_MEAN := $(SLICE_CLOCK_MEAN)
 $(TOP_BUILD)/6_final.odb: $(FLOW_BUILD)/%/6_final.odb: $(FLOW_BUILD)/%/6_final.stamp
 	$(call layout_stage,flow/wsb_top/finish.tcl)
 

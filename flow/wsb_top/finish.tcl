@@ -76,14 +76,87 @@ if {[llength $bare_ports]} {
   $slice_master setType $slice_type
 }
 
+# slice clock
+# The tree builder balances each slice clock pin with the latest latency of
+# the slice view (289.5 ps at the slow corner on the slice of 0152780),
+# while the slice's registers sit 281.6 ps behind the pin on average. The
+# port budgets count from the mean of every register of the flat design, so
+# slices clocked early pull that mean down: on the first top of 0152780 the
+# slice registers came 37 ps before the top's in the flat timing, and port
+# paths missed there by up to 15.7 ps while the top's own timing passed.
+# Each slice clock pin takes delay buffers until its registers' mean, from
+# the slice's own timing, meets the top registers' mean. The view reads the
+# pin 13 ps later than the flat timing did, so the aim is 8 ps past the mean.
+# A BUFx4 in front of the slice pin adds about 34 ps at the slow corner.
+set slice_clock_buffer BUFx4_ASAP7_75t_R
+set slice_clock_aim 8
+set slice_clock_stage 34
+set slice_mean {}
+set handle [open $env(SLICE_CLOCK_MEAN)]
+foreach line [split [string trim [read $handle]] \n] {
+  dict set slice_mean [lindex $line 0] [lindex $line 1]
+}
+close $handle
+set slice_names {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $slice_master} {
+    lappend slice_names [$inst getName]
+  }
+}
+proc slice_clock_offsets {names mean} {
+  set top [mean_clock_arrival core_clk slow]
+  lmap name $names { expr {[rise_arrival [get_pins $name/core_clk] slow] + $mean - $top} }
+}
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set slice_clock_before [slice_clock_offsets $slice_names [dict get $slice_mean slow]]
+set slice_clock_cells {}
+for {set round 0} {$round < 3} {incr round} {
+  set added {}
+  foreach name $slice_names offset [slice_clock_offsets $slice_names [dict get $slice_mean slow]] {
+    set count [expr {int(round(($slice_clock_aim - $offset) / double($slice_clock_stage)))}]
+    set box [[[$block findInst $name] findITerm core_clk] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+    set loads [get_pins $name/core_clk]
+    for {set stage 0} {$stage < $count} {incr stage} {
+      set buffer [insert_buffer -buffer_cell $slice_clock_buffer -load_pins $loads -location $location \
+        -buffer_name slice_clock -net_name slice_clock]
+      if {[catch {$buffer getName} cell]} {
+        set cell [get_full_name $buffer]
+      }
+      lappend added $cell
+      set loads [get_pins $cell/A]
+    }
+  }
+  if {![llength $added]} {
+    break
+  }
+  foreach cell $added {
+    set_dont_touch [get_cells $cell]
+  }
+  lappend slice_clock_cells {*}$added
+  $slice_master setType COVER
+  global_route -start_incremental
+  legalize_and_unroute $added
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -verbose 0
+  $slice_master setType $slice_type
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
+set slice_clock_after [slice_clock_offsets $slice_names [dict get $slice_mean slow]]
+
 # routed timing
 # Repair runs only where extraction shows less than the margins, because
 # each round routes again. The slices are cover cells while cells move, so
 # that the notch rows stay open to the legalizer. The setup margin covers
 # the sign-off timer, which read one routed top 1.2 ps worse than this
-# stage (run record 14 and 15).
+# stage (run record 14 and 15). The hold margin covers the flat timing,
+# whose port budgets count from the mean of every register: with the slices'
+# registers 3 to 7 ps ahead of the top's at the fast corner, two input paths
+# that met the margin of 2 ps here missed there by 1.1 ps on the top of
+# 0152780.
 set setup_margin 5
-set hold_margin 2
+set hold_margin 6
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set routed_wns [worst_slack -max -scene slow]
 set routed_hold [worst_slack -min -scene fast]
@@ -342,6 +415,9 @@ set wiring_faults [count_wiring_faults]
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 set extra {}
 lappend extra "port buffers     [llength $port_buffer_cells] restored ([join $port_buffer_cells { }])"
+lappend extra [format "slice clock      %d buffers, slice registers less top mean %s ps before, %s ps after (slow, the slice's mean of %.1f ps)" \
+  [llength $slice_clock_cells] [join [lmap value $slice_clock_before { format %.1f $value }] /] \
+  [join [lmap value $slice_clock_after { format %.1f $value }] /] [dict get $slice_mean slow]]
 lappend extra [format "routed WNS       %.1f ps (slow, before repair on extracted wires)" $routed_wns]
 lappend extra [format "routed hold WNS  %.1f ps (fast, before repair on extracted wires)" $routed_hold]
 lappend extra [format "shift hold WNS   %.1f ps before its repair, %.1f ps after" $shift_hold $shift_hold_repaired]
