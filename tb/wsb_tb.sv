@@ -86,6 +86,22 @@ module wsb_tb;
   localparam int LATE_RELEASE_WAIT = 200;
   localparam int LATE_FENCE_LIMIT = 2000;
 
+  // Bound of ready_line_drain_ways for the streamed line X. Once the first
+  // write to X has its B, at most five requests are ahead of it in the slice
+  // (the four-deep request queue and the tag pipeline), two cycles each, so
+  // X is allocated within 10 cycles. It turns ready DRAIN_HOLD + 2 cycles
+  // later and closes to merges in the next cycle. The merges then in flight
+  // (one issued, two queued and one in the banks, three cycles each) are
+  // written within 13 cycles. Up to three lower lines are looked up ahead of
+  // X, two cycles apart, the lookup takes X 4 cycles after its last write,
+  // and its WriteUnique is on the link within 7 cycles after that. X must
+  // therefore reach CHI within 10 + 10 + 1 + 13 + 6 + 4 + 7 = 51 cycles of
+  // that B. The stream goes on for DRAIN_AFTER writes after the WriteUnique.
+  localparam int DRAIN_HOLD = 8;
+  localparam int DRAIN_LIMIT = 51;
+  localparam int DRAIN_AFTER = 2;
+  localparam int DRAIN_HELD_WRITES = 3;
+
   // clocks and resets
   logic core_clk;
   logic core_rst_n;
@@ -2563,6 +2579,224 @@ module wsb_tb;
     end
   endtask
 
+  // One port fills the lower ways of the set with lines of domain 6, then
+  // streams single-beat writes of domain 5 to line X with its AW queue kept
+  // two deep, until DRAIN_AFTER writes have followed the first WriteUnique
+  // of X or DRAIN_LIMIT cycles have passed since the B of the first write.
+  // The strobes never reach the top byte of a half, so X turns ready by its
+  // timer and not by filling up.
+  task automatic drain_stream(int port, logic [33:0] line, output int first, output int last, output int requested);
+    int count;
+    int after;
+    int scan;
+    for (int way = 0; way < slice_of(line); way++) begin
+      void'(write_half(port, 107, 6, line_in_set(slice_of(line), int'(line[SET_BITS-1:0])), 0, 32'h1));
+    end
+
+    first = NONE;
+    requested = NONE;
+    count = 0;
+    after = 0;
+    scan = request_log.size();
+    while (after < DRAIN_AFTER) begin
+      if (requested == NONE && first != NONE && w_state[first] == 2 && cycle - w_b_cycle[first] > DRAIN_LIMIT) begin
+        break;
+      end
+      if ((port == 0 ? gpu0.aw_queue.size() : gpu1.aw_queue.size()) < 2) begin
+        last = write_half(port, 107, 5, line, count % 2, 32'h7FFF_FFFF >> (4 * ((count / 2) % 4)));
+        if (first == NONE) begin
+          first = last;
+        end
+        count++;
+        after += requested != NONE;
+      end
+      @(posedge core_clk);
+      while (scan < request_log.size()) begin
+        if (requested == NONE && request_log[scan] == line) begin
+          requested = cycle;
+        end
+        scan++;
+      end
+    end
+  endtask
+
+  // Slice s places line X of every set in way s, behind s lines of other
+  // addresses written just before it. In the first part each X takes a
+  // stream of writes with HOLD at DRAIN_HOLD, two lines at a time, one per
+  // port. X turns ready while its writes stream, and as the tracker has free
+  // entries it must close to merges, let its writes drain and reach CHI
+  // within DRAIN_LIMIT cycles of the B of its first write, while the stream
+  // still runs. In the second part a new X of domain 4 in every set waits
+  // behind an open fence of its domain, with the lower lines, and takes
+  // DRAIN_HELD_WRITES writes far apart while the tracker has free entries.
+  // It must stay open and reach CHI once, after the fence, with every
+  // write's bytes. Every byte of every X must end with the last write to
+  // cover it.
+  task automatic ready_line_drain_ways();
+    logic [33:0] lines [SLICES * SETS];
+    logic [33:0] blocker;
+    int first [SLICES * SETS];
+    int last [SLICES * SETS];
+    int requested [SLICES * SETS];
+    int pair [2];
+    int held [SLICES * SETS][DRAIN_HELD_WRITES];
+    logic [63:0] enables [$];
+    logic [63:0] expected;
+    int writes [$];
+    int slot;
+    int covering;
+    int latency;
+    int slowest;
+    int deadline;
+    bit stalled;
+    int f;
+    string sent;
+    case_begin("ready_line_drain_ways");
+    wait_settled(3000);
+    chi_defaults();
+    chi_dbid_delay = 1;
+    chi_comp_delay = 20;
+    reg_write(REG_HOLD, 32'(DRAIN_HOLD));
+
+    // Ready lines under a stream of writes. Ports 0 and 1 take slices 0 and
+    // 1, then 2 and 3. A stream starts only once the last write of the one
+    // before it in the same slice has completed, so that no line of it,
+    // overflow lines included, is left in the store.
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      lines[k] = line_in_set(k / SETS, k % SETS);
+    end
+    for (int round = 0; round < 2 * SETS; round++) begin
+      pair[0] = 2 * (round % 2) * SETS + round / 2;
+      pair[1] = pair[0] + SETS;
+      if (round >= 2) begin
+        wait_done(last[pair[0] - 1], 2000);
+        wait_done(last[pair[1] - 1], 2000);
+      end
+      fork
+        drain_stream(0, lines[pair[0]], first[pair[0]], last[pair[0]], requested[pair[0]]);
+        drain_stream(1, lines[pair[1]], first[pair[1]], last[pair[1]], requested[pair[1]]);
+      join
+    end
+    wait_settled(3000);
+
+    slowest = 0;
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      latency = requested[k] - w_b_cycle[first[k]];
+      if (requested[k] == NONE || latency > DRAIN_LIMIT) begin
+        fail($sformatf("slice %0d set %0d: ready line %h in way %0d did not reach CHI within %0d cycles of the B of its first write while %0d writes to it streamed",
+                       k / SETS, k % SETS, lines[k], k / SETS, DRAIN_LIMIT, slot_writes[slot_of_line[lines[k]]]));
+        continue;
+      end
+      if (latency > slowest) begin
+        slowest = latency;
+      end
+      if (w_aw_cycle[last[k]] <= requested[k]) begin
+        fail($sformatf("slice %0d set %0d: line %h reached CHI at cycle %0d, after the last write of its stream at %0d",
+                       k / SETS, k % SETS, lines[k], requested[k], w_aw_cycle[last[k]]));
+      end
+      slot = slot_of_line[lines[k]];
+      for (int index = 0; index < 64; index++) begin
+        covering = NONE;
+        for (int x = slot_first[slot]; x != NONE; x = w_line_next[x]) begin
+          if (w_mask[x][index]) begin
+            covering = x;
+          end
+        end
+        if (covering != NONE && !byte_from(covering, index)) begin
+          fail($sformatf("slice %0d set %0d: byte %0d of line %h is not write %0d, the last to cover it", k / SETS,
+                         k % SETS, index, lines[k], covering));
+          break;
+        end
+      end
+    end
+    $display("ready_line_drain_ways: streamed lines reached CHI at most %0d cycles after the B of their first write",
+             slowest);
+
+    // fence of domain 4 held open
+    chi_hold_comp = 1'b1;
+    blocker = random_line(0);
+    void'(write_full(1, 108, 4, blocker));
+    f = fence(1, 109, 4);
+    wait_held(blocker, 300);
+    chi_hold_comp = 1'b0;
+    wait_accepted(f, 300);
+
+    // The blocker's line is freed when its data is read, a few cycles after
+    // its DBIDResp, and must be gone before the lower ways are filled.
+    wait_cycles(40);
+
+    // held lower ways, then held lines that take writes far apart
+    writes.delete();
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      for (int way = 0; way < k / SETS; way++) begin
+        writes.push_back(write_half((k + way) % 2, 108, 4, line_in_set(k / SETS, k % SETS), 0, 32'h1));
+      end
+    end
+    wait_all_b(writes, 2000);
+    sent_log_line.delete();
+    sent_log_enables.delete();
+    sent_log_on = 1'b1;
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      lines[k] = line_in_set(k / SETS, k % SETS);
+    end
+
+    // A write that finds its line closed in a full set of held lines stalls
+    // the slice until the fence completes. Its B is therefore waited for only
+    // up to a deadline, and the fence is let go in any case.
+    stalled = 1'b0;
+    for (int n = 0; n < DRAIN_HELD_WRITES; n++) begin
+      for (int k = 0; k < SLICES * SETS; k++) begin
+        held[k][n] = write_half(k % 2, 110, 4, lines[k], 1, 32'hFF << (8 * n));
+      end
+      deadline = cycle + 1000;
+      for (int k = 0; k < SLICES * SETS; k++) begin
+        wait_answered(held[k][n], deadline);
+        if (w_state[held[k][n]] != 2 && !stalled) begin
+          stalled = 1'b1;
+          fail($sformatf("slice %0d set %0d: write %0d to held line %h not answered within 1000 cycles", k / SETS,
+                         k % SETS, held[k][n], lines[k]));
+        end
+      end
+    end
+    release_at(slice_of(blocker), blocker);
+    wait_b(f, 2000);
+    wait_settled(3000);
+    sent_log_on = 1'b0;
+
+    expected = '0;
+    for (int n = 0; n < DRAIN_HELD_WRITES; n++) begin
+      expected[32 + 8 * n +: 8] = 8'hFF;
+    end
+    for (int k = 0; k < SLICES * SETS; k++) begin
+      enables.delete();
+      foreach (sent_log_line[n]) begin
+        if (sent_log_line[n] == lines[k]) begin
+          enables.push_back(sent_log_enables[n]);
+        end
+      end
+      sent = "";
+      foreach (enables[n]) begin
+        sent = {sent, $sformatf(" %0h", enables[n])};
+      end
+      if (enables.size() != 1 || enables[0] != expected) begin
+        fail($sformatf("slice %0d set %0d: held line %h in way %0d reached CHI %0d times, enables%s, expected once with %0h",
+                       k / SETS, k % SETS, lines[k], k / SETS, enables.size(), sent, expected));
+      end
+      for (int n = 0; n < DRAIN_HELD_WRITES; n++) begin
+        for (int index = 32 + 8 * n; index < 40 + 8 * n; index++) begin
+          if (!byte_from(held[k][n], index)) begin
+            fail($sformatf("slice %0d set %0d: byte %0d of held line %h is not write %0d", k / SETS, k % SETS, index,
+                           lines[k], held[k][n]));
+            break;
+          end
+        end
+      end
+    end
+    reg_write(REG_HOLD, 32'd64);
+    chi_defaults();
+    case_end("ready_line_drain_ways");
+  endtask
+
   // A set full of ready lines that wait for a tracker entry, with responses
   // held so that no entry frees, makes every write to a new address of the set
   // take an overflow line. Probes that merge into an open line of another set
@@ -3744,6 +3978,7 @@ module wsb_tb;
     domain_switch_ways();
     merged_line_stream();
     queued_merge_late_beats();
+    ready_line_drain_ways();
     chi_comp_delay = 60;
 
     // merge must not pull a later write into an earlier line
@@ -4323,7 +4558,7 @@ module wsb_tb;
       watchdog = 60000;
     end
     if (test_name == "merges") begin
-      watchdog = 50000;
+      watchdog = 60000;
     end
     if (test_name == "core_reset") begin
       watchdog = 20000;
