@@ -125,8 +125,9 @@ the sign-off configuration.
      - The L is sized for 62% after scan, taps and growth, in a box of 157 to
        165 um.
      - floorplan check on the placed and routed slice
-     - routed slice at 62.1 % of its L (a54fcbb), and at 60.6 % with overflow
-       lines (645cba3), on the first 2.16 um step that holds 62 %
+     - routed slice at 62.1 % of its L (a54fcbb), at 60.6 % with overflow
+       lines (645cba3), and at 62.1 % on the slice of 0152780, on the first
+       2.16 um step that holds 62 %
    * - R14
      - With one rail's bumps 70.7 um apart the top drops about 2.5% against a
        1.6% share.
@@ -134,10 +135,10 @@ the sign-off configuration.
      - 2.0% for the top and 0.4% for the slice, bumps modelled over their
        pads, and an early drop run.
      - early drop run, ir check at both levels
-     - slice 0.27 % (ir check of the slice of aa7cb6a), top 1.62 % and
-       1.71 % (ir check of the top of fe7ba0d, where the die-wide M6 pair on
+     - slice 0.32 % (ir check of the slice of 0152780), top 1.61 % and
+       1.60 % (ir check of the top of 0152780, where the die-wide M6 pair on
        the upper long-pin row has the band's second pair beside it); the own
-       drop runs at the planning loads read 3.22 % and 3.90 % for both levels
+       drop runs at the planning loads read 3.42 % and 4.17 % for both levels
        added: open
    * - R15
      - Selecting a response from the queue SRAM puts B at edge 7, with no

@@ -113,11 +113,11 @@ steady around the capture edges.
 #. Capture. Set ``scan_en`` to 0 and give the capture pulses on ``core_clk``
    at up to 1.2 GHz.
 
-A change of ``scan_en`` must be made at least 1,966 ps before the next
-``core_clk`` edge at the pins, and not within 166 ps after an edge, so that
+A change of ``scan_en`` must be made at least 1,939 ps before the next
+``core_clk`` edge at the pins, and not within 138 ps after an edge, so that
 it reaches every scan flop and clock gate in time (flat timing of the
-layouts of fe7ba0d in shift mode, at the slow and the fast corner). The scan budget, 40 % of the 10 ns
-shift period outside the block, covers this.
+delivered layouts in shift mode, at the slow and the fast corner). The scan
+budget, 40 % of the 10 ns shift period outside the block, covers this.
 
 The TAP's flops run on ``tck`` and are on no chain, so ``tck`` and ``trst_n``
 may idle at a constant level through shift and capture.
