@@ -16,8 +16,8 @@ wsb_slice,timed_endpoints,162619
 wsb_slice,wire_length_um,586839
 wsb_top,excepted_endpoints,4988
 wsb_top,exceptions,18
-wsb_top,hold_slack_ns,0.0036
+wsb_top,hold_slack_ns,0.001965
 wsb_top,max_delays_ns,18.8333
 wsb_top,period_ns,0.8333
-wsb_top,setup_slack_ns,0.002195
+wsb_top,setup_slack_ns,0.010678
 wsb_top,timed_endpoints,171204

@@ -36,9 +36,15 @@ run wsb_slice_signoff signoff run signoff/wsb_slice.toml -j 5 --record
 # draw holds two synthesis processes, come last. Side by side, the first
 # three peaked at 43 GB.
 run wsb_top_layout make wsb_top_final SLICE_SOURCE=build/wsb_slice/6_final.odb
-# The routed top meets hold by the sign-off timer's parasitics, so the ECO
-# round (make wsb_top_eco) is not part of this run; its script stays for a
-# layout that needs it.
+# The sign-off timer counts the port budgets from a register of its own
+# choice and can read an input path short of hold that the finishing stage
+# met, as on the top of 0152780 (-1.4 ps). A first timing run gives the ECO
+# round its parasitics; its slack may fail, which the runs after the round
+# judge again.
+echo "== wsb_top_parasitics"
+signoff run signoff/wsb_top.toml -j 4 --only slack,parasitics --out build/signoff/wsb_top_timing \
+  > $out/wsb_top_parasitics.log 2>&1 || echo "note wsb_top_parasitics: slack judged again after the ECO round"
+run wsb_top_eco make wsb_top_eco
 timing_checks=slack,clocks,electrical,parasitics,corners,sdc,constrained,exceptions,levels,goals,faults,record
 layout_checks=lock,design,size,structure,grid,equiv,lvs,crossings,power,ir,routing,placement,macros,gatesim
 layout_checks=$layout_checks,antenna,rebuilt,frozen
