@@ -87,6 +87,14 @@ figure that includes them is an estimate.
 74  top       sign-off runs, aa7cb6a             +8.9         0             +0.2       n/a        n/a        16,083
 75  top       final, side straps, fe7ba0d        +2.0         0             +3.9       18 tracks  0          16,008
 76  top       sign-off runs, fe7ba0d             +2.2         0             +3.6       n/a        n/a        16,008
+77  slice     final, queue repair, 0152780       +24.2        0             +16.5      0          870 / 464  13,035
+78  slice     sign-off run, 0152780, PASS        +22.7        0             +16.0      n/a        n/a        13,035
+79  top       global route, 0152780              -114.5       -2,778        +3.4       122 tracks n/a        15,998
+80  top       final, port buffers, 787b809       +5.9         0             +3.2       122 tracks 0          16,002
+              flat -12.8 and hold -15.7
+81  top       final, slice clock delay, 8f11e95  +6.2         0             +6.1       122 tracks 0          16,002
+82  top       ECO round on 8f11e95               +6.2         0             +6.1       n/a        0          16,002
+83  top       sign-off runs, 8f11e95 with ECO    +10.7        0             +2.0       n/a        n/a        16,002
 === ========= ================================== ============ ============= ========== ========== ========== ==============
 
 Records:
@@ -130,6 +138,9 @@ Records:
   record 35)
 - 75 and 76: the top grid's left-out band drawn beside its die-wide pair
   after placement, and the top's sign-off runs (run record 36)
+- 77 to 83: both levels laid out for the repair of the queue ahead of the
+  tracker, the top's port buffers and slice clock delay, its ECO round, and
+  the sign-off runs of both levels (run record 37)
 
 Other records: slice sizing at first synthesis, the early static drop of the
 top grid, the top's global route over the east slices, the first sign-off
